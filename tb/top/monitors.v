@@ -541,6 +541,13 @@ module monitors #(
     integer parser_busy;
     integer sequencer_busy;
     integer commit_busy;
+    // Why the parser's item waits: reorder buffer full, no idle engine, repair
+    integer stall_slots;
+    integer stall_engine;
+    integer stall_repair;
+    integer parser_starved;
+    integer engines_busy_sum;
+    integer rob_fill_sum;
     real    mark_words      [0:1];
     real    mark_usb        [0:1];
     integer mark_items      [0:1];
@@ -564,6 +571,12 @@ module monitors #(
         parser_busy    = 0;
         sequencer_busy = 0;
         commit_busy    = 0;
+        stall_slots    = 0;
+        stall_engine   = 0;
+        stall_repair   = 0;
+        parser_starved = 0;
+        engines_busy_sum = 0;
+        rob_fill_sum   = 0;
     end
 
     task window_mark;
@@ -614,6 +627,18 @@ module monitors #(
                 sequencer_busy = sequencer_busy + 1;
             if (`COMMIT_VALID)
                 commit_busy = commit_busy + 1;
+            if (`SEQUENCER.item_valid && !`SEQUENCER.item_ready) begin
+                if (!`SEQUENCER.item_slot_free)
+                    stall_slots = stall_slots + 1;
+                else if (`SEQUENCER.repair_state != 0)
+                    stall_repair = stall_repair + 1;
+                else
+                    stall_engine = stall_engine + 1;
+            end
+            if (`PARSER_STATE == 0 && !`ITEM_VALID && !`PARSER.hdr_available)
+                parser_starved = parser_starved + 1;
+            engines_busy_sum = engines_busy_sum + 8 - $countones(`SEQUENCER.engine_idle);
+            rob_fill_sum = rob_fill_sum + ((`PARSER.next_seq - `SEQUENCER.commit_count) & 16'hffff);
         end
 `endif
 
@@ -651,6 +676,12 @@ module monitors #(
                     $fdisplay(handle, "window_parser_busy_share %0.4f", parser_busy * 1.0 / window_cycles);
                     $fdisplay(handle, "window_sequencer_busy_share %0.4f", sequencer_busy * 1.0 / window_cycles);
                     $fdisplay(handle, "window_commit_busy_share %0.4f", commit_busy * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_stall_slots_share %0.4f", stall_slots * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_stall_engine_share %0.4f", stall_engine * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_stall_repair_share %0.4f", stall_repair * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_parser_starved_share %0.4f", parser_starved * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_engines_busy_mean %0.2f", engines_busy_sum * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_items_in_flight_mean %0.2f", rob_fill_sum * 1.0 / window_cycles);
                 end
 `endif
             end

@@ -45,7 +45,8 @@
 `define ITEM_LENGTH      `PARSER.item_length
 `define ITEM_OFFSET      `PARSER.item_offset
 `define PARSER_STATE     `PARSER.state
-`define COMMIT_VALID     `DUT.u_core.u_sequencer.commit_valid
+`define SEQUENCER        `DUT.u_core.u_sequencer
+`define COMMIT_VALID     `SEQUENCER.commit_valid
 
 // ---- Header bridge (ingress) -----------------------------------------------
 `define INGRESS          `DUT.u_ingress

@@ -6,7 +6,8 @@
 # Usage: run.sh ci | <case_dir> | full | selftest | plant | fourstate | netlist | coverage
 # TB_RTL names another rtl tree to simulate (default rtl), TB_JOBS the number of
 # simulations run at once (default 8), TB_BUILD_JOBS the compile jobs of a build
-# (default 4), TB_FULL_HEADERS the length of full runs.
+# (default 4), TB_FULL_HEADERS the length of full runs, TB_FULL_SCENARIOS a subset
+# of their scenarios.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export PYTHONPATH=$PWD
@@ -312,6 +313,8 @@ PY
 # uniform and burst traffic, which give almost no resume and no retry.
 # Listed misses do not apply here, so a missed rate fails the target.
 full_scenarios=(uniform hot burst fullqueue)
+# TB_FULL_SCENARIOS runs a subset, for measurements; make full runs all four.
+[ -n "${TB_FULL_SCENARIOS:-}" ] && read -r -a full_scenarios <<< "$TB_FULL_SCENARIOS"
 declare -A full_trigger=([uniform]=8 [burst]=8 [hot]=6 [fullqueue]=4)
 
 # full_case <scenario> <headers> <dir>: generator, conditions and trigger
