@@ -500,6 +500,228 @@ def case_claim_reset_core(out_dir):
     return writer, readme
 
 
+# ---- Coverage of the rarer claim paths ------------------------------------------
+
+# Trace records of the stale check, as a deep trace trigger matches them: type in
+# bits 63:61 (3 resume, 4 repeat), reason in bits 23:16, sequence number in 15:0.
+RECORD_RESUME = 3
+RECORD_REPEAT = 4
+REASON_TAIL   = 6
+REASON_HIT    = 4
+REASON_CLAIM  = 7
+TRIGGER_PRE   = 64
+
+
+def trigger_on(record_type, seq, reason=None):
+    match = record_type << 61 | (seq & 0xFFFF)
+    mask  = 7 << 61 | 0xFFFF
+    if reason is not None:
+        match |= reason << 16
+        mask  |= 0xFF << 16
+    return match, mask
+
+
+def trace_arm(header, record_type, seq, reason=None):
+    match, mask = trigger_on(record_type, seq, reason)
+    return "trace_arm %d %d %016x %016x" % (header, TRIGGER_PRE, match, mask)
+
+
+def spaced_by(writer, spacing_ns):
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    writer.setting("burst", 1, spacing_ns)
+
+
+# The ingress link first carries a header about 80 us after reset, and the far
+# end times its bursts from GO, so GO is held back until the link is up.
+def late_go(writer):
+    writer.wait(4400)
+    writer.go()
+
+
+def single_lists(writer, first_handler, count):
+    for index in range(count):
+        writer.load_list(first_handler + index, pool(writer, 1), 1, 255, (9, 3, 9, 0))
+
+
+def case_claim_rearm_log_full(out_dir):
+    writer = writer_for(out_dir, "claim_rearm_log_full", 64)
+    marker_list(writer)
+    front = gen.persistent(writer, 1, 0x001)[0]
+    tail  = pool(writer, 1)[0]
+    spare = pool(writer, 1)[0]
+    writer.load_list(1, [front, tail], 1, 255, (9, 3, 9, 0))
+    writer.write_entry(spare, 0)
+    single_lists(writer, 4, 15)
+    late_go(writer)
+
+    for _ in range(15):
+        class_header(writer, MARKER_HANDLER, CLASS_MARKER)
+    writer.after(14)
+    writer.wait(1200)
+    remove = sequence_of_next_edit(writer)
+    writer.remove(1, tail.number)
+    for handler in range(4, 19):
+        class_header(writer, handler, CLASS_POOL)
+    writer.wait(1800)
+    rearm = sequence_of_next_edit(writer)
+    writer.rearm(1, spare.number)
+    class_header(writer, 1, CLASS_POOL)
+
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    writer.setting("burst", 15, 40000)
+    write_tb(out_dir, ["hold_item %d 4000" % remove,
+                       trace_arm(14, RECORD_REPEAT, rearm, REASON_TAIL)])
+    return writer, (
+        "Re-arm behind a full reorder buffer (review row C1): handler 1 holds a persistent "
+        "miss P and a use-once tail T, handlers 4 to 18 one use-once entry each, and handler "
+        "3 a marker entry. Fifteen markers are sent first. 20 us after the last marker's "
+        "event the host removes T (item %d), whose walk is held for 4,000 core clocks "
+        "(tb.txt hold_item). Fifteen headers, one to each of handlers 4 to 18, are sent "
+        "40 us after GO, and 30 us after the remove the host re-arms spare entry Y on "
+        "handler 1 (item %d). The re-arm reads handler 1's row, with tail T, while the "
+        "remove and the fifteen headers fill the sixteen reorder-buffer slots, so sixteen "
+        "list records count against it and the oldest of them is the remove's, which "
+        "moved the tail to P. That is the most that can count against any item, and the "
+        "sixteen-record log still holds them all, so the re-arm must be repeated for its "
+        "moved tail (specification, section 7.3) and link Y behind P. A log one record "
+        "shorter would have lost the remove's record, and the re-arm must then be repeated "
+        "as uncovered (section 7.2) rather than link behind T. The deep trace is armed "
+        "after the last marker's event and triggers on the re-arm's repeat with reason 6, "
+        "so the trace class fails if that repeat never comes. A last header, sent 80 us "
+        "after GO, hits Y. Expected: every result equals the model and handler 1's list "
+        "ends as P, Y." % (remove, rearm))
+
+
+def case_claim_skip_uncovered(out_dir):
+    writer = writer_for(out_dir, "claim_skip_uncovered", 65)
+    marker_list(writer)
+    writer.load_list(5, [catch_all(writer)], 1, 255, (11, 5, 11, 0))
+    claimed = pool(writer, 2)
+    last    = catch_all(writer)
+    writer.load_list(1, claimed + [last], 1, 255, (9, 3, 9, 0))
+    late_go(writer)
+
+    class_header(writer, MARKER_HANDLER, CLASS_MARKER)
+    class_header(writer, 5, CLASS_POOL)
+    edit_after(writer, 0)
+    writer.remove(1, claimed[1].number)
+    class_header(writer, 1, CLASS_POOL)
+    skipper = sequence_of_next_edit(writer)
+    class_header(writer, 1, CLASS_POOL)
+
+    spaced_pairs(writer)
+    writer.setting("hold_walk", 1, 5000)
+    write_tb(out_dir, [trace_arm(0, RECORD_REPEAT, skipper, REASON_CLAIM)])
+    return writer, (
+        "Skip that is not covered: handler 1 holds use-once entries X and Y and a "
+        "persistent entry Z, all of one class, handler 5 one persistent entry, and handler "
+        "3 a marker entry. Headers are spaced by 40 us. Header 1 goes to handler 5 and its "
+        "walk is held for 5,000 core clocks, so nothing behind it commits until 140 us "
+        "after GO. 50 us after the marker's event the host removes Y, which is sequenced "
+        "after header 1 and finds Y at once. Header 2 hits X and claims it with next "
+        "pointer Y, and header 3 skips that claim and hits Y. At commit the remove has "
+        "written X's next pointer to Z, so header 2 unlinks X with a next pointer other "
+        "than the claimed one and its record is not honoured. Header 3 (item %d) skipped "
+        "a claim that no honoured record covers and must be repeated with reason 7 "
+        "(specification, section 7.8) to hit Z. The deep trace is armed after the "
+        "marker's event and triggers on that repeat. Expected: every result equals the "
+        "model." % skipper)
+
+
+def case_claim_two_claims(out_dir):
+    writer = writer_for(out_dir, "claim_two_claims", 66)
+    marker_list(writer)
+    writer.load_list(5, [catch_all(writer)], 1, 255, (11, 5, 11, 0))
+    front   = gen.persistent(writer, 1, 0x001)[0]
+    claimed = pool(writer, 2)
+    last    = catch_all(writer)
+    writer.load_list(1, [front] + claimed + [last], 1, 255, (9, 3, 9, 0))
+    late_go(writer)
+
+    class_header(writer, MARKER_HANDLER, CLASS_MARKER)
+    writer.after(0)
+    writer.wait(1500)
+    remove = sequence_of_next_edit(writer)
+    writer.remove(1, front.number)
+    class_header(writer, 5, CLASS_POOL)
+    class_header(writer, 1, CLASS_POOL)
+    passer = sequence_of_next_edit(writer)
+    class_header(writer, 1, CLASS_POOL)
+    class_header(writer, 1, CLASS_POOL)
+
+    spaced_by(writer, 60000)
+    writer.setting("hold_walk", 1, 11000)
+    writer.setting("hold_walk", 2, 4500)
+    write_tb(out_dir, ["hold_item %d 6000" % remove,
+                       trace_arm(0, RECORD_RESUME, passer)])
+    return writer, (
+        "Two claims on one entry: handler 1 holds a persistent miss P, use-once entries X "
+        "and Y and a persistent entry Z of their class, handler 5 one persistent entry, "
+        "and handler 3 a marker entry. Headers are spaced by 60 us. 25 us after the "
+        "marker's event the host removes P (item %d), whose walk is held for 6,000 core "
+        "clocks (tb.txt hold_item), so it commits about 150 us after GO. Header 1 goes to "
+        "handler 5 and is held for 11,000 core clocks, so nothing younger commits until "
+        "about 280 us. Header 2 reads the row before the remove commits and starts at P, "
+        "and its walk is held for 4,500 core clocks. Header 3 (item %d) reads the row "
+        "after the remove, starts at X, hits it and claims it. When header 2 is released "
+        "it reads P and X, takes no notice of the younger claim, hits X and claims it "
+        "too, so X carries two claims of older items when header 4 looks it up, and "
+        "header 4 must wait rather than skip (specification, section 7.8, rule 2). Once "
+        "header 2 commits, header 4 skips its committed claim, header 3 is resumed at Y "
+        "and header 4 is resumed at Z. The deep trace is armed after the marker's event "
+        "and triggers on the resume of header 3, which shows that header 3 hit X while "
+        "header 2 also did. Expected: headers 2 to 4 hit X, Y and Z, and every result "
+        "equals the model." % (remove, passer))
+
+
+def case_claim_window_out(out_dir):
+    writer = writer_for(out_dir, "claim_window_out", 67)
+    marker_list(writer)
+    writer.load_list(5, [catch_all(writer)], 1, 255, (11, 5, 11, 0))
+    front   = gen.persistent(writer, 1, 0x001)[0]
+    claimed = pool(writer, 2)
+    last    = catch_all(writer)
+    writer.load_list(1, [front] + claimed + [last], 1, 255, (9, 3, 9, 0))
+    single_lists(writer, 6, 8)
+    late_go(writer)
+
+    class_header(writer, MARKER_HANDLER, CLASS_MARKER)
+    class_header(writer, 5, CLASS_POOL)
+    edit_after(writer, 0)
+    writer.remove(1, front.number)
+    class_header(writer, 1, CLASS_POOL)
+    for handler in range(6, 14):
+        class_header(writer, handler, CLASS_POOL)
+    late = sequence_of_next_edit(writer)
+    class_header(writer, 1, CLASS_POOL)
+
+    spaced_pairs(writer)
+    writer.setting("hold_walk", 1, 21000)
+    writer.setting("hold_walk", 11, 2000)
+    write_tb(out_dir, [trace_arm(0, RECORD_REPEAT, late, REASON_HIT)])
+    return writer, (
+        "Committed claim pushed out of the window of the eight newest: handler 1 holds a "
+        "persistent miss Q, use-once entries X and Y and a persistent entry Z of their "
+        "class, handlers 6 to 13 one use-once entry each, handler 5 one persistent entry, "
+        "and handler 3 a marker entry. Headers are spaced by 40 us. Header 1 goes to "
+        "handler 5 and is held for 21,000 core clocks, so nothing behind it commits until "
+        "about 460 us after GO. 50 us after the marker's event the host removes Q. Header "
+        "2 reads Q, hits X and claims it. Headers 3 to 10 hit the entries of handlers 6 to "
+        "13. Header 11 (item %d) reads handler 1's row while the remove is still in "
+        "flight, starts at Q and is held for 2,000 core clocks. Header 2's unlink of X is "
+        "then committed and honoured, and the eight honoured unlinks behind it push its "
+        "committed claim out of the window eight commits after its own, well inside the 16 "
+        "for which it would otherwise stay. Released, header 11 reads Q, whose next pointer "
+        "still names X, finds no claim on X, reads and hits it, and must be repeated for "
+        "its hit entry (reason 4) to hit Y (specification, section 7.3, rule 1). Had it "
+        "skipped X on the committed claim, it would have been repeated for its "
+        "predecessor (reason 5) instead. The deep trace is armed after the marker's event "
+        "and triggers on the repeat with reason 4. Expected: every result equals the "
+        "model." % late)
+
+
 # ---- Command line -------------------------------------------------------------
 
 CASES = {
@@ -515,6 +737,10 @@ CASES = {
     "claim_handler_write": case_claim_handler_write,
     "claim_rearm_hot":     case_claim_rearm_hot,
     "claim_reset_core":    case_claim_reset_core,
+    "claim_rearm_log_full": case_claim_rearm_log_full,
+    "claim_skip_uncovered": case_claim_skip_uncovered,
+    "claim_two_claims":     case_claim_two_claims,
+    "claim_window_out":     case_claim_window_out,
 }
 
 
