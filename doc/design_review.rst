@@ -209,8 +209,13 @@ separate review of the egress event resend found.
        it is uncovered, re-arms and appends included (specification, section
        7.2). The sequencer already applied the uncovered check before the tail
        check, so the text was wrong and the RTL was not.
-     - open: no case forces a re-arm's record out of the log, and the commit
-       model compares the live tail, so it cannot show this case
+     - top level at the limit: ``claim_rearm_log_full`` puts sixteen records,
+       the most that can count against an item, against a re-arm whose oldest
+       record moved its tail, and the sixteen-record log still holds them. No
+       top-level case can push such a record out, so the uncovered repeat is
+       shown only on a copy of the sequencer with a 15-record log (run record of
+       the claim coverage cases). The commit model compares the live tail and
+       cannot show this case.
    * - C2
      - A handler write that disables a handler, sequenced between a claimer and a
        skipper, leaves the skipper's hit walk with no rule that repeats it, so
@@ -228,7 +233,8 @@ separate review of the egress event resend found.
        only for an older walk that holds an engine and has the entry looked up,
        read or claimed, which ends at that walk's compare.
      - commit model (wait on a pending compare); top level: the hot claim cases,
-       none of which stops
+       none of which stops, and ``claim_two_claims``, whose wait on two claims
+       ends at the older claimer's commit
    * - C4
      - Claims and committed claims kept across a core reset let a walk of the new
        epoch skip a reloaded entry on a pre-reset claim.

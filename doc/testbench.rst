@@ -585,6 +585,23 @@ others by ``tb/top/cases.py``, and each of them carries a README.
    * - ``claim_reset_core``
      - core reset in the middle of a hot burst, then the same entries and handler
        in the second phase
+   * - ``claim_rearm_log_full``
+     - review row C1 at its limit: a re-arm that reads its row while sixteen list
+       records are still to come, the oldest of them the remove that moves its
+       tail, so that it is repeated for the moved tail (deep trace trigger)
+   * - ``claim_skip_uncovered``
+     - a skip whose claimer's unlink is not honoured, because an older remove
+       rewrote the claimed next pointer, so the skipper is repeated with reason 7
+       (deep trace trigger)
+   * - ``claim_two_claims``
+     - a younger walk claims an entry first and an older walk, released later,
+       claims it too, so a third walk waits on two claims (deep trace trigger on
+       the younger claimer's resume)
+   * - ``claim_window_out``
+     - a committed claim pushed out of the window of the eight newest while a
+       held walk has yet to reach the entry through a removed predecessor, after
+       which the walk hits the unlinked entry and is repeated with reason 4 (deep
+       trace trigger)
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of
@@ -918,5 +935,17 @@ The points below are not covered, or covered only in part.
 * The claim cases set their timing by line-rate bursts, spaced pairs and held
   walks. They show the collisions on the design without claims as resume and
   repeat records. No hook stalls a walk between its read of a next pointer and
-  its look-up, so a committed claim that has left the window of the eight newest
-  is not forced.
+  its look-up. ``claim_window_out`` reaches a committed claim that has left the
+  window of the eight newest only through a removed predecessor whose next
+  pointer still names the entry.
+* The ingress link carries its first header about 80 us after reset, and the
+  far end times its bursts from GO. ``claim_remove_pred``,
+  ``claim_remove_skip``, ``claim_tail_link`` and ``claim_handler_write`` send
+  GO at about 17 us, so their headers 0 and 1 leave back to back and their first
+  edit is sequenced after header 2, not between headers 1 and 2.
+  ``claim_rearm_log_full``, ``claim_skip_uncovered``, ``claim_two_claims`` and
+  ``claim_window_out`` hold GO back until the link is up.
+* The trace file holds decision records only, so a case shows a resume or a
+  repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that matches its
+  record. A trigger that never fires leaves the capture empty and fails the
+  trace class.
