@@ -75,6 +75,7 @@ module engine #(
     input  wire                  claim_ack,
     output wire                  walk_pending,
     output wire [17:0]           walk_entry,
+    output wire [3:0]            walk_slot,
     input  wire [ENGINES-1:0]    peer_pending,
     input  wire [ENGINES*18-1:0] peer_entry,
     input  wire [ENGINES*4-1:0]  peer_slot,
@@ -86,20 +87,34 @@ module engine #(
     localparam MODE_REMOVE = 2'd1;
     localparam MODE_LINK   = 2'd2;
 
-    localparam STATE_IDLE       = 3'd0;
-    localparam STATE_ISSUE0     = 3'd1;
-    localparam STATE_ISSUE1     = 3'd2;
-    localparam STATE_WAIT       = 3'd3;
-    localparam STATE_BIND_ISSUE = 3'd4;
-    localparam STATE_BIND_WAIT  = 3'd5;
-    localparam STATE_DONE       = 3'd6;
-    localparam STATE_CHECK      = 3'd7;
+    localparam STATE_IDLE   = 3'd0;
+    localparam STATE_WALK   = 3'd1;
+    localparam STATE_ISSUE0 = 3'd2;
+    localparam STATE_ISSUE1 = 3'd3;
+    localparam STATE_WAIT   = 3'd4;
+    localparam STATE_FINISH = 3'd5;
+
+    localparam RESULT_EMPTY = 2'd0;
+    localparam RESULT_BIND  = 2'd1;
+    localparam RESULT_FULL  = 2'd2;
+
+    localparam READ_WALK    = 2'd0;
+    localparam READ_CANCEL  = 2'd1;
+    localparam READ_BIND    = 2'd2;
+
+    // Outstanding reads per engine, well inside the controller's 16 per port
+    localparam PLACES       = 3'd4;
 
     reg  [2:0]   state;
     reg  [1:0]   mode;
     reg  [23:0]  match;
     reg  [17:0]  target;
     reg  [7:0]   limit;
+    reg  [15:0]  seq;
+    reg  [3:0]   slot;
+    reg  [5:0]   start_commit;
+    reg  [17:0]  start_pred;
+    reg  [17:0]  start_pred_image;
     reg  [17:0]  current;
     reg  [17:0]  pred;
     reg  [17:0]  pred_image;
@@ -107,83 +122,137 @@ module engine #(
     reg  [17:0]  tail;
     reg          need_tail;
     reg          need_target;
+    reg          tail_due;
     reg  [1:0]   link_pending;
+    reg  [17:0]  tail_image;
+    reg  [17:0]  target_image;
 
-    // Word 0 of the next entry leaves in the cycle its pointer arrives, because
-    // the dependent read latency sets the walk rate, and the claim look-up is
-    // answered in the next cycle. A read that the look-up then cancels is
-    // counted in discard and its data dropped on arrival.
-    reg          first_sent;
-    reg  [1:0]   discard;
+    // Walk outcome, handed to the result registers when they are free
+    reg          walk_hit;
+    reg          walk_once;
+    reg          walk_limit;
+    reg  [15:0]  walk_skip;
+    reg  [17:0]  walk_follow;
+    reg          finish_bind;
+    reg          claim_want;
 
-    // Word 0 of the current entry, reduced to what the word 1 compare needs
-    reg          word0_seen;
-    reg          entry_valid;
-    reg          entry_once;
-    reg          high_ok;
-    reg  [15:0]  low_diff;
+    // Reads of the current entry and of the one it points to
+    reg          word1_requested;
+    reg          word1_seen;
+    reg          word0_requested;
+    reg  [1:0]   word1_index;
+    reg          follow_requested;
+    reg  [1:0]   follow_index;
+    reg  [17:0]  following;
+    reg  [17:0]  probe;
+    reg  [15:0]  ignore_low;
+    reg  [17:0]  current_image;
 
-    assign item_ready = state == STATE_IDLE && discard == 2'd0;
-    assign busy       = state != STATE_IDLE || discard != 2'd0;
-    assign req_write  = 1'b0;
-    assign req_wdata  = 36'd0;
+    reg  [1:0]   result_state;
+    reg          claim_held;
+    reg  [17:0]  claim_held_next;
+
+    assign req_write = 1'b0;
+    assign req_wdata = 36'd0;
 
     wire start = item_valid && item_ready;
 
-    // ---- Forwarded reads ----------------------------------------------------
+    // ---- Outstanding reads --------------------------------------------------
+    // Every read holds a place from its request to its data, which returns in
+    // request order. The place keeps the read's kind, and a cancelled read keeps
+    // its place until its data arrives and is dropped.
     // The sequencer answers a lookup of each read's address in the cycle after
     // the request. A read that finds a list write still in the commit buffer
-    // takes the buffered word instead of the SRAM's, which arrives later. The
-    // SRAM latency is always longer than the one cycle this takes.
+    // takes the buffered word instead of the SRAM's.
     reg  [1:0]   fill_index;
     reg  [1:0]   drain_index;
     reg  [1:0]   lookup_index;
+    reg  [2:0]   outstanding;
+    reg  [1:0]   read_kind [0:3];
     reg  [3:0]   forward_flag;
     (* ram_style = "logic" *) reg [35:0] forward_word [0:3];
 
-    wire         request_fire = req_valid && req_ready;
-    wire [35:0]  read_data    = forward_flag[drain_index] ? forward_word[drain_index] : rsp_data;
+    // The forwarded word of the oldest read is kept in registers, so the select
+    // in front of the compares and the look-up is driven by a flip-flop.
+    reg          head_flag;
+    reg  [35:0]  head_word;
+
+    wire         request_fire  = req_valid && req_ready;
+    wire         room          = outstanding != PLACES;
+    wire [1:0]   drain_kind    = read_kind[drain_index];
+    wire         walk_response = rsp_valid && drain_kind == READ_WALK;
+    wire         bind_response = rsp_valid && drain_kind == READ_BIND;
+    wire [35:0]  read_data     = head_flag ? head_word : rsp_data;
+    wire [1:0]   head_next     = rsp_valid ? drain_index + 2'd1 : drain_index;
+
+    reg  [1:0]   request_kind;
+    reg          cancel_word1;
+    reg          cancel_follow;
 
     always @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             lookup_valid <= 1'b0;
             fill_index   <= 2'd0;
             drain_index  <= 2'd0;
+            outstanding  <= 3'd0;
             forward_flag <= 4'd0;
+            head_flag    <= 1'b0;
         end else begin
             lookup_valid <= request_fire;
             if (request_fire)
                 fill_index <= fill_index + 2'd1;
             if (rsp_valid)
                 drain_index <= drain_index + 2'd1;
+            if (request_fire && !rsp_valid)
+                outstanding <= outstanding + 3'd1;
+            else if (!request_fire && rsp_valid)
+                outstanding <= outstanding - 3'd1;
+
             if (lookup_valid)
                 forward_flag[lookup_index] <= forward_hit;
+            if (lookup_valid && lookup_index == head_next)
+                head_flag <= forward_hit;
+            else
+                head_flag <= forward_flag[head_next];
         end
     end
 
     always @(posedge clk_core) begin
         if (request_fire) begin
-            lookup_addr  <= req_addr;
-            lookup_index <= fill_index;
+            lookup_addr           <= req_addr;
+            lookup_index          <= fill_index;
+            read_kind[fill_index] <= request_kind;
         end
+        if (cancel_word1)
+            read_kind[word1_index] <= READ_CANCEL;
+        if (cancel_follow)
+            read_kind[follow_index] <= READ_CANCEL;
+
         if (lookup_valid)
             forward_word[lookup_index] <= forward_data;
+        if (lookup_valid && lookup_index == head_next)
+            head_word <= forward_data;
+        else
+            head_word <= forward_word[head_next];
     end
 
     // ---- Entry compare ------------------------------------------------------
+    // Word 1 (next pointer, ignore bits 15:0) is read first, and the compare
+    // completes on word 0 (valid, use-once, match bits, ignore bits 23:16).
     wire [17:0] rsp_next     = read_data[17:0];
-    wire        low_ok       = (low_diff & ~read_data[33:18]) == 16'd0;
-    wire        match_hit    = entry_valid && high_ok && low_ok;
+    wire        low_ok       = ((match[15:0] ^ read_data[15:0]) & ~ignore_low) == 16'd0;
+    wire        high_ok      = ((match[23:16] ^ read_data[23:16]) & ~read_data[31:24]) == 8'd0;
+    wire        match_hit    = read_data[35] && high_ok && low_ok;
     wire        entry_hit    = mode == MODE_REMOVE ? current == target : match_hit;
+    wire        entry_once   = read_data[34];
     wire [7:0]  count_next   = count + 8'd1;
-    wire        taking       = rsp_valid && discard == 2'd0;
-    wire        word1_arrive = state == STATE_WAIT && mode != MODE_LINK && taking && word0_seen;
-    wire        list_end     = rsp_next == 18'd0;
     wire        limit_end    = count_next >= limit;
-    wire        receiving    = taking && (state == STATE_ISSUE1 || state == STATE_WAIT ||
-                                          state == STATE_CHECK);
-    wire        word0_arrive = receiving && mode != MODE_LINK && !word0_seen;
-    wire        link_arrive  = receiving && mode == MODE_LINK;
+    wire        list_end     = following == 18'd0;
+
+    wire        walking      = state == STATE_WALK;
+    wire        linking      = state == STATE_ISSUE0 || state == STATE_ISSUE1 ||
+                               state == STATE_WAIT;
+    wire        link_arrive  = linking && walk_response;
 
     // ---- Claim look-up --------------------------------------------------------
     // The look-up is made for the entry that the walk holds in the next cycle
@@ -192,9 +261,9 @@ module engine #(
     // stays pending until the cycle in which its claim appears, so no answer
     // falls between the two.
     wire [15:0] from_head   = 16'hFFFF << head_slot;
-    wire [15:0] from_own    = 16'hFFFF << result_slot;
-    wire [15:0] older_slots = head_slot <= result_slot ? (from_head & ~from_own) :
-                                                         (from_head | ~from_own);
+    wire [15:0] from_own    = 16'hFFFF << slot;
+    wire [15:0] older_slots = head_slot <= slot ? (from_head & ~from_own) :
+                                                  (from_head | ~from_own);
 
     reg  [17:0]        query;
     reg  [15:0]        claimed_by;
@@ -202,7 +271,6 @@ module engine #(
     reg  [RECENT-1:0]  recent_hit;
     reg  [5:0]         recent_distance [0:RECENT-1];
     reg  [5:0]         recent_after [0:RECENT-1];
-    reg  [5:0]         start_commit;
     reg  [17:0]        recent_skip_next;
     reg  [3:0]         recent_skip_distance;
     reg                older_pending;
@@ -211,6 +279,7 @@ module engine #(
     integer            peer;
 
     reg                look_fresh;
+    reg                look_current;
     reg                look_claimed;
     reg                look_pending;
     reg                look_recent;
@@ -232,7 +301,7 @@ module engine #(
         // later walk cannot reach the entry through an old pointer, and the entry
         // may have been linked again since.
         for (recent_index = 0; recent_index < RECENT; recent_index = recent_index + 1) begin
-            recent_distance[recent_index] = result_seq[5:0] - recent_commit[recent_index*6 +: 6];
+            recent_distance[recent_index] = seq[5:0] - recent_commit[recent_index*6 +: 6];
             recent_after[recent_index]    = recent_commit[recent_index*6 +: 6] - start_commit;
             recent_hit[recent_index]      = recent_valid[recent_index] &&
                                             recent_entry[recent_index*18 +: 18] == query &&
@@ -279,220 +348,243 @@ module engine #(
             if (look_claimant[claim_index])
                 claimant_slot = claimant_slot | claim_index[3:0];
     end
-    wire [3:0]  look_distance = look_recent ? look_recent_distance : result_slot - claimant_slot;
+    wire [3:0]  look_distance = look_recent ? look_recent_distance : slot - claimant_slot;
 
-    wire        looking      = mode != MODE_LINK && !look_fresh &&
-                               (state == STATE_CHECK || state == STATE_ISSUE1);
-    wire        check_skip   = looking && look_claimed;
-    wire        check_clear  = looking && !look_claimed && !look_pending;
-    wire        launch       = word1_arrive && !entry_hit && !list_end && !limit_end;
-    wire        cancel_first = check_skip && first_sent && !word0_seen && !word0_arrive;
-    wire        hit_skip     = word1_arrive && mode == MODE_MATCH && entry_hit && entry_once &&
-                               look_claimed;
-    wire        skip         = check_skip || hit_skip;
+    // The entry's own answer is kept from the last look-up made for it, because
+    // the look-up moves to the next pointer when word 1 arrives, one cycle or
+    // more before the compare. A claim that appears in between is found by the
+    // sequencer as two claims on one entry.
+    reg          current_claimed;
+    reg  [17:0]  current_skip_next;
+    reg  [3:0]   current_distance;
 
-    // A walk's first entry, and the entry after a skip at a hit, are looked up
-    // in their first cycle, so the check waits one cycle for the answer.
-    always @(posedge clk_core or posedge rst_core)
-        if (rst_core)
-            look_fresh <= 1'b0;
-        else
-            look_fresh <= start || hit_skip;
+    always @(posedge clk_core)
+        if (look_current && !look_fresh) begin
+            current_claimed   <= look_claimed;
+            current_skip_next <= look_next;
+            current_distance  <= look_distance;
+        end
 
-    wire [17:0] skip_next    = look_next;
+    wire looking      = walking && !look_fresh && !word0_requested;
+    wire check_skip   = looking && look_claimed;
+    wire check_clear  = looking && !look_claimed && !look_pending;
+
+    wire word1_arrive = walking && walk_response && !word1_seen && !check_skip;
+    wire word0_arrive = walking && walk_response && word1_seen;
+    wire follow_query = word1_arrive && word0_requested;
+
+    wire hit_skip     = word0_arrive && mode == MODE_MATCH && entry_hit && entry_once &&
+                        current_claimed;
+    wire entry_found  = word0_arrive && entry_hit && !hit_skip;
+    wire entry_missed = word0_arrive && !entry_hit;
+    wire advance      = entry_missed && !list_end && !limit_end;
+
+    // Word 1 of the next entry leaves in the cycle the pointer arrives, before
+    // the compare, because the dependent read latency sets the walk rate. It
+    // always follows word 0 of the current entry, so the compare is done before
+    // it arrives. A hit or a skip cancels it.
+    wire launch       = follow_query && mode != MODE_LINK && rsp_next != 18'd0 && !limit_end &&
+                        room;
+    wire relaunch     = walking && word1_seen && word0_requested && !follow_requested &&
+                        !walk_response && !list_end && !limit_end && room;
+    wire check_word1  = check_clear && !word1_requested && room;
+    wire check_word0  = check_clear && word1_requested && room;
 
     // The next look-up is for the entry held in the next cycle. At a word 1
-    // the next pointer is looked up whether or not the entry hits, which keeps
-    // the compare off this path.
+    // whose word 0 has left, that is the next pointer, which keeps the compare
+    // off this path.
     always @(*) begin
-        if (word1_arrive)
+        if (follow_query)
             query = rsp_next;
         else if (check_skip)
             query = look_next;
         else
-            query = current;
+            query = probe;
     end
+
+    // A walk's first entry, and the entry after a skip at a hit, are looked up
+    // in their first cycle, so the check waits one cycle for the answer.
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            look_fresh   <= 1'b0;
+            look_current <= 1'b0;
+        end else begin
+            look_fresh   <= start || hit_skip;
+            look_current <= walking && !follow_query && !(word0_requested && word1_seen);
+        end
+
+    // ---- Request ------------------------------------------------------------
+    wire finish_request = state == STATE_FINISH && finish_bind && result_state == RESULT_EMPTY &&
+                          room;
+
+    always @(*) begin
+        req_valid    = 1'b0;
+        req_addr     = {1'b0, current, 1'b1};
+        request_kind = READ_WALK;
+        if (launch) begin
+            req_valid = 1'b1;
+            req_addr  = {1'b0, rsp_next, 1'b1};
+        end else if (relaunch) begin
+            req_valid = 1'b1;
+            req_addr  = {1'b0, following, 1'b1};
+        end else begin
+            case (state)
+                STATE_WALK: begin
+                    req_valid = check_word1 || check_word0;
+                    req_addr  = {1'b0, current, !word1_requested};
+                end
+                STATE_ISSUE0: begin
+                    req_valid = need_tail && room;
+                    req_addr  = {1'b0, tail, 1'b1};
+                end
+                STATE_ISSUE1: begin
+                    req_valid = need_target && room;
+                    req_addr  = {1'b0, target, 1'b1};
+                end
+                STATE_FINISH: begin
+                    req_valid    = finish_request;
+                    req_addr     = {2'b10, current};
+                    request_kind = READ_BIND;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always @(*) begin
+        cancel_word1  = check_skip && word1_requested && !word1_seen;
+        cancel_follow = follow_requested && (hit_skip || entry_found);
+    end
+
+    // ---- Result hand-over ---------------------------------------------------
+    // A finished walk moves to the result registers once they are free, and a
+    // match-mode hit sends its binding read in the same cycle. The engine then
+    // takes its next walk while the binding is read.
+    wire handover = state == STATE_FINISH && result_state == RESULT_EMPTY &&
+                    (!finish_bind || (req_ready && room));
+
+    always @(*)
+        result_valid = result_state == RESULT_FULL && !claim_held;
 
     // A claim is registered before the sequencer sees it, which keeps the
     // compare off the claim table's write path, and the sequencer takes one
-    // claim per cycle. A claim not yet taken keeps the entry pending, so
-    // younger walks wait for it as for a read.
-    reg          claim_held;
-    reg  [17:0]  claim_held_next;
-    wire         claim_now = word1_arrive && mode == MODE_MATCH && entry_hit && entry_once &&
-                             !look_claimed;
-
+    // claim per cycle. It is published with the result registers, whose slot
+    // the sequencer files it under. Until the sequencer takes it the entry
+    // stays pending, so younger walks wait for it as for a read.
     always @(posedge clk_core or posedge rst_core)
         if (rst_core)
             claim_held <= 1'b0;
-        else if (claim_now)
+        else if (handover && claim_want)
             claim_held <= 1'b1;
         else if (claim_ack)
             claim_held <= 1'b0;
 
     always @(posedge clk_core)
-        if (claim_now)
-            claim_held_next <= rsp_next;
+        if (handover && claim_want)
+            claim_held_next <= following;
 
     assign claim_publish      = claim_held;
     assign claim_publish_next = claim_held_next;
     assign walk_pending       = claim_held ||
                                 (mode != MODE_LINK &&
-                                 (state == STATE_CHECK || state == STATE_ISSUE0 ||
-                                  state == STATE_ISSUE1 || state == STATE_WAIT));
+                                 (walking || (state == STATE_FINISH && claim_want)));
     assign walk_entry         = current;
+    assign walk_slot          = slot;
 
-    // ---- Request ------------------------------------------------------------
-    always @(*) begin
-        req_valid = 1'b0;
-        req_addr  = {1'b0, current, 1'b0};
-        if (launch) begin
-            req_valid = 1'b1;
-            req_addr  = {1'b0, rsp_next, 1'b0};
-        end else begin
-        case (state)
-            STATE_CHECK: begin
-                // Two cancelled reads still in flight hold back the next one, so
-                // no more than four reads are ever outstanding.
-                req_valid = check_clear && !first_sent && !discard[1];
-            end
-            STATE_ISSUE0: begin
-                req_valid = need_tail;
-                req_addr  = {1'b0, tail, 1'b1};
-            end
-            STATE_ISSUE1: begin
-                req_valid = mode == MODE_LINK ? need_target : check_clear;
-                req_addr  = mode == MODE_LINK ? {1'b0, target, 1'b1} : {1'b0, current, 1'b1};
-            end
-            STATE_BIND_ISSUE: begin
-                req_valid = 1'b1;
-                req_addr  = {2'b10, current};
-            end
-            default: ;
-        endcase
-        end
-    end
+    assign item_ready = state == STATE_IDLE && !claim_held && result_state == RESULT_EMPTY;
+    assign busy       = state != STATE_IDLE || result_state != RESULT_EMPTY || claim_held ||
+                        outstanding != 3'd0;
 
     // ---- Walk state machine -------------------------------------------------
     always @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            state        <= STATE_IDLE;
-            result_valid <= 1'b0;
-            word0_seen   <= 1'b0;
-            link_pending <= 2'd0;
-            first_sent   <= 1'b0;
-            discard      <= 2'd0;
+            state            <= STATE_IDLE;
+            result_state     <= RESULT_EMPTY;
+            word1_requested  <= 1'b0;
+            word1_seen       <= 1'b0;
+            word0_requested  <= 1'b0;
+            follow_requested <= 1'b0;
+            link_pending     <= 2'd0;
         end else begin
-            if (check_skip || word1_arrive)
-                word0_seen <= 1'b0;
-            else if (word0_arrive)
-                word0_seen <= 1'b1;
-
-            if (launch)
-                first_sent <= req_ready;
-            else if (skip || start || word1_arrive)
-                first_sent <= 1'b0;
-            else if (state == STATE_CHECK && req_valid && req_ready)
-                first_sent <= 1'b1;
-
-            if (cancel_first && !(rsp_valid && discard != 2'd0))
-                discard <= discard + 2'd1;
-            else if (!cancel_first && rsp_valid && discard != 2'd0)
-                discard <= discard - 2'd1;
             if (link_arrive)
                 link_pending <= link_pending - 2'd1;
+
+            // Result registers
+            if (handover)
+                result_state <= finish_bind ? RESULT_BIND : RESULT_FULL;
+            else if (bind_response)
+                result_state <= RESULT_FULL;
+            else if (result_valid && result_ready)
+                result_state <= RESULT_EMPTY;
+
+            // Entry reads
+            if (request_fire && (launch || relaunch))
+                follow_requested <= 1'b1;
+            if (request_fire && check_word1)
+                word1_requested <= 1'b1;
+            if (request_fire && check_word0)
+                word0_requested <= 1'b1;
+            if (word1_arrive)
+                word1_seen <= 1'b1;
+
+            if (check_skip || hit_skip) begin
+                word1_requested  <= 1'b0;
+                word1_seen       <= 1'b0;
+                word0_requested  <= 1'b0;
+                follow_requested <= 1'b0;
+            end else if (advance) begin
+                word1_requested  <= follow_requested;
+                word1_seen       <= 1'b0;
+                word0_requested  <= 1'b0;
+                follow_requested <= 1'b0;
+            end
 
             case (state)
                 STATE_IDLE: begin
                     if (start) begin
-                        word0_seen <= 1'b0;
+                        word1_requested  <= 1'b0;
+                        word1_seen       <= 1'b0;
+                        word0_requested  <= 1'b0;
+                        follow_requested <= 1'b0;
                         if (item_mode == MODE_LINK) begin
                             link_pending <= {1'b0, item_tail != 18'd0} + {1'b0, item_read_target};
                             state        <= (item_tail != 18'd0 || item_read_target) ?
-                                            STATE_ISSUE0 : STATE_DONE;
-                            result_valid <= !(item_tail != 18'd0 || item_read_target);
+                                            STATE_ISSUE0 : STATE_FINISH;
                         end else if (item_start == 18'd0 || item_count >= item_limit) begin
-                            state        <= STATE_DONE;
-                            result_valid <= 1'b1;
+                            state <= STATE_FINISH;
                         end else begin
-                            state <= STATE_CHECK;
+                            state <= STATE_WALK;
                         end
                     end
                 end
 
-                STATE_CHECK: begin
-                    if (check_skip && skip_next == 18'd0) begin
-                        state        <= STATE_DONE;
-                        result_valid <= 1'b1;
-                    end else if (check_clear && (first_sent || (req_valid && req_ready))) begin
-                        state <= STATE_ISSUE1;
-                    end
+                STATE_WALK: begin
+                    if (check_skip && look_next == 18'd0)
+                        state <= STATE_FINISH;
+                    else if (hit_skip && current_skip_next == 18'd0)
+                        state <= STATE_FINISH;
+                    else if (entry_found || (entry_missed && !advance))
+                        state <= STATE_FINISH;
                 end
 
                 STATE_ISSUE0: begin
-                    if (!req_valid || req_ready)
+                    if (!need_tail || request_fire)
                         state <= STATE_ISSUE1;
                 end
 
                 STATE_ISSUE1: begin
-                    if (mode == MODE_LINK) begin
-                        if (!req_valid || req_ready)
-                            state <= STATE_WAIT;
-                    end else if (check_skip) begin
-                        state        <= skip_next == 18'd0 ? STATE_DONE : STATE_CHECK;
-                        result_valid <= skip_next == 18'd0;
-                    end else if (!look_fresh && look_pending && !look_claimed) begin
-                        state <= STATE_CHECK;
-                    end else if (req_valid && req_ready) begin
+                    if (!need_target || request_fire)
                         state <= STATE_WAIT;
-                    end
                 end
 
                 STATE_WAIT: begin
-                    if (mode == MODE_LINK) begin
-                        if (link_pending == 2'd0 || (link_pending == 2'd1 && link_arrive)) begin
-                            state        <= STATE_DONE;
-                            result_valid <= 1'b1;
-                        end
-                    end else if (word1_arrive) begin
-                        if (hit_skip) begin
-                            state        <= skip_next == 18'd0 ? STATE_DONE : STATE_CHECK;
-                            result_valid <= skip_next == 18'd0;
-                        end else if (entry_hit) begin
-                            if (mode == MODE_MATCH) begin
-                                state <= STATE_BIND_ISSUE;
-                            end else begin
-                                state        <= STATE_DONE;
-                                result_valid <= 1'b1;
-                            end
-                        end else if (list_end || limit_end) begin
-                            state        <= STATE_DONE;
-                            result_valid <= 1'b1;
-                        end else begin
-                            state <= req_ready ? STATE_ISSUE1 : STATE_CHECK;
-                        end
-                    end
+                    if (link_pending == 2'd0 || (link_pending == 2'd1 && link_arrive))
+                        state <= STATE_FINISH;
                 end
 
-                STATE_BIND_ISSUE: begin
-                    if (req_ready)
-                        state <= STATE_BIND_WAIT;
-                end
-
-                STATE_BIND_WAIT: begin
-                    if (rsp_valid) begin
-                        state        <= STATE_DONE;
-                        result_valid <= !claim_held;
-                    end
-                end
-
-                STATE_DONE: begin
-                    if (result_valid && result_ready) begin
-                        state        <= STATE_IDLE;
-                        result_valid <= 1'b0;
-                    end else if (!claim_held) begin
-                        result_valid <= 1'b1;
-                    end
+                STATE_FINISH: begin
+                    if (handover)
+                        state <= STATE_IDLE;
                 end
 
                 default: state <= STATE_IDLE;
@@ -503,79 +595,113 @@ module engine #(
     // ---- Walk context -------------------------------------------------------
     always @(posedge clk_core) begin
         if (start) begin
-            mode                <= item_mode;
-            match               <= item_match;
-            target              <= item_target;
-            limit               <= item_limit;
-            current             <= item_start;
-            pred                <= item_pred;
-            pred_image          <= item_pred_image;
-            count               <= item_count;
-            tail                <= item_tail;
-            need_tail           <= item_tail != 18'd0;
-            need_target         <= item_read_target;
-            result_seq          <= item_seq;
-            result_slot         <= item_slot;
-            result_hit          <= 1'b0;
-            result_limit        <= item_mode != MODE_LINK && item_start != 18'd0 &&
-                                   item_count >= item_limit;
-            result_once         <= 1'b0;
-            result_entry        <= 18'd0;
-            result_pred         <= item_pred;
-            result_pred_image   <= item_pred_image;
-            result_next         <= 18'd0;
-            result_count        <= item_count;
-            result_binding      <= 36'd0;
-            result_tail_image   <= 18'd0;
-            result_target_image <= 18'd0;
-            result_skip         <= 16'd0;
-            result_follow       <= item_start;
-            start_commit        <= item_start_commit;
+            mode             <= item_mode;
+            match            <= item_match;
+            target           <= item_target;
+            limit            <= item_limit;
+            seq              <= item_seq;
+            slot             <= item_slot;
+            start_commit     <= item_start_commit;
+            start_pred       <= item_pred;
+            start_pred_image <= item_pred_image;
+            current          <= item_start;
+            probe            <= item_start;
+            pred             <= item_pred;
+            pred_image       <= item_pred_image;
+            count            <= item_count;
+            tail             <= item_tail;
+            need_tail        <= item_tail != 18'd0;
+            need_target      <= item_read_target;
+            tail_due         <= item_tail != 18'd0;
+            tail_image       <= 18'd0;
+            target_image     <= 18'd0;
+            walk_hit         <= 1'b0;
+            walk_once        <= 1'b0;
+            walk_limit       <= item_mode != MODE_LINK && item_start != 18'd0 &&
+                                item_count >= item_limit;
+            walk_skip        <= 16'd0;
+            walk_follow      <= item_start;
+            finish_bind      <= 1'b0;
+            claim_want       <= 1'b0;
         end
+
+        if (request_fire && check_word1)
+            word1_index <= fill_index;
+        if (request_fire && (launch || relaunch))
+            follow_index <= fill_index;
+        if (advance)
+            word1_index <= follow_index;
+
+        // Word 1
+        if (word1_arrive) begin
+            following     <= rsp_next;
+            ignore_low    <= read_data[33:18];
+            current_image <= read_data[35:18];
+        end
+        // Once word 0 has left, the look-up moves on to the next pointer
+        if (follow_query || (request_fire && check_word0 && word1_arrive))
+            probe <= rsp_next;
+        else if (request_fire && check_word0 && word1_seen)
+            probe <= following;
 
         // A skipped entry is neither read nor counted, and the predecessor stays
         // the last entry read.
-        if (skip) begin
-            current                    <= skip_next;
-            result_skip[look_distance] <= 1'b1;
+        if (check_skip) begin
+            current                  <= look_next;
+            probe                    <= look_next;
+            walk_skip[look_distance] <= 1'b1;
+        end
+        if (hit_skip) begin
+            current                     <= current_skip_next;
+            probe                       <= current_skip_next;
+            walk_skip[current_distance] <= 1'b1;
         end
 
-        if (word0_arrive) begin
-            entry_valid <= read_data[35];
-            entry_once  <= read_data[34];
-            high_ok     <= ((match[23:16] ^ read_data[23:16]) & ~read_data[31:24]) == 8'd0;
-            low_diff    <= match[15:0] ^ read_data[15:0];
+        // Word 0 and the compare
+        if (word0_arrive && !hit_skip)
+            count <= count_next;
+        if (entry_found) begin
+            walk_hit    <= 1'b1;
+            walk_once   <= entry_once;
+            finish_bind <= mode == MODE_MATCH;
+            claim_want  <= mode == MODE_MATCH && entry_once;
         end
-
-        if (word1_arrive && !hit_skip) begin
-            count        <= count_next;
-            result_count <= count_next;
-            if (entry_hit) begin
-                result_hit        <= 1'b1;
-                result_once       <= entry_once;
-                result_entry      <= current;
-                result_pred       <= pred;
-                result_pred_image <= pred_image;
-                result_next       <= rsp_next;
-            end else begin
-                pred          <= current;
-                pred_image    <= read_data[35:18];
-                current       <= rsp_next;
-                result_follow <= rsp_next;
-                result_limit <= !list_end && limit_end;
-            end
+        if (entry_missed) begin
+            pred        <= current;
+            pred_image  <= current_image;
+            current     <= following;
+            walk_follow <= following;
+            walk_limit  <= !list_end && limit_end;
         end
 
         if (link_arrive) begin
-            if (need_tail) begin
-                result_tail_image <= read_data[35:18];
-                need_tail         <= 1'b0;
+            if (tail_due) begin
+                tail_image <= read_data[35:18];
+                tail_due   <= 1'b0;
             end else begin
-                result_target_image <= read_data[35:18];
+                target_image <= read_data[35:18];
             end
         end
 
-        if (state == STATE_BIND_WAIT && rsp_valid)
+        // Result registers
+        if (handover) begin
+            result_seq          <= seq;
+            result_slot         <= slot;
+            result_hit          <= walk_hit;
+            result_limit        <= walk_limit;
+            result_once         <= walk_once;
+            result_entry        <= walk_hit ? current : 18'd0;
+            result_pred         <= walk_hit ? pred : start_pred;
+            result_pred_image   <= walk_hit ? pred_image : start_pred_image;
+            result_next         <= walk_hit ? following : 18'd0;
+            result_count        <= count;
+            result_binding      <= 36'd0;
+            result_tail_image   <= tail_image;
+            result_target_image <= target_image;
+            result_skip         <= walk_skip;
+            result_follow       <= walk_follow;
+        end
+        if (bind_response)
             result_binding <= read_data;
     end
 

@@ -231,6 +231,7 @@ module matcher_core #(
     wire [ENGINES*18-1:0] claim_publish_next;
     wire [ENGINES-1:0]    walk_pending;
     wire [ENGINES*18-1:0] walk_entry;
+    wire [ENGINES*4-1:0]  walk_slot;
 
     genvar i;
     generate
@@ -296,9 +297,10 @@ module matcher_core #(
                 .claim_ack           (claim_ack[i]),
                 .walk_pending        (walk_pending[i]),
                 .walk_entry          (walk_entry[i*18 +: 18]),
+                .walk_slot           (walk_slot[i*4 +: 4]),
                 .peer_pending        (walk_pending),
                 .peer_entry          (walk_entry),
-                .peer_slot           (result_slot),
+                .peer_slot           (walk_slot),
 
                 .busy                (engine_busy[i])
             );
