@@ -30,10 +30,11 @@ claim_cases() {
 }
 
 # ---- Planted faults --------------------------------------------------------------
-# "run.sh plant" builds three faulty copies of the core and passes only if the
+# "run.sh plant" builds five faulty copies of the core and passes only if the
 # cases catch each: the unlink ignores the newest record that rewrote the hit
-# entry's successor, the commit buffer forwards nothing, and a skip goes to the
-# entry after the claimed next pointer.
+# entry's successor, the commit buffer forwards nothing, a skip goes to the
+# entry after the claimed next pointer, the next entry's word 1 read ahead of a
+# hit is not cancelled, and a walk takes the binding response of the walk before.
 plant_one() {
     local name=$1 file=$2 from=$3 to=$4
     shift 4
@@ -57,8 +58,12 @@ if [ "${1:-}" = "plant" ]; then
     plant_one forwarding sequencer.v "forward_hit\[port\]             = lookup_valid\[port\];" \
         "forward_hit[port]             = 1'b0;" "$root/tests/cases/murphi_rearm_stale_path"
     claim_cases
-    plant_one skip_next engine.v "current                    <= skip_next;" \
-        "current                    <= skip_next + 18'd1;" "$root/build/core/claims/claims_hot"
+    plant_one skip_next engine.v "current                  <= look_next;" \
+        "current                  <= look_next + 18'd1;" "$root/build/core/claims/claims_hot"
+    plant_one read_ahead engine.v "cancel_follow = follow_requested && (hit_skip || entry_found);" \
+        "cancel_follow = 1'b0;" "$root/build/core/claims/claims_hot"
+    plant_one binding_order engine.v "walk_response = rsp_valid && drain_kind == READ_WALK;" \
+        "walk_response = rsp_valid ? drain_kind != READ_CANCEL : 1'b0;" "$root/build/core/claims/claims_hot"
     exit 0
 fi
 

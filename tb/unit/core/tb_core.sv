@@ -417,6 +417,93 @@ module tb_core;
         end
     endgenerate
 
+    // ---- Engine read checks -----------------------------------------------------------
+    // Each engine's reads are kept in request order with their addresses, so every
+    // response is known by its address. A response that the engine uses must be
+    // word 1 or word 0 of the entry its walk holds, the link word it waits for, or
+    // the binding word of the entry in its result registers. The next entry's
+    // word 1, read ahead of a hit or of a skip at a hit, must be dropped.
+    int read_checks      = 0;
+    int hit_cancels      = 0;
+    int binding_overlaps = 0;
+
+    generate
+        for (engine_index = 0; engine_index < ENGINES; engine_index = engine_index + 1) begin : g_read_check
+            bit [19:0] sent_addr [RING];
+            bit        sent_drop [RING];
+            int        sent_head = 0;
+            int        sent_tail = 0;
+
+            always @(posedge clk) begin
+                bit [19:0] addr;
+                bit        drop;
+                bit        used;
+                bit [19:0] expected;
+                if (!rst) begin
+                    // Response
+                    if (sram_rsp_valid[engine_index]) begin
+                        if (sent_head == sent_tail)
+                            $fatal(1, "engine %0d: response without a read", engine_index);
+                        addr = sent_addr[sent_head % RING];
+                        drop = sent_drop[sent_head % RING];
+                        sent_head++;
+                        used = dut.g_engine[engine_index].u_engine.word1_arrive ||
+                               dut.g_engine[engine_index].u_engine.word0_arrive ||
+                               dut.g_engine[engine_index].u_engine.link_arrive  ||
+                               dut.g_engine[engine_index].u_engine.bind_response;
+                        if (drop && used)
+                            $fatal(1, "engine %0d: read %05x cancelled at a hit was used",
+                                   engine_index, addr);
+                        expected = addr;
+                        if (dut.g_engine[engine_index].u_engine.word1_arrive)
+                            expected = {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b1};
+                        if (dut.g_engine[engine_index].u_engine.word0_arrive)
+                            expected = {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b0};
+                        if (dut.g_engine[engine_index].u_engine.link_arrive)
+                            expected = dut.g_engine[engine_index].u_engine.tail_due ?
+                                       {1'b0, dut.g_engine[engine_index].u_engine.tail, 1'b1} :
+                                       {1'b0, dut.g_engine[engine_index].u_engine.target, 1'b1};
+                        if (dut.g_engine[engine_index].u_engine.bind_response) begin
+                            expected = {2'b10, dut.g_engine[engine_index].u_engine.result_entry};
+                            if (dut.g_engine[engine_index].u_engine.state != 3'd0 &&
+                                dut.g_engine[engine_index].u_engine.state != 3'd5)
+                                binding_overlaps++;
+                        end
+                        if (used && expected != addr)
+                            $fatal(1, "engine %0d: response to %05x used as the read of %05x",
+                                   engine_index, addr, expected);
+                        if (used)
+                            read_checks++;
+                    end
+
+                    // Read ahead cancelled by a hit
+                    if ((dut.g_engine[engine_index].u_engine.entry_found ||
+                         dut.g_engine[engine_index].u_engine.hit_skip) &&
+                        dut.g_engine[engine_index].u_engine.follow_requested) begin
+                        expected = {1'b0, dut.g_engine[engine_index].u_engine.following, 1'b1};
+                        drop = 1'b0;
+                        for (int at = sent_tail - 1; at >= sent_head && !drop; at--)
+                            if (sent_addr[at % RING] == expected) begin
+                                sent_drop[at % RING] = 1'b1;
+                                drop = 1'b1;
+                            end
+                        if (!drop)
+                            $fatal(1, "engine %0d: no outstanding read of %05x to cancel",
+                                   engine_index, expected);
+                        hit_cancels++;
+                    end
+
+                    // Request
+                    if (sram_req_valid[engine_index] && sram_req_ready[engine_index]) begin
+                        sent_addr[sent_tail % RING] = sram_req_addr[engine_index*20 +: 20];
+                        sent_drop[sent_tail % RING] = 1'b0;
+                        sent_tail++;
+                    end
+                end
+            end
+        end
+    endgenerate
+
     // ---- Event sink and credits ---------------------------------------------------------
     int      events_fd;
     int      events_received = 0;
@@ -715,6 +802,9 @@ module tb_core;
         for (int kind = 0; kind < 5; kind++)
             $fdisplay(fd, "repeat_kind_%0d %0d", kind, repeat_kind[kind]);
         $fdisplay(fd, "sram_words %0d", sram_words);
+        $fdisplay(fd, "engine_read_checks %0d", read_checks);
+        $fdisplay(fd, "engine_hit_cancels %0d", hit_cancels);
+        $fdisplay(fd, "engine_binding_overlaps %0d", binding_overlaps);
         if (headers_total > 1 && last_event_ns > go_ns)
             $fdisplay(fd, "rate_headers_per_s %0d",
                       longint'(headers_total) * 64'd1000000000 / (last_event_ns - go_ns));
