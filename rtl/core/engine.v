@@ -491,7 +491,7 @@ module engine #(
     assign walk_entry         = current;
     assign walk_slot          = slot;
 
-    assign item_ready = state == STATE_IDLE && !claim_held && result_state == RESULT_EMPTY;
+    assign item_ready = state == STATE_IDLE && !claim_held;
     assign busy       = state != STATE_IDLE || result_state != RESULT_EMPTY || claim_held ||
                         outstanding != 3'd0;
 
