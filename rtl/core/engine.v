@@ -280,6 +280,7 @@ module engine #(
 
     reg                look_fresh;
     reg                look_current;
+    reg                look_follow;
     reg                look_claimed;
     reg                look_pending;
     reg                look_recent;
@@ -390,6 +391,13 @@ module engine #(
     wire check_word1  = check_clear && !word1_requested && room;
     wire check_word0  = check_clear && word1_requested && room;
 
+    // Word 0 of the next entry leaves in the cycle of the miss that moves the
+    // walk there, when its look-up is already clear. This puts the compare on
+    // the request valid, and it keeps an entry at L cycles, because word 0
+    // would otherwise wait for the compare of the entry before.
+    wire early_word0  = advance && follow_requested && look_follow && !look_fresh &&
+                        !look_claimed && !look_pending && room;
+
     // The next look-up is for the entry held in the next cycle. At a word 1
     // whose word 0 has left, that is the next pointer, which keeps the compare
     // off this path.
@@ -408,9 +416,11 @@ module engine #(
         if (rst_core) begin
             look_fresh   <= 1'b0;
             look_current <= 1'b0;
+            look_follow  <= 1'b0;
         end else begin
             look_fresh   <= start || hit_skip;
             look_current <= walking && !follow_query && !(word0_requested && word1_seen);
+            look_follow  <= walking && (follow_query || (word0_requested && word1_seen));
         end
 
     // ---- Request ------------------------------------------------------------
@@ -430,8 +440,13 @@ module engine #(
         end else begin
             case (state)
                 STATE_WALK: begin
-                    req_valid = check_word1 || check_word0;
-                    req_addr  = {1'b0, current, !word1_requested};
+                    if (word0_requested) begin
+                        req_valid = early_word0;
+                        req_addr  = {1'b0, following, 1'b0};
+                    end else begin
+                        req_valid = check_word1 || check_word0;
+                        req_addr  = {1'b0, current, !word1_requested};
+                    end
                 end
                 STATE_ISSUE0: begin
                     req_valid = need_tail && room;
@@ -535,7 +550,7 @@ module engine #(
             end else if (advance) begin
                 word1_requested  <= follow_requested;
                 word1_seen       <= 1'b0;
-                word0_requested  <= 1'b0;
+                word0_requested  <= early_word0 && req_ready;
                 follow_requested <= 1'b0;
             end
 
