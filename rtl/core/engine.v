@@ -483,19 +483,25 @@ module engine #(
 
     // A claim is registered before the sequencer sees it, which keeps the
     // compare off the claim table's write path, and the sequencer takes one
-    // claim per cycle. It is published with the result registers, whose slot
-    // the sequencer files it under. Until the sequencer takes it the entry
-    // stays pending, so younger walks wait for it as for a read.
+    // claim per cycle. The sequencer files it under result_slot, which follows
+    // the walk's slot while the result registers are empty. A hit that finds
+    // them full publishes its claim when it moves in. Until the sequencer takes
+    // the claim the entry stays pending, so younger walks wait for it as for a
+    // read.
+    wire claim_now = entry_found && mode == MODE_MATCH && entry_once &&
+                     result_state == RESULT_EMPTY;
+    wire claim_late = handover && claim_want;
+
     always @(posedge clk_core or posedge rst_core)
         if (rst_core)
             claim_held <= 1'b0;
-        else if (handover && claim_want)
+        else if (claim_now || claim_late)
             claim_held <= 1'b1;
         else if (claim_ack)
             claim_held <= 1'b0;
 
     always @(posedge clk_core)
-        if (handover && claim_want)
+        if (claim_now || claim_late)
             claim_held_next <= following;
 
     assign claim_publish      = claim_held;
@@ -679,7 +685,7 @@ module engine #(
             walk_hit    <= 1'b1;
             walk_once   <= entry_once;
             finish_bind <= mode == MODE_MATCH;
-            claim_want  <= mode == MODE_MATCH && entry_once;
+            claim_want  <= mode == MODE_MATCH && entry_once && result_state != RESULT_EMPTY;
         end
         if (entry_missed) begin
             pred        <= current;
@@ -699,9 +705,10 @@ module engine #(
         end
 
         // Result registers
+        if (handover || result_state == RESULT_EMPTY)
+            result_slot <= slot;
         if (handover) begin
             result_seq          <= seq;
-            result_slot         <= slot;
             result_hit          <= walk_hit;
             result_limit        <= walk_limit;
             result_once         <= walk_once;
