@@ -328,10 +328,31 @@ module engine #(
     // Two claims on one entry follow a walk that passed an older one. The walk
     // waits until only one is left rather than choose, because the skip must
     // follow exactly the claim whose commit covers it.
+    // The test for two or more works on groups of four, which is two LUT levels
+    // shorter than the carry chain of x & (x - 1).
+    function automatic several4(input [3:0] bits);
+        several4 = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) |
+                   (bits[2] & bits[3]);
+    endfunction
+
+    function automatic several16(input [15:0] bits);
+        reg [3:0] group_any;
+        reg [3:0] group_many;
+        integer   group;
+        begin
+            for (group = 0; group < 4; group = group + 1) begin
+                group_any[group]  = |bits[group*4 +: 4];
+                group_many[group] = several4(bits[group*4 +: 4]);
+            end
+            several16 = |group_many || several4(group_any);
+        end
+    endfunction
+
+    wire [15:0] recent_bits = {{(16-RECENT){1'b0}}, recent_hit};
     wire recent_any  = |recent_hit;
-    wire recent_many = (recent_hit & (recent_hit - {{(RECENT-1){1'b0}}, 1'b1})) != {RECENT{1'b0}};
+    wire recent_many = several16(recent_bits);
     wire live_any    = |claimed_by;
-    wire live_many   = (claimed_by & (claimed_by - 16'd1)) != 16'd0;
+    wire live_many   = several16(claimed_by);
 
     always @(posedge clk_core) begin
         look_recent          <= recent_any;
@@ -400,14 +421,19 @@ module engine #(
 
     // The next look-up is for the entry held in the next cycle. At a word 1
     // whose word 0 has left, that is the next pointer, which keeps the compare
-    // off this path.
+    // off this path. Every other choice is made from registers ahead of the
+    // data, so the SRAM word passes one select on its way to the compares.
+    reg  [17:0] query_held;
+    wire        query_raw = follow_query && !head_flag;
+
     always @(*) begin
         if (follow_query)
-            query = rsp_next;
+            query_held = head_word[17:0];
         else if (check_skip)
-            query = look_next;
+            query_held = look_next;
         else
-            query = probe;
+            query_held = probe;
+        query = query_raw ? rsp_data[17:0] : query_held;
     end
 
     // A walk's first entry, and the entry after a skip at a hit, are looked up
