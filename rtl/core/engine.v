@@ -172,22 +172,35 @@ module engine #(
     reg  [3:0]   forward_flag;
     (* ram_style = "logic" *) reg [35:0] forward_word [0:3];
 
-    // The forwarded word of the oldest read is kept in registers, so the select
-    // in front of the compares and the look-up is driven by a flip-flop.
+    // The kind and the forwarded word of the oldest read are kept in
+    // registers, so the selects in front of the compares and the look-up are
+    // driven by flip-flops.
+    reg  [1:0]   head_kind;
     reg          head_flag;
     reg  [35:0]  head_word;
 
     wire         request_fire  = req_valid && req_ready;
     wire         room          = outstanding != PLACES;
-    wire [1:0]   drain_kind    = read_kind[drain_index];
-    wire         walk_response = rsp_valid && drain_kind == READ_WALK;
-    wire         bind_response = rsp_valid && drain_kind == READ_BIND;
+    wire         walk_response = rsp_valid && head_kind == READ_WALK;
+    wire         bind_response = rsp_valid && head_kind == READ_BIND;
     wire [35:0]  read_data     = head_flag ? head_word : rsp_data;
     wire [1:0]   head_next     = rsp_valid ? drain_index + 2'd1 : drain_index;
 
     reg  [1:0]   request_kind;
     reg          cancel_word1;
     reg          cancel_follow;
+
+    // Kind of the oldest read after this cycle's request and cancels
+    reg  [1:0]   head_kind_next;
+    always @(*) begin
+        head_kind_next = read_kind[head_next];
+        if (cancel_word1 && word1_index == head_next)
+            head_kind_next = READ_CANCEL;
+        if (cancel_follow && follow_index == head_next)
+            head_kind_next = READ_CANCEL;
+        if (request_fire && fill_index == head_next)
+            head_kind_next = request_kind;
+    end
 
     always @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -196,8 +209,10 @@ module engine #(
             drain_index  <= 2'd0;
             outstanding  <= 3'd0;
             forward_flag <= 4'd0;
+            head_kind    <= READ_WALK;
             head_flag    <= 1'b0;
         end else begin
+            head_kind <= head_kind_next;
             lookup_valid <= request_fire;
             if (request_fire)
                 fill_index <= fill_index + 2'd1;
