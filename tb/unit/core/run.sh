@@ -62,8 +62,8 @@ if [ "${1:-}" = "plant" ]; then
         "current                  <= look_next + 18'd1;" "$root/build/core/claims/claims_hot"
     plant_one read_ahead engine.v "cancel_follow = follow_requested && (hit_skip || entry_found);" \
         "cancel_follow = 1'b0;" "$root/build/core/claims/claims_hot"
-    plant_one binding_order engine.v "walk_response = rsp_valid && drain_kind == READ_WALK;" \
-        "walk_response = rsp_valid ? drain_kind != READ_CANCEL : 1'b0;" "$root/build/core/claims/claims_hot"
+    plant_one binding_order engine.v "walk_response = rsp_valid && head_kind == READ_WALK;" \
+        "walk_response = rsp_valid ? head_kind != READ_CANCEL : 1'b0;" "$root/build/core/claims/claims_hot"
     exit 0
 fi
 

@@ -454,24 +454,31 @@ module tb_core;
                         if (drop && used)
                             $fatal(1, "engine %0d: read %05x cancelled at a hit was used",
                                    engine_index, addr);
-                        expected = addr;
-                        if (dut.g_engine[engine_index].u_engine.word1_arrive)
-                            expected = {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b1};
-                        if (dut.g_engine[engine_index].u_engine.word0_arrive)
-                            expected = {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b0};
-                        if (dut.g_engine[engine_index].u_engine.link_arrive)
+                        if (dut.g_engine[engine_index].u_engine.word1_arrive &&
+                            addr != {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b1})
+                            $fatal(1, "engine %0d: response to %05x used as word 1 of %05x",
+                                   engine_index, addr, dut.g_engine[engine_index].u_engine.current);
+                        if (dut.g_engine[engine_index].u_engine.word0_arrive &&
+                            addr != {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b0})
+                            $fatal(1, "engine %0d: response to %05x used as word 0 of %05x",
+                                   engine_index, addr, dut.g_engine[engine_index].u_engine.current);
+                        if (dut.g_engine[engine_index].u_engine.link_arrive) begin
                             expected = dut.g_engine[engine_index].u_engine.tail_due ?
                                        {1'b0, dut.g_engine[engine_index].u_engine.tail, 1'b1} :
                                        {1'b0, dut.g_engine[engine_index].u_engine.target, 1'b1};
+                            if (addr != expected)
+                                $fatal(1, "engine %0d: response to %05x used as the link read of %05x",
+                                       engine_index, addr, expected);
+                        end
                         if (dut.g_engine[engine_index].u_engine.bind_response) begin
                             expected = {2'b10, dut.g_engine[engine_index].u_engine.result_entry};
+                            if (addr != expected)
+                                $fatal(1, "engine %0d: response to %05x used as the binding read %05x",
+                                       engine_index, addr, expected);
                             if (dut.g_engine[engine_index].u_engine.state != 3'd0 &&
                                 dut.g_engine[engine_index].u_engine.state != 3'd5)
                                 binding_overlaps++;
                         end
-                        if (used && expected != addr)
-                            $fatal(1, "engine %0d: response to %05x used as the read of %05x",
-                                   engine_index, addr, expected);
                         if (used)
                             read_checks++;
                     end
