@@ -32,11 +32,11 @@ them.
      - Ends at
    * - match (0)
      - header with an enabled handler
-     - words 0 and 1 of every entry compared, then the binding word of a hit
+     - words 1 and 0 of every entry compared, then the binding word of a hit
      - first hit, end of list, or walk limit
    * - remove (1)
      - remove edit
-     - words 0 and 1 of every entry compared
+     - words 1 and 0 of every entry compared
      - entry number equal to the edit's entry, end of list, or walk limit
    * - link (2)
      - append, re-arm
@@ -48,7 +48,9 @@ them.
 ========
 
 The engine's ports are listed below. Every port is on ``clk_core``. The start
-bundle is shared by all engines and ``item_valid`` selects one of them.
+bundle is shared by all engines and ``item_valid`` selects one of them. The
+result ports hold a finished walk while the engine runs the next one, so
+``result_slot`` and ``walk_slot`` can differ.
 
 .. list-table:: engine ports
    :header-rows: 1
@@ -64,7 +66,8 @@ bundle is shared by all engines and ``item_valid`` selects one of them.
    * - ``item_valid``, ``item_ready``
      - in, out
      - 1, 1
-     - walk start; ``item_ready`` is high while the engine is idle
+     - walk start; ``item_ready`` is high while the engine holds no walk and
+       no claim waiting for the sequencer
    * - ``item_seq``, ``item_slot``
      - in
      - 16, 4
@@ -166,20 +169,20 @@ bundle is shared by all engines and ``item_valid`` selects one of them.
      - 1, 18, 1
      - claim on the current entry with its next pointer, held until the
        sequencer takes it
-   * - ``walk_pending``, ``walk_entry``
+   * - ``walk_pending``, ``walk_entry``, ``walk_slot``
      - out
-     - 1, 18
+     - 1, 18, 4
      - the walk has ``walk_entry`` looked up or read and not yet compared, or
-       holds a claim not yet taken
+       holds a claim not yet taken, and the walk's slot
    * - ``peer_pending``, ``peer_entry``, ``peer_slot``
      - in
      - 8, 8 x 18, 8 x 4
-     - ``walk_pending``, ``walk_entry`` and ``result_slot`` of every engine
+     - ``walk_pending``, ``walk_entry`` and ``walk_slot`` of every engine
    * - ``busy``
      - out
      - 1
-     - engine holds a walk, a result or a cancelled read, counted in the
-       statistics
+     - engine holds a walk, a result, a claim or an outstanding read, counted
+       in the statistics
 
 3. Walk
 =======
@@ -187,35 +190,73 @@ bundle is shared by all engines and ``item_valid`` selects one of them.
 A walk starts at ``item_start`` with ``item_count`` entries already compared. It
 ends at once, without a read, when the start entry is 0 (end of list) or the
 count has reached the walk limit (flag ``limit``). Otherwise the engine requests
-word 0 and word 1 of the entry in consecutive cycles, as far as ``req_ready``
-allows. Word 0 is reduced on arrival to the valid bit, the use-once bit, the
-compare of bits 23:16 under ``ignore[23:16]`` and the XOR of bits 15:0. The
-compare is completed in the cycle word 1 arrives:
+word 1 of the entry and then word 0, in consecutive cycles as far as
+``req_ready`` allows. Word 1 gives the next pointer, ``ignore[15:0]`` and the
+image that the entry passes on as a predecessor. The compare is made in the
+cycle word 0 arrives:
 
 ``hit = valid and ((match XOR entry.match) AND NOT ignore) = 0``
 
 In remove mode the compare is ``entry number = item_target`` and the entry's
-contents are not used. In the cycle word 1 arrives without a hit, the engine
-requests word 0 of the next entry, unless the next pointer is 0 or the count has
-reached the limit. The first entry of a walk, and an entry reached by a skip,
-are requested from the check state once their look-up is answered. The predecessor and its word 1 image move along with the walk,
-so a hit carries both to the sequencer. A match-mode hit then reads the binding
-word at ``0x80000 + H`` before the result is offered, so the binding that the
-binding unit uses was read before the commit (review row B4).
+contents are not used.
+
+In the cycle word 1 of an entry arrives, the engine requests word 1 of the next
+entry before the compare is known, unless the next pointer is 0 or this entry
+takes the count to the limit. Word 0 of the current entry has left by then, so
+its compare is made before the early read returns. In the cycle of a miss, word
+0 of the next entry is requested if its claim look-up (section 3.1) is already
+clear, so the compare gates that request. A hit, a remove that finds its entry
+and a skip at a hit cancel the early read, and its data is dropped on arrival. A
+walk that hits with a non-zero next pointer below the limit therefore reads one
+word more than it compares. The first entry of a walk, an entry reached by a
+skip, and an entry whose early read could not leave, are requested once their
+look-up is answered clear.
+
+The predecessor and its word 1 image move along with the walk, so a hit carries
+both to the sequencer. A finished walk moves into the result registers when they
+are free. A match-mode hit sends its binding read at ``0x80000 + H`` in the same
+cycle, and its result is offered only once the binding word has arrived, so the
+binding that the binding unit uses was read before the commit (review row B4).
+The engine takes its next walk as soon as the binding request has left and its
+claim, if any, has been taken. A walk that ends while the result registers still
+hold the previous result waits for them, so an engine never produces a result
+before its previous one is taken.
+
+Every read holds one of four places from its request to its data. A place
+records the read's kind, which is one of the following.
+
+.. list-table:: Read kinds
+   :header-rows: 1
+
+   * - Kind
+     - Read
+     - Data on arrival
+   * - walk
+     - word 1 or word 0 of a list entry, word 1 of a tail or re-armed entry
+     - used by the walk that the engine holds
+   * - cancelled
+     - an early read that a hit or a skip made useless, or a word 1 that a skip
+       made useless
+     - dropped
+   * - binding
+     - binding word of the hit in the result registers
+     - written to ``result_binding``
+
+Responses return in request order, so the binding word of a finished walk
+arrives ahead of every read of the walk that follows it. No request leaves while
+four reads are outstanding, so an engine never has more than four, against the
+16 that the SRAM controller allows per port. In steady state a walk has two
+reads of its own outstanding, and the four places also hold the binding read
+and the cancelled early read of the walk before.
 
 Every read's address is looked up in the sequencer's commit buffer in the cycle
 after the request. When the buffer holds a list write to that address that the
-SRAM controller has not yet accepted, the engine keeps the buffered word in a
-four-place queue beside its outstanding reads and uses it in place of the read
-data when that arrives. The lookup must be answered before the read data, which
-holds because the dependent read latency is several cycles.
-
-The claim look-up of section 3.1 is answered in the cycle after word 0 of the
-entry leaves, and word 1 is requested only when the answer is clear. Word 1 of
-a walk that must skip the entry or wait is not requested. A word 0 read that a
-skip cancels is counted, and its data is dropped on arrival. No more than two
-cancelled reads are outstanding, because the check state holds back the next
-read while two are, so an engine never has more than four reads outstanding.
+SRAM controller has not yet accepted, the engine keeps the buffered word in the
+read's place and uses it in place of the read data when that arrives. The
+lookup must be answered before the read data, which holds because the dependent
+read latency is several cycles. The buffered word of the oldest read is kept in
+registers, so the select in front of the compare and the look-up is driven by a
+flip-flop.
 
 The walk limit follows section 5.1 of the specification: an entry is compared
 only while fewer than ``limit`` entries have been compared, so a list of exactly
@@ -224,13 +265,15 @@ only while fewer than ``limit`` entries have been compared, so a list of exactly
 3.1 Claim look-up
 -----------------
 
-Every cycle the engine looks up the entry that it will hold in the next cycle:
-the next pointer in the cycle word 1 arrives, the claim's next pointer in the
-cycle of a skip, and otherwise its current entry. The answer is registered, so
-the check acts on registers. Claims and pending reads are taken from one
-cycle's state, and an older walk's entry stays pending until the cycle in which
-its claim is in the table, so no answer falls between the two. The first entry
-of a walk, and the entry after a skip at a hit, wait one cycle for their answer.
+Every cycle the engine looks up the entry whose answer it needs next, and the
+answer is registered, so the check acts on registers. That entry is the next
+pointer in the cycle its word 1 arrives after word 0 of the current entry has
+left, the claim's next pointer in the cycle of a skip, and otherwise the current
+entry until its word 0 has left and the next entry after that. Claims and
+pending reads are taken from one cycle's state, and an older walk's entry stays
+pending until the cycle in which its claim is in the table, so no answer falls
+between the two. The first entry of a walk, and the entry after a skip at a hit,
+wait one cycle for their answer.
 
 The answer is formed as follows, older meaning a slot between the head slot and
 the walk's own.
@@ -252,68 +295,94 @@ the walk's own.
    * - otherwise
      - clear
 
-A skip leaves the count, the predecessor and its image unchanged, sets the
-distance's bit of ``result_skip``, and moves to the claim's next pointer, which
-ends the walk without a hit when it is 0. A walk whose word 1 shows a hit on a
-use-once entry that the answer reports claimed skips it the same way in place of
-the hit. Otherwise a match-mode hit on a use-once entry registers its claim,
-which the sequencer sees from the next cycle. The sequencer takes one claim per
-cycle, so a claim can wait a few cycles for its turn, and the entry stays
-pending and the result is held until it is taken. The register keeps the
+The answer gates the word 0 request of an entry. Word 1 read early is not gated,
+and it is cancelled when the answer is a skip. A skip leaves the count, the
+predecessor and its image unchanged, sets the distance's bit of ``result_skip``,
+and moves to the claim's next pointer, which ends the walk without a hit when it
+is 0.
+
+An entry's pending state moves to the next entry in the cycle of its miss. The
+use-once hit test uses the last answer made for the entry itself, which is taken
+in the cycle before its word 1 arrives, because the look-up then moves on to the
+next pointer. A walk whose word 0 shows a hit on a use-once entry that this
+answer reports claimed skips it the same way in place of the hit. Otherwise a
+match-mode hit on a use-once entry registers its claim, which the sequencer sees
+from the next cycle and files under ``result_slot``. That port follows the
+walk's slot while the result registers are empty, and a hit that finds them full
+publishes its claim when it moves in. The sequencer takes one claim per cycle,
+so a claim can wait a few cycles for its turn, and the entry stays pending, the
+result is held and no new walk starts until it is taken. The register keeps the
 compare off the claim table's write path, which crosses into the sequencer.
 
 4. Timing
 =========
 
 Let L be the dependent SRAM read latency seen at the engine port, in core
-cycles, from the request to the data. An entry costs L + 1 cycles, because word
-1 arrives one cycle after word 0 and the next request leaves in that cycle. A
-hit costs L + 1 more for the binding word. A walk of n entries with a hit
-therefore takes about (n + 1)(L + 1) cycles plus 3 cycles of start and result
-handshake. With L = 9 (180 ns, the architecture's estimate) and 8 entries, a walk
-takes about 93 cycles, and eight engines give 50 MHz x 8 / 93 = 4.3 M
-walks/s against the 3.5 M headers/s target. The walk rate falls in proportion to
-L + 1, so the target holds up to L = 11 at 8 entries per walk when the engines
-are the only limit.
+cycles, from the request to the data. Word 1 of each entry leaves in the cycle
+word 1 of the entry before arrives, and word 0 one cycle later, so the compares
+of a walk follow one another every L cycles. The steps of a match-mode walk of n
+entries that ends in a hit are listed below, counted from the cycle the engine
+takes the walk.
+
+.. list-table:: Match walk timing
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - look-up of the first entry answered, word 1 requested
+     - 2
+   * - word 0 of the first entry requested
+     - 3
+   * - compare of entry k
+     - 3 + kL
+   * - hand-over to the result registers and binding request
+     - 4 + nL
+   * - next walk taken (the sequencer sees the engine idle one cycle late)
+     - 6 + nL
+   * - result offered to the sequencer
+     - 5 + (n + 1)L
+
+An engine is therefore held for nL + 6 cycles per walk, and the walk's item is
+in flight for (n + 1)L + 5 cycles before it can commit. With L = 9 (180 ns, the
+SRAM controller's figure) and 8 entries, a walk holds its engine for 78 cycles,
+and eight engines give 50 MHz x 8 / 78 = 5.1 M walks/s against the 3.5 M
+headers/s target. A walk that ends without a hit, a remove walk and a link walk
+hand over one cycle after their last read or compare and read no binding word.
 
 A skip costs three cycles, from the claim's appearance in the table to the
-request of the next entry's word 0, and a wait lasts until the older walk's
-claim is taken. On the hot list of the rate scenarios (specification, section
-10) each pool header then adds L + 5 cycles to the chain of walks, 13.25 cycles
-or 3.8 M pool headers/s at L = 8.25. The hot scenario sends 63% of its headers
-to the pool, so the chain allows 6.0 M headers/s and is not the limit. Walks of the same list trail one
-another by one read at every entry they share, which costs nothing where other
-lists keep the engines busy, as in the uniform scenario.
+request of word 0 of the entry that it moves to, whose compare follows L cycles
+later. A wait lasts until the older walk's claim is taken. Walks of the same
+list trail one another by one read at every entry they share, which costs
+nothing where other lists keep the engines busy, as in the uniform scenario.
 
-Engine time limits the hot scenario first. A hot header compares 7 persistent
-entries and one pool entry and reads the binding word, 9 dependent reads or
-about 86 cycles at L = 8.25 with the start and result handshake, and its re-arm
-takes one link walk of about 12 cycles for 65% of the headers. That is 94
-engine cycles per header, or 4.25 M headers/s for eight engines. The reorder
-buffer limits it next. Sixteen slots hold about 9.7 hot headers with their
-re-arms, so 3.5 M headers/s needs a header to commit within 139 cycles of its
-dispatch, and the core testbench measures 142 (100 for the walk and 42 of
-waiting for older items) on its own latency spread.
-
-The engine never has more than four reads outstanding, well below the 16 that
-the SRAM controller allows per port.
+Every header of the hot scenario (specification, section 10) compares 7
+persistent entries and takes the first live use-once entry of the pool behind
+them, and a re-arm puts that entry back at the tail. A walk that reaches the
+pool after the claim of the header before has appeared skips it in three
+cycles. A walk that reaches it earlier waits for that claim, and such walks
+chain at L + 5 cycles each, from one claim's appearance to the next, which is
+14.5 cycles or 3.4 M headers/s at the measured L = 9.5. Walks reach the pool
+that early when the dispatcher starts them in a bunch, as it does when engines
+or reorder-buffer slots come free after a stall. A waiting walk holds its engine
+and its slot, so at 40,000 headers the reorder buffer and this chain hold the
+hot scenario below 3.5 M headers/s. The figures are listed in the engine rate
+run record.
 
 5. Reset
 ========
 
 ``rst_core`` returns the engine to idle and drops its walk, its result, a claim
-not yet taken and the count of cancelled reads. The
-sequencer, the parser and the SRAM controller's core ends are reset with it, so
-no walk is left waiting for an engine. Read data still in flight for a reset
-engine is dropped by the controller, which clears its core-side response FIFOs
-on the same reset.
+not yet taken and its outstanding reads. The sequencer, the parser and the SRAM
+controller's core ends are reset with it, so no walk is left waiting for an
+engine. Read data still in flight for a reset engine is dropped by the
+controller, which clears its core-side response FIFOs on the same reset.
 
 6. Resources
 ============
 
-Out of context at 66.7 MHz (``fpga/ooc/core.sh``, seed 1, commit 0097a99, record
-``runs/claims.md``) one engine takes the figures below, against the
-architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
+Out of context at 66.7 MHz (``fpga/ooc/core.sh``, seeds 1 and 2, commit
+f213950, engine rate run record) one engine takes the figures below, against
+the architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
 
 .. list-table:: Engine resources
    :header-rows: 1
@@ -323,39 +392,58 @@ architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
      - Built
    * - LUT4 and carry cells
      - 2,600
-     - 2,260
+     - 2,333
    * - FF
      - not estimated
-     - 605
+     - 826
    * - DP16KD
      - 4
      - 0
    * - Fmax (clk_core)
      - 66.7 MHz
-     - 79.9 MHz
+     - 85.1 MHz
 
 The estimate counted the SRAM crossing FIFOs and walk contexts in block RAM. The
-crossing FIFOs are built inside the SRAM controller, and one walk per engine and
-its four forwarded words fit in registers, so the engine needs no block RAM.
-Before claims the engine took 656 LUT4 and carry cells and 502 FF at 123.5 MHz
-(``runs/ooc_core.md``). The claim look-up adds about 1,600 LUT4 per engine: 32
-compares of 18 bits (16 claims, 8 committed claims, 8 other engines) and the
-selects of the next pointer and the distance. Inside the whole core the path
-from a read response through the look-up of the next pointer misses 66.7 MHz
-(section 7).
+crossing FIFOs are built inside the SRAM controller, and one walk per engine,
+its result registers and the four places of outstanding reads fit in registers,
+so the engine needs no block RAM. The claim look-up takes about 1,600 LUT4 per
+engine: 32 compares of 18 bits (16 claims, 8 committed claims, 8 other engines)
+and the selects of the next pointer and the distance. The result registers that
+keep a finished walk beside the next one add about 220 FF. Inside the whole core
+the path from a read response through the look-up of the next pointer misses
+66.7 MHz (section 7).
 
 7. Not built and known weaknesses
 =================================
 
 * An engine holds one walk at a time. The second walk per engine of the
   architecture is not built, because the engines are not the first limit of
-  the hot scenario (section 4).
+  either rate scenario (section 4).
+* The hot scenario misses 3.5 M headers/s and reads 25 SRAM words per header
+  against the 22 of review row A5. At 40,000 headers it runs at 3.13 M
+  headers/s, against 3.31 M headers/s when the engine is held until its result
+  is taken and 3.23 M headers/s before the early reads, because with the engine
+  released its walks reach the pool in time to wait on the claim chain of
+  section 4.
+* Word 0 after a miss is gated by one look-up answer, because word 1 was read
+  early without one. An older walk that moves onto the same entry in the cycle
+  before is not seen, so both walks compare it and the sequencer repairs the
+  second claim. Walks reach an entry that close together only when an older
+  walk trails a younger one, as after a repeat.
+* The use-once hit test uses the entry's answer from the cycle before its word 1
+  arrived, one cycle older than the compare needs. An older claim that appears
+  in that cycle is likewise left to the sequencer's repair.
+* The request valid depends on the compare, through word 0 of the next entry at
+  a miss. This path into the SRAM controller has not been timed on the full
+  device.
 * A skip does not count against the walk limit, so a list with a loop of
   claims, which only illegal host edits make, can hold a walk for ever.
-* Inside the whole core out of context, the path from a read response through
-  the forwarded-word select and the claim look-up of the next pointer into the
-  registered wait flag takes 18.67 ns, so the core reaches 53.56 MHz against
-  66.7 MHz (``runs/claims.md``). The engine alone meets it at 79.9 MHz.
+* Inside the whole core out of context the claim look-up still misses
+  66.7 MHz, at 55.27 MHz on seed 1 of f213950 (engine rate run record). Its
+  path runs from the walk's control registers or the read-kind registers
+  through the query select and the claim compares into the registered answer,
+  and five sixths of it is routing. The engine alone meets the target at
+  85.1 MHz.
 * The repair paths that claims add (a skip not covered, two claims on one
   entry) are reached by the protocol model but by no case of the core or
   top-level testbench, which show no resume or repeat on the hot cases.
