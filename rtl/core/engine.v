@@ -389,8 +389,8 @@ module engine #(
 
     // The entry's own answer is kept from the last look-up made for it, because
     // the look-up moves to the next pointer when word 1 arrives, one cycle or
-    // more before the compare. A claim that appears in between is found by the
-    // sequencer as two claims on one entry.
+    // more before the compare. A claim that appears in between is left to the
+    // sequencer, which repairs the second claim on the entry.
     reg          current_claimed;
     reg  [17:0]  current_skip_next;
     reg  [3:0]   current_distance;
