@@ -439,11 +439,11 @@ the path from a read response through the look-up of the next pointer misses
 * A skip does not count against the walk limit, so a list with a loop of
   claims, which only illegal host edits make, can hold a walk for ever.
 * Inside the whole core out of context the claim look-up still misses
-  66.7 MHz, at 55.27 MHz on seed 1 of f213950 (engine rate run record). Its
-  path runs from the walk's control registers or the read-kind registers
-  through the query select and the claim compares into the registered answer,
-  and five sixths of it is routing. The engine alone meets the target at
-  85.1 MHz.
+  66.7 MHz, at 55.27 MHz on seed 1 of f213950 against 52.30 MHz on e326951
+  (engine rate run record). Its path runs from the walk's control registers or
+  the read-kind registers through the query select and the claim compares into
+  the registered answer, and five sixths of it is routing. The engine alone
+  meets the target at 85.1 MHz.
 * The repair paths that claims add (a skip not covered, two claims on one
   entry) are reached by the protocol model but by no case of the core or
   top-level testbench, which show no resume or repeat on the hot cases.

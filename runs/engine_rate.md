@@ -105,11 +105,15 @@ carry cells that nextpnr reports.
 | engine | b23085c | 1, 2 | 2,432 | 824 | 0 | 79.38, 78.38 MHz |
 | engine | f213950 | 1, 2 | 2,333 | 826 | 0 | 85.17, 85.14 MHz |
 | matcher_core | 0097a99 (claims record) | 1 | 39,844 | 16,968 | 32 | 53.56 MHz |
+| matcher_core | e326951 | 1 | 39,938 | 16,968 | 32 | 52.30 MHz |
 | matcher_core | b23085c | 1 | 39,599 | 18,584 | 32 | 56.58 MHz |
 | matcher_core | b23085c | 2 | 39,599 | 18,584 | 32 | 55.78 MHz |
 | matcher_core | f213950 | 1 | 39,635 | 18,600 | 32 | 55.27 MHz |
 
-The whole core still misses 66.7 MHz. On b23085c both seeds started the path
+The whole core still misses 66.7 MHz. On e326951 seed 1 the path ran from a
+read response's valid flag through the read select and the claim compares into
+`look_claimed`, 19.12 ns with 3.11 ns logic and 16.01 ns routing. On b23085c
+both seeds started the path
 at the read-kind registers of the outstanding-read queue and went through the
 query select and the claim compares into `look_claimed` (3.28 ns logic and
 14.40 ns routing on seed 1). f213950 holds the oldest read's kind in a
@@ -123,9 +127,11 @@ test into the same query select:
     Info: 3.10 ns logic, 15.00 ns routing
 
 Routing is five sixths of every one of these paths, because the query drives
-32 compares of 18 bits. Within one seed the figures move by about 1 MHz, so the
-changes of this record are worth about 2 to 3 MHz on the core against 0097a99.
-The full-device path from the SRAM response FIFO was not placed and routed.
+32 compares of 18 bits. On seed 1 the core went from 52.30 MHz on e326951 to
+56.58 MHz on b23085c and 55.27 MHz on f213950, so the register that f213950
+adds did not help the core on that seed. The two seeds of b23085c differ by
+0.8 MHz. Seed 2 of f213950 was still routing when this record was written, and
+the full-device path from the SRAM response FIFO was not placed and routed.
 
 ## Checks
 
