@@ -104,7 +104,7 @@ carry cells that nextpnr reports.
 | engine | e326951 | 1 | 2,320 | 605 | 0 | 77.12 MHz |
 | engine | b23085c | 1, 2 | 2,432 | 824 | 0 | 79.38, 78.38 MHz |
 | engine | f213950 | 1, 2 | 2,333 | 826 | 0 | 85.17, 85.14 MHz |
-| matcher_core | 0097a99 (claims record) | 1 | 39,844 | 16,968 | 32 | 53.56 MHz |
+| matcher_core | 0097a99 (claims run record) | 1 | 39,844 | 16,968 | 32 | 53.56 MHz |
 | matcher_core | e326951 | 1 | 39,938 | 16,968 | 32 | 52.30 MHz |
 | matcher_core | b23085c | 1 | 39,599 | 18,584 | 32 | 56.58 MHz |
 | matcher_core | b23085c | 2 | 39,599 | 18,584 | 32 | 55.78 MHz |
@@ -113,10 +113,9 @@ carry cells that nextpnr reports.
 The whole core still misses 66.7 MHz. On e326951 seed 1 the path ran from a
 read response's valid flag through the read select and the claim compares into
 `look_claimed`, 19.12 ns with 3.11 ns logic and 16.01 ns routing. On b23085c
-both seeds started the path
-at the read-kind registers of the outstanding-read queue and went through the
-query select and the claim compares into `look_claimed` (3.28 ns logic and
-14.40 ns routing on seed 1). f213950 holds the oldest read's kind in a
+both seeds started the path at the read-kind registers of the outstanding-read
+queue and went through the query select and the claim compares into
+`look_claimed` (3.28 ns logic and 14.40 ns routing on seed 1). f213950 holds the oldest read's kind in a
 register, which gave the engine alone 85 MHz instead of 79 MHz, but the core on
 seed 1 then failed on a path from the walk's control registers through the skip
 test into the same query select:
