@@ -129,7 +129,7 @@ Routing is five sixths of every one of these paths, because the query drives
 32 compares of 18 bits. On seed 1 the core went from 52.30 MHz on e326951 to
 56.58 MHz on b23085c and 55.27 MHz on f213950, so the register that f213950
 adds did not help the core on that seed. The two seeds of b23085c differ by
-0.8 MHz. Seed 2 of f213950 was still routing when this record was written, and
+0.8 MHz. Seed 2 of f213950 was stopped after 50 minutes of routing, unfinished, and
 the full-device path from the SRAM response FIFO was not placed and routed.
 
 ## Checks
