@@ -553,7 +553,9 @@ module engine #(
     assign walk_entry         = current;
     assign walk_slot          = slot;
 
-    assign item_ready = state == STATE_IDLE && !claim_held;
+    // A new walk waits until the result is taken. Starting it during the binding
+    // read brought hot walks onto one another's claims and lowered that rate.
+    assign item_ready = state == STATE_IDLE && !claim_held && result_state == RESULT_EMPTY;
     assign busy       = state != STATE_IDLE || result_state != RESULT_EMPTY || claim_held ||
                         outstanding != 3'd0;
 
