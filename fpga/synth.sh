@@ -23,3 +23,45 @@ if grep -E "multiple conflicting drivers|Latch inferred|Drivers conflicting|is u
     echo "synth: design faults in build/synth/yosys.log" >&2
     exit 1
 fi
+
+# ---- SRAM arbiter depth -------------------------------------------------------
+# ABC maps the whole design against the depth of its slowest path, so logic
+# that it can restructure drifts deeper. The arbiter is built from kept levels
+# to stay five LUTs deep at 125 MHz, and this checks that they held.
+yosys -q -p "
+    read_json build/synth/dm_top.json
+    setattr -mod -unset keep_hierarchy
+    flatten
+    write_json build/synth/flat.json
+"
+python3 - build/synth/flat.json <<'PYTHON'
+import json, sys
+LIMIT = 5
+cells = json.load(open(sys.argv[1]))["modules"]["dm_top"]["cells"]
+driver = {}
+for name, cell in cells.items():
+    for port, bits in cell["connections"].items():
+        if cell["port_directions"].get(port) == "output":
+            for bit in bits:
+                driver[bit] = name
+# A carry chain counts one level, however long.
+depths = {}
+def depth(bit):
+    name = driver.get(bit)
+    if name is None or cells[name]["type"] not in ("LUT4", "CCU2C"):
+        return 0
+    if name not in depths:
+        depths[name] = 0
+        levels = [depth(b) + (pin != "CIN") for pin, bits in cells[name]["connections"].items()
+                  if cells[name]["port_directions"][pin] == "input" for b in bits if isinstance(b, int)]
+        depths[name] = max(levels, default=1)
+    return depths[name]
+flops = [(depth(cell["connections"]["DI"][0]), name) for name, cell in cells.items()
+         if cell["type"] == "TRELLIS_FF" and driver.get(cell["connections"]["DI"][0], "").startswith("u_sram.arbiter.")]
+if not flops:
+    sys.exit("synth: no SRAM arbiter flops found in the netlist")
+deepest, name = max(flops)
+print(f"SRAM arbiter: {len(flops)} flops, deepest {deepest} LUT levels ({name})")
+if deepest > LIMIT:
+    sys.exit(f"synth: SRAM arbiter {deepest} LUT levels deep, limit {LIMIT}")
+PYTHON

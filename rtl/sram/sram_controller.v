@@ -124,7 +124,9 @@ module sram_controller (
     wire [PORTS-1:0]   available;
     wire [PORTS-1:0]   consumed;
     wire [SOURCES-1:0] taken;
-    wire [SOURCES-1:0] expected;
+    wire [SOURCES-1:0] base;
+    wire [SOURCES-1:0] extra;
+    wire [SOURCES-1:0] block;
     wire [SOURCES-1:0] read_ready;
     wire [SOURCES-1:0] write_ready;
 
@@ -148,28 +150,21 @@ module sram_controller (
     wire        queue_head_valid;
     wire [19:0] queue_head_addr;
     wire [35:0] queue_head_data;
-    wire        queue_next_valid;
+    wire        queue_several;
+    wire        queue_single;
     wire        queue_urgent;
     wire        queue_empty;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : source
-            // Expected ignores the hold, because a held cycle keeps its grant.
             if (p == LIST_PORT) begin : list
-                wire leaves    = (grant[p] && available[p]) || list_load;
-                wire next_read = (head_valid[p] && !leaves) ? !list_is_write :
-                                 spare_valid[p]             ? !spare_word[p][56] :
-                                                              arrive_valid[p] && !arrive_word[p][56];
-
                 assign available[p]   = head_valid[p] && !list_is_write;
                 assign consumed[p]    = (grant[p] && available[p] && !hold) || list_load;
-                assign expected[p]    = next_read;
                 assign read_ready[p]  = available[p];
                 assign write_ready[p] = 1'b0;
             end else begin : plain
                 assign available[p]   = head_valid[p];
                 assign consumed[p]    = grant[p] && available[p] && !hold;
-                assign expected[p]    = spare_valid[p] || arrive_valid[p] || (head_valid[p] && !grant[p]);
                 assign read_ready[p]  = head_valid[p] && !head_word[p][56];
                 assign write_ready[p] = head_valid[p] && head_word[p][56];
             end
@@ -223,21 +218,41 @@ module sram_controller (
     endgenerate
 
     assign taken[QUEUE]       = grant[QUEUE] && queue_head_valid && !hold;
-    assign expected[QUEUE]    = queue_next_valid;
     assign read_ready[QUEUE]  = 1'b0;
     assign write_ready[QUEUE] = queue_head_valid;
+
+    // ---- Candidates --------------------------------------------------------
+    sram_candidates #(
+        .PORTS          (PORTS),
+        .LIST_PORT      (LIST_PORT)
+    ) candidates (
+        .head_valid     (head_valid),
+        .spare_valid    (spare_valid),
+        .arrive_valid   (arrive_valid),
+        .list_write     ({head_word[LIST_PORT][56], spare_word[LIST_PORT][56], arrive_word[LIST_PORT][56]}),
+        .grant          (grant),
+        .hold           (hold),
+        .queue_in_ready (queue_in_ready),
+        .queue_several  (queue_several),
+        .queue_single   (queue_single),
+        .base           (base),
+        .extra          (extra),
+        .block          (block)
+    );
 
     // ---- Arbiter -----------------------------------------------------------
     // The queue goes ahead of every port once it is half full.
     sram_arbiter #(
-        .SOURCES   (SOURCES)
+        .SOURCES (SOURCES)
     ) arbiter (
-        .clk       (clk_sram),
-        .rst       (rst_sram),
-        .candidate (expected),
-        .urgent    ({queue_urgent, {PORTS{1'b0}}}),
-        .hold      (hold),
-        .grant     (grant)
+        .clk     (clk_sram),
+        .rst     (rst_sram),
+        .base    (base),
+        .extra   (extra),
+        .block   (block),
+        .urgent  (queue_urgent),
+        .hold    (hold),
+        .grant   (grant)
     );
 
     // ---- Request multiplexer -----------------------------------------------
@@ -306,7 +321,8 @@ module sram_controller (
         .head_addr       (queue_head_addr),
         .head_data       (queue_head_data),
         .head_pop        (taken[QUEUE]),
-        .next_valid      (queue_next_valid),
+        .several         (queue_several),
+        .single          (queue_single),
         .urgent          (queue_urgent),
         .lookup_valid    (lookup_valid),
         .lookup_addr     (lookup_addr),
@@ -441,3 +457,62 @@ module sram_controller (
         end
 
 endmodule
+
+// ---- Arbiter candidates -------------------------------------------------------
+// A source is expected to hold a request in the next cycle when base is set,
+// or extra without block. This ignores the hold, because a held cycle keeps its
+// grant. Each term is one LUT from flops, and the level is kept so that
+// synthesis of the whole design cannot fold it into the head queue logic.
+// It sits in this file with its only user, so the file lists need no entry.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module sram_candidates #(
+    parameter PORTS     = 10,
+    parameter LIST_PORT = 8
+) (
+    input  [PORTS-1:0]      head_valid,
+    input  [PORTS-1:0]      spare_valid,
+    input  [PORTS-1:0]      arrive_valid,
+    input  [2:0]            list_write,
+    input  [PORTS:0]        grant,
+    input                   hold,
+    input                   queue_in_ready,
+    input                   queue_several,
+    input                   queue_single,
+    output [PORTS:0]        base,
+    output [PORTS:0]        extra,
+    output [PORTS:0]        block
+);
+
+    wire head_write   = list_write[2];
+    wire spare_write  = list_write[1];
+    wire arrive_write = list_write[0];
+
+    genvar port;
+    generate
+        for (port = 0; port < PORTS; port = port + 1) begin : ports
+            // For port 8, base is a read at the head that stays, block a write
+            // at the head that stays, and extra a read behind the head.
+            if (port == LIST_PORT) begin : list
+                assign base[port]  = head_valid[port] && !head_write && !grant[port];
+                assign extra[port] = spare_valid[port] ? !spare_write : arrive_valid[port] && !arrive_write;
+                assign block[port] = head_valid[port] && head_write && !(queue_in_ready && !hold);
+            end else begin : plain
+                assign base[port]  = spare_valid[port] || arrive_valid[port] || (head_valid[port] && !grant[port]);
+                assign extra[port] = 1'b0;
+                assign block[port] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // The write queue keeps a head when it holds two writes or more, or one
+    // that does not leave, and gains one when a port 8 write enters.
+    wire queue_held     = queue_several || (queue_single && !(grant[PORTS] && !hold));
+    wire queue_arriving = head_valid[LIST_PORT] && head_write && queue_in_ready && !hold;
+
+    assign base[PORTS]  = queue_held;
+    assign extra[PORTS] = queue_arriving;
+    assign block[PORTS] = 1'b0;
+
+endmodule
+/* verilator lint_on DECLFILENAME */

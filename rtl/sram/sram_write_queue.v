@@ -18,8 +18,9 @@ module sram_write_queue #(
     output [19:0]               head_addr,
     output [35:0]               head_data,
     input                       head_pop,
-    output                      next_valid,
-    output                      urgent,
+    output reg                  several,
+    output reg                  single,
+    output reg                  urgent,
 
     input                       lookup_valid,
     input  [19:0]               lookup_addr,
@@ -46,28 +47,37 @@ module sram_write_queue #(
     // free until one cycle later, which keeps a matched entry intact until the
     // read lookup takes its data two cycles after the compare, and leaves room
     // independent of the pop.
+    // The fill flags for the arbiter are registered from the next count,
+    // because the arbiter's candidate term must be one LUT from flops.
     reg                   room;
     reg  [PTR-1:0]        count;
     wire [DEPTH_LOG2-1:0] head_slot = head[DEPTH_LOG2-1:0];
     wire [DEPTH_LOG2-1:0] tail_slot = tail[DEPTH_LOG2-1:0];
     wire                  push      = in_valid && room;
     wire [PTR-1:0]        filled    = count + {{(PTR-1){1'b0}}, push};
+    wire [PTR-1:0]        remaining = filled - {{(PTR-1){1'b0}}, head_pop};
 
     assign in_ready = room;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            head  <= {PTR{1'b0}};
-            tail  <= {PTR{1'b0}};
-            count <= {PTR{1'b0}};
-            room  <= 1'b1;
+            head    <= {PTR{1'b0}};
+            tail    <= {PTR{1'b0}};
+            count   <= {PTR{1'b0}};
+            room    <= 1'b1;
+            several <= 1'b0;
+            single  <= 1'b0;
+            urgent  <= 1'b0;
         end else begin
             if (head_pop)
                 head <= head + 1'b1;
             if (push)
                 tail <= tail + 1'b1;
-            count <= filled - {{(PTR-1){1'b0}}, head_pop};
-            room  <= filled < DEPTH;
+            count   <= remaining;
+            room    <= filled < DEPTH;
+            several <= remaining > 1;
+            single  <= remaining == 1;
+            urgent  <= remaining >= DEPTH / 2;
         end
 
     genvar slot;
@@ -114,8 +124,6 @@ module sram_write_queue #(
     assign head_addr  = head_addr_mux;
     assign head_data  = head_data_mux;
 
-    assign next_valid = (count > 1) || (count == 1 && !head_pop) || push;
-    assign urgent     = count >= (DEPTH / 2);
     assign empty      = count == 0;
 
     // ---- Read lookup -------------------------------------------------------

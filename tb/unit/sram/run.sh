@@ -55,7 +55,9 @@ done
 # ---- Planted bugs ----------------------------------------------------------
 # Each edit must make seed 1 fail with its own message: forwarding from the
 # write queue cut, so a read that races a counted port 8 write returns stale
-# data, and the turnaround removed, so read data follows write data on the bus.
+# data, the turnaround removed, so read data follows write data on the bus,
+# and the write queue's single-entry flag stuck low, so the arbiter misses a
+# queue candidate.
 planted() {
     local name=$1 edit=$2 file=$3 expect=$4
     local mutant=build/sram/mutant_$name
@@ -82,6 +84,28 @@ planted() {
 planted forwarding "s/tag3_hit  <= queue_hit;/tag3_hit  <= 1'b0;/" sram_pins.v "stale version"
 planted turnaround "s/turnaround <= slot_write \&\& issue_read;/turnaround <= 1'b0;/" sram_pins.v \
     "bus contention"
+planted queue_flag "s/single  <= remaining == 1;/single  <= 1'b0;/" sram_write_queue.v "arbiter candidates"
+
+# ---- Arbiter equivalence -------------------------------------------------------
+# The kept-level arbiter must equal the flat reference in every state, and a
+# choice that ignores the masked candidates must fail the proof.
+bash tb/unit/sram/arbiter_equiv.sh || status=1
+
+mutant=build/sram/mutant_arbiter
+mkdir -p "$mutant"
+sed 's/(win_any \& {SOURCES{!any_masked}})/win_any/' rtl/sram/sram_arbiter.v > "$mutant/sram_arbiter.v"
+if cmp -s rtl/sram/sram_arbiter.v "$mutant/sram_arbiter.v"; then
+    echo "planted bug arbiter: the edit did not apply"
+    status=1
+elif bash tb/unit/sram/arbiter_equiv.sh "$mutant/sram_arbiter.v" > "$mutant/equiv.log" 2>&1; then
+    echo "planted bug arbiter NOT caught"
+    status=1
+elif grep -q "unproven" "$mutant/equiv.log"; then
+    echo "planted bug arbiter caught: $(grep -m 1 "unproven" "$mutant/equiv.log" | sed 's/^ *//')"
+else
+    echo "planted bug arbiter failed without unproven cells, see $mutant/equiv.log"
+    status=1
+fi
 
 # ---- I/O cell views ----------------------------------------------------------
 # The pads run once on their ECP5 views, with the forwarded clock through

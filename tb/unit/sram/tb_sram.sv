@@ -800,15 +800,44 @@ module tb_sram;
         if (queue_hold_left > 0) begin
             queue_hold_left = queue_hold_left - 1;
             if (queue_hold_left == 0) begin
-                release dut.queue_next_valid;
+                release dut.candidates.queue_held;
+                release dut.candidates.queue_arriving;
                 release dut.queue_urgent;
             end
         end else if (mode == MODE_RANDOM && pick(400) == 0) begin
             queue_hold_left = 20 + pick(300);
             queue_holds     = queue_holds + 1;
-            force dut.queue_next_valid = 1'b0;
-            force dut.queue_urgent     = 1'b0;
+            force dut.candidates.queue_held     = 1'b0;
+            force dut.candidates.queue_arriving = 1'b0;
+            force dut.queue_urgent   = 1'b0;
         end
+    end
+
+    // ---- Arbiter candidates ------------------------------------------------
+    // The arbiter takes each candidate as base, extra and block terms, and the
+    // write queue's fill flags are registered. Their sum must equal the
+    // candidate as first written, from the head queues and the queue count.
+    // They are sampled at the falling edge, after the stall force has settled.
+    reg [10:0] first_candidate;
+    integer    source;
+
+    always @(negedge clk_sram) begin
+        for (source = 0; source < 10; source = source + 1)
+            first_candidate[source] = dut.spare_valid[source] || dut.arrive_valid[source] ||
+                                      (dut.head_valid[source] && !dut.grant[source]);
+        first_candidate[8] = (dut.head_valid[8] && !((dut.grant[8] && dut.available[8]) || dut.list_load)) ?
+                                 !dut.list_is_write :
+                             dut.spare_valid[8] ? !dut.spare_word[8][56] :
+                                                  dut.arrive_valid[8] && !dut.arrive_word[8][56];
+        first_candidate[10] = dut.write_queue.count > 1 ||
+                              (dut.write_queue.count == 1 && !dut.write_queue.head_pop) ||
+                              dut.write_queue.push;
+        if (queue_hold_left > 0)
+            first_candidate[10] = 1'b0;
+        if (!rst_sram && dut.arbiter.candidate !== first_candidate)
+            fail($sformatf("arbiter candidates %03h differ from %03h", dut.arbiter.candidate, first_candidate));
+        if (!rst_sram && queue_hold_left == 0 && dut.queue_urgent !== (dut.write_queue.count >= 2))
+            fail("registered urgent flag differs from the queue count");
     end
 
     // ---- Time limit --------------------------------------------------------
