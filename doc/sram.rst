@@ -24,12 +24,12 @@ done as soon as the queue has taken it. The parts are listed below.
      - Function
    * - ``sram_controller``
      - core, sram
-     - port FIFOs, arrival registers and head queues, request multiplexer,
-       accepted-write count, idle
+     - port FIFOs, arrival registers and head queues, arbiter candidates,
+       request multiplexer, accepted-write count, idle
    * - ``sram_arbiter``
      - sram
-     - round-robin choice among ten ports and the write queue, held during a
-       turnaround
+     - round-robin choice among ten ports and the write queue in four kept
+       LUT levels, held during a turnaround
    * - ``sram_write_queue``
      - sram
      - four pending port 8 writes, read lookup
@@ -160,6 +160,33 @@ word, or when its head word is not granted now. The granted head word goes
 into the slot register in the next cycle and to the pins one cycle after that.
 The write queue is the eleventh source. Once it holds two or more writes it
 goes ahead of every port.
+
+Each source reaches the arbiter as three terms (``base``, ``extra`` and
+``block``), each one LUT from flops, and is a candidate when base is set, or
+extra without block. The terms are listed below. The write queue registers its
+fill flags (two writes or more, one write) from its next count for them.
+
+.. list-table:: Candidate terms
+   :header-rows: 1
+
+   * - Source
+     - ``base``
+     - ``extra``
+     - ``block``
+   * - ports 0 to 7 and 9
+     - spare place or second arrival register holds a word, or head word not
+       granted
+     - 0
+     - 0
+   * - port 8
+     - read at the head, not granted
+     - read in the spare place, or in the second arrival register when the
+       spare place is empty
+     - write at the head that the write queue does not take in this cycle
+   * - write queue
+     - two writes or more, or one that is not granted
+     - port 8 write entering in this cycle
+     - 0
 
 Port 8 writes do not take part in arbitration. A port 8 write at the head of
 its queue moves into the write queue if the write queue has room and no read
@@ -475,28 +502,28 @@ cells. The results of seeds 1 to 4 are listed below.
      - Seed 4
    * - ``clk_sram``
      - 166.0 MHz
-     - 181.62 MHz
-     - 168.89 MHz
-     - 168.58 MHz
-     - 170.77 MHz
+     - 177.56 MHz
+     - 179.37 MHz
+     - 174.00 MHz
+     - 186.36 MHz
    * - ``clk_core``
      - 66.7 MHz
-     - 138.64 MHz
-     - 149.28 MHz
-     - 152.14 MHz
-     - 143.64 MHz
+     - 144.05 MHz
+     - 149.34 MHz
+     - 140.02 MHz
+     - 133.99 MHz
 
 Every seed meets both targets, and the unit meets 125 MHz with at least
-2.07 ns of slack. Every seed ends on the arbiter's choice, six LUT levels from
-a head queue flag or the grant into the grant (5.51 ns to 5.93 ns, three
-quarters of it routing). The figures and paths are kept in the out-of-context
-run record of the SRAM controller.
+2.25 ns of slack. Seeds 1 to 3 end on the arbiter, five LUT levels from a
+head queue flag or the grant into the grant or the round-robin pointer
+(5.57 ns to 5.75 ns, three quarters of it routing), and seed 4 on the write
+queue's newest-match pick (5.37 ns). The figures are those of commit 42e0ebf,
+and they and the paths are kept in the out-of-context run record of the SRAM
+controller.
 
-A full route of the whole design on seed 3 reached 110.57 MHz on ``clk_sram``
-against 125 MHz (105.09 MHz before). Its worst path stays beside the arbiter,
-but synthesis of the whole design maps the choice twelve LUTs deep, against
-six in the unit alone. The figures are kept in the run record of that full
-route.
+In the whole design the arbiter is five LUT levels deep as in the unit alone
+(section 4.5). The placement estimates and the full route of the whole design
+are kept in the run record of the SRAM timing on the full device.
 
 4.4 Placement
 -------------
@@ -581,6 +608,49 @@ is covered by the second arrival register's own cycle. The slot register and
 the stages toward the pins have a full cycle each from flop to flop and are
 left free, as are the pad registers. No full route was run with these boxes.
 
+4.5 Arbiter depth
+-----------------
+
+The grant is five LUT levels from flops. The candidate terms of section 3.1
+and the four steps of the choice are each a kept module in which every output
+is a function of at most four inputs, so each level maps to one LUT4 wherever
+the unit is synthesized. The levels are listed below.
+
+.. list-table:: Arbiter levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Outputs
+   * - 1
+     - ``sram_candidates``
+     - ``base``, ``extra`` and ``block`` of every source
+   * - 2
+     - ``sram_arbiter_request``
+     - candidates, candidates after the source granted last (masked), urgent
+       write queue
+   * - 3
+     - ``sram_arbiter_group``
+     - first set bit, bits set below and any bit set, of both vectors within
+       each group of four sources
+   * - 4
+     - ``sram_arbiter_rank``
+     - first set bit and bits set below across the groups, any masked
+       candidate
+   * - 5
+     - ``sram_arbiter_pick``
+     - one-hot choice and round-robin pointer
+
+The levels are kept because ABC maps the whole design against one delay
+target, the depth of its slowest path, and trades depth for area on every
+shallower path up to that depth. In the whole-design netlist of commit
+e326951 the choice was 12 and 13 LUT levels deep, against 6 in the unit alone,
+while the slowest path of the design (an engine's claim look-up at 50 MHz) was
+15. ``fpga/synth.sh`` fails when a flop of the arbiter is more than five LUT
+levels from a flop in the whole-design netlist, a carry chain counting as one
+level. The kept levels are proved equal to the flat prefix form of the choice
+(section 6).
+
 5. Resets
 =========
 
@@ -654,12 +724,21 @@ because the controller's release comes several ns after that edge (section
 model returns the word ``BAD_BAD_BAD`` for a read right behind a write to the
 same address, and the testbench fails if that happens at all, since the
 turnaround rules it out. It also asserts in every cycle that the registered
-turnaround flag equals a read in the slot behind a write on the pins.
+turnaround flag equals a read in the slot behind a write on the pins, and that
+the arbiter's candidates equal the first form of section 3.1, computed from the
+head queues and the write queue count.
+
+``tb/unit/sram/arbiter_equiv.sh`` proves the kept-level arbiter equal to a flat
+reference (``tb/unit/sram/arbiter_reference.v``), in which every source's
+choice is a prefix over all sources below it. Yosys matches the grant and the
+round-robin pointer of the two by name and proves all 22 register bits equal
+by induction (``equiv_induct``), from any state in which the two agree.
 
 ``tb/unit/sram/run.sh`` lints both views, runs three seeds in Verilator and a
 shorter one in Icarus, one more with the ECP5 views of the pad cells and the
-forwarded clock, two planted bugs and two phases outside the window of
-section 4.2. The results of seed 1 are listed below.
+forwarded clock, three planted bugs, the equivalence proof with one planted
+fault, and two phases outside the window of section 4.2. The results of seed 1
+are listed below.
 
 .. list-table:: Results, seed 1
    :header-rows: 1
@@ -699,6 +778,9 @@ reports bus contention at the first read behind a write (0.38 us into seed
 turnaround was added, reported contention first at 0.36 us and 22,750 times
 in seed 1, and 339 reads right behind a write to their address, while its
 mixed saturation issued 1.00 access per cycle against 0.80 now. With the
+write queue's one-write flag held low, the candidate check fails at 0.31 us
+into seed 1, and with the masked winners ignored in the last arbiter level,
+10 of the 22 register bits are left unproven. With the
 shifted clock moved to 7.0 ns, so that read data arrives after the capture
 edge, or to 2.5 ns, so that the next change comes before it, the testbench
 fails on the first read.
@@ -714,7 +796,7 @@ a latency that depends on such a tie shows only in the top-level cases
 7. Resources
 ============
 
-The unit alone uses 3,213 LUT4 (including carry logic), 4,659 flip-flops, 30
+The unit alone uses 3,239 LUT4 (including carry logic), 4,663 flip-flops, 30
 DP16KD and 59 SIOLOGIC against an estimate of 2,000 LUTs and 2 block RAMs.
 Every block RAM and about 1,400 LUTs belong to the twenty crossing FIFOs
 (about 50 LUT4 and 9 CCU2C each, synthesized alone with the read count left
@@ -732,7 +814,5 @@ The following are not built.
   read-to-write overlap of section 4.2 (1.01 ns at the worst corner).
 - A floorplan region of its own for the controller's arbiter and head
   queues (section 4.4).
-- An arbiter choice built from kept levels, which the full design needs to
-  keep it at six LUTs and meet 125 MHz (section 4.3).
 - A check that a requester keeps within 16 outstanding reads.
 - Bursts: ADV/LD is held low and every access is a single word.

@@ -8,8 +8,11 @@ views and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 and 50 MHz). The SRAM pins take their sites from `fpga/pins.lpf`
 (`--lpf-allow-unconstrained` leaves the other block ports open), because the
 pad flops pack into the I/O cells only on placed pins. The four seeds of each
-step ran side by side (yosys 0.69, nextpnr-ecp5 0.11.1). The final figures are
-those of the RTL of commit 6713513, the earlier ones those of commit bbf8714.
+step ran side by side, those of the last step two at a time (yosys 0.69,
+nextpnr-ecp5 0.11.1). The figures of the
+registered request view are those of the RTL of commit 6713513, the earlier
+ones those of commit bbf8714, and the last step, the arbiter in kept levels,
+is commit 42e0ebf.
 
 ## Result
 
@@ -62,7 +65,8 @@ pin flags) it led the slowest paths. The steps are listed below.
 | second arrival register, request multiplexer in kept pairs | 182.78 | 185.08 | 169.35 | 185.08 |
 | third fanout stage taken out again | 164.96 | 164.39 | 181.03 | 149.01 |
 | second arrival register loads whenever free, lookup flag beside the compare | 182.95 | 174.49 | 180.67 | 161.37 |
-| first arrival register moves only into room free before the pop (final) | 181.62 | 168.89 | 168.58 | 170.77 |
+| first arrival register moves only into room free before the pop (6713513) | 181.62 | 168.89 | 168.58 | 170.77 |
+| arbiter candidates and choice in kept LUT levels (42e0ebf) | 177.56 | 179.37 | 174.00 | 186.36 |
 
 In the first step the room flag was a gate of the head state, the grant and
 the turnaround, and its path ran through the FIFO's read enable into the read
@@ -83,7 +87,31 @@ the pop and seed 4 missed on it again (6.20 ns). The second arrival register
 now takes a word only into room that was free before the cycle's pop, so its
 enable is one gate from flops.
 
-## Remaining paths
+## Kept arbiter levels
+
+The arbiter was rebuilt from kept levels for the whole design (SRAM controller
+datasheet, section 4.5), where synthesis had mapped its choice 12 and 13 LUTs
+deep. Out of context it is now five LUT levels from flops, against six, and
+the lowest seed rose from 168.58 MHz to 174.00 MHz. `clk_core` met on every seed
+(144.05, 149.34, 140.02 and 133.99 MHz). The unit uses 3,239 TRELLIS_COMB
+(26 more, because the kept levels share no logic), 4,663 TRELLIS_FF (the write
+queue's registered fill flags), 30 DP16KD and 59 SIOLOGIC.
+
+Seeds 1 to 3 end on the arbiter, five LUT levels at 5.57 ns to 5.75 ns, and
+seed 4 on the write queue's newest-match pick (5.37 ns). Seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source head_valid_TRELLIS_FF_Q_8.Q
+Info:      logic  0.18  1.63 Source candidates.base_LUT4_Z_1.F
+Info:      logic  0.18  2.27 Source arbiter.request_level.masked_LUT4_Z_2.F
+Info:      logic  0.18  3.46 Source arbiter.group_level.group_masked_LUT4_Z_2.F
+Info:      logic  0.18  4.60 Source arbiter.rank_level.before_masked_LUT4_Z_4.F
+Info:      logic  0.18  5.63 Source arbiter.pick_level.after_LUT4_Z_4.F
+Info:      setup  0.00  5.75 Source arbiter.after_last_TRELLIS_FF_Q_7.DI
+Info: 1.29 ns logic, 4.45 ns routing
+```
+
+## Remaining paths of commit 6713513
 
 Every seed meets the real 125 MHz with at least 2.07 ns of slack. All four
 seeds end on the arbiter's choice, six LUT levels from a head queue flag or
