@@ -13,7 +13,9 @@ with other runs (load 13 to 16 on 15 cores).
 `bash fpga/synth.sh` was run on commit e326951 (the SRAM RTL of fe79d39), the
 netlist flattened in yosys, and the LUT depth from a flop into every flop of
 the arbiter counted, a carry chain counting one level. The same count was made
-on the unit netlist of `fpga/ooc/sram.sh`.
+on the unit netlist of `fpga/ooc/sram.sh`. The count that `fpga/synth.sh` now
+makes is the same, and the path listings below come from a longer version of
+it in the build folder.
 
 | Netlist | Arbiter flops | LUT levels into the arbiter | Deepest other `clk_sram` path of the unit | Deepest path of the design |
 |---|---|---|---|---|
@@ -150,9 +152,12 @@ route was run with it.
 
 ## Full route
 
-`bash fpga/pnr.sh route 3` on the netlist of 42e0ebf was started at 03:15 and
-was still routing when this record was first written (26,870 arcs left after
-4,087 s).
+`bash fpga/pnr.sh route 3` on the netlist of 42e0ebf was started at 03:15
+and had not finished when this record was written at 05:01 UTC: router1 had
+11,534 arcs left after 5,682 s, against 4,586 s for the whole route of
+fe79d39. Its placement stage gave the estimates of the 42e0ebf column above.
+No routed `clk_sram` figure is therefore recorded here, and whether the fix
+meets 125 MHz on the full device is not shown.
 
 ## Not run
 
