@@ -444,6 +444,33 @@ def case_claim_rearm_hot(out_dir):
         "order of the run.")
 
 
+def case_claim_hot_repair(out_dir):
+    writer  = writer_for(out_dir, "claim_hot_repair", 64)
+    front   = gen.persistent(writer, 3, 0x001)
+    entries = pool(writer, 256)
+    writer.load_list(1, front + entries, 1, 255, (9, 3, 9, 0))
+    writer.auto_rearm = True
+    writer.go()
+    for number in range(2000):
+        class_header(writer, 1, CLASS_POOL)
+        if number == 500:
+            writer.remove(1, front[2].number)
+    line_rate(writer)
+    writer.expect((1000, 1990), [("window_repeat_share", "<=", 0.01),
+                                 ("window_resume_share", "<=", 0.01)])
+    return writer, (
+        "Hot stream after a repair: handler 1 holds three persistent misses P1 to P3 ahead "
+        "of 256 use-once entries of one class, 2,000 headers of that class are sent at line "
+        "rate, and the host re-arms every unlinked entry at the tail after its event. After "
+        "the event of header 500 the host removes P3, the predecessor of every walk, so the "
+        "first walk that read P3 behind the remove is repeated (specification, section 7.3, "
+        "rule 4) and withdraws a claim that the younger walks skipped. Those walks are "
+        "repeated in turn, and a new walk must not skip their claims, or every later header "
+        "is repeated for as long as the stream keeps the reorder buffer full (section 7.8). "
+        "Expected: every result equals the model in the dispatch order of the run, and from "
+        "event 1,000 on at most 1% of the headers are repeated or resumed.")
+
+
 # ---- Core reset with claims outstanding ---------------------------------------
 
 RESET_AT_NS = 40000
@@ -514,6 +541,7 @@ CASES = {
     "claim_tail_link":     case_claim_tail_link,
     "claim_handler_write": case_claim_handler_write,
     "claim_rearm_hot":     case_claim_rearm_hot,
+    "claim_hot_repair":    case_claim_hot_repair,
     "claim_reset_core":    case_claim_reset_core,
 }
 

@@ -500,6 +500,67 @@ module monitors #(
     endgenerate
 `endif
 
+    // ---- Repair state monitor (+state_monitor=<period ns>) --------------------------------
+    // Off unless the plusarg is given. Each repair at the head is counted by
+    // outcome and reason, the first 40 are printed in full, and each period
+    // prints one line of sequencer and parser state.
+    integer     state_period;
+    integer     repair_printed;
+    integer     repair_claimed;
+    integer     repair_resumes;
+    integer     repair_reason [0:7];
+    integer     state_events;
+    integer     reason_index;
+
+    initial begin
+        if (!$value$plusargs("state_monitor=%d", state_period))
+            state_period = 0;
+        repair_printed = 0;
+        repair_claimed = 0;
+        repair_resumes = 0;
+        state_events   = 0;
+        for (reason_index = 0; reason_index < 8; reason_index = reason_index + 1)
+            repair_reason[reason_index] = 0;
+    end
+
+`ifdef ENGINE_PROBES
+    always @(posedge clk_core)
+        if (state_period > 0 && !rst_core && `SEQUENCER.do_repair === 1'b1) begin
+            if (`SEQUENCER.outcome == 2'd1)
+                repair_resumes = repair_resumes + 1;
+            else
+                repair_reason[`SEQUENCER.repeat_reason[2:0]] =
+                    repair_reason[`SEQUENCER.repeat_reason[2:0]] + 1;
+            if (`SEQUENCER.head_claimed)
+                repair_claimed = repair_claimed + 1;
+            if (repair_printed < 40) begin
+                repair_printed = repair_printed + 1;
+                $display("monitor: %0t: %0s of item %0d (header %0d), reason %0d, hit %0d entry %05x pred %05x, claim held %0d, skip uncovered %0d, claims %04x, in flight %0d",
+                         $time, `SEQUENCER.outcome == 2'd1 ? "resume" : "repeat",
+                         `SEQUENCER.commit_count, $signed(seq_header[`SEQUENCER.commit_count]),
+                         `SEQUENCER.repeat_reason, `SEQUENCER.head_hit, `SEQUENCER.head_hit_entry,
+                         `SEQUENCER.head_pred, `SEQUENCER.head_claimed, `SEQUENCER.skip_fail,
+                         `SEQUENCER.claim_valid,
+                         (`PARSER.next_seq - `SEQUENCER.commit_count) & 16'hffff);
+            end
+        end
+
+    initial begin : state_lines
+        wait (state_period > 0);
+        forever begin
+            #(state_period * 1.0);
+            $display("monitor: %0t: %0d events (+%0d), resumes %0d, repeats by reason claim %0d pred %0d hit %0d list %0d tail %0d uncovered %0d limit %0d, repairs holding a claim %0d, repair state %0d, claims %04x, committed claims %02x, reuse hold cycles %0d, free table overflow %0d, parser hold %0d",
+                     $time, tb_top.u_far.events_received, tb_top.u_far.events_received - state_events,
+                     repair_resumes, repair_reason[7], repair_reason[5], repair_reason[4],
+                     repair_reason[3], repair_reason[6], repair_reason[1], repair_reason[2],
+                     repair_claimed, `SEQUENCER.repair_state, `SEQUENCER.claim_valid,
+                     `SEQUENCER.recent_valid, `PARSER.reuse_hold_cycles,
+                     `PARSER.free_table_overflow, `PARSER.held);
+            state_events = tb_top.u_far.events_received;
+        end
+    end
+`endif
+
     // ---- Second phase after a core reset --------------------------------------------------
     // Called once the core is held in reset, before any item of the new phase.
     task begin_phase;

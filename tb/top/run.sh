@@ -7,7 +7,7 @@
 # TB_RTL names another rtl tree to simulate (default rtl), TB_JOBS the number of
 # simulations run at once (default 8), TB_BUILD_JOBS the compile jobs of a build
 # (default 4), TB_FULL_HEADERS the length of full runs, TB_FULL_SCENARIOS a subset
-# of their scenarios.
+# of their scenarios, TB_FULL_DIR their build and run folder (default build/tb/full).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 export PYTHONPATH=$PWD
@@ -29,8 +29,8 @@ ci_cases=(smoke uniform_short hot_short burst_pacing r1_two r1_eight r2_tail r2_
           murphi_rearm_tail_moved egress_damage murphi_event_last_damaged
           claim_hot_head claim_hot_front claim_hot_long claim_mixed claim_limit
           claim_unhonoured claim_remove_pred claim_remove_skip claim_tail_link
-          claim_handler_write claim_rearm_hot claim_reset_core reset_core_then_stop
-          reset_core_in_stop reset_tx_misaligned)
+          claim_handler_write claim_rearm_hot claim_hot_repair claim_reset_core
+          reset_core_then_stop reset_core_in_stop reset_tx_misaligned)
 
 # ---- File lists ------------------------------------------------------------------
 # Memories use their ASIC views, which simulate faster than the block RAM
@@ -350,7 +350,7 @@ EOF
 }
 
 run_full() {
-    local headers=${TB_FULL_HEADERS:-1000000} root=$build/full scenario status=0 dirs=()
+    local headers=${TB_FULL_HEADERS:-1000000} root=${TB_FULL_DIR:-$build/full} scenario status=0 dirs=()
     mkdir -p "$root/cases"
     build "$root/build" "$rtl" word || { echo "0 passed, ${#full_scenarios[@]} failed"; return 1; }
     for scenario in "${full_scenarios[@]}"; do
