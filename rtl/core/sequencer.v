@@ -277,9 +277,22 @@ module sequencer #(
         endcase
     end
 
+    // ---- Drain after a withdrawn claim ----------------------------------------------
+    // A repair withdraws the head's claim, so every younger walk that skipped it
+    // will be repeated, and a new walk of the same handler would skip their
+    // claims and be repeated in turn for as long as the reorder buffer stays
+    // full. New walks of that handler therefore wait until every item dispatched
+    // before the repair has committed.
+    reg  [15:0]  dispatch_seq;
+    reg          drain_valid;
+    reg  [8:0]   drain_handler;
+    reg  [15:0]  drain_mark;
+
+    wire drain_hold = drain_valid && item_walks && item_handler[8:0] == drain_handler;
+
     wire repair_go = repair_state == REPAIR_START && engine_free;
     wire take_item = item_valid && item_slot_free && repair_state == REPAIR_IDLE &&
-                     (!item_walks || engine_free);
+                     (!item_walks || engine_free) && !drain_hold;
     assign item_ready = take_item;
 
     wire [3:0] item_slot = item_seq[3:0];
@@ -885,6 +898,29 @@ module sequencer #(
             endcase
         end
     end
+
+    // ---- Drain state ------------------------------------------------------------------------
+    wire drain_start = do_repair && head_claimed;
+
+    always @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            dispatch_seq <= 16'd0;
+            drain_valid  <= 1'b0;
+        end else begin
+            if (take_item)
+                dispatch_seq <= item_seq + 16'd1;
+            if (drain_start)
+                drain_valid <= 1'b1;
+            else if (drain_valid && commit_count == drain_mark)
+                drain_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk_core)
+        if (drain_start) begin
+            drain_handler <= head_index;
+            drain_mark    <= take_item ? item_seq + 16'd1 : dispatch_seq;
+        end
 
     // ---- Claims ---------------------------------------------------------------------------
     // One claim per slot, from the walk's compare until its item commits or is
