@@ -44,6 +44,16 @@ offers one.
 A resumed or repeated walk is started ahead of every new item, and no new item
 is taken until it has started.
 
+A repair whose head held a claim starts a drain of the head's handler. Until
+every item dispatched before the repair has committed, no new item of that
+handler that needs a walk is taken. The repair withdraws the claim, so every
+younger walk that skipped it will be repeated. A new walk would skip the claims
+of those walks and be repeated in turn, and without the drain a stream of
+headers on one handler is repeated header after header for as long as it keeps
+the reorder buffer full. Items of other handlers are taken as before. The drain
+holds one handler and the sequence number that ends it, and a later repair with
+a claim replaces both.
+
 2.1 Claims
 ----------
 
@@ -504,9 +514,11 @@ binding unit and the event-queue unit.
   must each commit within 139 cycles of dispatch against about 142 measured
   (the engine document, section 4).
 * A walk whose skipped claim is not covered is repeated whole. Its own claim is
-  withdrawn, so every younger walk that skipped that claim is repeated in turn,
-  and the chain lasts while such walks are in flight. No testbench case reaches
-  this path, and the core testbench shows no repair on its hot cases.
+  withdrawn, so every younger walk that skipped that claim is repeated in turn.
+  The drain of section 2 ends the chain with the walks in flight at the first
+  repair, eight repeats in ``claim_hot_repair``. A repair with a claim on a second
+  handler during a drain moves the drain to that handler, and the first
+  handler's chain then goes on until its next repair with a claim restarts it.
 * The claim look-up makes each engine 2,260 LUT4 and carry cells (656 before),
   and the core 39,844 (25,475 before), and the core misses 66.7 MHz out of
   context (section 8). The full device has not been placed and routed with the

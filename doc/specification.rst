@@ -822,6 +822,15 @@ no-match rule. They are still taken as newer records in the last condition of
 rule 4. A walk reports as its predecessor the last entry that it read, so a
 covering record that wrote P's next pointer does not reach rule 5.
 
+A repair withdraws the head's claim, so every younger walk that skipped it will
+be repeated. New walks of the head's handler are therefore not dispatched until
+every item dispatched before the repair has committed. A new walk would
+otherwise skip the claims of those walks and be repeated in turn, and a stream of
+headers on one handler would be repeated header after header for as long as it
+kept the reorder buffer full. The wait delays dispatch only and changes no
+result, and it ends because the items that it waits for never wait for a new
+item.
+
 A walk that commits has skipped an entry only where an older item committed
 exactly that unlink, so the entries that it compares, counts and hits are those
 of sequential processing in sequence order. Claims therefore change no result of the reference model, and

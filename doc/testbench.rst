@@ -867,6 +867,17 @@ The environment variables below change a run.
      - wall-clock limit of one simulation in seconds
    * - ``TB_FULL_HEADERS``
      - headers per full-length scenario
+   * - ``TB_FULL_SCENARIOS``
+     - the full-length scenarios to run (default all four)
+   * - ``TB_FULL_DIR``
+     - build and run folder of the full-length runs (default ``build/tb/full``),
+       so that two builds can run side by side
+
+The plusarg ``+state_monitor=``\ *t* makes the monitors print every *t* ns a line
+with the events of the period, the head repairs so far by outcome and repeat
+reason, the repairs whose head held a claim, the repair state, the live and
+committed claims, the parser's reuse hold cycles and its free table overflow
+flag. The first 40 repairs are also printed one by one. CI cases run without it.
 
 ``tb/top/cases.py`` rewrites the directed cases, and ``cases.py --check`` writes
 them under ``build/tb/cases`` and compares them with ``tests/cases``.
