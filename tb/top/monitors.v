@@ -543,19 +543,36 @@ module monitors #(
                          `SEQUENCER.claim_valid,
                          (`PARSER.next_seq - `SEQUENCER.commit_count) & 16'hffff);
             end
+
+            // Stale check terms and log of the first four
+            if (repair_printed <= 4) begin
+                $display("monitor:   start %0d, same %04x, link %04x, unlink of hit %04x (elsewhere %04x), unlink of pred %04x, row %04x, walk next %05x follow %05x count %0d",
+                         `SEQUENCER.load_commit, `SEQUENCER.same, `SEQUENCER.link_known,
+                         `SEQUENCER.removed_hit, `SEQUENCER.removed_hit_elsewhere,
+                         `SEQUENCER.removed_pred, `SEQUENCER.wrote_row, `SEQUENCER.head_next,
+                         `SEQUENCER.head_follow, `SEQUENCER.head_count);
+                for (reason_index = 0; reason_index < 16; reason_index = reason_index + 1)
+                    if (`SEQUENCER.log_valid[reason_index])
+                        $display("monitor:   record %0d: change %0d handler %0d entry %05x writer %05x value %05x commit %0d honoured %0d",
+                                 reason_index, `SEQUENCER.log_change[reason_index],
+                                 `SEQUENCER.log_handler[reason_index], `SEQUENCER.log_entry[reason_index],
+                                 `SEQUENCER.log_writer[reason_index], `SEQUENCER.log_value[reason_index],
+                                 `SEQUENCER.log_commit[reason_index], `SEQUENCER.log_honoured[reason_index]);
+            end
         end
 
     initial begin : state_lines
         wait (state_period > 0);
         forever begin
             #(state_period * 1.0);
-            $display("monitor: %0t: %0d events (+%0d), resumes %0d, repeats by reason claim %0d pred %0d hit %0d list %0d tail %0d uncovered %0d limit %0d, repairs holding a claim %0d, repair state %0d, claims %04x, committed claims %02x, reuse hold cycles %0d, free table overflow %0d, parser hold %0d",
+            $display("monitor: %0t: %0d events (+%0d), resumes %0d, repeats by reason claim %0d pred %0d hit %0d list %0d tail %0d uncovered %0d limit %0d, repairs holding a claim %0d, repair state %0d, claims %04x, committed claims %02x, reuse hold cycles %0d, free table overflow %0d, parser hold %0d, headers less edits dispatched %0d",
                      $time, tb_top.u_far.events_received, tb_top.u_far.events_received - state_events,
                      repair_resumes, repair_reason[7], repair_reason[5], repair_reason[4],
                      repair_reason[3], repair_reason[6], repair_reason[1], repair_reason[2],
                      repair_claimed, `SEQUENCER.repair_state, `SEQUENCER.claim_valid,
                      `SEQUENCER.recent_valid, `PARSER.reuse_hold_cycles,
-                     `PARSER.free_table_overflow, `PARSER.held);
+                     `PARSER.free_table_overflow, `PARSER.held,
+                     headers_seen - edits_seen);
             state_events = tb_top.u_far.events_received;
         end
     end
