@@ -27,6 +27,9 @@ SPACING_NS  = 40000
 HOLD_CLOCKS = 3000
 EDIT_WAIT   = 3000
 
+# The host pause of claim_hot_backlog, in USB clocks of 16.7 ns
+BACKLOG_WAIT = 2220
+
 
 # ---- Building blocks -------------------------------------------------------
 
@@ -471,6 +474,35 @@ def case_claim_hot_repair(out_dir):
         "event 1,000 on at most 1% of the headers are repeated or resumed.")
 
 
+def case_claim_hot_backlog(out_dir):
+    writer  = writer_for(out_dir, "claim_hot_backlog", 65)
+    front   = gen.persistent(writer, 3, 0x001)
+    entries = pool(writer, 128)
+    writer.load_list(1, front + entries, 1, 255, (9, 3, 9, 0))
+    writer.auto_rearm = True
+    writer.go()
+    for number in range(3000):
+        class_header(writer, 1, CLASS_POOL)
+        if number == 600:
+            writer.wait(BACKLOG_WAIT)
+    line_rate(writer)
+    writer.expect((1500, 2990), [("window_repeat_share", "<=", 0.01),
+                                 ("window_resume_share", "<=", 0.01)])
+    return writer, (
+        "Re-arm backlog on a hot list: handler 1 holds three persistent misses ahead of "
+        "128 use-once entries of one class, 3,000 headers of that class are sent at line "
+        "rate, and the host re-arms every unlinked entry at the tail after its event. "
+        "After the re-arm that follows header 600 the host pauses for %d USB clocks "
+        "(about 37 us), so about 115 headers are dispatched without their re-arms and "
+        "the list keeps only a few live entries. The parser must then take the waiting "
+        "re-arms ahead of headers until the backlog is gone. Taken one for one with "
+        "headers, the backlog would last to the end of the run, and walks would keep "
+        "meeting entries re-armed after their start and be repeated (specification, "
+        "section 7.3, rule 1). Expected: every result equals the model in the dispatch "
+        "order of the run, and from event 1,500 on at most 1%% of the headers are "
+        "repeated or resumed." % BACKLOG_WAIT)
+
+
 # ---- Core reset with claims outstanding ---------------------------------------
 
 RESET_AT_NS = 40000
@@ -542,6 +574,7 @@ CASES = {
     "claim_handler_write": case_claim_handler_write,
     "claim_rearm_hot":     case_claim_rearm_hot,
     "claim_hot_repair":    case_claim_hot_repair,
+    "claim_hot_backlog":   case_claim_hot_backlog,
     "claim_reset_core":    case_claim_reset_core,
 }
 

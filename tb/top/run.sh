@@ -29,8 +29,8 @@ ci_cases=(smoke uniform_short hot_short burst_pacing r1_two r1_eight r2_tail r2_
           murphi_rearm_tail_moved egress_damage murphi_event_last_damaged
           claim_hot_head claim_hot_front claim_hot_long claim_mixed claim_limit
           claim_unhonoured claim_remove_pred claim_remove_skip claim_tail_link
-          claim_handler_write claim_rearm_hot claim_hot_repair claim_reset_core
-          reset_core_then_stop reset_core_in_stop reset_tx_misaligned)
+          claim_handler_write claim_rearm_hot claim_hot_repair claim_hot_backlog
+          claim_reset_core reset_core_then_stop reset_core_in_stop reset_tx_misaligned)
 
 # ---- File lists ------------------------------------------------------------------
 # Memories use their ASIC views, which simulate faster than the block RAM
