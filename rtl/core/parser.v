@@ -271,7 +271,6 @@ module parser #(
     localparam STATE_EDIT_BUILD  = 3'd6;
 
     reg  [2:0]   state;
-    reg          prefer_edit;
     reg  [7:0]   header_type;
     reg  [15:0]  header_handler;
     reg  [23:0]  header_match;
@@ -281,9 +280,12 @@ module parser #(
     reg  [15:0]  start_accepted_q;
 
     // A remove waits for a slot in the remove table, so every remove in flight is held.
+    // An edit that can go is taken ahead of a waiting header. Taken in turn, a
+    // backlog of host edits would last for as long as headers keep the parser
+    // busy, and a hot list whose re-arms fell behind would stay short of live
+    // entries.
     wire edit_can_go = edit_q_valid && held_known && !held && (!edit_removes || !remove_full);
-    wire take_edit   = state == STATE_IDLE && !item_valid && edit_can_go &&
-                       (prefer_edit || !hdr_available);
+    wire take_edit   = state == STATE_IDLE && !item_valid && edit_can_go;
     wire take_header = state == STATE_IDLE && !item_valid && hdr_available && !take_edit;
 
     assign remove_insert = state == STATE_EDIT_LOOKUP && edit_removes;
@@ -332,7 +334,6 @@ module parser #(
     always @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             state               <= STATE_IDLE;
-            prefer_edit         <= 1'b0;
             hdr_release         <= 1'b0;
             item_valid          <= 1'b0;
             next_seq            <= 16'd0;
@@ -349,13 +350,10 @@ module parser #(
 
             case (state)
                 STATE_IDLE: begin
-                    if (take_edit) begin
-                        state       <= STATE_EDIT_LOOKUP;
-                        prefer_edit <= 1'b0;
-                    end else if (take_header) begin
-                        state       <= STATE_ROW0;
-                        prefer_edit <= 1'b1;
-                    end
+                    if (take_edit)
+                        state <= STATE_EDIT_LOOKUP;
+                    else if (take_header)
+                        state <= STATE_ROW0;
                 end
 
                 STATE_ROW0: begin
