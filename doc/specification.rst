@@ -598,6 +598,8 @@ target offset depends on the ``managed`` flag of the binding.
 The host sends list edits through the host bridge. An edit is given a sequence
 number at the parser in its turn among the headers, and the sequencer applies it
 in that order, so every header sees exactly the list state of its arrival order.
+An edit that the parser can take goes ahead of a waiting header, so edits that
+the host sent late are caught up while the header bridge stays full.
 Edits produce no event. The edit commands are listed below.
 
 .. list-table:: List edits

@@ -125,6 +125,13 @@ for case_dir in "${cases[@]}"; do
         skipped=$((skipped + 1))
         continue
     fi
+    # The host pause of claim_hot_backlog is timed against the header rate of
+    # the links. Without them the re-arm backlog outgrows the 128-entry pool.
+    if [ "$name" = claim_hot_backlog ]; then
+        echo "SKIP $name: its host pause is timed for the links of the top-level testbench"
+        skipped=$((skipped + 1))
+        continue
+    fi
     # The rate conditions of expect.txt are measured over the links, which this
     # bench leaves out, so only the top-level testbench applies them.
     for seed in $seeds; do
