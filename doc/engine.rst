@@ -217,10 +217,11 @@ both to the sequencer. A finished walk moves into the result registers when they
 are free. A match-mode hit sends its binding read at ``0x80000 + H`` in the same
 cycle, and its result is offered only once the binding word has arrived, so the
 binding that the binding unit uses was read before the commit (review row B4).
-The engine takes its next walk as soon as the binding request has left and its
-claim, if any, has been taken. A walk that ends while the result registers still
-hold the previous result waits for them, so an engine never produces a result
-before its previous one is taken.
+The engine takes its next walk once its result, and its claim if any, have
+been taken by the sequencer. Taking it as soon as the binding request had left
+gained 0.3% on uniform traffic and cost 5% on the hot scenario, where walks that
+start earlier reach the pool while the claim of the header before is still
+live and wait for it (engine rate run record), so the engine stays held.
 
 Every read holds one of four places from its request to its data. A place
 records the read's kind, which is one of the following.
@@ -243,11 +244,11 @@ records the read's kind, which is one of the following.
      - written to ``result_binding``
 
 Responses return in request order, so the binding word of a finished walk
-arrives ahead of every read of the walk that follows it. No request leaves while
-four reads are outstanding, so an engine never has more than four, against the
-16 that the SRAM controller allows per port. In steady state a walk has two
-reads of its own outstanding, and the four places also hold the binding read
-and the cancelled early read of the walk before.
+arrives ahead of every read of a later walk. No request leaves while four reads
+are outstanding, so an engine never has more than four, against the 16 that the
+SRAM controller allows per port. In steady state a walk has two reads of its
+own outstanding, and the places also hold a cancelled early read until its
+data arrives.
 
 Every read's address is looked up in the sequencer's commit buffer in the cycle
 after the request. When the buffer holds a list write to that address that the
@@ -337,16 +338,17 @@ takes the walk.
      - 3 + kL
    * - hand-over to the result registers and binding request
      - 4 + nL
-   * - next walk taken (the sequencer sees the engine idle one cycle late)
-     - 6 + nL
    * - result offered to the sequencer
      - 5 + (n + 1)L
+   * - next walk taken (result taken, the sequencer sees the engine idle one
+       cycle late)
+     - 7 + (n + 1)L
 
-An engine is therefore held for nL + 6 cycles per walk, and the walk's item is
-in flight for (n + 1)L + 5 cycles before it can commit. With L = 9 (180 ns, the
-SRAM controller's figure) and 8 entries, a walk holds its engine for 78 cycles,
-and eight engines give 50 MHz x 8 / 78 = 5.1 M walks/s against the 3.5 M
-headers/s target. A walk that ends without a hit, a remove walk and a link walk
+An engine is therefore held for (n + 1)L + 7 cycles per walk, and the walk's
+item is in flight for (n + 1)L + 5 cycles before it can commit. With L = 9 (180
+ns, the SRAM controller's figure) and 8 entries, a walk holds its engine for 88
+cycles, and eight engines give 50 MHz x 8 / 88 = 4.5 M walks/s against the 3.5
+M headers/s target. A walk that ends without a hit, a remove walk and a link walk
 hand over one cycle after their last read or compare and read no binding word.
 
 A skip costs three cycles, from the claim's appearance in the table to the
@@ -409,7 +411,7 @@ its result registers and the four places of outstanding reads fit in registers,
 so the engine needs no block RAM. The claim look-up takes about 1,600 LUT4 per
 engine: 32 compares of 18 bits (16 claims, 8 committed claims, 8 other engines)
 and the selects of the next pointer and the distance. The result registers that
-keep a finished walk beside the next one add about 220 FF. Inside the whole core
+hold a finished walk while its binding word is read add about 220 FF. Inside the whole core
 the path from a read response through the look-up of the next pointer misses
 66.7 MHz (section 7).
 
@@ -419,12 +421,10 @@ the path from a read response through the look-up of the next pointer misses
 * An engine holds one walk at a time. The second walk per engine of the
   architecture is not built, because the engines are not the first limit of
   either rate scenario (section 4).
-* The hot scenario misses 3.5 M headers/s and reads 25 SRAM words per header
-  against the 22 of review row A5. At 40,000 headers it runs at 3.13 M
-  headers/s, against 3.31 M headers/s when the engine is held until its result
-  is taken and 3.23 M headers/s before the early reads, because with the engine
-  released its walks reach the pool in time to wait on the claim chain of
-  section 4.
+* The hot scenario misses 3.5 M headers/s and reads 24 SRAM words per header
+  against the 22 of review row A5. At 40,000 headers it runs at 3.31 M
+  headers/s, against 3.23 M headers/s before the early reads, held by the
+  engines, the reorder buffer and the claim chain of section 4.
 * Word 0 after a miss is gated by one look-up answer, because word 1 was read
   early without one. An older walk that moves onto the same entry in the cycle
   before is not seen, so both walks compare it and the sequencer repairs the
@@ -445,5 +445,6 @@ the path from a read response through the look-up of the next pointer misses
   the registered answer, and five sixths of it is routing. The engine alone
   meets the target at 85.1 MHz.
 * The repair paths that claims add (a skip not covered, two claims on one
-  entry) are reached by the protocol model but by no case of the core or
-  top-level testbench, which show no resume or repeat on the hot cases.
+  entry) are reached by the protocol model and by the top-level cases
+  ``claim_skip_uncovered`` and ``claim_two_claims``, but by no case of the core
+  testbench.
