@@ -9,9 +9,19 @@ export TMPDIR=/tmp
 mkdir -p build/synth
 
 files=$(scripts/rtl_files.sh ecp5 | tr '\n' ' ')
+
+# ABC maps a module against the depth of its slowest path and lets shallower
+# logic grow to it, so the units of the sram, rx, tx and usb clocks are mapped as
+# modules of their own, away from the 50 MHz claim look-up, and flattened after.
+fast_units="sram_controller ingress_link egress_link host_bridge"
 yosys -q -l build/synth/yosys.log -p "
     read_verilog -sv $files
-    synth_ecp5 -nowidelut -top dm_top -json build/synth/dm_top.json
+    hierarchy -top dm_top
+    setattr -mod -set keep_hierarchy 1 $fast_units
+    synth_ecp5 -nowidelut -top dm_top
+    setattr -mod -unset keep_hierarchy $fast_units
+    flatten
+    write_json build/synth/dm_top.json
     tee -o build/synth/stat.txt stat
 "
 grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|IDDRX2F|ODDRX2F" build/synth/stat.txt | head -20
