@@ -501,6 +501,10 @@ document, section 7).
 The core's estimate is the sum of the parser, eight engines, the sequencer, the
 binding unit and the event-queue unit.
 
+The drain of section 2 added 139 LUT4 and 42 FF to the sequencer, out of context
+with seed 1: 14,046 LUT4 and 6,904 FF at 71.04 MHz on e326951 against 14,185 LUT4
+and 6,946 FF at 72.52 MHz on 2a58b54 (run record of the hot-scenario slowdown).
+
 9. Not built and known weaknesses
 =================================
 
