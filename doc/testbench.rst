@@ -876,8 +876,10 @@ The environment variables below change a run.
 The plusarg ``+state_monitor=``\ *t* makes the monitors print every *t* ns a line
 with the events of the period, the head repairs so far by outcome and repeat
 reason, the repairs whose head held a claim, the repair state, the live and
-committed claims, the parser's reuse hold cycles and its free table overflow
-flag. The first 40 repairs are also printed one by one. CI cases run without it.
+committed claims, the parser's reuse hold cycles, its free table overflow flag
+and the headers less edits dispatched, which is the re-arm backlog of a hot
+list. The first 40 repairs are also printed one by one, the first four with
+their stale-check terms and log records. CI cases run without it.
 
 ``tb/top/cases.py`` rewrites the directed cases, and ``cases.py --check`` writes
 them under ``build/tb/cases`` and compares them with ``tests/cases``.
