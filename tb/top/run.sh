@@ -309,14 +309,17 @@ PY
 # gets its pass conditions (expect.txt) over the steady window from 10% to 90%
 # of its events, whole burst periods for the burst scenario, and a deep trace trigger
 # (tb.txt) armed after the event of header 500,000, or of the middle header in
-# a shorter run. The trigger is the record type that the scenario gives: a
-# resume in the hot scenario, a retry under full queues, and a repeat in the
-# uniform and burst traffic, which give almost no resume and no retry.
+# a shorter run. The trigger is a record that the scenario gives: a re-arm
+# decision in the hot scenario, which has no resume or repeat since claims, a
+# retry under full queues, and a repeat in the uniform and burst traffic.
 # Listed misses do not apply here, so a missed rate fails the target.
 full_scenarios=(uniform hot burst fullqueue)
 # TB_FULL_SCENARIOS runs a subset, for measurements; make full runs all four.
 [ -n "${TB_FULL_SCENARIOS:-}" ] && read -r -a full_scenarios <<< "$TB_FULL_SCENARIOS"
-declare -A full_trigger=([uniform]=8 [burst]=8 [hot]=6 [fullqueue]=4)
+declare -A full_trigger=([uniform]="8000000000000000 e000000000000000"
+                         [burst]="8000000000000000 e000000000000000"
+                         [hot]="0800000000000000 fc00000000000000"
+                         [fullqueue]="4000000000000000 e000000000000000")
 
 # full_case <scenario> <headers> <dir>: generator, conditions and trigger
 full_case() {
@@ -346,7 +349,7 @@ window_sram_words_per_header <= 22
 EOF
     cat > "$dir/tb.txt" <<EOF
 # tb.txt, written by tb/top/run.sh full
-trace_arm $arm 64 ${full_trigger[$scenario]}000000000000000 e000000000000000
+trace_arm $arm 64 ${full_trigger[$scenario]}
 EOF
 }
 
