@@ -330,8 +330,9 @@ fanout stays at two stages.
 
 The engine datasheet, section 4, derives its walk rate for a latency of 9 core
 cycles, the architecture's estimate of 180 ns, which is now the measured
-figure. At 8 entries per walk the eight engines then give 4.3 M walks/s
-against 3.5 M headers/s, where 160 ns gave 4.8 M walks/s.
+figure. With word 1 of each entry read first, an entry costs L cycles, and at
+8 entries per walk the eight engines give 4.5 M walks/s against 3.5 M
+headers/s.
 
 Under random traffic at 80% of the 125 M accesses per second, the average read
 latency was 241 ns, against 189 ns before the turnaround, because the dead
