@@ -76,6 +76,13 @@ def edit_after(writer, header):
     writer.wait(EDIT_WAIT)
 
 
+# The ingress link first carries a header about 80 us after reset, and the far
+# end times its bursts from GO, so GO is held back until the link is up.
+def late_go(writer):
+    writer.wait(4400)
+    writer.go()
+
+
 def write_tb(out_dir, lines):
     with open(os.path.join(out_dir, "tb.txt"), "w") as stream:
         stream.write("# tb.txt, testbench stimulus that far.txt has no key for, "
@@ -246,7 +253,7 @@ def case_claim_remove_pred(out_dir):
     entries = pool(writer, 3)
     last    = catch_all(writer)
     writer.load_list(1, [miss] + entries + [last], 1, 255, (9, 3, 9, 0))
-    writer.go()
+    late_go(writer)
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
     edit_after(writer, 0)
@@ -282,7 +289,7 @@ def case_claim_remove_skip(out_dir):
     entries     = pool(writer, 3)
     other_last  = catch_all(writer)
     writer.load_list(2, [other_front] + entries + [other_last], 1, 2, (10, 4, 10, 0))
-    writer.go()
+    late_go(writer)
 
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
@@ -332,7 +339,7 @@ def case_claim_tail_link(out_dir):
     other_tail  = pool(writer, 1)[0]
     appended    = pool(writer, 1)[0]
     writer.load_list(2, [other_front, other_tail], 1, 255, (10, 4, 10, 0))
-    writer.go()
+    late_go(writer)
 
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
@@ -380,7 +387,7 @@ def case_claim_handler_write(out_dir):
     persistent = catch_all(writer)
     writer.write_entry(fresh, persistent.number)
     writer.write_entry(persistent, 0)
-    writer.go()
+    late_go(writer)
 
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
@@ -589,13 +596,6 @@ def spaced_by(writer, spacing_ns):
     writer.setting("ppm", 0)
     writer.setting("credit_delay", 1000)
     writer.setting("burst", 1, spacing_ns)
-
-
-# The ingress link first carries a header about 80 us after reset, and the far
-# end times its bursts from GO, so GO is held back until the link is up.
-def late_go(writer):
-    writer.wait(4400)
-    writer.go()
 
 
 def single_lists(writer, first_handler, count):
