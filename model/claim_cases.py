@@ -257,12 +257,14 @@ def case_claim_remove_pred(out_dir):
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
     edit_after(writer, 0)
+    remove = sequence_of_next_edit(writer)
     writer.remove(1, miss.number)
     class_header(writer, 1, CLASS_POOL)
     class_header(writer, 1, CLASS_POOL)
     class_header(writer, 1, CLASS_POOL)
     spaced_pairs(writer)
     writer.setting("hold_walk", 1, HOLD_CLOCKS)
+    write_tb(out_dir, [trace_arm(0, RECORD_DECISION, remove, kind=KIND_REMOVE)])
     return writer, (
         "Remove of the shared predecessor between claimer and skipper: handler 1 holds a "
         "persistent miss P, use-once entries U1 to U3 and a persistent entry Z of their "
@@ -275,7 +277,10 @@ def case_claim_remove_pred(out_dir):
         "pointer, so rule 4 of section 7.3 must commit with the head as predecessor and the "
         "covering record must not count as a record with writer P (specification, section "
         "7.8). Without claims header 2 reads U1 and is repeated (run record of the claim "
-        "cases). Expected: header 3 hits U3, header 4 hits Z, and the list ends as Z.")
+        "cases). GO waits until the ingress link is up. The deep trace is armed after the "
+        "marker's event and triggers on the decision of the remove as item %d, so the "
+        "trace class fails if the remove is sequenced elsewhere. Expected: header 3 hits "
+        "U3, header 4 hits Z, and the list ends as Z." % remove)
 
 
 def case_claim_remove_skip(out_dir):
@@ -294,6 +299,7 @@ def case_claim_remove_skip(out_dir):
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
     class_header(writer, 1, CLASS_POOL)
     edit_after(writer, 0)
+    remove = sequence_of_next_edit(writer)
     writer.remove(1, claimed[0].number)
     class_header(writer, 1, CLASS_POOL)
 
@@ -307,6 +313,7 @@ def case_claim_remove_skip(out_dir):
     spaced_pairs(writer)
     writer.setting("hold_walk", 1, HOLD_CLOCKS)
     writer.setting("hold_walk", 4, 5000)
+    write_tb(out_dir, [trace_arm(0, RECORD_DECISION, remove, kind=KIND_REMOVE)])
     return writer, (
         "Removes that meet claims, with a walk limit of 2 on both lists: handler 1 holds a "
         "persistent miss F, use-once entries X and Y and a persistent entry T of their "
@@ -324,7 +331,10 @@ def case_claim_remove_skip(out_dir):
         "less one and hit S (specification, section 7.8, rule 1, which holds for every "
         "walk, and section 7.5). Without claims the walks behind the held headers read the "
         "claimed entries and are resumed or repeated (run record of the claim cases). "
-        "Expected: every result equals the model.")
+        "GO waits until the ingress link is up. The deep trace is armed after the first "
+        "marker's event and triggers on the decision of the first remove as item %d, so "
+        "the trace class fails if that remove is sequenced elsewhere. Expected: every "
+        "result equals the model." % remove)
 
 
 def case_claim_tail_link(out_dir):
@@ -345,6 +355,7 @@ def case_claim_tail_link(out_dir):
     class_header(writer, 1, CLASS_POOL)
     edit_after(writer, 0)
     writer.rearm(1, spare.number)
+    skipper = sequence_of_next_edit(writer)
     class_header(writer, 1, CLASS_POOL)
 
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
@@ -358,6 +369,7 @@ def case_claim_tail_link(out_dir):
     spaced_pairs(writer)
     writer.setting("hold_walk", 1, HOLD_CLOCKS)
     writer.setting("hold_walk", 4, HOLD_CLOCKS)
+    write_tb(out_dir, [trace_arm(0, RECORD_REPEAT, skipper, REASON_LIST)])
     return writer, (
         "Claimed tail and a link behind it: handler 1 holds a persistent miss P and a "
         "use-once tail X, handler 2 a persistent miss Q and a use-once tail W, and handler "
@@ -370,8 +382,11 @@ def case_claim_tail_link(out_dir):
         "do the same on handler 2 with an append of a new entry V. Headers 6 and 7 then "
         "find no entry (specification, section 7.8, and section 7.3, re-arm and append). "
         "Without claims headers 2 and 5 read the tail and are resumed (run record of the "
-        "claim cases). Expected: header 2 hits Y and header 5 hits V, both lists end as "
-        "their persistent entry, and every result equals the model.")
+        "claim cases). GO waits until the ingress link is up. The deep trace is armed "
+        "after the first marker's event and triggers on the repeat of header 2 (item %d) "
+        "with reason 3, so the trace class fails if that repeat never comes. Expected: "
+        "header 2 hits Y and header 5 hits V, both lists end as their persistent entry, "
+        "and every result equals the model." % skipper)
 
 
 def case_claim_handler_write(out_dir):
@@ -393,6 +408,7 @@ def case_claim_handler_write(out_dir):
     class_header(writer, 1, CLASS_POOL)
     edit_after(writer, 0)
     writer.handler_write(1, pack_handler(1, miss.number, entries[-1].number, 1, 13, 7, 13, 1))
+    skipper = sequence_of_next_edit(writer)
     class_header(writer, 1, CLASS_POOL)
 
     class_header(writer, MARKER_HANDLER, CLASS_MARKER)
@@ -407,6 +423,7 @@ def case_claim_handler_write(out_dir):
     spaced_pairs(writer)
     writer.setting("hold_walk", 1, HOLD_CLOCKS)
     writer.setting("hold_walk", 4, HOLD_CLOCKS)
+    write_tb(out_dir, [trace_arm(0, RECORD_REPEAT, skipper)])
     return writer, (
         "Handler write between claimer and skipper: handler 1 holds a persistent miss P and "
         "use-once entries U1 to U3, handler 4 a persistent miss and use-once entries V1 and "
@@ -421,8 +438,11 @@ def case_claim_handler_write(out_dir):
         "records (specification, section 7.8). Section 7.3 of the specification states "
         "this only for a no-match walk, and the sequencer datasheet, section 4.3, rule 5a, "
         "for a hit walk. Without claims headers 2 and 5 read "
-        "the old list and are repeated (run record of the claim cases). Expected: header 6 "
-        "hits G, header 7 ends at the limit, and every result equals the model.")
+        "the old list and are repeated (run record of the claim cases). GO waits until the "
+        "ingress link is up. The deep trace is armed after the first marker's event and "
+        "triggers on the repeat of header 2 (item %d), so the trace class fails if that "
+        "repeat never comes. Expected: header 6 hits G, header 7 ends at the limit, and "
+        "every result equals the model." % skipper)
 
 
 def case_claim_rearm_hot(out_dir):
@@ -572,23 +592,31 @@ def case_claim_reset_core(out_dir):
 # bits 63:61 (3 resume, 4 repeat), reason in bits 23:16, sequence number in 15:0.
 RECORD_RESUME = 3
 RECORD_REPEAT = 4
+REASON_LIST   = 3
 REASON_TAIL   = 6
 REASON_HIT    = 4
 REASON_CLAIM  = 7
 TRIGGER_PRE   = 64
 
+# Decision records carry the item's kind in bits 60:58 (3 remove).
+RECORD_DECISION = 0
+KIND_REMOVE     = 3
 
-def trigger_on(record_type, seq, reason=None):
+
+def trigger_on(record_type, seq, reason=None, kind=None):
     match = record_type << 61 | (seq & 0xFFFF)
     mask  = 7 << 61 | 0xFFFF
     if reason is not None:
         match |= reason << 16
         mask  |= 0xFF << 16
+    if kind is not None:
+        match |= kind << 58
+        mask  |= 7 << 58
     return match, mask
 
 
-def trace_arm(header, record_type, seq, reason=None):
-    match, mask = trigger_on(record_type, seq, reason)
+def trace_arm(header, record_type, seq, reason=None, kind=None):
+    match, mask = trigger_on(record_type, seq, reason, kind)
     return "trace_arm %d %d %016x %016x" % (header, TRIGGER_PRE, match, mask)
 
 
