@@ -421,7 +421,13 @@ module usb_host #(
     // the host stops it at the end of a run too short to fill the buffer, the
     // items sequenced so far are read, which bounds the sequence numbers of
     // the stored records for read_trace.
-    localparam real TRACE_POLL = 20000.0;
+    //
+    // A status read waits for its response behind every queued command and
+    // holds up the script meanwhile, so the status is polled only every 200 us.
+    // Widening stays exact while the count is read within 65,536 items of the
+    // first stored record, and a capture of 7,680 records plus 200 us at about
+    // 7 M items/s stays below 10,000.
+    localparam real TRACE_POLL = 200000.0;
 
     integer    trace_arm_header;
     reg [63:0] trace_match;
@@ -433,9 +439,13 @@ module usb_host #(
     reg [31:0] trace_items_done;
     reg [31:0] trace_status;
     reg [31:0] trace_trigger;
+    integer    trace_polls;
+    real       trace_poll_wait;
 
     initial begin
         trace_state      = 0;
+        trace_polls      = 0;
+        trace_poll_wait  = 0.0;
         trace_poll_time  = 0.0;
         trace_armed_time = 0.0;
         trace_items_done = 32'd0;
@@ -470,6 +480,8 @@ module usb_host #(
             end else if (trace_state == 1 && $realtime - trace_poll_time >= TRACE_POLL) begin
                 trace_poll_time = $realtime;
                 read_register(16'h0041, trace_status);
+                trace_polls     = trace_polls + 1;
+                trace_poll_wait = trace_poll_wait + ($realtime - trace_poll_time);
                 if (trace_status[2]) begin
                     read_register(16'h0030, headers_done);
                     read_register(16'h0031, edits_done);
@@ -789,6 +801,8 @@ module usb_host #(
             $fdisplay(handle, "trace_armed_ns %0.0f", trace_armed_time);
             $fdisplay(handle, "trace_trigger_index %0d", trace_trigger);
             $fdisplay(handle, "trace_stopped_by_host %0d", trace_state == 3);
+            $fdisplay(handle, "trace_status_polls %0d", trace_polls);
+            $fdisplay(handle, "trace_poll_wait_ns %0.0f", trace_poll_wait);
             $fdisplay(handle, "trace_first_seq %0d", trace_first_seq);
             $fdisplay(handle, "trace_decisions %0d", decision_records);
             $fdisplay(handle, "reg_crc_errors %0d", register_value[0]);
