@@ -246,7 +246,7 @@ A case can instead arm the trace deep in the run with the ``tb.txt`` line
 ``trace_arm`` *header* *pre* *match* *mask* (match and mask in hex). The host then
 leaves the capture off at the start, and once the event of that header has
 arrived it writes ``TRACE_PRE``, ``TRACE_MATCH`` and ``TRACE_MASK`` and arms with
-``TRACE_CONTROL`` = 5. From then on it reads ``TRACE_STATUS`` every 20 us between
+``TRACE_CONTROL`` = 5. From then on it reads ``TRACE_STATUS`` every 200 us between
 script lines, and when the capture is done it reads the headers and edits
 sequenced so far (``0x0030`` and ``0x0031``) and ``TRACE_TRIGGER``. Every stored
 record was sequenced before that count and a capture spans fewer than 65,536
@@ -254,6 +254,12 @@ items, so the first decision record takes the latest sequence number below the
 count that has its 16 low bits. A capture that has not filled the buffer by the
 end of the run is stopped there (``TRACE_CONTROL`` = 2) before the count is read.
 A trigger that never fired leaves no record, which fails the trace class.
+
+Each status read waits for its response behind every command already queued, so
+the script stands still for about 1.7 us per read in a hot run. The reads are
+therefore 200 us apart. Widening stays exact while the count is read within
+65,536 items of the first stored record. A capture of 7,680 records and a poll
+interval of 200 us at about 7 M items/s come to fewer than 10,000 items.
 
 2.4 SRAM and primitive models
 -----------------------------
@@ -386,6 +392,9 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
    * - ``trace_arm_header``, ``trace_trigger_index``, ``trace_first_seq``
      - the deep trace trigger of section 2.3, its record index and the widened
        sequence number of the first decision record
+   * - ``trace_status_polls``, ``trace_poll_wait_ns``
+     - ``TRACE_STATUS`` reads of the host while the deep trace was armed, and
+       the script time spent waiting for their responses
 
 A case with a window (``+window_first`` and ``+window_last``, from ``expect.txt``)
 adds the figures below, taken between the arrival of those two events at the far
@@ -569,16 +578,18 @@ others by ``tb/top/cases.py``, and each of them carries a README.
        resumed and every walk that skipped its claim is repeated
    * - ``claim_remove_pred``
      - remove of the shared predecessor between claimer and skipper, after which
-       the skipper commits through rule 4 of the stale check
+       the skipper commits through rule 4 of the stale check (deep trace trigger
+       on the remove's decision as item 4)
    * - ``claim_remove_skip``
      - removes sequenced behind claimers at a walk limit of 2, one of the claimed
        entry, which it must not find, and one of an entry behind two claims
+       (deep trace trigger on the first remove's decision as item 5)
    * - ``claim_tail_link``
      - claimed tail with a re-arm (handler 1) and an append (handler 2) between
-       claimer and skipper
+       claimer and skipper (deep trace trigger on the repeat of header 2)
    * - ``claim_handler_write``
      - handler write between claimer and skipper, once with a new walk limit and
-       once with a new list
+       once with a new list (deep trace trigger on the repeat of header 2)
    * - ``claim_rearm_hot``
      - re-arms of every unlinked entry during two hot bursts, the first held at the
        parser by a walk dispatched before the entry's unlink committed
@@ -819,9 +830,10 @@ armed after the event of header 500,000.
        trace equal the model
      - checker classes
 
-The trigger is a resume record in the hot scenario, a retry record in the
-full-queue scenario, and a repeat record in the uniform and burst scenarios, which
-give almost no resume or retry (none in 4,000 headers). ``run.sh full`` fails when
+The trigger is a re-arm decision record in the hot scenario, which gives no
+resume since the claims. It is a retry record in the full-queue scenario, and a
+repeat record in the uniform and burst scenarios, which give almost no resume or
+retry (none in 4,000 headers). ``run.sh full`` fails when
 a run fails its checker or a condition, and the listed misses of CI do not apply.
 Its results are recorded in the run record of the full-length runs.
 
@@ -952,12 +964,13 @@ The points below are not covered, or covered only in part.
   window of the eight newest only through a removed predecessor whose next
   pointer still names the entry.
 * The ingress link carries its first header about 80 us after reset, and the
-  far end times its bursts from GO. ``claim_remove_pred``,
-  ``claim_remove_skip``, ``claim_tail_link`` and ``claim_handler_write`` send
-  GO at about 17 us, so their headers 0 and 1 leave back to back and their first
-  edit is sequenced after header 2, not between headers 1 and 2.
-  ``claim_rearm_log_full``, ``claim_skip_uncovered``, ``claim_two_claims`` and
-  ``claim_window_out`` hold GO back until the link is up.
+  far end times its bursts from GO. The eight claim cases with spaced headers
+  therefore wait 4,400 USB clocks before GO, which is then sent at about
+  90.6 us. A later link-up would again send their first headers back to back.
+  Each case checks one placement through its deep trace trigger. In
+  ``claim_remove_pred`` and ``claim_remove_skip`` it is the first remove, and in
+  ``claim_tail_link`` and ``claim_handler_write`` the repeat of header 2. Their
+  second edits are placed only by the timing.
 * The trace file holds decision records only, so a case shows a resume or a
   repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that matches its
   record. A trigger that never fires leaves the capture empty and fails the
