@@ -89,6 +89,13 @@ rate and SRAM word conditions of the hot scenario:
     FAIL window_sram_words_per_header 1 difference
          window_sram_words_per_header is 24.02, needs <= 22
 
+## Other checks
+
+`TB_JOBS=4 bash tb/top/run.sh ci` on 462c46f gave 51 passed, 0 failed and the
+listed miss of `hot_short` (window rate 3.168 M/s). The four cases above passed
+7 of 7 there in 47 to 51 s. `make model-tests` gave 253 passed, 1 deselected,
+and `bash tests/cases/claims.sh --check` matches. `make lint` is clean.
+
 ## Not run
 
 No 1,000,000-header run was made, so the re-arm shortfall of that record was
