@@ -41,3 +41,32 @@ event resend with its review fixes) ran every CI case with line coverage in 391 
 of wall time:
 
     rtl line coverage: 2822 of 2922 lines, 96.6%
+
+## Run on the release candidate, commit 6491b09
+
+`TB_JOBS=4 bash tb/top/run.sh coverage` on 6491b09, whose RTL is that of
+d07583f (the word-1-first engine, the parser's edit precedence, the sequencer's
+drain after a withdrawn claim and the SRAM arbiter in kept levels), ran the 52
+CI cases with line coverage while four place-and-route runs and four
+full-length simulations shared the machine:
+
+    51 passed, 0 failed, 1 listed misses (tests/misses.txt)
+    rtl line coverage: 2931 of 3005 lines, 97.5%
+
+The files below 97% are listed below.
+
+| File | Lines covered | Share |
+|---|---|---|
+| `rtl/host/host_decoder.v` | 133 of 149 | 89.3% |
+| `rtl/host/dm_trace.v` | 99 of 108 | 91.7% |
+| `rtl/lib/sync_fifo.v` | 13 of 14 | 92.9% |
+| `rtl/host/dm_registers.v` | 92 of 98 | 93.9% |
+| `rtl/host/host_usb.v` | 107 of 113 | 94.7% |
+| `rtl/ingress/ingress_watchdog.v` | 51 of 53 | 96.2% |
+| `rtl/core/eventq.v` | 135 of 140 | 96.4% |
+| `rtl/core/parser.v` | 167 of 173 | 96.5% |
+
+The lines of the host decoder that no case reaches are those of a command or
+response cut by a crossing reset, as in the first run. The file grew with the
+register time-out while those lines stayed unreached, so it fell below 90% on
+its own; the whole RTL stays above the target.
