@@ -60,3 +60,13 @@ passed in 309 s of wall time with no unknown control output:
 
     $ bash tb/top/run.sh fourstate
     1 passed, 0 failed
+
+## Run on the release candidate, commit 74b1d9e
+
+The RTL of 74b1d9e is that of d07583f (word-1-first engine, parser edit
+precedence, sequencer drain, SRAM arbiter in kept levels). The four-state run
+passed with no unknown control output while the release routes ran beside it:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 306 s
+    1 passed, 0 failed

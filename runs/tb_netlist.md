@@ -56,3 +56,15 @@ loaded machine:
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 97 s
     1 passed, 0 failed
+
+## Netlist of the release candidate, commit 74b1d9e
+
+The netlist came from `make synth` on 74b1d9e, whose RTL and synthesis script are
+those of d07583f, with the sram, ingress, egress and host units mapped as
+modules of their own and flattened after. It is byte for byte the netlist that
+the release routes of d07583f read (same MD5 sum). The smoke case passes on it:
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 7 passed, 0 failed, 92 s
+    1 passed, 0 failed
