@@ -94,3 +94,20 @@ simulation.
 The two listed misses are the 3.5 M headers/s window rates of `uniform_short`
 (3.397 M/s) and `hot_short` (3.256 M/s), which CI prints as MISS with the
 measured rate and the reason from `tests/misses.txt`.
+
+## Sixth run, commit d68af70
+
+The clean-clone run passed in 694 s (11 min 34 s), beside four place-and-route
+runs and a full-length simulation. The RTL is that of d07583f.
+
+| Stage | Result |
+|---|---|
+| lint | both views clean |
+| model-tests | 253 passed, 1 deselected |
+| unit | 9 passed, 0 failed (core: 102 passed, 6 cases skipped) |
+| sim | 51 passed, 0 failed, 1 listed miss |
+| synth, pack | passed, SRAM arbiter 5 LUT levels deep |
+| mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
+
+`uniform_short` now meets its rate and left `tests/misses.txt`. The listed miss
+is the window rate of `hot_short` (3.168 M/s).

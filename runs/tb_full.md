@@ -174,6 +174,58 @@ finish. The change came with the first resume record of the run, which was also
 the deep trace trigger (trace done at 246.1 ms). Its cause was not found, and
 the run was not checked.
 
+## Results on the release candidate, commit d07583f
+
+`TB_JOBS=4 make full-length` ran the four scenarios side by side from 05:13 on a
+worktree of d07583f, beside the four release routes, with the word-1-first
+engine (held until its result is taken), the parser's edit precedence, the
+sequencer's drain after a withdrawn claim and the SRAM arbiter in kept levels.
+
+| Scenario | Simulated | Wall | CPU | Checker |
+|---|---|---|---|---|
+| uniform | 287 ms | 4,077 s | 3,966 s | 9 of 9 pass |
+| burst | 294 ms | 4,000 s | 3,882 s | 9 of 9 pass |
+| fullqueue | 287 ms | 4,010 s | 3,901 s | 9 of 9 pass |
+| hot | 319 ms | 4,480 s | 4,370 s | 6 of 9: rate, SRAM words and trace missed |
+
+Every event, counter, buffer offset, handler row and next pointer of the four
+runs equals the model, and so does the deep trace of the three runs whose
+trigger fired.
+
+| Figure (window from event 100,000 to 900,000) | uniform | burst | fullqueue | hot |
+|---|---|---|---|---|
+| rate (target 3.5 M/s) | 3.5860 M/s | 3.5000 M/s | 3.5849 M/s | 3.1506 M/s |
+| lowest 1 ms rate | 3.481 M/s | 3.404 M/s | 3.039 M/s | 3.142 M/s |
+| SRAM words per header (row A5, at most 22) | 18.88 | 18.88 | 18.88 | 24.02 |
+| USB load | 2.49 MB/s | 2.43 MB/s | 2.49 MB/s | 15.83 MB/s |
+| resume and repeat shares | 0, 0.0004 | 0, 0.0004 | 0, 0.0005 | 0, 0 |
+| core clocks per item | 12.24 | 12.54 | 12.25 | 7.94 |
+| item refused, reorder buffer full | 26.8% | 25.7% | 26.8% | 0.3% |
+| item refused, no idle engine | 26.2% | 25.6% | 26.2% | 36.7% |
+| busy engines, mean of 8 | 6.64 | 6.48 | 6.64 | 7.60 |
+| retries (row A8) | 0 | 0 | 4,651, all in order | 0 |
+| mean dependent read latency | 187.4 ns | 187.4 ns | 187.4 ns | 191.4 ns |
+
+```
+uniform  PASS window_rate_per_s 3586013, needs >= 3.5e+06
+burst    PASS window_rate_per_s 3500043, needs >= 3.5e+06
+fullqueue PASS window_rate_per_s 3584947, needs >= 3.5e+06
+hot      FAIL window_rate_per_s is 3150578, needs >= 3.5e+06
+hot      FAIL window_sram_words_per_header is 24.02, needs <= 22
+hot      FAIL trace.txt holds no records
+```
+
+Uniform, burst and fullqueue now meet 3.5 M headers/s and row A5. The burst
+offer averages exactly 3.5 M/s, so its figure is the offer, with 43 headers/s
+to spare. The hot scenario runs from its first to its last header without a
+resume or a repeat, where the run of 1ba87f6 fell to 0.66 M/s at 244 ms
+(`runs/hot_slowdown.md`), but it misses the rate by 10% and reads 24 words per
+header. Its engines are busy 7.6 of 8 on average, and the walks that reach the
+pool while the claim of the header before is live wait for it
+(`runs/engine_rate.md`). Its trace trigger was still a resume record, which no
+longer occurs, so the capture never started; the trigger is now a re-arm
+decision (2f9aa3f), and the hot run on that trigger is below.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
