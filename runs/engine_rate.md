@@ -178,3 +178,13 @@ dropped.
   checked again.
 * The request valid now depends on the compare (word 0 of the next entry at a
   miss). This path into the SRAM controller was not timed on the full device.
+
+## Choice for the release
+
+The engine that landed is held until its result is taken (365b343), because
+releasing it during the binding read cost hot 5% for 0.3% on uniform. At
+40,000 headers 365b343 gave uniform 3.586 M/s at 18.94 words per header and hot
+3.308 M/s at 23.98, the figures of the "54ce46c held" rows. The full-length
+runs of d07583f, which add the parser's edit precedence and the sequencer's
+drain, give uniform 3.586, burst 3.500, fullqueue 3.585 and hot 3.151 M/s
+(`runs/tb_full.md`).
