@@ -226,6 +226,18 @@ pool while the claim of the header before is live wait for it
 longer occurs, so the capture never started; the trigger is now a re-arm
 decision (2f9aa3f), and the hot run on that trigger is below.
 
+`TB_FULL_SCENARIOS=hot bash tb/top/run.sh full` on 2f9aa3f (RTL of d07583f)
+ran alone beside the routes in 4,295 s of wall time. The trace armed at 160.2
+ms, triggered on the fourth record after arming, and its 7,680 records agree
+with the decision log. The rate and the SRAM words miss as before:
+
+```
+PASS trace     7680 records
+FAIL window_rate_per_s is 3148567, needs >= 3.5e+06
+FAIL window_sram_words_per_header is 24.02, needs <= 22
+7 passed, 2 failed
+```
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
