@@ -48,78 +48,81 @@ content of their inputs is unchanged (`scripts/stage.py`).
 ## Status
 
 Each figure names the run record in `runs/` that holds it and the commit it was
-made on. The logic of the landed head is that of fe79d39. Commit 6c458bc moved
-three declarations ahead of their first use for Icarus, and the other later
-commits change tests, documents and run records only.
+made on. The RTL and synthesis script of the landed head are those of d07583f,
+the release candidate; later commits change tests, the testbench's trace
+polling, documents and run records only.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
-| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; C1 and parts of E7 open | `doc/` |
-| Bit-exact model, generator, checker | 1,000,000 headers in one run | met: 1,000,000 headers checked end to end in every class | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 6c458bc | `tests/` |
-| Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 44 passed, 0 failed, 2 listed misses (the rate conditions of `hot_short` and `uniform_short`), clean-clone CI run of 6c458bc in 13 min 26 s | `runs/ci.md` |
-| Claims (specification, section 7.8) | hot list walks stop chasing one another | built: `hot_short` runs with no resume and no repeat (131 of each before); 3.26 M headers/s in `hot_short` on 1ba87f6 | `runs/claims.md` |
+| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
+| Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on d07583f | `runs/tb_full.md` |
+| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of d68af70 | `runs/ci.md` |
+| Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 51 passed, 0 failed, 1 listed miss (the rate condition of `hot_short`), clean-clone CI run of d68af70 in 11 min 34 s | `runs/ci.md` |
+| Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (d07583f); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
+| Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
-| CI planted faults | three caught, one in the flow | met in the clean-clone CI runs of c82023a and 6c458bc: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv` |
-| Line coverage of the top-level testbench | 90% | met: 96.6% (2,822 of 2,922 lines) on 6c458bc | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on 6c458bc: no unknown control output, checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the synthesized netlist of fe79d39 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | not met. On 1ba87f6 uniform, burst and fullqueue run at 3.321 M/s over 1,000,000 headers, every completion, counter, buffer, handler row, next pointer and the deep trace agreeing with the model; the hot run fell from 3.2 to 0.66 M/s at its first resume and was stopped unchecked at 833,304 events. Before the SRAM and claims merges (43699f1) uniform and fullqueue ran at 3.558 M/s and burst at 3.5000 M/s, and hot at 1.00 M/s | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | 18.06 for uniform, burst and fullqueue (1ba87f6); hot 23.0 in `hot_short` (miss) | `runs/tb_full.md` |
-| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 181 to 187 ns mean under traffic in the CI cases (6713513) | `runs/tb_sram_turnaround.md` |
+| CI planted faults | three caught, one in the flow | met in the clean-clone CI run of d68af70: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.5% (2,931 of 3,005 lines) on 6491b09, RTL of d07583f | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on 74b1d9e (RTL of d07583f): checker 7 of 7 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlist of d07583f (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in three of four scenarios on d07583f: uniform 3.586 M/s, burst 3.500 M/s (its offer), fullqueue 3.585 M/s (4,651 retries in order), every completion, counter, buffer, handler row, next pointer and the deep trace agreeing with the model; hot 3.151 M/s (missed), every class but the rate and the SRAM words agreeing, the deep trace in a second run on a re-arm trigger (3.149 M/s) | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.02 (miss), d07583f | `runs/tb_full.md` |
+| Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1 | `runs/engine_rate.md` |
+| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.4 ns mean in the uniform full-length run (d07583f) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 168.6 to 181.6 of 166 (6713513), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb); `matcher_core` 53.56 MHz of 66.7 since claims (0097a99) | `runs/ooc_*.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb); `matcher_core` 55.27 to 56.58 MHz of 66.7 (b23085c, f213950) | `runs/ooc_*.md`, `runs/engine_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
-| SRAM pin budget | no bus contention, setup and hold met | a read behind a write now has a 4.30 ns gap (was 3.70 ns overlap); a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | not met. Merged design fe79d39, seed 3 routed: clk_rx 176.49 MHz, clk_tx 152.74, clk_usb 97.61 met; clk_core 49.42 of 50 (claim look-up path) and clk_sram 101.63 of 125 (arbiter choice) missed; no hold violation reported. Seeds 1, 2 and 4 were still routing when the record was written | `runs/pnr_fe79d39.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on fe79d39 seed 3: every netlist crossing reported, unclocked divider and stop pins 1.59 to 3.96 ns of 20 ns | `runs/pnr_fe79d39.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 50,488 TRELLIS_COMB (42,584 LUT4 and 2,844 CCU2C after synthesis), 26,716 flip-flops, 117 DP16KD, on fe79d39 | `runs/pnr_fe79d39.md` |
-| Bitstream | packs | met on fe79d39: seed 3 packed with ecppack (1,409,149 bytes) | `runs/pnr_fe79d39.md` |
-| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 | `runs/tb_full.md` |
+| SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on d07583f: seed 1 (the committed seed) meets every clock (clk_core 50.47 MHz, clk_rx 158.73, clk_sram 149.52, clk_tx 201.78, clk_usb 110.33) with no hold violation, and so does seed 2 (51.15, 174.86, 154.23, 197.98, 110.47); seeds 3 and 4 meet every clock but clk_core (48.20 and 49.84 MHz of 50) | `runs/pnr_d07583f.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on d07583f seeds 1, 3 and 4: every netlist crossing reported, unclocked divider and stop pins 1.27 to 5.23 ns of 20 ns | `runs/pnr_d07583f.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 49,815 TRELLIS_COMB (42,069 LUT4 and 2,779 CCU2C after synthesis), 28,435 flip-flops, 118 DP16KD, on d07583f | `runs/pnr_d07583f.md` |
+| Bitstream | packs | met on d07583f: seed 1 packed with ecppack (1,420,917 bytes) | `runs/pnr_d07583f.md` |
+| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on the RTL of d07583f) | `runs/tb_full.md` |
 
 ## Known issues
 
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route misses clocks.** On the merged design fe79d39 seed 3
-   routed with clk_core at 49.42 MHz of 50, on the path from an SRAM response
-   FIFO block RAM into the engine's claim look-up, and clk_sram at 101.63 MHz of
-   125, through the arbiter's choice, which whole-design synthesis maps deeper
-   than the out-of-context run; clk_rx, clk_tx and clk_usb meet. Seeds 1, 2 and
-   4 had not finished routing after 80 minutes, so the committed seed plus one
-   other is not shown (`runs/pnr_fe79d39.md`). nextpnr prints no hold slack
-   figure, only hold violations, so hold is reported as the count of violations.
-   Router1 converges slowly on this design. The wire demand map
-   (`fpga/congestion.py`, `runs/pnr_bbf8714.md`) puts the hot spot on the
-   sequencer and on the engines packed under the SRAM crossing FIFOs. The core
-   reset now reaches its 3,022 sinks over a global line, which sped up routing;
-   the registered commit-buffer answer and a slot store in distributed RAM are
-   the next changes and are not built.
-2. **Rate below 3.5 M headers/s.** The merged design runs uniform, burst and
-   fullqueue at 3.32 M headers/s over 1,000,000 headers and `hot_short` at 3.26
-   M/s (`runs/tb_full.md`, 1ba87f6). In the hot full-length run the rate fell to
-   0.66 M/s at the first resume record and stayed there, for a reason not yet
-   found, so hot has no full-length figure. Claims removed every resume and
-   repeat of the hot scenario. What remains is latency: a hot header makes nine
-   dependent SRAM reads, a uniform one about nine, each 180 ns since the
-   registered SRAM request view (160 ns before), and the 16-slot reorder buffer
-   must commit every header within about 140 core clocks of its dispatch. The
-   parser, 92% busy at 13.2 core clocks per item in the full-length runs, may
-   share the limit; which one sets it was not measured. The rate conditions of
-   `hot_short` and `uniform_short` are listed misses in `tests/misses.txt`.
-   Deeper reordering or a second walk per engine is not built.
-3. **Core out of context at 53.56 MHz against 66.7 MHz.** Since claims, the path
-   from an engine's read response through the claim look-up of the next pointer
-   takes 18.7 ns, mostly routing (`runs/claims.md`). Looking up from the
-   registered entry instead cost a cycle per entry and reached 61.6 MHz only.
-4. **Resources against the estimates.** The sequencer takes about 14,000 LUT4
-   and carry cells against 3,000, and each engine 2,260 against 2,600 but with
-   no block RAM (the SRAM crossing FIFOs sit in the SRAM controller, about 30
-   block RAMs against 2). The SRAM controller takes 3,213 LUT4 against 2,000
-   with the registered request view. The design is neither padded nor cut to the
-   estimates.
+1. **Full place and route: the core clock has little margin.** On d07583f
+   seeds 1 and 2 meet every clock, hold included, clk_core by 0.19 and 0.45 ns,
+   but seeds 3 and 4 miss clk_core by 0.75 and 0.065 ns (48.20 and 49.84 MHz of
+   50) while meeting every other clock (`runs/pnr_d07583f.md`). The path is
+   the engine's claim look-up of the next pointer, from the SRAM response FIFO into the
+   registered answer, with two thirds to five sixths of its delay in routing
+   across the upper half of the die. The attempts on it so far: the look-up from
+   the registered entry (a cycle per entry, 61.6 MHz out of context, not taken,
+   `runs/claims.md`), the look-up query prepared from registers with a tree test
+   for two claims (b23085c, f213950, in this release), and the separate mapping
+   of the fast units, which closed clk_sram (101.63 to 149.5-159.7 MHz) and
+   clk_tx but left the core at 48.2 to 50.5 MHz. A floorplan region per engine
+   and a registered not-empty flag of the response FIFO are not built. nextpnr
+   prints no hold slack figure, only hold violations, so hold is reported as the
+   count of violations. Router1 takes 74 to 115 minutes per seed on this design.
+2. **Hot scenario below 3.5 M headers/s and above 22 SRAM words per header.** On
+   d07583f the hot scenario runs 1,000,000 headers without a resume or a repeat
+   at 3.151 M/s and 24.02 words per header (`runs/tb_full.md`), and `hot_short`
+   at 3.168 M/s is a listed miss in `tests/misses.txt`. Every hot header takes a
+   use-once pool entry behind seven persistent ones and has a re-arm behind it.
+   The engines are busy 7.6 of 8 on average, walks that reach the pool while the
+   claim of the header before is live wait for it (L + 5 cycles each), and the
+   early word 1 of the entry after a hit is read and dropped, one word per
+   header (`runs/engine_rate.md`). The parser's edit precedence, which ended the
+   slowdown, lowered `hot_short` from 3.256 to 3.100 M/s on the earlier engine
+   for a reason not found (`runs/hot_slowdown.md`). A deeper reorder buffer, a
+   second walk per engine and a precedence keyed to the length of the edit
+   backlog are not built.
+3. **Core out of context at 55.27 to 56.58 MHz against 66.7 MHz.** The path runs
+   from the walk's control or read-kind registers through the query select and
+   the claim compares into the registered look-up answer, and five sixths of it
+   is routing; the engine alone meets 85.1 MHz (`runs/engine_rate.md`).
+4. **Resources against the estimates.** The sequencer takes 14,185 LUT4 and
+   carry cells against 3,000 (0cb632d, `runs/hot_slowdown.md`), and each engine
+   2,333 against 2,600 but with no block RAM (f213950); the SRAM crossing FIFOs
+   sit in the SRAM controller, about 30 block RAMs against 2, and the controller
+   takes 3,239 LUT4 against 2,000 (42e0ebf). The design is neither padded nor
+   cut to the estimates.
 5. **SRAM bus after a read.** A write directly behind a read still overlaps the
    SRAM's read data by up to 1.01 ns at the worst corner, on assumed figures. A
    second dead cycle would drop the worst access mix to 62.5 M words/s, below
@@ -140,23 +143,36 @@ here with its reason.
    jitter, delay tap or clock phase, which only the bit-level CI cases do. The
    burst scenario offers exactly 3.5 M/s on average, so its condition sits at
    the edge of the measurement.
-10. **Claims coverage.** No testbench case reaches a skip that is not covered,
-    two claims on one entry, or a committed claim pushed out of the window of
-    the eight newest; the commit check turns the planted faults there into
-    repeats. Review row C1 (a re-arm whose tail record left the log) has no
-    case.
+10. **Claims coverage and early reads.** Row C1's uncovered re-arm cannot occur
+    at the top level, because at most 16 records count against an item and the
+    log holds 16; `claim_rearm_log_full` reaches that limit
+    (`runs/claims_cases.md`). The wait on two claims and the push-out of a
+    committed claim are seen through an uncommitted probe only, and each claim
+    case checks one edit placement with its trace trigger. Word 0 after a miss
+    is gated by one look-up answer, and the use-once hit test uses an answer one
+    cycle older than the compare, so an older walk that moves onto the same
+    entry in that cycle is left to the sequencer's repair (`doc/engine.rst`
+    section 7). The request valid depends on the compare, a path that ends at
+    the SRAM request FIFO 15 LUT levels deep (`runs/synth_depth.md`).
 11. **Testbench limits** (`doc/testbench.rst` section 7): the CI cases compare
     the trace for the first 7,680 records, `NEXT` pointers come from the SRAM
     model by backdoor, CI uses a transport-delay model of DELAYF, the egress
     receiver does not sweep its sampling point, every case but `fourstate`
     relies on unwritten tables reading 0, and the testbench hangs on a core
-    reset that comes after the host script has ended.
+    reset that comes after the host script has ended. Each trace status read
+    holds up the host script for about 1.7 us, now every 200 us.
+    `claim_hot_backlog` pauses the host for 30 us; at 37 us the faster engines
+    ran its 128-entry pool dry, and at 30 us it passes with the parser's earlier
+    alternation too, so it no longer tells the edit precedence apart (it failed
+    without it on the earlier engine).
 12. **Protocol model scope.** One handler, at most five entries, two engines and
     up to four items in flight. Entries moving between handlers, appends with
     new contents, handler writes, the binding read, two claims on one entry and
     the eight-entry window of committed claims are not modelled. Rules 3, 4, 6,
     8 (partly), 10 and 13 of `doc/sequencer.rst` are the RTL's own conservative
-    decisions and are not model-checked.
+    decisions and are not model-checked. The parser's edit precedence and the
+    sequencer's drain after a withdrawn claim delay dispatch only and are not
+    modelled; the drain covers one handler at a time.
 13. **Floorplan not used.** The region floorplan (`fpga/floorplan.py`) lowered
     the wire demand peak but cost the core clock in two placement runs, and its
     regions were sized for engines a third the size they have now
@@ -164,7 +180,11 @@ here with its reason.
     (`doc/sram.rst` section 4.4) are not applied.
 14. **Host bridge.** Responses run at 30 MB/s (one byte every two USB clocks).
     Register accesses carry no tag, so a target that answers after its time-out
-    can hand its word to the next read of that target.
+    can hand its word to the next read of that target. Because edits go ahead of
+    waiting headers, a host that sent re-arms near the USB limit (about 12 M/s)
+    would leave the parser too few cycles for 3.5 M headers/s, since an edit
+    takes three to four core cycles and a header five to six; the rate scenarios
+    send about 3.5 M re-arms/s at most.
 15. **Primitive models.** The IDDRX2F, ODDRX2F, ALIGNWD and DELAYF behaviour
     follows the vendor's simulation models (`doc/wrappers.rst` section 7.1);
     ALIGNWD moves one bit per edge. The device itself is not measured, and the
