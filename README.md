@@ -75,7 +75,7 @@ polling, documents and run records only.
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on d07583f: seed 1 (the committed seed) meets every clock (clk_core 50.47 MHz, clk_rx 158.73, clk_sram 149.52, clk_tx 201.78, clk_usb 110.33) with no hold violation, and so does seed 2 (51.15, 174.86, 154.23, 197.98, 110.47); seeds 3 and 4 meet every clock but clk_core (48.20 and 49.84 MHz of 50) | `runs/pnr_d07583f.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on d07583f seeds 1, 3 and 4: every netlist crossing reported, unclocked divider and stop pins 1.27 to 5.23 ns of 20 ns | `runs/pnr_d07583f.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on d07583f seeds 1 to 4: every netlist crossing reported, unclocked divider and stop pins 1.27 to 5.23 ns of 20 ns | `runs/pnr_d07583f.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 49,815 TRELLIS_COMB (42,069 LUT4 and 2,779 CCU2C after synthesis), 28,435 flip-flops, 118 DP16KD, on d07583f | `runs/pnr_d07583f.md` |
 | Bitstream | packs | met on d07583f: seed 1 packed with ecppack (1,420,917 bytes) | `runs/pnr_d07583f.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on the RTL of d07583f) | `runs/tb_full.md` |
@@ -99,7 +99,8 @@ here with its reason.
    clk_tx but left the core at 48.2 to 50.5 MHz. A floorplan region per engine
    and a registered not-empty flag of the response FIFO are not built. nextpnr
    prints no hold slack figure, only hold violations, so hold is reported as the
-   count of violations. Router1 takes 74 to 115 minutes per seed on this design.
+   count of violations. Router1 takes 35 to 58 minutes per seed on an unloaded
+   machine and 74 to 115 minutes beside the full-length simulations.
 2. **Hot scenario below 3.5 M headers/s and above 22 SRAM words per header.** On
    d07583f the hot scenario runs 1,000,000 headers without a resume or a repeat
    at 3.151 M/s and 24.02 words per header (`runs/tb_full.md`), and `hot_short`

@@ -52,10 +52,10 @@ clk_core only. Figures in MHz, slack in ns.
 | clk_tx | 150.01 | 201.78 | 1.710 | 197.98 | 1.615 | 211.60 | 1.940 | 188.68 | 1.366 | 152.74 |
 | clk_usb | 60.00 | 110.33 | 7.602 | 110.47 | 7.614 | 115.37 | 7.998 | 104.68 | 7.113 | 97.61 |
 
-nextpnr reported no hold violation on any of the four seeds. The seed 2
-figures were read off its timing summary; its log and crossing report were
-lost when the machine was replaced, so its router time and crossing check are
-not on record here. `scripts/check_crossings.py` passed on seeds 1, 3 and 4: every netlist crossing is reported
+nextpnr reported no hold violation on any of the four seeds. The logs of the
+first run were lost when the machine was replaced, so the four seeds were
+routed again on the new machine (see Repeat run below), with the same figures.
+`scripts/check_crossings.py` passed on each seed: every netlist crossing is reported
 by nextpnr, and the three unclocked divider and stop pins are within 1.27 to
 5.23 ns of their 20 ns bound. `make bitstream SEED=1` packed seed 1
 into a bitstream of 1,420,917 bytes. The placement picture is
@@ -96,6 +96,37 @@ Seeds 1 (the committed seed) and 2 meet every clock with no hold violation, so
 the release condition, the committed seed and at least one of three others, is
 met on d07583f. Seeds 3 and 4 miss clk_core only, so the core clock's margin
 is small (0.19 and 0.45 ns on the seeds that meet).
+
+## Repeat run
+
+The first run's logs and reports were lost with its machine, seed 2's before
+its crossing report and router time had been copied. `make -k seeds SEEDS="1 2
+3 4"` was run again from 09:28 on a new machine, on the landed tree (RTL and
+flow scripts of d07583f), with nothing else running. Synthesis gave the same
+cell counts, and each seed routed to the same clock figures, to the hundredth
+of a MHz, as the table above, with no hold violation.
+
+| Seed | Router1 | Unclocked divider and stop pins (bound 20 ns) | Result |
+|---|---|---|---|
+| 1 | 2,993 s | 1.80 to 4.74 ns | every clock met |
+| 2 | 3,462 s | 2.35 to 4.47 ns | every clock met |
+| 3 | 2,120 s | 1.27 to 5.23 ns | clk_core 48.20 MHz |
+| 4 | 3,323 s | 1.81 to 4.87 ns | clk_core 49.84 MHz |
+
+```
+== build/pnr/seed2/report.json
+clock                        target MHz  achieved MHz  slack ns  met
+$glbnet$clk_core                  50.00         51.15     0.450  yes
+$glbnet$clk_rx                   150.01        174.86     0.947  yes
+$glbnet$clk_sram                 125.00        154.23     1.516  yes
+$glbnet$clk_tx                   150.01        197.98     1.615  yes
+clk_usb                           60.00        110.47     7.614  yes
+hold violations reported by nextpnr: 0
+```
+
+The router times are about half those of the first run, which shared the
+machine with four full-length simulations. `make bitstream SEED=1` packed the
+repeat run's seed 1 into 1,420,917 bytes, as before.
 
 ## Not run
 
