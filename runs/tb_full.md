@@ -259,17 +259,17 @@ flipped (1 difference).
 
 ## Wall time
 
-The three runs of 1,000,000 headers took 1 h 27 min to 1 h 28 min side by side,
-at 54 to 56 us of simulated time per wall second on the loaded machine (about
-92 us per CPU second). The hot scenario simulates 1.0 s for 1,000,000 headers at
-the design's 1.0 M/s. At the 100,000-header run's 53 us/s (95 us per CPU second)
-that is about 5.3 hours of wall time at that load, or 2.9 hours of CPU, so it does
-not finish in three hours until the hot rate is fixed. At 3.5 M/s its traffic
-would take 0.29 s, as long as the other scenarios.
+On 43699f1 the three runs of 1,000,000 headers took 1 h 27 min to 1 h 28 min
+side by side, at 54 to 56 us of simulated time per wall second on the loaded
+machine (about 92 us per CPU second), and the hot scenario, then at about
+1.0 M/s, would have needed about 5.3 hours. On d07583f the four scenarios took
+4,000 to 4,480 s of wall time side by side, beside the four release routes, so
+`make full-length` finishes well inside three hours. The hot scenario now
+simulates 319 ms, about as long as the others.
 
 ## Not run or not checked
 
-- The hot scenario at 1,000,000 headers (stopped, see above).
+- The hot scenario reaches neither the rate nor row A5 on d07583f (see above).
 - The full-length runs exercise no lane skew, jitter, delay tap or clock phase;
   the bit-level CI cases keep those.
 - The word-level models were not checked against the bit-level bench run for
