@@ -111,7 +111,10 @@ here with its reason.
    early word 1 of the entry after a hit is read and dropped, one word per
    header (`runs/engine_rate.md`). The parser's edit precedence, which ended the
    slowdown, lowered `hot_short` from 3.256 to 3.100 M/s on the earlier engine
-   for a reason not found (`runs/hot_slowdown.md`). A deeper reorder buffer, a
+   for a reason not found (`runs/hot_slowdown.md`). Run-ahead reads of the
+   successor on the waiting walk's own word 1 gave no gain, because that word
+   almost never arrives before the older walk's claim (`runs/run_ahead.md`). A
+   run-ahead on the older engine's next pointer, a deeper reorder buffer, a
    second walk per engine and a precedence keyed to the length of the edit
    backlog are not built.
 3. **Core out of context at 55.27 to 56.58 MHz against 66.7 MHz.** The path runs

@@ -25,7 +25,7 @@ added to a copy of the engine for one run of `claims_hot`
 cycles in which the look-up answered wait, those in which the walk's own word 1
 had arrived, and the skips.
 
-| Figure per engine, `claims_hot` (16 runs) | Range |
+| Figure per engine, `claims_hot`, 8 engines on seeds 1 and 2 | Range |
 |---|---|
 | cycles answered wait | 1,885 to 2,388 |
 | of these, with the walk's own word 1 arrived | 0 to 9 |
