@@ -168,7 +168,10 @@ here with its reason.
     `claim_hot_backlog` pauses the host for 30 us; at 37 us the faster engines
     ran its 128-entry pool dry, and at 30 us it passes with the parser's earlier
     alternation too, so it no longer tells the edit precedence apart (it failed
-    without it on the earlier engine).
+    without it on the earlier engine). The core unit testbench checks results
+    without the cases' pass conditions (`--no-conditions`), so an engine fault
+    that only adds sequencer repairs passes there and shows only in the printed
+    resume and repeat counts and in the top-level rate conditions.
 12. **Protocol model scope.** One handler, at most five entries, two engines and
     up to four items in flight. Entries moving between handlers, appends with
     new contents, handler writes, the binding read, two claims on one entry and
