@@ -111,3 +111,20 @@ runs and a full-length simulation. The RTL is that of d07583f.
 
 `uniform_short` now meets its rate and left `tests/misses.txt`. The listed miss
 is the window rate of `hot_short` (3.168 M/s).
+
+## Seventh run, commit bbe57aa
+
+`.ci/run` on a clean clone of bbe57aa, with an empty HOME, passed in 295 s
+(4 min 55 s) on a new machine with nothing else running. The RTL is that of
+d07583f, and later commits change README and run records only.
+
+| Stage | Result |
+|---|---|
+| lint | both views clean |
+| model-tests | 253 passed, 1 deselected |
+| unit | 9 passed, 0 failed (core: 102 passed, 6 cases skipped) |
+| sim | 51 passed, 0 failed, 1 listed miss |
+| synth, pack | passed, SRAM arbiter 5 LUT levels deep |
+| mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
+
+The listed miss is the window rate of `hot_short` (3.168 M/s).
