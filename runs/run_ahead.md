@@ -19,7 +19,10 @@ d07583f and was not merged.
 
 ## Runs
 
-The core unit testbench passed every case (102 passed, 6 skipped). Counters
+The core unit testbench passed every case (102 passed, 6 skipped), but
+`claims_hot` seed 1 needed 1 resume and 7 repeats, where the RTL of d07583f
+needs none on the same run, so the change let some walk through that the
+sequencer had to repair. Its cause was not looked for. Counters
 added to a copy of the engine for one run of `claims_hot`
 (`CORE_PLUSARGS="+latency_min=9 +latency_span=1"`) counted, per engine, the
 cycles in which the look-up answered wait, those in which the walk's own word 1
