@@ -56,8 +56,8 @@ module engine #(
     output reg  [17:0]   result_next,
     output reg  [7:0]    result_count,
     output reg  [35:0]   result_binding,
-    output reg  [17:0]   result_tail_image,
-    output reg  [17:0]   result_target_image,
+    output wire [17:0]   result_tail_image,
+    output wire [17:0]   result_target_image,
     output reg  [15:0]   result_skip,
     output reg  [17:0]   result_follow,
 
@@ -76,9 +76,15 @@ module engine #(
     output wire                  walk_pending,
     output wire [17:0]           walk_entry,
     output wire [3:0]            walk_slot,
+    output wire                  walk_next_valid,
+    output wire [17:0]           walk_next,
+    output wire                  walk_claiming,
     input  wire [ENGINES-1:0]    peer_pending,
     input  wire [ENGINES*18-1:0] peer_entry,
     input  wire [ENGINES*4-1:0]  peer_slot,
+    input  wire [ENGINES-1:0]    peer_next_valid,
+    input  wire [ENGINES-1:0]    peer_claiming,
+    input  wire [ENGINES*18-1:0] peer_next,
 
     output wire          busy
 );
@@ -90,8 +96,8 @@ module engine #(
     localparam STATE_IDLE   = 3'd0;
     localparam STATE_WALK   = 3'd1;
     localparam STATE_ISSUE0 = 3'd2;
+    localparam STATE_LINKED = 3'd4;
     localparam STATE_ISSUE1 = 3'd3;
-    localparam STATE_WAIT   = 3'd4;
     localparam STATE_FINISH = 3'd5;
 
     localparam RESULT_EMPTY = 2'd0;
@@ -101,6 +107,7 @@ module engine #(
     localparam READ_WALK    = 2'd0;
     localparam READ_CANCEL  = 2'd1;
     localparam READ_BIND    = 2'd2;
+    localparam READ_AHEAD   = 2'd3;
 
     // Outstanding reads per engine, well inside the controller's 16 per port
     localparam PLACES       = 3'd4;
@@ -122,10 +129,6 @@ module engine #(
     reg  [17:0]  tail;
     reg          need_tail;
     reg          need_target;
-    reg          tail_due;
-    reg  [1:0]   link_pending;
-    reg  [17:0]  tail_image;
-    reg  [17:0]  target_image;
 
     // Walk outcome, handed to the result registers when they are free
     reg          walk_hit;
@@ -149,6 +152,15 @@ module engine #(
     reg  [17:0]  current_image;
 
     reg  [1:0]   result_state;
+    reg          result_link;
+
+    // Link images: the word 1 bits 35:18 of a link walk's tail and edited
+    // entry, filled by its reads after the engine has moved on
+    reg          link_busy;
+    reg  [1:0]   link_reads;
+    reg          link_tail_due;
+    reg  [17:0]  link_tail_image;
+    reg  [17:0]  link_target_image;
     reg          claim_held;
     reg  [17:0]  claim_held_next;
 
@@ -190,6 +202,17 @@ module engine #(
     reg          cancel_word1;
     reg          cancel_follow;
 
+    // Reads ahead of a wait (section 3.2 of the engine datasheet): word 1 and
+    // word 0 of the entry that an older walk's pending entry points to.
+    reg          ahead1_live;
+    reg  [1:0]   ahead1_index;
+    reg          ahead0_live;
+    reg  [1:0]   ahead0_index;
+    reg          ahead_taken;
+    reg  [17:0]  ahead_addr;
+    wire         take_word1;
+    wire         promote_word0;
+
     // Kind of the oldest read after this cycle's request and cancels
     reg  [1:0]   head_kind_next;
     always @(*) begin
@@ -198,6 +221,10 @@ module engine #(
             head_kind_next = READ_CANCEL;
         if (cancel_follow && follow_index == head_next)
             head_kind_next = READ_CANCEL;
+        if (take_word1 && ahead1_index == head_next)
+            head_kind_next = READ_WALK;
+        if (promote_word0 && ahead0_index == head_next)
+            head_kind_next = READ_WALK;
         if (request_fire && fill_index == head_next)
             head_kind_next = request_kind;
     end
@@ -242,6 +269,10 @@ module engine #(
             read_kind[word1_index] <= READ_CANCEL;
         if (cancel_follow)
             read_kind[follow_index] <= READ_CANCEL;
+        if (take_word1)
+            read_kind[ahead1_index] <= READ_WALK;
+        if (promote_word0)
+            read_kind[ahead0_index] <= READ_WALK;
 
         if (lookup_valid)
             forward_word[lookup_index] <= forward_data;
@@ -265,9 +296,6 @@ module engine #(
     wire        list_end     = following == 18'd0;
 
     wire        walking      = state == STATE_WALK;
-    wire        linking      = state == STATE_ISSUE0 || state == STATE_ISSUE1 ||
-                               state == STATE_WAIT;
-    wire        link_arrive  = linking && walk_response;
 
     // ---- Claim look-up --------------------------------------------------------
     // The look-up is made for the entry that the walk holds in the next cycle
@@ -425,7 +453,93 @@ module engine #(
     wire relaunch     = walking && word1_seen && word0_requested && !follow_requested &&
                         !walk_response && !list_end && !limit_end && room;
     wire check_word1  = check_clear && !word1_requested && room;
-    wire check_word0  = check_clear && word1_requested && room;
+    wire check_word0  = check_clear && word1_requested && room && !promote_word0;
+    wire word0_sent   = (request_fire && check_word0) || promote_word0;
+
+    // ---- Reads ahead of a wait -------------------------------------------------
+    // A walk that waits for an older walk's pending entry requests word 1 and
+    // word 0 of the entry that the older walk's word 1 points to, because the
+    // older walk's claim moves the waiting walk to exactly that entry. A skip to
+    // that address takes word 1 over, and word 0 is used once the entry's own
+    // look-up is answered clear. Any other outcome leaves both reads to be
+    // dropped on arrival. The source is chosen from registers: the walk's
+    // current entry against the pending entry of every older engine whose next
+    // pointer is known.
+    reg  [ENGINES-1:0] ahead_match;
+    reg  [ENGINES-1:0] ahead_claim;
+    reg  [17:0]        ahead_pick;
+    integer            ahead_peer;
+
+    always @(*) begin
+        ahead_pick = 18'd0;
+        for (ahead_peer = 0; ahead_peer < ENGINES; ahead_peer = ahead_peer + 1) begin
+            ahead_match[ahead_peer] = peer_pending[ahead_peer] && peer_next_valid[ahead_peer] &&
+                                      older_slots[peer_slot[ahead_peer*4 +: 4]] &&
+                                      peer_entry[ahead_peer*18 +: 18] == current;
+            ahead_claim[ahead_peer] = ahead_match[ahead_peer] && peer_claiming[ahead_peer];
+            if (ahead_match[ahead_peer])
+                ahead_pick = ahead_pick | peer_next[ahead_peer*18 +: 18];
+        end
+    end
+
+    reg         ahead_src_ok;
+    reg         ahead_src_hit;
+    reg  [17:0] ahead_src;
+    wire        current_moves = start || check_skip || hit_skip || entry_missed;
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            ahead_src_ok  <= 1'b0;
+            ahead_src_hit <= 1'b0;
+        end else begin
+            ahead_src_ok  <= |ahead_match && !current_moves && mode == MODE_MATCH;
+            ahead_src_hit <= |ahead_claim && !current_moves && mode == MODE_MATCH;
+        end
+
+    always @(posedge clk_core)
+        ahead_src <= ahead_pick;
+
+    wire waiting       = looking && look_pending && !look_claimed;
+    wire ahead1_arrive = rsp_valid && ahead1_live && drain_index == ahead1_index;
+    wire ahead0_arrive = rsp_valid && ahead0_live && drain_index == ahead0_index;
+    wire ahead_word1   = waiting && ahead_src_ok && ahead_src != 18'd0 && !ahead1_live &&
+                         !ahead0_live && room;
+    wire ahead_word0   = waiting && ahead1_live && !ahead1_arrive && !ahead0_live && room &&
+                         ahead_src_hit;
+
+    assign take_word1    = check_skip && ahead1_live && !ahead1_arrive && look_next == ahead_addr;
+    assign promote_word0 = check_clear && word1_requested && ahead_taken && ahead0_live &&
+                           !ahead0_arrive;
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            ahead1_live <= 1'b0;
+            ahead0_live <= 1'b0;
+            ahead_taken <= 1'b0;
+        end else begin
+            if (ahead1_arrive || check_skip || check_clear)
+                ahead1_live <= 1'b0;
+            else if (request_fire && ahead_word1)
+                ahead1_live <= 1'b1;
+            if (ahead0_arrive || promote_word0 || (check_skip && !take_word1) ||
+                (check_clear && !ahead_taken))
+                ahead0_live <= 1'b0;
+            else if (request_fire && ahead_word0)
+                ahead0_live <= 1'b1;
+            if (take_word1)
+                ahead_taken <= 1'b1;
+            else if (check_skip || promote_word0 || ahead0_arrive || start)
+                ahead_taken <= 1'b0;
+        end
+
+    always @(posedge clk_core) begin
+        if (request_fire && ahead_word1) begin
+            ahead1_index <= fill_index;
+            ahead_addr   <= ahead_src;
+        end
+        if (request_fire && ahead_word0)
+            ahead0_index <= fill_index;
+    end
 
     // Word 0 of the next entry leaves in the cycle of the miss that moves the
     // walk there, when its look-up is already clear. This puts the compare on
@@ -452,14 +566,17 @@ module engine #(
     end
 
     // A walk's first entry, and the entry after a skip at a hit, are looked up
-    // in their first cycle, so the check waits one cycle for the answer.
+    // in their first cycle, so the check waits one cycle for the answer. So is
+    // the entry after a skip that takes reads ahead over, because its word 0 is
+    // already requested: the answer must see an older walk that skipped to the
+    // same entry in the same cycle, which the first answer does not.
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
             look_fresh   <= 1'b0;
             look_current <= 1'b0;
             look_follow  <= 1'b0;
         end else begin
-            look_fresh   <= start || hit_skip;
+            look_fresh   <= start || hit_skip || take_word1;
             look_current <= walking && !follow_query && !(word0_requested && word1_seen);
             look_follow  <= walking && (follow_query || (word0_requested && word1_seen));
         end
@@ -484,18 +601,24 @@ module engine #(
                     if (word0_requested) begin
                         req_valid = early_word0;
                         req_addr  = {1'b0, following, 1'b0};
+                    end else if (ahead_word1 || ahead_word0) begin
+                        req_valid    = 1'b1;
+                        req_addr     = {1'b0, ahead_word1 ? ahead_src : ahead_addr, ahead_word1};
+                        request_kind = READ_AHEAD;
                     end else begin
                         req_valid = check_word1 || check_word0;
                         req_addr  = {1'b0, current, !word1_requested};
                     end
                 end
                 STATE_ISSUE0: begin
-                    req_valid = need_tail && room;
-                    req_addr  = {1'b0, tail, 1'b1};
+                    req_valid    = need_tail && room;
+                    req_addr     = {1'b0, tail, 1'b1};
+                    request_kind = READ_BIND;
                 end
                 STATE_ISSUE1: begin
-                    req_valid = need_target && room;
-                    req_addr  = {1'b0, target, 1'b1};
+                    req_valid    = need_target && room;
+                    req_addr     = {1'b0, target, 1'b1};
+                    request_kind = READ_BIND;
                 end
                 STATE_FINISH: begin
                     req_valid    = finish_request;
@@ -514,10 +637,26 @@ module engine #(
 
     // ---- Result hand-over ---------------------------------------------------
     // A finished walk moves to the result registers once they are free, and a
-    // match-mode hit sends its binding read in the same cycle. The engine then
-    // takes its next walk while the binding is read.
+    // match-mode hit sends its binding read in the same cycle. A link walk
+    // takes the link image registers, sends its reads and hands over at once.
+    // The engine then takes its next walk while the binding or link reads are
+    // outstanding, and their data goes to the result or link image registers.
+    // Both kinds are marked as binding reads. Responses return in request
+    // order, and only a hand-over fills the result registers, so a binding read
+    // still outstanding is always older than the link reads of the walk after.
     wire handover = state == STATE_FINISH && result_state == RESULT_EMPTY &&
                     (!finish_bind || (req_ready && room));
+
+    wire       binding_arrive  = bind_response && result_state == RESULT_BIND && !result_link;
+    wire       link_data       = bind_response && !binding_arrive;
+    wire       link_issue      = request_fire && request_kind == READ_BIND &&
+                                 (state == STATE_ISSUE0 || state == STATE_ISSUE1);
+    wire [1:0] link_reads_next = link_reads + {1'b0, link_issue} - {1'b0, link_data};
+    wire       link_take       = state == STATE_LINKED || (start && item_mode == MODE_LINK);
+    wire       link_free       = !link_busy && link_take;
+
+    assign result_tail_image   = result_link ? link_tail_image : 18'd0;
+    assign result_target_image = result_link ? link_target_image : 18'd0;
 
     always @(*)
         result_valid = result_state == RESULT_FULL && !claim_held;
@@ -552,10 +691,15 @@ module engine #(
                                  (walking || (state == STATE_FINISH && claim_want)));
     assign walk_entry         = current;
     assign walk_slot          = slot;
+    assign walk_next_valid    = claim_held ||
+                                (mode == MODE_MATCH &&
+                                 ((walking && word1_seen) || (state == STATE_FINISH && claim_want)));
+    assign walk_claiming      = claim_held || (state == STATE_FINISH && claim_want);
+    assign walk_next          = following;
 
-    // A new walk waits until the result is taken. Starting it during the binding
-    // read brought hot walks onto one another's claims and lowered that rate.
-    assign item_ready = state == STATE_IDLE && !claim_held && result_state == RESULT_EMPTY;
+    // A new walk starts while the result registers still wait for their reads
+    // or for the sequencer. Only a claim not yet taken holds the engine.
+    assign item_ready = state == STATE_IDLE && !claim_held;
     assign busy       = state != STATE_IDLE || result_state != RESULT_EMPTY || claim_held ||
                         outstanding != 3'd0;
 
@@ -568,15 +712,20 @@ module engine #(
             word1_seen       <= 1'b0;
             word0_requested  <= 1'b0;
             follow_requested <= 1'b0;
-            link_pending     <= 2'd0;
+            link_reads       <= 2'd0;
+            link_busy        <= 1'b0;
         end else begin
-            if (link_arrive)
-                link_pending <= link_pending - 2'd1;
-
             // Result registers
+            link_reads <= link_reads_next;
+            if (link_free)
+                link_busy <= 1'b1;
+            else if (result_valid && result_ready && result_link)
+                link_busy <= 1'b0;
             if (handover)
-                result_state <= finish_bind ? RESULT_BIND : RESULT_FULL;
-            else if (bind_response)
+                result_state <= finish_bind || (mode == MODE_LINK && link_reads_next != 2'd0) ?
+                                RESULT_BIND : RESULT_FULL;
+            else if (result_state == RESULT_BIND &&
+                     (result_link ? link_reads_next == 2'd0 : binding_arrive))
                 result_state <= RESULT_FULL;
             else if (result_valid && result_ready)
                 result_state <= RESULT_EMPTY;
@@ -586,13 +735,13 @@ module engine #(
                 follow_requested <= 1'b1;
             if (request_fire && check_word1)
                 word1_requested <= 1'b1;
-            if (request_fire && check_word0)
+            if (word0_sent)
                 word0_requested <= 1'b1;
             if (word1_arrive)
                 word1_seen <= 1'b1;
 
             if (check_skip || hit_skip) begin
-                word1_requested  <= 1'b0;
+                word1_requested  <= take_word1;
                 word1_seen       <= 1'b0;
                 word0_requested  <= 1'b0;
                 follow_requested <= 1'b0;
@@ -611,9 +760,7 @@ module engine #(
                         word0_requested  <= 1'b0;
                         follow_requested <= 1'b0;
                         if (item_mode == MODE_LINK) begin
-                            link_pending <= {1'b0, item_tail != 18'd0} + {1'b0, item_read_target};
-                            state        <= (item_tail != 18'd0 || item_read_target) ?
-                                            STATE_ISSUE0 : STATE_FINISH;
+                            state <= link_busy ? STATE_LINKED : STATE_ISSUE0;
                         end else if (item_start == 18'd0 || item_count >= item_limit) begin
                             state <= STATE_FINISH;
                         end else begin
@@ -631,6 +778,13 @@ module engine #(
                         state <= STATE_FINISH;
                 end
 
+                // A link walk waits here while the link image registers still
+                // hold the result of the link walk before.
+                STATE_LINKED: begin
+                    if (!link_busy)
+                        state <= STATE_ISSUE0;
+                end
+
                 STATE_ISSUE0: begin
                     if (!need_tail || request_fire)
                         state <= STATE_ISSUE1;
@@ -638,11 +792,6 @@ module engine #(
 
                 STATE_ISSUE1: begin
                     if (!need_target || request_fire)
-                        state <= STATE_WAIT;
-                end
-
-                STATE_WAIT: begin
-                    if (link_pending == 2'd0 || (link_pending == 2'd1 && link_arrive))
                         state <= STATE_FINISH;
                 end
 
@@ -676,9 +825,6 @@ module engine #(
             tail             <= item_tail;
             need_tail        <= item_tail != 18'd0;
             need_target      <= item_read_target;
-            tail_due         <= item_tail != 18'd0;
-            tail_image       <= 18'd0;
-            target_image     <= 18'd0;
             walk_hit         <= 1'b0;
             walk_once        <= 1'b0;
             walk_limit       <= item_mode != MODE_LINK && item_start != 18'd0 &&
@@ -695,6 +841,8 @@ module engine #(
             follow_index <= fill_index;
         if (advance)
             word1_index <= follow_index;
+        if (take_word1)
+            word1_index <= ahead1_index;
 
         // Word 1
         if (word1_arrive) begin
@@ -703,9 +851,9 @@ module engine #(
             current_image <= read_data[35:18];
         end
         // Once word 0 has left, the look-up moves on to the next pointer
-        if (follow_query || (request_fire && check_word0 && word1_arrive))
+        if (follow_query || (word0_sent && word1_arrive))
             probe <= rsp_next;
-        else if (request_fire && check_word0 && word1_seen)
+        else if (word0_sent && word1_seen)
             probe <= following;
 
         // A skipped entry is neither read nor counted, and the predecessor stays
@@ -738,14 +886,19 @@ module engine #(
             walk_limit  <= !list_end && limit_end;
         end
 
-        if (link_arrive) begin
-            if (tail_due) begin
-                tail_image <= read_data[35:18];
-                tail_due   <= 1'b0;
-            end else begin
-                target_image <= read_data[35:18];
-            end
+        // A link walk's reads fill the link image registers in request
+        // order: the tail first when there is one.
+        if (link_free) begin
+            link_tail_due     <= start ? item_tail != 18'd0 : need_tail;
+            link_tail_image   <= 18'd0;
+            link_target_image <= 18'd0;
         end
+        if (link_data && link_tail_due) begin
+            link_tail_image <= read_data[35:18];
+            link_tail_due   <= 1'b0;
+        end
+        if (link_data && !link_tail_due)
+            link_target_image <= read_data[35:18];
 
         // Result registers
         if (handover || result_state == RESULT_EMPTY)
@@ -761,12 +914,11 @@ module engine #(
             result_next         <= walk_hit ? following : 18'd0;
             result_count        <= count;
             result_binding      <= 36'd0;
-            result_tail_image   <= tail_image;
-            result_target_image <= target_image;
+            result_link         <= mode == MODE_LINK;
             result_skip         <= walk_skip;
             result_follow       <= walk_follow;
         end
-        if (bind_response)
+        if (binding_arrive)
             result_binding <= read_data;
     end
 

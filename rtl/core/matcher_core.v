@@ -232,6 +232,9 @@ module matcher_core #(
     wire [ENGINES-1:0]    walk_pending;
     wire [ENGINES*18-1:0] walk_entry;
     wire [ENGINES*4-1:0]  walk_slot;
+    wire [ENGINES-1:0]    walk_next_valid;
+    wire [ENGINES*18-1:0] walk_next;
+    wire [ENGINES-1:0]    walk_claiming;
 
     genvar i;
     generate
@@ -298,9 +301,15 @@ module matcher_core #(
                 .walk_pending        (walk_pending[i]),
                 .walk_entry          (walk_entry[i*18 +: 18]),
                 .walk_slot           (walk_slot[i*4 +: 4]),
+                .walk_next_valid     (walk_next_valid[i]),
+                .walk_next           (walk_next[i*18 +: 18]),
+                .walk_claiming       (walk_claiming[i]),
                 .peer_pending        (walk_pending),
                 .peer_entry          (walk_entry),
                 .peer_slot           (walk_slot),
+                .peer_next_valid     (walk_next_valid),
+                .peer_claiming       (walk_claiming),
+                .peer_next           (walk_next),
 
                 .busy                (engine_busy[i])
             );

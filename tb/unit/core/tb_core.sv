@@ -420,9 +420,11 @@ module tb_core;
     // ---- Engine read checks -----------------------------------------------------------
     // Each engine's reads are kept in request order with their addresses, so every
     // response is known by its address. A response that the engine uses must be
-    // word 1 or word 0 of the entry its walk holds, the link word it waits for, or
-    // the binding word of the entry in its result registers. The next entry's
-    // word 1, read ahead of a hit or of a skip at a hit, must be dropped.
+    // word 1 or word 0 of the entry its walk holds, the binding word of the
+    // entry in its result registers, or, for its link image registers, the tail
+    // and then the target word 1 of a link walk as requested in ISSUE0 and
+    // ISSUE1. The next entry's word 1, read ahead of a hit or of a skip at a
+    // hit, must be dropped.
     int read_checks      = 0;
     int hit_cancels      = 0;
     int binding_overlaps = 0;
@@ -433,6 +435,8 @@ module tb_core;
             bit        sent_drop [RING];
             int        sent_head = 0;
             int        sent_tail = 0;
+            bit [19:0] link_tail_addr;
+            bit [19:0] link_target_addr;
 
             always @(posedge clk) begin
                 bit [19:0] addr;
@@ -449,7 +453,6 @@ module tb_core;
                         sent_head++;
                         used = dut.g_engine[engine_index].u_engine.word1_arrive ||
                                dut.g_engine[engine_index].u_engine.word0_arrive ||
-                               dut.g_engine[engine_index].u_engine.link_arrive  ||
                                dut.g_engine[engine_index].u_engine.bind_response;
                         if (drop && used)
                             $fatal(1, "engine %0d: read %05x cancelled at a hit was used",
@@ -462,15 +465,14 @@ module tb_core;
                             addr != {1'b0, dut.g_engine[engine_index].u_engine.current, 1'b0})
                             $fatal(1, "engine %0d: response to %05x used as word 0 of %05x",
                                    engine_index, addr, dut.g_engine[engine_index].u_engine.current);
-                        if (dut.g_engine[engine_index].u_engine.link_arrive) begin
-                            expected = dut.g_engine[engine_index].u_engine.tail_due ?
-                                       {1'b0, dut.g_engine[engine_index].u_engine.tail, 1'b1} :
-                                       {1'b0, dut.g_engine[engine_index].u_engine.target, 1'b1};
+                        if (dut.g_engine[engine_index].u_engine.link_data) begin
+                            expected = dut.g_engine[engine_index].u_engine.link_tail_due ?
+                                       link_tail_addr : link_target_addr;
                             if (addr != expected)
                                 $fatal(1, "engine %0d: response to %05x used as the link read of %05x",
                                        engine_index, addr, expected);
                         end
-                        if (dut.g_engine[engine_index].u_engine.bind_response) begin
+                        if (dut.g_engine[engine_index].u_engine.binding_arrive) begin
                             expected = {2'b10, dut.g_engine[engine_index].u_engine.result_entry};
                             if (addr != expected)
                                 $fatal(1, "engine %0d: response to %05x used as the binding read %05x",
@@ -505,6 +507,10 @@ module tb_core;
                         sent_addr[sent_tail % RING] = sram_req_addr[engine_index*20 +: 20];
                         sent_drop[sent_tail % RING] = 1'b0;
                         sent_tail++;
+                        if (dut.g_engine[engine_index].u_engine.state == 3'd2)
+                            link_tail_addr = sram_req_addr[engine_index*20 +: 20];
+                        if (dut.g_engine[engine_index].u_engine.state == 3'd3)
+                            link_target_addr = sram_req_addr[engine_index*20 +: 20];
                     end
                 end
             end
