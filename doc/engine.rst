@@ -8,17 +8,21 @@ Ordered-List Match Engine
 The core holds eight match engines (``rtl/core/engine.v``, instances
 ``g_engine[i].u_engine`` of ``matcher_core``). An engine takes one walk from the
 dispatcher, reads the list entries that the walk needs through its own SRAM
-request port, and hands one result to the sequencer. It then takes the next walk.
-An engine keeps no state between walks, so a resumed or repeated walk can run on
-any engine.
+request port, and hands one result to the sequencer. It takes the next walk as
+soon as the walk has moved into the result registers: the binding read of a hit
+and the reads of a link walk finish there, and in the link image registers,
+while the next walk runs. An engine keeps no walk state between walks, so a
+resumed or repeated walk can run on any engine.
 
 Walks of one list take part in claims (specification, section 7.8). A
 match-mode walk that hits a use-once entry publishes a claim on it, and every
 walk looks each entry up among the claims of older items, and of recently
 committed ones, before it uses the entry. A claimed entry is skipped without
 being read or counted, and an entry that an older walk is still reading is
-waited for. The look-up is made by every engine from the sequencer's claim table
-and the other engines' current entries, so no walk holds another engine.
+waited for. While it waits, the walk reads the entry after it ahead, from the
+next pointer that the older walk has read (section 3.2). The look-up is made by
+every engine from the sequencer's claim table and the other engines' current
+entries, so no walk holds another engine.
 
 A walk has one of three modes, chosen by the item kind. The table below lists
 them.
@@ -67,7 +71,8 @@ result ports hold a finished walk while the engine runs the next one, so
      - in, out
      - 1, 1
      - walk start; ``item_ready`` is high while the engine holds no walk and
-       no claim waiting for the sequencer
+       no claim waiting for the sequencer. A result still in the result
+       registers does not hold it
    * - ``item_seq``, ``item_slot``
      - in
      - 16, 4
@@ -141,7 +146,8 @@ result ports hold a finished walk while the engine runs the next one, so
    * - ``result_tail_image``, ``result_target_image``
      - out
      - 18, 18
-     - link mode: word 1 bits 35:18 of the tail and of the edited entry
+     - link mode: word 1 bits 35:18 of the tail and of the edited entry, from
+       the link image registers (section 3.3); 0 for every other result
    * - ``result_skip``
      - out
      - 16
@@ -178,6 +184,20 @@ result ports hold a finished walk while the engine runs the next one, so
      - in
      - 8, 8 x 18, 8 x 4
      - ``walk_pending``, ``walk_entry`` and ``walk_slot`` of every engine
+   * - ``walk_next_valid``, ``walk_next``
+     - out
+     - 1, 18
+     - a match-mode walk has read word 1 of ``walk_entry`` (or holds a hit on
+       it), and that word's next pointer
+   * - ``walk_claiming``
+     - out
+     - 1
+     - the walk holds a use-once hit on ``walk_entry`` whose claim the
+       sequencer has not yet taken
+   * - ``peer_next_valid``, ``peer_next``, ``peer_claiming``
+     - in
+     - 8, 8 x 18, 8
+     - ``walk_next_valid``, ``walk_next`` and ``walk_claiming`` of every engine
    * - ``busy``
      - out
      - 1
@@ -217,11 +237,14 @@ both to the sequencer. A finished walk moves into the result registers when they
 are free. A match-mode hit sends its binding read at ``0x80000 + H`` in the same
 cycle, and its result is offered only once the binding word has arrived, so the
 binding that the binding unit uses was read before the commit (review row B4).
-The engine takes its next walk once its result, and its claim if any, have
-been taken by the sequencer. Taking it as soon as the binding request had left
-gained 0.3% on uniform traffic and cost 5% on the hot scenario, where walks that
-start earlier reach the pool while the claim of the header before is still
-live and wait for it (engine rate run record), so the engine stays held.
+The engine takes its next walk once the walk has handed over and its claim, if
+any, has been taken by the sequencer, while the binding word is still on its
+way. When the engine was last released this early, without reads ahead, it cost
+the hot scenario 5% (engine rate run record), because walks that started
+earlier reached the pool while the claim of the header before was live and
+waited for it. With the reads ahead of section 3.2 such a wait costs little, and
+the early release raises the hot scenario from 3.20 to 3.41 M headers/s at
+40,000 headers (hot-rate run record).
 
 Every read holds one of four places from its request to its data. A place
 records the read's kind, which is one of the following.
@@ -233,18 +256,25 @@ records the read's kind, which is one of the following.
      - Read
      - Data on arrival
    * - walk
-     - word 1 or word 0 of a list entry, word 1 of a tail or re-armed entry
+     - word 1 or word 0 of a list entry
      - used by the walk that the engine holds
    * - cancelled
      - an early read that a hit or a skip made useless, or a word 1 that a skip
        made useless
      - dropped
    * - binding
-     - binding word of the hit in the result registers
-     - written to ``result_binding``
+     - binding word of the hit in the result registers, or word 1 of a link
+       walk's tail or edited entry
+     - the binding word of a result waiting for it is written to
+       ``result_binding``; any other goes to the link image registers
+   * - ahead
+     - word 1 or word 0 of the entry after one that an older walk has pending
+       (section 3.2)
+     - dropped, unless a skip took it over first and made it a walk read
 
 Responses return in request order, so the binding word of a finished walk
-arrives ahead of every read of a later walk. No request leaves while four reads
+arrives ahead of every read of a later walk, and a binding word still
+outstanding arrives ahead of the reads of a link walk that follows it. No request leaves while four reads
 are outstanding, so an engine never has more than four, against the 16 that the
 SRAM controller allows per port. In steady state a walk has two reads of its
 own outstanding, and the places also hold a cancelled early read until its
@@ -273,8 +303,9 @@ left, the claim's next pointer in the cycle of a skip, and otherwise the current
 entry until its word 0 has left and the next entry after that. Claims and
 pending reads are taken from one cycle's state, and an older walk's entry stays
 pending until the cycle in which its claim is in the table, so no answer falls
-between the two. The first entry of a walk, and the entry after a skip at a hit,
-wait one cycle for their answer.
+between the two. The first entry of a walk, the entry after a skip at a hit,
+and the entry after a skip that takes reads ahead over (section 3.2), wait one
+cycle for their answer.
 
 The answer is formed as follows, older meaning a slot between the head slot and
 the walk's own.
@@ -315,6 +346,71 @@ so a claim can wait a few cycles for its turn, and the entry stays pending, the
 result is held and no new walk starts until it is taken. The register keeps the
 compare off the claim table's write path, which crosses into the sequencer.
 
+3.2 Reads ahead of a wait
+-------------------------
+
+A walk that waits because an older engine has its entry E pending knows where a
+claim on E would send it: to E's next pointer, which the older walk has read.
+Every engine therefore exports the next pointer of its pending entry once its
+word 1 has arrived (``walk_next_valid``, ``walk_next``), and whether it holds a
+use-once hit on the entry whose claim the sequencer has not yet taken
+(``walk_claiming``). Each cycle the engine compares its current entry, from a
+register, with the pending entry of every older engine that exports a next
+pointer, and registers the pointer and whether one of those engines is
+claiming. The compare is cleared in any cycle in which the current entry moves.
+
+While the answer of section 3.1 is wait for the walk's current entry E, the
+engine then requests:
+
+* word 1 of E's next pointer N, as a read of kind ahead, once the pointer is
+  known, no ahead read of the walk is live and a place is free;
+* word 0 of N, also of kind ahead, in a later cycle once the older engine is
+  also claiming E and word 1 of N is still outstanding.
+
+Word 0 waits for the claim because a walk that misses E moves its pending state
+to N and the waiting walk then reads E itself. Word 1 goes earlier because the
+waiting walk needs word 1 of N no sooner than word 0.
+
+The wait then ends in one of three ways:
+
+* A skip to N, whose next pointer in the claim table equals the address read
+  ahead, while word 1 of N is still outstanding: the walk takes the reads over.
+  Word 1 becomes a walk read, as if requested for N in the normal way. Word 0,
+  if it was sent, stays of kind ahead until N's own look-up is answered clear,
+  and then becomes a walk read in place of a new request. The look-up of N waits
+  one cycle after the skip, because an older walk that skipped to N in the same
+  cycle is seen only by the second answer.
+* A skip to another entry, or a skip after word 1 of N has arrived: the reads
+  ahead are left to be dropped, and the walk goes on as in section 3.1.
+* A clear answer for E: the reads ahead are left to be dropped, and the walk
+  reads E.
+
+A read of kind ahead whose data arrives before it was taken over is dropped,
+and a word 0 that was taken over but arrives before N's answer is clear is
+dropped too; N's word 0 is then requested when the answer is clear. A walk has
+at most one word 1 and one word 0 ahead live at a time. Reads ahead change only
+when the words of N are read, not which entries a walk compares or in which
+order, so the results and the commit rules of the specification are unchanged.
+
+3.3 Link walks
+--------------
+
+A link walk (append or re-arm) reads word 1 of the tail named at dispatch and,
+for a re-arm, word 1 of the edited entry. Its data goes to the link image
+registers of the engine, not to the walk, so the walk does not wait for it:
+
+* At its start the walk takes the link image registers, or waits in state
+  LINKED while they still hold the images of the link walk before, whose
+  result the sequencer has not yet taken.
+* It requests its reads, as reads of kind binding, in ISSUE0 and ISSUE1 and
+  moves to FINISH without waiting for their data.
+* It hands over when the result registers are free. Its result waits for the
+  last of its reads, and is offered with the images of the link image registers.
+
+The data of a binding-kind read is the binding word when the result registers
+hold a hit waiting for its binding word, which is always the older read, and
+link data otherwise, filled in request order: the tail first, when there is one.
+
 4. Timing
 =========
 
@@ -338,18 +434,20 @@ takes the walk.
      - 3 + kL
    * - hand-over to the result registers and binding request
      - 4 + nL
+   * - next walk taken (the sequencer sees the engine idle one cycle late)
+     - 6 + nL
    * - result offered to the sequencer
      - 5 + (n + 1)L
-   * - next walk taken (result taken, the sequencer sees the engine idle one
-       cycle late)
-     - 7 + (n + 1)L
 
-An engine is therefore held for (n + 1)L + 7 cycles per walk, and the walk's
-item is in flight for (n + 1)L + 5 cycles before it can commit. With L = 9 (180
-ns, the SRAM controller's figure) and 8 entries, a walk holds its engine for 88
-cycles, and eight engines give 50 MHz x 8 / 88 = 4.5 M walks/s against the 3.5
-M headers/s target. A walk that ends without a hit, a remove walk and a link walk
-hand over one cycle after their last read or compare and read no binding word.
+An engine is therefore held for nL + 6 cycles per walk, and the walk's item is
+in flight for (n + 1)L + 5 cycles before it can commit. With L = 9 (180 ns, the
+SRAM controller's figure) and 8 entries, a walk holds its engine for 78 cycles,
+and eight engines give 50 MHz x 8 / 78 = 5.1 M walks/s against the 3.5 M
+headers/s target. A walk that ends without a hit and a remove walk hand over one
+cycle after their last compare and read no binding word. A link walk requests
+its reads in cycles 1 and 2 and hands over in cycle 3 when the result registers
+are free, so it holds its engine for 5 cycles plus any wait for the link image
+or result registers.
 
 A skip costs three cycles, from the claim's appearance in the table to the
 request of word 0 of the entry that it moves to, whose compare follows L cycles
@@ -361,14 +459,15 @@ Every header of the hot scenario (specification, section 10) compares 7
 persistent entries and takes the first live use-once entry of the pool behind
 them, and a re-arm puts that entry back at the tail. A walk that reaches the
 pool after the claim of the header before has appeared skips it in three
-cycles. A walk that reaches it earlier waits for that claim, and such walks
-chain at L + 5 cycles each, from one claim's appearance to the next, which is
-14.5 cycles or 3.4 M headers/s at the measured L = 9.5. Walks reach the pool
-that early when the dispatcher starts them in a bunch, as it does when engines
-or reorder-buffer slots come free after a stall. A waiting walk holds its engine
-and its slot, so at 40,000 headers the reorder buffer and this chain hold the
-hot scenario below 3.5 M headers/s. The figures are listed in the engine rate
-run record.
+cycles. A walk that reaches it earlier waits for that claim. Without reads
+ahead such walks chained at L + 5 cycles each, from one claim's appearance to
+the next, 14.5 cycles or 3.4 M headers/s at the measured L = 9.5, below the 3.6
+M headers/s that the scenario offers. With the reads ahead of section 3.2, when
+the older walk's word 1 of the contested entry arrives in cycle t - 1 and its
+compare is made in cycle t, the waiting walk requests word 1 of the successor
+in cycle t + 1 and word 0 in cycle t + 2, so its compare follows in cycle
+t + 2 + L and the chain steps at L + 2 cycles, 11.5 cycles or 4.3 M headers/s.
+The figures are listed in the hot-rate run record.
 
 5. Reset
 ========
@@ -419,12 +518,22 @@ the path from a read response through the look-up of the next pointer misses
 =================================
 
 * An engine holds one walk at a time. The second walk per engine of the
-  architecture is not built, because the engines are not the first limit of
-  either rate scenario (section 4).
-* The hot scenario misses 3.5 M headers/s and reads 24 SRAM words per header
-  against the 22 of review row A5. At 40,000 headers it runs at 3.31 M
-  headers/s, against 3.23 M headers/s before the early reads, held by the
-  engines, the reorder buffer and the claim chain of section 4.
+  architecture is not built, because with the early release of section 3 and
+  the link image registers the engines are busy about 7 of 8 on the hot
+  scenario and 6 of 8 on the uniform one, and both run at their offer.
+* The hot scenario reads 24.55 SRAM words per header at 40,000 headers against
+  the 22 of review row A5 (hot-rate run record). The 22 words hold only with no
+  read wasted, and each hot header wastes about 2.6: the early word 1 of the
+  pool entry that the walk then skips, the early word 1 of the entry after its
+  hit, and word 1 read ahead of a wait that did not end in a skip to it (for
+  instance at a persistent entry that the older walk misses). Word 1 of an entry
+  does not tell whether the entry is use-once, so none of these can be held
+  back without a cycle per entry.
+* Two walks that wait on the same entry both read ahead from the older engine,
+  and the younger one's reads are dropped when it waits again behind the other.
+* A link walk still holds its engine in FINISH while the result registers hold
+  the result before it, and in LINKED while the link image registers hold the
+  images of the link walk before.
 * Word 0 after a miss is gated by one look-up answer, because word 1 was read
   early without one. An older walk that moves onto the same entry in the cycle
   before is not seen, so both walks compare it and the sequencer repairs the
