@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import random
 import shutil
 import sys
 
@@ -809,6 +810,38 @@ def case_claim_window_out(out_dir):
         "model." % late)
 
 
+def case_claim_ahead_stale(out_dir):
+    writer  = writer_for(out_dir, "claim_ahead_stale", 24)
+    choice  = random.Random(24)
+    front   = gen.persistent(writer, 8, 0x001)
+    entries = [class_entry(writer, CLASS_POOL if index % 2 == 0 else CLASS_OTHER, 1)
+               for index in range(64)]
+    writer.load_list(1, front + entries, 1, 255, (9, 3, 9, 0))
+    writer.auto_rearm = True
+    writer.go()
+    removable = list(front)
+    holds = []
+    for number in range(1200):
+        class_header(writer, 1, CLASS_POOL if choice.random() < 0.5 else CLASS_OTHER)
+        if number % 150 == 75 and removable:
+            writer.remove(1, removable.pop(choice.randrange(len(removable))).number)
+        if choice.random() < 0.08:
+            holds.append((number, choice.choice((60, 120, 200, 400, 800))))
+    line_rate(writer)
+    for number, cycles in holds:
+        writer.setting("hold_walk", number, cycles)
+    return writer, (
+        "Reads ahead behind a repaired walk: handler 1 holds eight persistent entries ahead "
+        "of 64 use-once entries of two classes in turn, and 1,200 headers of either class are "
+        "sent at line rate, with the host re-arming every unlinked entry at the tail. Every "
+        "150 headers a persistent entry is removed, so walks behind the remove are repaired, "
+        "and about one walk in twelve is held at dispatch (hold_walk), so held walks reach "
+        "the pool behind the repaired ones. A repaired walk's claim is taken but not filed, "
+        "so a walk waiting behind it is answered clear after it has read ahead. Expected: no "
+        "response is used for another address than the one requested for it, and every "
+        "result equals the model in the dispatch order of the run.")
+
+
 # ---- Command line -------------------------------------------------------------
 
 CASES = {
@@ -830,6 +863,7 @@ CASES = {
     "claim_skip_uncovered": case_claim_skip_uncovered,
     "claim_two_claims":     case_claim_two_claims,
     "claim_window_out":     case_claim_window_out,
+    "claim_ahead_stale":    case_claim_ahead_stale,
 }
 
 

@@ -526,9 +526,12 @@ module engine #(
                 ahead0_live <= 1'b0;
             else if (request_fire && ahead_word0)
                 ahead0_live <= 1'b1;
+            // Taken over only with a word 0 ahead still to come, and ended by
+            // the first answer after it, so a later word 0 read ahead for
+            // another entry is never used for this one.
             if (take_word1)
-                ahead_taken <= 1'b1;
-            else if (check_skip || promote_word0 || ahead0_arrive || start)
+                ahead_taken <= ahead0_live && !ahead0_arrive;
+            else if (check_skip || check_clear || ahead0_arrive || start)
                 ahead_taken <= 1'b0;
         end
 

@@ -30,11 +30,12 @@ claim_cases() {
 }
 
 # ---- Planted faults --------------------------------------------------------------
-# "run.sh plant" builds five faulty copies of the core and passes only if the
+# "run.sh plant" builds six faulty copies of the core and passes only if the
 # cases catch each: the unlink ignores the newest record that rewrote the hit
 # entry's successor, the commit buffer forwards nothing, a skip goes to the
 # entry after the claimed next pointer, the next entry's word 1 read ahead of a
-# hit is not cancelled, and a walk takes the binding response of the walk before.
+# hit is not cancelled, a walk takes the binding response of the walk before,
+# and a link walk files its tail word as the edited entry's.
 plant_one() {
     local name=$1 file=$2 from=$3 to=$4
     shift 4
@@ -64,6 +65,8 @@ if [ "${1:-}" = "plant" ]; then
         "cancel_follow = 1'b0;" "$root/build/core/claims/claims_hot"
     plant_one binding_order engine.v "walk_response = rsp_valid && head_kind == READ_WALK;" \
         "walk_response = rsp_valid ? head_kind != READ_CANCEL : 1'b0;" "$root/build/core/claims/claims_hot"
+    plant_one link_order engine.v "link_tail_due     <= start ? item_tail != 18'd0 : need_tail;" \
+        "link_tail_due     <= 1'b0;" "$root/build/core/claims/claims_hot"
     exit 0
 fi
 
