@@ -16,7 +16,9 @@ counterexamples of the protocol models (section 2 of the protocol models
 document). Rows C1 to C6 are the faults found by a separate review of the claims
 change (specification, section 7.8), which was given only the requirements, the
 specification and the change. Rows E1 to E7 are the faults that a
-separate review of the egress event resend found.
+separate review of the egress event resend found. Row H1 is the fault that a
+separate review of the engine's reads ahead, early release and link image
+registers (engine datasheet, sections 3.2 and 3.3) found.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -323,3 +325,14 @@ separate review of the egress event resend found.
        not modeled.
      - egress unit testbench, phase with queue credit frames at the 1 us, 2 us
        and 10 us limits; the top-level far end does not run at them (open)
+   * - H1
+     - A walk takes word 1 read ahead over with no word 0 ahead, and its
+       entry's look-up then answers clear. It later waits behind a repaired
+       walk whose claim is taken but never filed, reads word 0 of the next
+       entry ahead, and that wait also ends clear, so the other entry's word 0
+       is used as its own.
+     - major
+     - The take-over keeps a word 0 ahead only when one is still on its way,
+       and the first look-up answer after the skip ends it.
+     - core unit testbench, ``claim_ahead_stale`` (read check on every
+       response)

@@ -43,7 +43,8 @@ left out.
 `TB_FULL_HEADERS=40000 TB_FULL_SCENARIOS="uniform hot" TB_JOBS=2 bash
 tb/top/run.sh full`, window figures from `stats.txt`. The first row is d07583f
 run again on this machine. The middle rows are working states of the change,
-not committed; 999db80 is the committed change.
+not committed; 999db80 is the committed change before the fix of the
+review's fault (0b9c948), which the full-length runs use.
 
 | Scenario | RTL | Rate (M/s) | SRAM words/header | Engines busy | Stall, engine | Stall, slots |
 |---|---|---|---|---|---|---|
@@ -75,26 +76,48 @@ headers without the link's pacing.
 
 ## Core unit testbench
 
-`bash tb/unit/core/run.sh` passes on 999db80 with 102 cases and 6 skipped, as on
-d07583f. The resume and repeat counts match d07583f on every case but these:
+`bash tb/unit/core/run.sh` passes on 0b9c948 with 104 cases and 6 skipped
+(d07583f: 102, without `claim_ahead_stale`). The resume and repeat counts match
+d07583f on every case but these:
 
-| Case, seed | d07583f | 999db80 |
+| Case, seed | d07583f | 0b9c948 |
 |---|---|---|
-| burst_pacing 1, 2 | 0/53, 0/55 | 0/55, 0/52 |
-| claim_hot_repair 1, 2 | 0/7, 0/8 | 1/6, 0/7 |
-| claim_unhonoured 1 | 2/5 | 1/6 |
+| b2_reuse 1 | 1/1 | 0/2 |
+| burst_pacing 1, 2 | 0/53, 0/55 | 0/56, 0/57 |
+| claim_hot_repair 1, 2 | 0/7, 0/8 | 1/6, 1/6 |
 | errors 1, 2 | 0/3, 0/3 | 0/2, 0/2 |
-| ppm 1 | 0/5 | 0/4 |
-| reset_tx 1, 2 | 0/4, 0/6 | 0/5, 0/5 |
+| ppm 1, 2 | 0/5, 0/4 | 0/4, 0/3 |
+| reset_tx 1, 2 | 0/4, 0/6 | 0/6, 0/5 |
 
-Figures are resumes/repeats. `claim_hot_repair` and `claim_unhonoured` repair by
-design, and the other cases repeat walks around edits and resets. A first
-version of the take-over let the skipping walk use word 0 on the first look-up
-answer after the skip. On `claim_hot_head` two walks that skipped the same claim
-in the same cycle both took their reads over, both compared the next entry and
-the sequencer repaired 3 to 4 walks per seed, where d07583f repairs none. The
+Figures are resumes/repeats. `claim_hot_repair` repairs by design, and the
+other cases repeat walks around edits and resets. A first version of the
+take-over let the skipping walk use word 0 on the first look-up answer after
+the skip. On `claim_hot_head` two walks that skipped the same claim in the same
+cycle both took their reads over, both compared the next entry and the
+sequencer repaired 3 to 4 walks per seed, where d07583f repairs none. The
 look-up after a take-over now waits one cycle, as after a skip at a hit, and
 the case again runs with no repair.
+
+A separate review of the change (design review, row H1) found that 999db80
+could use a word 0 read ahead for one entry as word 0 of another, after a take-over
+without word 0 and a later wait behind a repaired walk whose claim is never
+filed. The review's case, now `claim_ahead_stale` (`python3 -m
+model.claim_cases claim_ahead_stale`), stops the core testbench on 999db80,
+seed 2:
+
+    %Fatal: tb_core.sv:466: ... engine 1: response to 0003c used as word 0 of 00017
+
+0b9c948 keeps a taken-over word 0 only while one is on its way and ends it at
+the first answer, and the case passes on both seeds. The review saw the fault
+in 9 of 480 runs of its generated cases and did not show a wrong result; the
+sequencer's stale check repaired the one it examined. It also saw more repairs
+than d07583f on cases that remove front entries while walks are held at
+dispatch (292 against 239 resumes and repeats over 20 paired runs), without a
+fault behind them that it could find.
+
+The planted faults of `bash tb/unit/core/run.sh plant`, with one added for the
+link image registers (a link walk that files its tail word as the edited
+entry's), were all caught on 67caa79, whose engine is that of 999db80.
 
 ## Not covered
 
