@@ -119,6 +119,23 @@ The planted faults of `bash tb/unit/core/run.sh plant`, with one added for the
 link image registers (a link walk that files its tail word as the edited
 entry's), were all caught on 67caa79, whose engine is that of 999db80.
 
+## Out of context
+
+`SEED=<n> OOC_OUT=build/ooc_s<n> bash fpga/ooc/core.sh engine matcher_core` on
+999db80, seeds 1 and 2, clk_core constrained at 66.7 MHz:
+
+    engine       LUT4   2727  FF    837  DP16KD   0  clk_core 80.20 MHz (target 66.70)
+    engine       LUT4   2727  FF    837  DP16KD   0  clk_core 84.00 MHz (target 66.70)
+    matcher_core LUT4  42267  FF  18737  DP16KD  32  clk_core 55.73 MHz (target 66.70)
+    matcher_core LUT4  42267  FF  18737  DP16KD  32  clk_core 56.04 MHz (target 66.70)
+
+The core's critical path is the claim look-up of before (`look_claimed` through
+`word1_arrive`, the query select and the committed-claim compares into
+`look_next`), at about the figures of b23085c (55.78 to 56.58 MHz). The paths
+that the change adds are not among the reported ones. The engine grew by 394
+LUT4 against f213950 (2,333). These runs were not repeated on 0b9c948, whose
+engine differs only in the update of one flag.
+
 ## Not covered
 
 SRAM words per header on hot stay above row A5 (24.55 against 22); the wasted

@@ -70,3 +70,14 @@ passed with no unknown control output while the release routes ran beside it:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 306 s
     1 passed, 0 failed
+
+## Run on commit 0b9c948
+
+The RTL of 0b9c948 adds the engine's reads ahead, its release at hand-over and
+its link image registers (hot-rate run record). The four-state run passed with
+no unknown control output while the release routes and the full-length runs
+ran beside it:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 100 s
+    1 passed, 0 failed

@@ -68,3 +68,14 @@ the release routes of d07583f read (same MD5 sum). The smoke case passes on it:
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 92 s
     1 passed, 0 failed
+
+## Netlist of commit 0b9c948
+
+The netlist came from the `make seeds` synthesis of 0b9c948 (44,308 LUT4,
+2,780 CCU2C, 28,690 flip-flops, 118 DP16KD), the netlist that its release
+routes read. The smoke case passes on it:
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 7 passed, 0 failed, 58 s
+    1 passed, 0 failed
