@@ -238,6 +238,61 @@ FAIL window_sram_words_per_header is 24.02, needs <= 22
 7 passed, 2 failed
 ```
 
+## Results on commit 0b9c948
+
+`TB_JOBS=4 make full-length` ran the four scenarios side by side on a worktree
+of 0b9c948 (the engine's reads ahead of a claim wait, its release at hand-over
+and its link image registers, hot-rate run record), beside the four routes of
+that commit.
+
+| Scenario | Simulated | Wall | CPU | Checker |
+|---|---|---|---|---|
+| uniform | 286 ms | 1,959 s | 1,929 s | 9 of 9 pass |
+| burst | 294 ms | 2,033 s | 2,001 s | 9 of 9 pass |
+| fullqueue | 286 ms | 1,999 s | 1,967 s | 9 of 9 pass |
+| hot | 282 ms | 2,010 s | 1,966 s | 8 of 9: SRAM words missed |
+
+Every event, counter, buffer offset, handler row and next pointer of the four
+runs equals the model, and so does the deep trace of each run.
+
+| Figure (window from event 100,000 to 900,000) | uniform | burst | fullqueue | hot |
+|---|---|---|---|---|
+| rate (target 3.5 M/s) | 3.6000 M/s | 3.5000 M/s | 3.6000 M/s | 3.6000 M/s |
+| lowest 1 ms rate | 3.510 M/s | 3.433 M/s | 3.072 M/s | 3.598 M/s |
+| SRAM words per header (row A5, at most 22) | 18.88 | 18.88 | 18.88 | 24.55 |
+| USB load | 2.50 MB/s | 2.43 MB/s | 2.50 MB/s | 18.00 MB/s |
+| resume and repeat shares | 0, 0.0004 | 0, 0.0005 | 0, 0.0005 | 0, 0 |
+| core clocks per item | 12.20 | 12.54 | 12.20 | 6.94 |
+| parser busy | 82.7% | 87.1% | 83.1% | 61.9% |
+| item refused, reorder buffer full | 29.3% | 32.2% | 29.5% | 2.3% |
+| item refused, no idle engine | 14.5% | 17.0% | 14.6% | 2.0% |
+| busy engines, mean of 8 | 5.94 | 5.79 | 5.94 | 6.95 |
+| retries (row A8) | 0 | 0 | 6,107 (4,815 in the window), all in order | 0 |
+| mean dependent read latency | 187.6 ns | 187.8 ns | 187.6 ns | 193.6 ns |
+
+```
+uniform   PASS window_rate_per_s 3599964, needs >= 3.5e+06
+burst     PASS window_rate_per_s 3500043, needs >= 3.5e+06
+fullqueue PASS window_rate_per_s 3599977, needs >= 3.5e+06
+hot       PASS window_rate_per_s 3599996, needs >= 3.5e+06
+hot       FAIL window_sram_words_per_header is 24.55, needs <= 22
+```
+
+Every scenario now runs at its offer: 3.6 M headers/s for uniform, fullqueue
+and hot, and the 3.5 M/s average of the bursts. Hot ran its 1,000,000 headers
+without a resume or a repeat, and its lowest 1 ms rate is 3.598 M/s. It still
+reads 24.55 SRAM words per header against the 22 of row A5, 0.53 more than on
+d07583f: the early word 1 of the pool entry that a walk skips and of the entry
+after its hit, and the word 1 read ahead of a wait that did not end in a skip
+to it (engine datasheet, section 7). With the engines free earlier, uniform now
+waits mostly on the 16-slot reorder buffer (29% of the cycles) and less on the
+engines (14.5%, against 26.2% on d07583f).
+
+The deep traces armed after header 500,000 and triggered on a repeat record
+(uniform, burst, at 144.1 and 148.0 ms), a retry (fullqueue, 144.1 ms) and a
+re-arm decision (hot, 140.2 ms, the first record after arming). 7,672, 7,674,
+7,559 and 7,680 decision records agreed with the log.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
@@ -265,11 +320,14 @@ machine (about 92 us per CPU second), and the hot scenario, then at about
 1.0 M/s, would have needed about 5.3 hours. On d07583f the four scenarios took
 4,000 to 4,480 s of wall time side by side, beside the four release routes, so
 `make full-length` finishes well inside three hours. The hot scenario now
-simulates 319 ms, about as long as the others.
+simulates 319 ms, about as long as the others. On 0b9c948 the four took 1,959
+to 2,033 s side by side on the current machine, beside the four routes, at
+about 145 us of simulated time per wall second.
 
 ## Not run or not checked
 
 - The hot scenario reaches neither the rate nor row A5 on d07583f (see above).
+  On 0b9c948 it reaches the rate and misses row A5 (24.55 words per header).
 - The full-length runs exercise no lane skew, jitter, delay tap or clock phase;
   the bit-level CI cases keep those.
 - The word-level models were not checked against the bit-level bench run for
