@@ -64,14 +64,15 @@ registers (engine datasheet, sections 3.2 and 3.3) found.
      - A stale walk whose hit was removed resumes from the logged successor on the
        first free engine, once earlier writes are accepted by the SRAM
        controller, which forwards pending writes.
-     - top level: ``hot_short`` (small scale). The full-length hot scenario is open
+     - top level: ``hot_short`` (small scale) and the full-length hot scenario
    * - A5
      - With handler words in SRAM, a use-once hit and its refill took 25 words,
        the whole SRAM bandwidth at 3.5 M headers/s.
      - major
      - Handler row on chip, the walk carries the predecessor's word image, and a
        re-arm costs 4 words, at most 22 words per header.
-     - open (SRAM words per header from every rate scenario)
+     - full-length runs: 18.88 words on uniform, burst and fullqueue; hot
+       24.55 words, open
    * - A6
      - Full appends of about 18 bytes at 3.5 M/s need 63 MB/s, above the USB
        FIFO's 60 MB/s.

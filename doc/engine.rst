@@ -482,8 +482,8 @@ controller, which clears its core-side response FIFOs on the same reset.
 ============
 
 Out of context at 66.7 MHz (``fpga/ooc/core.sh``, seeds 1 and 2, commit
-f213950, engine rate run record) one engine takes the figures below, against
-the architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
+999db80, hot-rate run record) one engine takes the figures below, against the
+architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
 
 .. list-table:: Engine resources
    :header-rows: 1
@@ -493,16 +493,16 @@ the architecture's estimate of 2,600 LUTs and 4 block RAMs per engine.
      - Built
    * - LUT4 and carry cells
      - 2,600
-     - 2,333
+     - 2,727
    * - FF
      - not estimated
-     - 826
+     - 837
    * - DP16KD
      - 4
      - 0
    * - Fmax (clk_core)
      - 66.7 MHz
-     - 85.1 MHz
+     - 80.2 to 84.0 MHz
 
 The estimate counted the SRAM crossing FIFOs and walk contexts in block RAM. The
 crossing FIFOs are built inside the SRAM controller, and one walk per engine,
@@ -510,9 +510,11 @@ its result registers and the four places of outstanding reads fit in registers,
 so the engine needs no block RAM. The claim look-up takes about 1,600 LUT4 per
 engine: 32 compares of 18 bits (16 claims, 8 committed claims, 8 other engines)
 and the selects of the next pointer and the distance. The result registers that
-hold a finished walk while its binding word is read add about 220 FF. Inside the whole core
-the path from a read response through the look-up of the next pointer misses
-66.7 MHz (section 7).
+hold a finished walk while its binding word is read add about 220 FF. The reads
+ahead (8 compares of the current entry and the select of a next pointer) and
+the link image registers added about 390 LUT4 against f213950. Inside the whole
+core the path from a read response through the look-up of the next pointer
+misses 66.7 MHz (section 7).
 
 7. Not built and known weaknesses
 =================================
@@ -548,11 +550,11 @@ the path from a read response through the look-up of the next pointer misses
 * A skip does not count against the walk limit, so a list with a loop of
   claims, which only illegal host edits make, can hold a walk for ever.
 * Inside the whole core out of context the claim look-up still misses
-  66.7 MHz, at 55.27 MHz on seed 1 of f213950 against 52.30 MHz on e326951
-  (engine rate run record). Its path runs from the walk's control registers or
-  the read-kind registers through the query select and the claim compares into
-  the registered answer, and five sixths of it is routing. The engine alone
-  meets the target at 85.1 MHz.
+  66.7 MHz, at 55.73 and 56.04 MHz on seeds 1 and 2 of 999db80 (55.27 MHz on
+  seed 1 of f213950, 52.30 MHz on e326951). Its path runs from the walk's
+  control registers or the read-kind registers through the query select and the
+  claim compares into the registered answer, and five sixths of it is routing.
+  The engine alone meets the target at 80.2 to 84.0 MHz.
 * The repair paths that claims add (a skip not covered, two claims on one
   entry) are reached by the protocol model and by the top-level cases
   ``claim_skip_uncovered`` and ``claim_two_claims``, but by no case of the core

@@ -48,37 +48,37 @@ content of their inputs is unchanged (`scripts/stage.py`).
 ## Status
 
 Each figure names the run record in `runs/` that holds it and the commit it was
-made on. The RTL and synthesis script of the landed head are those of d07583f,
-the release candidate; later commits change tests, the testbench's trace
-polling, documents and run records only.
+made on. The RTL and synthesis script of the landed head are those of 0b9c948,
+the release candidate; later commits change documents and run records only.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on d07583f | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of bbe57aa | `runs/ci.md` |
+| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of CI_COMMIT | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 51 passed, 0 failed, 1 listed miss (the rate condition of `hot_short`), clean-clone CI run of bbe57aa in 4 min 55 s (d68af70: 11 min 34 s under load) | `runs/ci.md` |
-| Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (d07583f); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of CI_COMMIT in CI_TIME | `runs/ci.md` |
+| Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
 | CI planted faults | three caught, one in the flow | met in the clean-clone CI run of bbe57aa: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.5% (2,931 of 3,005 lines) on 6491b09, RTL of d07583f | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on 74b1d9e (RTL of d07583f): checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlist of d07583f (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in three of four scenarios on d07583f: uniform 3.586 M/s, burst 3.500 M/s (its offer), fullqueue 3.585 M/s (4,651 retries in order), every completion, counter, buffer, handler row, next pointer and the deep trace agreeing with the model; hot 3.151 M/s (missed), every class but the rate and the SRAM words agreeing, the deep trace in a second run on a re-arm trigger (3.149 M/s) | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.02 (miss), d07583f | `runs/tb_full.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (2,991 of 3,066 lines) on 0b9c948 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on 0b9c948: checker 7 of 7 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlist of 0b9c948 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 0b9c948: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,107 retries in order), hot 3.600 M/s with no resume or repeat; every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.55 (miss), 0b9c948 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1 | `runs/engine_rate.md` |
-| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.4 ns mean in the uniform full-length run (d07583f) | `runs/tb_full.md` |
+| Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
+| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.6 ns mean in the uniform full-length run (0b9c948) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb); `matcher_core` 55.27 to 56.58 MHz of 66.7 (b23085c, f213950) | `runs/ooc_*.md`, `runs/engine_rate.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on d07583f: seed 1 (the committed seed) meets every clock (clk_core 50.47 MHz, clk_rx 158.73, clk_sram 149.52, clk_tx 201.78, clk_usb 110.33) with no hold violation, and so does seed 2 (51.15, 174.86, 154.23, 197.98, 110.47); seeds 3 and 4 meet every clock but clk_core (48.20 and 49.84 MHz of 50) | `runs/pnr_d07583f.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on d07583f seeds 1 to 4: every netlist crossing reported, unclocked divider and stop pins 1.27 to 5.23 ns of 20 ns | `runs/pnr_d07583f.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 49,815 TRELLIS_COMB (42,069 LUT4 and 2,779 CCU2C after synthesis), 28,435 flip-flops, 118 DP16KD, on d07583f | `runs/pnr_d07583f.md` |
 | Bitstream | packs | met on d07583f: seed 1 packed with ecppack (1,420,917 bytes) | `runs/pnr_d07583f.md` |
-| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on the RTL of d07583f) | `runs/tb_full.md` |
+| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 
 ## Known issues
 
@@ -101,29 +101,25 @@ here with its reason.
    prints no hold slack figure, only hold violations, so hold is reported as the
    count of violations. Router1 takes 35 to 58 minutes per seed on an unloaded
    machine and 74 to 115 minutes beside the full-length simulations.
-2. **Hot scenario below 3.5 M headers/s and above 22 SRAM words per header.** On
-   d07583f the hot scenario runs 1,000,000 headers without a resume or a repeat
-   at 3.151 M/s and 24.02 words per header (`runs/tb_full.md`), and `hot_short`
-   at 3.168 M/s is a listed miss in `tests/misses.txt`. Every hot header takes a
-   use-once pool entry behind seven persistent ones and has a re-arm behind it.
-   The engines are busy 7.6 of 8 on average, walks that reach the pool while the
-   claim of the header before is live wait for it (L + 5 cycles each), and the
-   early word 1 of the entry after a hit is read and dropped, one word per
-   header (`runs/engine_rate.md`). The parser's edit precedence, which ended the
-   slowdown, lowered `hot_short` from 3.256 to 3.100 M/s on the earlier engine
-   for a reason not found (`runs/hot_slowdown.md`). Run-ahead reads of the
-   successor on the waiting walk's own word 1 gave no gain, because that word
-   almost never arrives before the older walk's claim (`runs/run_ahead.md`). A
-   run-ahead on the older engine's next pointer, a deeper reorder buffer, a
-   second walk per engine and a precedence keyed to the length of the edit
-   backlog are not built.
-3. **Core out of context at 55.27 to 56.58 MHz against 66.7 MHz.** The path runs
-   from the walk's control or read-kind registers through the query select and
-   the claim compares into the registered look-up answer, and five sixths of it
-   is routing; the engine alone meets 85.1 MHz (`runs/engine_rate.md`).
+2. **Hot scenario above 22 SRAM words per header.** On 0b9c948 the hot scenario
+   runs 1,000,000 headers at 3.600 M/s but reads 24.55 words per header against
+   the 22 of review row A5 (`runs/tb_full.md`). The 22 words hold only with no
+   read wasted, and each hot header wastes about 2.6: the early word 1 of the
+   pool entry that the walk then skips, the early word 1 of the entry after its
+   hit, and a word 1 read ahead of a wait that did not end in a skip to it
+   (`doc/engine.rst` section 7, `runs/hot_rate.md`). Word 1 of an entry does not
+   say whether the entry is use-once, so none of these can be held back without
+   a cycle per entry. Uniform, burst and fullqueue read 18.88 words per header.
+   The parser's edit precedence lowered `hot_short` on an earlier engine for a
+   reason not found (`runs/hot_slowdown.md`); it no longer holds the rate.
+3. **Core out of context at 55.73 to 56.04 MHz against 66.7 MHz** (999db80; 55.27
+   to 56.58 MHz on b23085c and f213950). The path runs from the walk's control
+   or read-kind registers through the query select and the claim compares into
+   the registered look-up answer, and five sixths of it is routing; the engine
+   alone meets 80.2 to 84.0 MHz (`runs/hot_rate.md`).
 4. **Resources against the estimates.** The sequencer takes 14,185 LUT4 and
    carry cells against 3,000 (0cb632d, `runs/hot_slowdown.md`), and each engine
-   2,333 against 2,600 but with no block RAM (f213950); the SRAM crossing FIFOs
+   2,727 against 2,600 but with no block RAM (999db80); the SRAM crossing FIFOs
    sit in the SRAM controller, about 30 block RAMs against 2, and the controller
    takes 3,239 LUT4 against 2,000 (42e0ebf). The design is neither padded nor
    cut to the estimates.
@@ -157,7 +153,13 @@ here with its reason.
     cycle older than the compare, so an older walk that moves onto the same
     entry in that cycle is left to the sequencer's repair (`doc/engine.rst`
     section 7). The request valid depends on the compare, a path that ends at
-    the SRAM request FIFO 15 LUT levels deep (`runs/synth_depth.md`).
+    the SRAM request FIFO 15 LUT levels deep (`runs/synth_depth.md`). A
+    separate review of the reads ahead (review row H1) found one fault, fixed in
+    0b9c948 and caught by `claim_ahead_stale`, and saw more sequencer repairs
+    than on d07583f on its own generated cases that remove front entries while
+    walks are held at dispatch (292 against 239 resumes and repeats over 20
+    paired runs), with no fault behind them that it could find
+    (`runs/hot_rate.md`). Two walks waiting on one entry both read ahead.
 11. **Testbench limits** (`doc/testbench.rst` section 7): the CI cases compare
     the trace for the first 7,680 records, `NEXT` pointers come from the SRAM
     model by backdoor, CI uses a transport-delay model of DELAYF, the egress

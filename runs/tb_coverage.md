@@ -70,3 +70,16 @@ The lines of the host decoder that no case reaches are those of a command or
 response cut by a crossing reset, as in the first run. The file grew with the
 register time-out while those lines stayed unreached, so it fell below 90% on
 its own; the whole RTL stays above the target.
+
+## Run on commit 0b9c948
+
+`TB_JOBS=4 bash tb/top/run.sh coverage` on 0b9c948 (the engine's reads ahead,
+its release at hand-over and its link image registers) ran the 52 CI cases
+with line coverage while four routes shared the machine:
+
+    52 passed, 0 failed
+    rtl line coverage: 2991 of 3066 lines, 97.6%
+
+The files below 97% are the same eight as on 6491b09, with the same counts
+(`host_decoder.v` 133 of 149, 89.3%, the lowest). The engine reaches 378 of
+385 lines (98.2%); which of its 7 unreached lines are new was not looked up.
