@@ -128,3 +128,22 @@ d07583f, and later commits change README and run records only.
 | mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
 
 The listed miss is the window rate of `hot_short` (3.168 M/s).
+
+## Eighth run, commit 530f0c1
+
+`.ci/run` on a clean clone of 530f0c1 (RTL of 0b9c948: the engine's reads
+ahead, its release at hand-over and its link image registers), with an empty
+HOME, passed in 688 s (11 min 28 s) at lower priority beside four routes and
+four full-length simulations.
+
+| Stage | Result |
+|---|---|
+| lint | both views clean |
+| model-tests | 253 passed, 1 deselected |
+| unit | 9 passed, 0 failed (core: 104 passed, 6 cases skipped) |
+| sim | 52 passed, 0 failed, no listed miss |
+| synth, pack | passed |
+| mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
+
+`hot_short` now meets its rate condition (3.601 M/s in this run) and left
+`tests/misses.txt`, which lists no miss.
