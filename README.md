@@ -55,9 +55,9 @@ the release candidate; later commits change documents and run records only.
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on d07583f | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of CI_COMMIT | `runs/ci.md` |
+| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 530f0c1 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of CI_COMMIT in CI_TIME | `runs/ci.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of 530f0c1 in 11 min 28 s beside four routes and four full-length runs | `runs/ci.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
@@ -74,10 +74,10 @@ the release candidate; later commits change documents and run records only.
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on d07583f: seed 1 (the committed seed) meets every clock (clk_core 50.47 MHz, clk_rx 158.73, clk_sram 149.52, clk_tx 201.78, clk_usb 110.33) with no hold violation, and so does seed 2 (51.15, 174.86, 154.23, 197.98, 110.47); seeds 3 and 4 meet every clock but clk_core (48.20 and 49.84 MHz of 50) | `runs/pnr_d07583f.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on d07583f seeds 1 to 4: every netlist crossing reported, unclocked divider and stop pins 1.27 to 5.23 ns of 20 ns | `runs/pnr_d07583f.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 49,815 TRELLIS_COMB (42,069 LUT4 and 2,779 CCU2C after synthesis), 28,435 flip-flops, 118 DP16KD, on d07583f | `runs/pnr_d07583f.md` |
-| Bitstream | packs | met on d07583f: seed 1 packed with ecppack (1,420,917 bytes) | `runs/pnr_d07583f.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 0b9c948: seed 1 (the committed seed) meets every clock (clk_core 51.01 MHz, clk_rx 212.27, clk_sram 149.43, clk_tx 166.56, clk_usb 106.58) with no hold violation, but seeds 2 to 4 each miss one clock (seed 2 clk_tx 142.45 MHz of 150, seed 3 clk_core 47.92 of 50, seed 4 clk_core 49.68 of 50), with no hold violation. On d07583f, whose hot rate missed, seeds 1 and 2 met every clock (`runs/pnr_d07583f.md`) | `runs/pnr_0b9c948.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on 0b9c948 seeds 1, 2 and 4 (unclocked divider and stop pins 0.92 to 6.80 ns of 20 ns); on seed 3 the core reset release into clk_rx and clk_tx takes 6.84 ns against 6.67 ns | `runs/pnr_0b9c948.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 52,639 TRELLIS_COMB (44,308 LUT4 and 2,780 CCU2C after synthesis), 28,531 flip-flops, 118 DP16KD, on 0b9c948 | `runs/pnr_0b9c948.md` |
+| Bitstream | packs | met on 0b9c948: seed 1 packed with ecppack (1,463,054 bytes) | `runs/pnr_0b9c948.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 
 ## Known issues
@@ -85,22 +85,27 @@ the release candidate; later commits change documents and run records only.
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route: the core clock has little margin.** On d07583f
-   seeds 1 and 2 meet every clock, hold included, clk_core by 0.19 and 0.45 ns,
-   but seeds 3 and 4 miss clk_core by 0.75 and 0.065 ns (48.20 and 49.84 MHz of
-   50) while meeting every other clock (`runs/pnr_d07583f.md`). The path is
-   the engine's claim look-up of the next pointer, from the SRAM response FIFO into the
-   registered answer, with two thirds to five sixths of its delay in routing
-   across the upper half of the die. The attempts on it so far: the look-up from
-   the registered entry (a cycle per entry, 61.6 MHz out of context, not taken,
-   `runs/claims.md`), the look-up query prepared from registers with a tree test
-   for two claims (b23085c, f213950, in this release), and the separate mapping
-   of the fast units, which closed clk_sram (101.63 to 149.5-159.7 MHz) and
-   clk_tx but left the core at 48.2 to 50.5 MHz. A floorplan region per engine
-   and a registered not-empty flag of the response FIFO are not built. nextpnr
-   prints no hold slack figure, only hold violations, so hold is reported as the
-   count of violations. Router1 takes 35 to 58 minutes per seed on an unloaded
-   machine and 74 to 115 minutes beside the full-length simulations.
+1. **Full place and route: only the committed seed meets every clock.** On
+   0b9c948 seed 1 meets every clock with no hold violation (clk_core by 0.40
+   ns), seed 2 meets clk_core by 0.41 ns but misses clk_tx by 0.35 ns (the
+   egress event memory's read enable routed 4.23 ns to a block RAM tile placed
+   across the die), and seeds 3 and 4 miss clk_core by 0.87 and 0.13 ns; seed 3
+   also exceeds the bound of the core reset release into clk_rx and clk_tx by
+   0.17 ns (`runs/pnr_0b9c948.md`). So the release condition, the committed
+   seed and one of three others, is not met on the commit that meets the rates,
+   and no release is declared. The clk_core paths are the engine's claim look-up
+   from the SRAM response FIFO into the registered answer (seeds 1 to 3) and the
+   commit buffer's forward look-up from the SRAM controller's accepted-write
+   count (seed 4), two thirds to seven eighths routing. The attempts on the
+   claim look-up so far: the look-up from the registered entry (a cycle per
+   entry, 61.6 MHz out of context, not taken, `runs/claims.md`), the look-up
+   query prepared from registers with a tree test for two claims (b23085c,
+   f213950), and the separate mapping of the fast units, which closed clk_sram
+   and clk_tx on d07583f. A floorplan region per engine, a registered not-empty
+   flag and an output register on the response FIFO, and a region for the
+   egress event memory are not built. nextpnr prints no hold slack figure, only
+   hold violations, so hold is reported as the count of violations. Router1
+   took 44 to 88 minutes per seed beside the full-length simulations.
 2. **Hot scenario above 22 SRAM words per header.** On 0b9c948 the hot scenario
    runs 1,000,000 headers at 3.600 M/s but reads 24.55 words per header against
    the 22 of review row A5 (`runs/tb_full.md`). The 22 words hold only with no
