@@ -147,3 +147,17 @@ four full-length simulations.
 
 `hot_short` now meets its rate condition (3.601 M/s in this run) and left
 `tests/misses.txt`, which lists no miss.
+
+## Ninth run, commit 2864c3f
+
+`.ci/run` on a clean clone of 2864c3f (RTL of 0b9c948), with an empty HOME,
+passed in 295 s (4 min 55 s) beside one make full run in another clone.
+
+| Stage | Result |
+|---|---|
+| lint | both views clean |
+| model-tests | 253 passed, 1 deselected |
+| unit | 9 passed, 0 failed (core: 104 passed, 6 cases skipped) |
+| sim | 52 passed, 0 failed, no listed miss |
+| synth, pack | passed |
+| mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
