@@ -17,9 +17,10 @@ the dependent read latency L of every walk.
 ## Runs
 
 `TB_FULL_HEADERS=40000 TB_FULL_SCENARIOS="uniform hot" TB_JOBS=2 bash
-tb/top/run.sh full`, window figures:
+tb/top/run.sh full`, window figures, against the same run of 999db80 (the
+engine of 0b9c948 before the fix of review row H1, hot-rate run record):
 
-| Figure | uniform, 0b9c948 | uniform, registered | hot, 0b9c948 | hot, registered |
+| Figure | uniform, 999db80 | uniform, registered | hot, 999db80 | hot, registered |
 |---|---|---|---|---|
 | rate | 3.598 M/s | 3.396 M/s | 3.600 M/s | 3.420 M/s |
 | SRAM words per header | 18.94 | 18.94 | 24.55 | 24.90 |
