@@ -101,8 +101,11 @@ here with its reason.
    entry, 61.6 MHz out of context, not taken, `runs/claims.md`), the look-up
    query prepared from registers with a tree test for two claims (b23085c,
    f213950), and the separate mapping of the fast units, which closed clk_sram
-   and clk_tx on d07583f. A floorplan region per engine, a registered not-empty
-   flag and an output register on the response FIFO, and a region for the
+   and clk_tx on d07583f. A register stage for the responses in front of the
+   engines adds a cycle to every read and drops uniform and hot to 3.40 and
+   3.42 M headers/s (`runs/response_register.md`), so it was left out. A
+   floorplan region per engine, a registered not-empty flag and an output
+   register on the response FIFO that keep the latency, and a region for the
    egress event memory are not built. nextpnr prints no hold slack figure, only
    hold violations, so hold is reported as the count of violations. Router1
    took 44 to 88 minutes per seed beside the full-length simulations.
