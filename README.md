@@ -54,7 +54,7 @@ the release candidate; later commits change documents and run records only.
 | Item | Target | Status | Source |
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
-| Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on d07583f | `runs/tb_full.md` |
+| Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
 | Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 2864c3f | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
 | Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of 2864c3f in 4 min 55 s (530f0c1: 11 min 28 s beside four routes and four full-length runs) | `runs/ci.md` |
