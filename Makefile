@@ -72,10 +72,11 @@ full-length:
 	bash tb/top/run.sh full
 
 # A missed clock on the seeds still lets the bitstream, the long runs and the
-# models run, and then fails the target.
+# models run, and then fails the target. A failed long run still lets the
+# models run.
 full: lint model-tests unit sim ooc
 	$(MAKE) seeds; status=$$?; \
-	$(MAKE) bitstream && $(MAKE) full-length model && exit $$status
+	$(MAKE) bitstream && $(MAKE) -k full-length model && exit $$status
 
 clean:
 	rm -rf build/*

@@ -77,6 +77,7 @@ the release candidate; later commits change documents and run records only.
 | Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 0b9c948: seed 1 (the committed seed) meets every clock (clk_core 51.01 MHz, clk_rx 212.27, clk_sram 149.43, clk_tx 166.56, clk_usb 106.58) with no hold violation, but seeds 2 to 4 each miss one clock (seed 2 clk_tx 142.45 MHz of 150, seed 3 clk_core 47.92 of 50, seed 4 clk_core 49.68 of 50), with no hold violation. On d07583f, whose hot rate missed, seeds 1 and 2 met every clock (`runs/pnr_d07583f.md`) | `runs/pnr_0b9c948.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on 0b9c948 seeds 1, 2 and 4 (unclocked divider and stop pins 0.92 to 6.80 ns of 20 ns); on seed 3 the core reset release into clk_rx and clk_tx takes 6.84 ns against 6.67 ns | `runs/pnr_0b9c948.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 52,639 TRELLIS_COMB (44,308 LUT4 and 2,780 CCU2C after synthesis), 28,531 flip-flops, 118 DP16KD, on 0b9c948 | `runs/pnr_0b9c948.md` |
+| `make full` from a clean checkout | reproduces every figure | run on 5cf163b in 2 h 42 min: every route, bitstream and full-length figure equal to the worktree runs of 0b9c948; it stopped before the models on the hot row A5 miss, and `make model` run after passed (recipe now continues with `-k`, not run again) | `runs/make_full.md` |
 | Bitstream | packs | met on 0b9c948: seed 1 packed with ecppack (1,463,054 bytes) | `runs/pnr_0b9c948.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 

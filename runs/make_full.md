@@ -1,0 +1,32 @@
+# make full from a clean checkout, commit 5cf163b
+
+`make full` ran on a fresh clone of 5cf163b (RTL and flow of 0b9c948) with an
+empty HOME, from 19:21, beside one CI run and the last seed of the release
+routes. It took 161 min 41 s of wall time and exited with status 2.
+
+| Stage | Result |
+|---|---|
+| lint, model-tests, unit, sim | pass (253 model tests, 9 unit testbenches, 52 CI cases, no listed miss) |
+| ooc | engine 81.15 MHz, sequencer 70.35 MHz, parser 114.94 MHz, `matcher_core` 56.21 MHz (missed, 66.7), every other unit met |
+| seeds 1 to 4 | seed 1 meets every clock; seeds 2 to 4 miss clk_tx 142.45, clk_core 47.92 and 49.68 MHz |
+| bitstream | seed 1, 1,463,054 bytes |
+| full-length | uniform, burst, fullqueue pass; hot fails row A5 (24.55 words per header) at 3.600 M/s |
+| model | not run by the target, see below |
+
+Every route, bitstream and full-length figure equals that of the worktree runs
+of 0b9c948 (`runs/pnr_0b9c948.md`, `runs/tb_full.md`) to the last digit, from
+a netlist with the same MD5 sum (3122059d118bfde0ae3527a15d5f9ee2). The engine's
+out-of-context figure (2,791 LUT4, seed 1) is that of 0b9c948, and the
+2,727 LUT4 of the datasheet that of 999db80.
+
+The recipe ran `$(MAKE) full-length model` after the bitstream, and make stops
+at the first failed target, so the failed hot condition kept the protocol
+models from running. `make model` was then run in the same clone:
+
+    messages: pass, 6646368 states, 35017668 rules, 60 s
+    messages-egress: pass, 6359596 states, 30858923 rules, 45 s
+    commit: pass, 15583033 states, 42631870 rules, 72 s
+
+The recipe now runs the long runs and the models with `-k`, so both run and
+the target still fails when either does. That change was not run through
+`make full` again.
