@@ -1,7 +1,7 @@
 # make full from a clean checkout, commit 5cf163b
 
 `make full` ran on a fresh clone of 5cf163b (RTL and flow of 0b9c948) with an
-empty HOME, from 19:21, beside one CI run and the last seed of the release
+empty HOME, from 19:16, beside one CI run and the last seed of the release
 routes. It took 161 min 41 s of wall time and exited with status 2.
 
 | Stage | Result |
