@@ -161,3 +161,11 @@ passed in 295 s (4 min 55 s) beside one make full run in another clone.
 | sim | 52 passed, 0 failed, no listed miss |
 | synth, pack | passed |
 | mutants | 3 passed, 0 failed (F002, F003, F005 caught; F001, F004 listed as equivalent) |
+
+## Tenth run, commit 5f1963e
+
+`.ci/run` on a clean clone of 5f1963e (RTL of 0b9c948; the `make full` recipe
+now continues to the models with `-k`), with an empty HOME, passed in 301 s
+(5 min 1 s) with nothing else running: 253 model tests, 9 unit testbenches
+(core: 104 cases), 52 CI cases with no listed miss, synth and pack, and the
+three planted faults of the table caught.
