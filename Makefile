@@ -46,7 +46,7 @@ pack: synth
 
 pnr: synth
 	$(STAGE) pnr-$(SEED) --in build/synth/dm_top.json fpga/pins.lpf fpga/pnr.sh fpga/clocks.py \
-	    fpga/floorplan.py fpga/congestion.py scripts/timing_summary.py scripts/check_crossings.py \
+	    fpga/floorplan.py fpga/regions.py fpga/congestion.py scripts/timing_summary.py scripts/check_crossings.py \
 	    --out build/pnr/seed$(SEED)/report.json -- bash fpga/pnr.sh route $(SEED)
 
 seeds: synth

@@ -393,10 +393,10 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - async FIFO
      - ``u_sram.ports[0..9].request_fifo``
    * - X22
-     - ten response FIFOs, 36 bits, 16 words
+     - ten response FIFOs, 36 bits, 4 words in flip-flops (ports 0 to 7), 16 words in block RAM (ports 8, 9)
      - sram, core
      - async FIFO
-     - ``u_sram.ports[0..9].response_fifo``
+     - ``u_sram.ports[0..7].engine_response.response_fifo``, ``u_sram.ports[8..9].port_response.response_fifo``
    * - X23
      - accepted port 8 writes, 16 bits
      - sram, core

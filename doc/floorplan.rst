@@ -303,6 +303,20 @@ places without regions until the sequencer's forwarding path is registered,
 and the engines have since grown to 2,260 LUT4 each with claims, beyond the
 656 LUT4 that the regions above were sized for.
 
+5.2 Egress event memory region
+------------------------------
+
+On commit 0b9c948, seed 2 missed ``clk_tx`` by 0.35 ns because the placer
+spread the eight block RAMs of the egress event memory along row 70 from X 35
+to X 120, and the read enable from the egress framer, beside the tx pins at
+the right edge, ran 4.23 ns to the farthest. ``fpga/regions.py`` is therefore
+passed to every route without ``FLOORPLAN=1``: it binds only those eight
+DP16KD cells to X 80 to 124 on rows 46 and 70, where about 32 block RAM sites
+lie, and stops the route if it does not find exactly eight of them. Every
+other cell stays free. The routed result is in the run record of the commit
+that added it. With ``FLOORPLAN=1`` the full floorplan replaces it; its egress
+region covers row 46 right of X 96.
+
 6. Limits
 =========
 

@@ -9,8 +9,9 @@ The SRAM controller (``rtl/sram/sram_controller.v``, module
 ``sram_controller``) shares one 1M x 36 pipelined ZBT SRAM between ten request
 ports in the core domain. Ports 0 to 7 serve the match engines, port 8 the
 completion order sequencer and port 9 the host bridge. Every port has its own
-request FIFO into the sram domain and its own response FIFO back, each 16 words
-deep. A round-robin arbiter at 125 MHz issues one access per clock while
+request FIFO into the sram domain, 16 words deep, and its own response FIFO
+back, 4 words in flip-flops for an engine port and 16 words in a block RAM for
+ports 8 and 9. A round-robin arbiter at 125 MHz issues one access per clock while
 requests are queued, except for one dead cycle on the pins between a write and
 a following read. Writes from port 8 pass through a write queue that
 forwards its pending data to later reads, so the sequencer can count a write as
@@ -272,6 +273,32 @@ with one copy for each pair of ports and the second with one copy per port.
 Each copy loads only for its own ports, so the copies keep distinct enables
 and are not merged in synthesis. The response enters its FIFO at the end of
 cycle *k* + 6.
+
+The response FIFO of an engine port keeps its four words in flip-flops and
+loads its read word through a four-way multiplexer, in the same clock in
+which a block RAM would load its own read register, so the response reaches
+the engine in the same core clock as from a block RAM. The engine's claim
+look-up, the longest core path of the routed design, then starts at a
+flip-flop with a clock-to-out of 0.4 ns instead of the block RAM's 4.1 ns, and
+the placer may put the read word beside the engine. The FIFO's valid flag is a
+flip-flop too: it is set only by a read that needs both ends out of reset and
+is cleared by the same asynchronous reset that ends it, so it no longer passes
+a gate with the reset bridge's flag. Four words hold the four reads an
+engine can have outstanding. The write side sees the read pointer late, by
+one core clock and about five sram clocks (60 ns), but a response is written
+a round trip after its read left the engine (180 ns unloaded), and a port's
+responses are written in request order. So every response written before it
+answers a read that was outstanding when it left, and every word taken before
+it left is seen taken by then: the write side counts at most three words
+ahead of it and the FIFO is never full when it arrives. The controller writes
+a response without looking at the FIFO's ready; the top-level testbench fails
+a run in which a response meets a FIFO without room.
+
+The accepted-write count for port 8 is registered in the core domain after its
+Gray decode, so the commit buffer sees a write accepted one core clock later
+than the bare synchronizer would show it. A buffered word is then forwarded
+for one more clock, which returns the word that the SRAM holds anyway, and the
+decode and its route leave the commit buffer's forward look-up.
 
 3.4 Bus turnaround
 ------------------
@@ -802,7 +829,10 @@ DP16KD and 59 SIOLOGIC against an estimate of 2,000 LUTs and 2 block RAMs.
 Every block RAM and about 1,400 LUTs belong to the twenty crossing FIFOs
 (about 50 LUT4 and 9 CCU2C each, synthesized alone with the read count left
 open), which the architecture counted in the engines. A 57-bit request FIFO
-takes two DP16KD and a response FIFO one. The four request registers of a
+takes two DP16KD and a response FIFO one. These figures predate the
+flip-flop response FIFOs of the engine ports, which free eight DP16KD and add
+about 1,150 flip-flops and the multiplexers of 36 bits by four words; the
+full-device run record of the change gives the new totals. The four request registers of a
 port hold 228 flip-flops, 2,280 for the ten ports, and the head and spare
 selection takes about 57 LUT4 per port. The write queue sits in flip-flops.
 
@@ -815,5 +845,7 @@ The following are not built.
   read-to-write overlap of section 4.2 (1.01 ns at the worst corner).
 - A floorplan region of its own for the controller's arbiter and head
   queues (section 4.4).
-- A check that a requester keeps within 16 outstanding reads.
+- A check in the design that a requester keeps within the outstanding reads
+  its response FIFO holds (16 for ports 8 and 9, 4 for an engine port); the
+  top-level testbench checks it in simulation only.
 - Bursts: ADV/LD is held low and every access is a single word.

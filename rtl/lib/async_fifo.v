@@ -5,7 +5,8 @@
 
 module async_fifo #(
     parameter WIDTH      = 36,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2  = 4,
+    parameter FLOPS      = 0
 ) (
     input                       wr_clk,
     input                       wr_rst,
@@ -123,7 +124,8 @@ module async_fifo #(
 
     mem_1r1w_2c #(
         .WIDTH   (WIDTH),
-        .DEPTH   (1 << DEPTH_LOG2)
+        .DEPTH   (1 << DEPTH_LOG2),
+        .FLOPS   (FLOPS)
     ) storage (
         .wr_clk  (wr_clk),
         .wr_en   (wr_fire),
@@ -166,7 +168,11 @@ module async_fifo #(
     wire ram_has = rd_active && (wr_gray_at_rd != rd_gray);
     wire take    = ram_rd_en && ram_has;
 
-    assign rd_valid  = rd_active && out_valid;
+    // out_valid is set only by a take, which needs rd_active, and rd_active
+    // falls only when either side's reset is asserted, which clears out_valid
+    // at the same moment through rd_logic_rst. So out_valid alone is rd_valid,
+    // and the valid reaches the reader straight from a flip-flop.
+    assign rd_valid  = out_valid;
     assign ram_rd_en = !out_valid || rd_ready;
     assign rd_data   = ram_rd_data;
     assign rd_count  = {1'b0, wr_ptr_at_rd - rd_ptr} + {{PTR{1'b0}}, out_valid};

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module gray_count_sync #(
-    parameter WIDTH = 8
+    parameter WIDTH      = 8,
+    parameter REGISTERED = 0
 ) (
     input                   src_clk,
     input                   src_rst,
@@ -47,11 +48,32 @@ module gray_count_sync #(
         .data_out (gray_sync)
     );
 
+    wire [WIDTH-1:0] decoded;
+
     gray_to_binary #(
         .WIDTH    (WIDTH)
     ) decode (
         .gray     (gray_sync),
-        .binary   (dst_count)
+        .binary   (decoded)
     );
+
+    // REGISTERED puts the decoded count in a register, one destination clock
+    // later, so that the Gray decode chain and the route from the
+    // synchronizer leave the reader's paths.
+    generate
+        if (REGISTERED) begin : registered
+            reg [WIDTH-1:0] count_q;
+
+            always @(posedge dst_clk or posedge dst_rst)
+                if (dst_rst)
+                    count_q <= {WIDTH{1'b0}};
+                else
+                    count_q <= decoded;
+
+            assign dst_count = count_q;
+        end else begin : direct
+            assign dst_count = decoded;
+        end
+    endgenerate
 
 endmodule

@@ -85,23 +85,58 @@ module sram_controller (
                 .rd_count   (fifo_count_unused[p])
             );
 
-            async_fifo #(
-                .WIDTH      (36),
-                .DEPTH_LOG2 (4)
-            ) response_fifo (
-                .wr_clk     (clk_sram),
-                .wr_rst     (rst_sram),
-                .wr_valid   (rsp_write[p]),
-                .wr_ready   (rsp_ready_unused[p]),
-                .wr_data    (rsp_write_data[p*36 +: 36]),
-                .wr_count   (rsp_fill[p]),
-                .rd_clk     (clk_core),
-                .rd_rst     (rst_core),
-                .rd_valid   (rsp_valid[p]),
-                .rd_ready   (1'b1),
-                .rd_data    (rsp_data[p*36 +: 36]),
-                .rd_count   (rsp_count_unused[p])
-            );
+            // An engine's response FIFO keeps its words in flip-flops, so the
+            // word that the engine compares leaves a flip-flop and not a block
+            // RAM (doc/sram.rst section 3.3). Four places hold the four reads
+            // an engine can have outstanding, because a response is written
+            // at least a round trip after its read left the engine, and by
+            // then the read pointer of every word taken before that read has
+            // reached the sram side. The list and host ports keep block RAMs
+            // of 16 words.
+            if (p < LIST_PORT) begin : engine_response
+                wire [2:0] fill;
+                wire [3:0] count_unused;
+
+                async_fifo #(
+                    .WIDTH      (36),
+                    .DEPTH_LOG2 (2),
+                    .FLOPS      (1)
+                ) response_fifo (
+                    .wr_clk     (clk_sram),
+                    .wr_rst     (rst_sram),
+                    .wr_valid   (rsp_write[p]),
+                    .wr_ready   (rsp_ready_unused[p]),
+                    .wr_data    (rsp_write_data[p*36 +: 36]),
+                    .wr_count   (fill),
+                    .rd_clk     (clk_core),
+                    .rd_rst     (rst_core),
+                    .rd_valid   (rsp_valid[p]),
+                    .rd_ready   (1'b1),
+                    .rd_data    (rsp_data[p*36 +: 36]),
+                    .rd_count   (count_unused)
+                );
+
+                assign rsp_fill[p]         = {2'b0, fill};
+                assign rsp_count_unused[p] = {2'b0, count_unused};
+            end else begin : port_response
+                async_fifo #(
+                    .WIDTH      (36),
+                    .DEPTH_LOG2 (4)
+                ) response_fifo (
+                    .wr_clk     (clk_sram),
+                    .wr_rst     (rst_sram),
+                    .wr_valid   (rsp_write[p]),
+                    .wr_ready   (rsp_ready_unused[p]),
+                    .wr_data    (rsp_write_data[p*36 +: 36]),
+                    .wr_count   (rsp_fill[p]),
+                    .rd_clk     (clk_core),
+                    .rd_rst     (rst_core),
+                    .rd_valid   (rsp_valid[p]),
+                    .rd_ready   (1'b1),
+                    .rd_data    (rsp_data[p*36 +: 36]),
+                    .rd_count   (rsp_count_unused[p])
+                );
+            end
 
             assign req_ready[p] = fifo_ready[p] && !drain_request;
         end
@@ -381,11 +416,16 @@ module sram_controller (
 
     // ---- Accepted-write count ----------------------------------------------
     // Counted when a port 8 write enters the write queue. The sram end is
-    // cleared by a core reset only, so an sram reset keeps the count.
+    // cleared by a core reset only, so an sram reset keeps the count. The core
+    // end is registered after its Gray decode: the count then reaches the
+    // commit buffer one core clock later, which only keeps a word forwarded
+    // from the buffer for one more clock, and the decode leaves the forward
+    // look-up path.
     wire [15:0] accepted_count_unused;
 
     gray_count_sync #(
-        .WIDTH     (16)
+        .WIDTH      (16),
+        .REGISTERED (1)
     ) accepted_count (
         .src_clk   (clk_sram),
         .src_rst   (rst_core_sram),

@@ -183,6 +183,20 @@ module monitors #(
     end
 `endif
 
+    // ---- Response FIFO room ---------------------------------------------------------------
+    // The controller writes a response into its port's FIFO without looking at
+    // the FIFO's ready, because no port has more reads outstanding than the FIFO
+    // holds. A response written into a FIFO without room would be lost.
+`ifndef NETLIST
+    wire       clk_sram  = `CLK_SRAM;
+    wire [9:0] rsp_write = `SRAM_RSP_WRITE;
+    wire [9:0] rsp_room  = `SRAM_RSP_ROOM;
+
+    always @(posedge clk_sram)
+        if (`RST_SRAM !== 1'b1 && (rsp_write & ~rsp_room) != 10'd0)
+            fail("SRAM response written into a response FIFO without room");
+`endif
+
     // ---- Trace records on their way into the host bridge ----------------------------------
     // Resume and repeat records are counted here, so the counts cover the
     // whole run and not only the trace buffer. A resumed walk's time is taken

@@ -22,6 +22,7 @@
 `else
 `define CLOCK_RESET      `DUT.u_clock_reset
 `define CLK_CORE         `CLOCK_RESET.clk_core
+`define CLK_SRAM         `CLOCK_RESET.clk_sram
 `define RST_CORE         `CLOCK_RESET.rst_core
 `define RST_RX           `CLOCK_RESET.rst_rx
 `define RST_TX           `CLOCK_RESET.rst_tx
@@ -59,6 +60,8 @@
 `define SRAM_REQ_READY   `SRAM_CTRL.req_ready
 `define SRAM_REQ_WRITE   `SRAM_CTRL.req_write
 `define SRAM_RSP_VALID   `SRAM_CTRL.rsp_valid
+`define SRAM_RSP_WRITE   `SRAM_CTRL.rsp_write
+`define SRAM_RSP_ROOM    `SRAM_CTRL.rsp_ready_unused
 `define SRAM_IDLE        `SRAM_CTRL.idle
 
 // ---- Event port into the egress bridge ---------------------------------------

@@ -6,7 +6,10 @@
 module mem_1r1w_2c #(
     parameter WIDTH           = 36,
     parameter DEPTH           = 512,
-    parameter OUTPUT_REGISTER = 0
+    parameter OUTPUT_REGISTER = 0,
+    /* verilator lint_off UNUSEDPARAM */
+    parameter FLOPS           = 0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input                           wr_clk,
     input                           wr_en,
@@ -19,6 +22,8 @@ module mem_1r1w_2c #(
     output [WIDTH-1:0]              rd_data
 );
 
+    // FLOPS selects flip-flop storage in the FPGA view; the model is the same
+    // either way.
     reg [WIDTH-1:0] array [0:DEPTH-1];
     reg [WIDTH-1:0] read_word;
 
