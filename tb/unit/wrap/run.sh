@@ -117,6 +117,11 @@ for config in "${MEM_2C_CONFIGS[@]}"; do
     add "${tag}_ecp5" tb_mem_2c "$flags" \
         "$TB/tb_mem_2c.v $ECP5/mem_1r1w_2c.v $ECP5/ebr_array.v $ECP5/ebr_tile.v $MODELS/DP16KD.v"
 done
+# Flip-flop storage of the ECP5 view, as in the engine response FIFOs.
+add mem_2c_36x4_flops_ecp5 tb_mem_2c "-GWIDTH=36 -GDEPTH=4 -GFLOPS=1" \
+    "$TB/tb_mem_2c.v $ECP5/mem_1r1w_2c.v $ECP5/ebr_array.v $ECP5/ebr_tile.v $MODELS/DP16KD.v"
+add mem_2c_36x16_flops_r1_ecp5 tb_mem_2c "-GWIDTH=36 -GDEPTH=16 -GFLOPS=1 -GOUTPUT_REGISTER=1" \
+    "$TB/tb_mem_2c.v $ECP5/mem_1r1w_2c.v $ECP5/ebr_array.v $ECP5/ebr_tile.v $MODELS/DP16KD.v"
 add fault_no_output_register tb_mem_2c "-GOUTPUT_REGISTER=1" \
     "$TB/tb_mem_2c.v $ECP5/mem_1r1w_2c.v $ECP5/ebr_array.v $OUT/src/no_output_register.v $MODELS/DP16KD.v"
 add fault_no_row_stage tb_mem_2c "-GWIDTH=72 -GDEPTH=4096 -GOUTPUT_REGISTER=1" \
@@ -128,6 +133,11 @@ for view in asic ecp5; do
     add "async_fifo_fastrd_$view" tb_async_fifo "-GWR_HALF=6.1 -GRD_HALF=2.9" "$TB/tb_async_fifo.v $FIFO_LIB $mem"
     add "sync_fifo_$view" tb_sync_fifo "" "$TB/tb_sync_fifo.v $LIB/sync_fifo.v $mem"
 done
+# The engine response FIFO: four words in flip-flops, both clock ratios.
+add async_fifo_flops4_fastwr_ecp5 tb_async_fifo "-GWR_HALF=4.0 -GRD_HALF=10.0 -GDEPTH_LOG2=2 -GFLOPS=1" \
+    "$TB/tb_async_fifo.v $FIFO_LIB $MEM_ECP5"
+add async_fifo_flops4_fastrd_ecp5 tb_async_fifo "-GWR_HALF=6.1 -GRD_HALF=2.9 -GDEPTH_LOG2=2 -GFLOPS=1" \
+    "$TB/tb_async_fifo.v $FIFO_LIB $MEM_ECP5"
 FIFO_REST="$LIB/async_fifo.v $LIB/sync_reset.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
 add fault_no_joint_reset tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_joint_reset.v $FIFO_REST"
 add fault_no_ready_hold tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_ready_hold.v $FIFO_REST"

@@ -12,6 +12,7 @@ module tb_async_fifo;
     parameter      ITEMS      = 20000;
     parameter      SEED       = 1;
     parameter      DEPTH_LOG2 = 4;
+    parameter      FLOPS      = 0;
 
     localparam WIDTH = 36;
 
@@ -33,7 +34,8 @@ module tb_async_fifo;
 
     async_fifo #(
         .WIDTH      (WIDTH),
-        .DEPTH_LOG2 (DEPTH_LOG2)
+        .DEPTH_LOG2 (DEPTH_LOG2),
+        .FLOPS      (FLOPS)
     ) dut (
         .wr_clk     (wr_clk),
         .wr_rst     (wr_rst),

@@ -10,6 +10,7 @@ module tb_mem_2c;
     parameter      WIDTH           = 36;
     parameter      DEPTH           = 512;
     parameter      OUTPUT_REGISTER = 0;
+    parameter      FLOPS           = 0;
     parameter real WR_HALF         = 3.1;
     parameter real RD_HALF         = 2.3;
     parameter      READS           = 6000;
@@ -33,7 +34,8 @@ module tb_mem_2c;
     mem_1r1w_2c #(
         .WIDTH           (WIDTH),
         .DEPTH           (DEPTH),
-        .OUTPUT_REGISTER (OUTPUT_REGISTER)
+        .OUTPUT_REGISTER (OUTPUT_REGISTER),
+        .FLOPS           (FLOPS)
     ) dut (
         .wr_clk          (wr_clk),
         .wr_en           (wr_en),
