@@ -743,7 +743,10 @@ in it and a read accepted later is right only through forwarding.
 Traffic runs in three phases of 20,000 core cycles, overloaded at about three
 times the SRAM rate, at 80% and at twice the rate, followed by a saturation
 phase of reads, a saturation phase in which half of the requests are writes,
-and a chain of 200 dependent reads.
+and a chain of 200 dependent reads. An engine port keeps at most four reads
+open, as the engine does, and ports 8 and 9 at most 16; in the mixed phase a
+port at its limit offers no write either, so the mix stays at half writes. The
+testbench fails if a response is written into a response FIFO without room.
 
 The ZBT model checks the bus by cycles. An SRAM edge that takes write data
 and also starts the data cycle of a read is reported as bus contention,
@@ -766,7 +769,8 @@ by induction (``equiv_induct``), from any state in which the two agree.
 shorter one in Icarus, one more with the ECP5 views of the pad cells and the
 forwarded clock, three planted bugs, the equivalence proof with one planted
 fault, and two phases outside the window of section 4.2. The results of seed 1
-are listed below.
+on the testbench with the read limits above (the commit after 7602049) are
+listed below.
 
 .. list-table:: Results, seed 1
    :header-rows: 1
@@ -774,20 +778,20 @@ are listed below.
    * - Check
      - Result
    * - reads checked, writes accepted
-     - 94,574 and 39,832
+     - 87,168 and 43,800
    * - port 8 reads from other ports, of these at the last counted address
-     - 50,188 and 12,063
+     - 45,909 and 11,422
    * - reads that took write queue data, several matching entries
-     - 5,118 and 643
+     - 5,834 and 1,090
    * - turnaround cycles, model hazards, bus contention
-     - 22,666, 0 and 0
+     - 23,633, 0 and 0
    * - reads ending at an edge with a write behind them (counted only)
-     - 22,814
+     - 23,875
    * - dependent read latency, minimum and maximum
      - 180 ns and 180 ns
    * - mixed saturation, accesses and used cycles per cycle at a write share
-       of 0.50
-     - 0.80 and 1.00
+       of 0.52
+     - 0.81 and 1.00
    * - sram reset after drain, core reset without drain, mid-traffic
      - one each, passed
    * - first-cycle requests after each reset, answered
@@ -800,7 +804,7 @@ are listed below.
 
 With the write queue lookup cut from the forwarding merge, the testbench fails
 on a read from another port that returns a version older than the count seen
-at its handshake (7.0 us into seed 1). With the turnaround removed, the model
+at its handshake (2.2 us into seed 1). With the turnaround removed, the model
 reports bus contention at the first read behind a write (0.38 us into seed
 1). The same testbench and model, run against the controller before the
 turnaround was added, reported contention first at 0.36 us and 22,750 times
@@ -811,7 +815,10 @@ into seed 1, and with the masked winners ignored in the last arbiter level,
 10 of the 22 register bits are left unproven. With the
 shifted clock moved to 7.0 ns, so that read data arrives after the capture
 edge, or to 2.5 ns, so that the next change comes before it, the testbench
-fails on the first read.
+fails on the first read. With the engine ports allowed 16 open reads, as
+before their FIFOs shrank to four words, seeds 1 to 3 fail on a response
+written into a full response FIFO (first at 638.6 us into seed 1), a check
+run by hand and not kept as a planted bug.
 
 The testbench lumps the read path into the model's two delays and does not
 model pad delays on the bidirectional bus, so the overlap from a read to a

@@ -20,7 +20,10 @@ module tb_sram;
     localparam REGIONS  = 11;
     localparam INDICES  = 16;
     localparam RING     = 32;
-    localparam MAX_READS = 16;
+    // Reads a port may have open: an engine port's response FIFO holds four
+    // words and the engine keeps to four reads, the list and host ports 16.
+    localparam MAX_READS        = 16;
+    localparam MAX_ENGINE_READS = 4;
     localparam LIST     = 8;
     localparam FIXED    = 10;
 
@@ -300,7 +303,11 @@ module tb_sram;
                 end
                 default: choose = 0;
             endcase
-            if (choose && !write && outstanding[port] >= MAX_READS)
+            // A port at its read limit waits. In the mixed mode it offers no
+            // write either, so the mix stays at half writes rather than
+            // filling with writes while the reads are held.
+            if (choose && (!write || mode == MODE_MIXED) &&
+                outstanding[port] >= (port < LIST ? MAX_ENGINE_READS : MAX_READS))
                 choose = 0;
             if (choose) begin
                 pending_region[port]  = region;
@@ -777,6 +784,14 @@ module tb_sram;
     end
 
     // ---- Coverage probes ---------------------------------------------------
+    // ---- Response FIFO room ------------------------------------------------
+    // The controller writes a response without looking at the FIFO's ready;
+    // with every port inside its read limit the FIFO always has room.
+    always @(posedge clk_sram)
+        if (!rst_sram && (dut.rsp_write & ~dut.rsp_ready_unused) != 10'd0)
+            fail($sformatf("response written into a full response FIFO, ports %03h",
+                           dut.rsp_write & ~dut.rsp_ready_unused));
+
     always @(posedge clk_sram) begin
         if (dut.write_queue.forward_hit)
             queue_forwards = queue_forwards + 1;

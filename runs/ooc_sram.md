@@ -159,3 +159,25 @@ reported separately by this nextpnr run. No full-design place and route was
 run with these changes, so the 105.09 MHz of the last full route has not been
 revisited. The placement in the unit runs is not the one the floorplan
 region of the full design will give.
+
+## Flip-flop engine response FIFOs (7602049)
+
+Commit 7602049 keeps the response FIFO of each engine port (0 to 7) in four
+words of flip-flops instead of a 16-word block RAM, makes the FIFO's valid a
+bare flip-flop and registers the accepted-write count after its Gray decode
+(SRAM controller datasheet, section 3.3). `OOC_OUT=build/sram/ooc_s<seed> bash
+fpga/ooc/sram.sh <seed>` on a worktree of 7602049, seeds 1 and 2, beside the
+four full-device routes and the full-length simulations:
+
+| Figure | seed 1 | seed 2 |
+|---|---|---|
+| clk_sram (target 166.0 MHz) | 180.38 | 175.04 |
+| clk_core (target 66.7 MHz) | 157.98 | 151.10 |
+| TRELLIS_COMB | 3,765 | 3,765 |
+| TRELLIS_FF | 5,928 | 5,928 |
+| DP16KD | 22 | 22 |
+
+Both clocks still meet 1.33 times their target. The unit takes 526 more
+TRELLIS_COMB and 1,265 more flip-flops than on 42e0ebf (3,239 and 4,663), for
+the four words of 36 bits of eight FIFOs, their multiplexers and the count
+register, and eight block RAMs fewer. Seeds 3 and 4 were not run.

@@ -293,6 +293,53 @@ The deep traces armed after header 500,000 and triggered on a repeat record
 re-arm decision (hot, 140.2 ms, the first record after arming). 7,672, 7,674,
 7,559 and 7,680 decision records agreed with the log.
 
+## Results on commit 7602049
+
+`TB_JOBS=4 make full-length` ran the four scenarios side by side on a worktree
+of 7602049 (engine response FIFOs in flip-flops and the accepted-write count
+registered after its decode, SRAM controller datasheet, section 3.3), beside
+the four routes of that commit. The change keeps every response at the engine
+in the same core clock; the registered count holds a buffered write in the
+commit buffer one core clock longer.
+
+| Scenario | Simulated | Wall | Checker |
+|---|---|---|---|
+| uniform | 286 ms | 1,989 s | 9 of 9 pass |
+| burst | 294 ms | 2,088 s | 9 of 9 pass |
+| fullqueue | 286 ms | 2,006 s | 9 of 9 pass |
+| hot | 282 ms | 2,048 s | 8 of 9: SRAM words missed |
+
+| Figure (window from event 100,000 to 900,000) | uniform | burst | fullqueue | hot |
+|---|---|---|---|---|
+| rate (target 3.5 M/s) | 3.6000 M/s | 3.5000 M/s | 3.6000 M/s | 3.6000 M/s |
+| lowest 1 ms rate | 3.510 M/s | 3.433 M/s | 3.072 M/s | 3.599 M/s |
+| SRAM words per header (row A5, at most 22) | 18.88 | 18.88 | 18.88 | 24.54 |
+| USB load | 2.50 MB/s | 2.43 MB/s | 2.50 MB/s | 18.00 MB/s |
+| resume and repeat shares | 0, 0.0004 | 0, 0.0005 | 0, 0.0005 | 0, 0 |
+| core clocks per item | 12.20 | 12.54 | 12.20 | 6.94 |
+| parser busy | 82.7% | 87.1% | 83.1% | 61.1% |
+| item refused, reorder buffer full | 29.3% | 32.2% | 29.5% | 1.9% |
+| item refused, no idle engine | 14.5% | 17.0% | 14.6% | 1.6% |
+| busy engines, mean of 8 | 5.94 | 5.79 | 5.94 | 6.94 |
+| retries (row A8) | 0 | 0 | 6,096 (4,804 in the window), all in order | 0 |
+| mean dependent read latency | 187.6 ns | 187.8 ns | 187.6 ns | 193.5 ns |
+
+```
+uniform   PASS window_rate_per_s 3599964, needs >= 3.5e+06
+burst     PASS window_rate_per_s 3500043, needs >= 3.5e+06
+fullqueue PASS window_rate_per_s 3599977, needs >= 3.5e+06
+hot       PASS window_rate_per_s 3599997, needs >= 3.5e+06
+hot       FAIL window_sram_words_per_header 1 difference
+               window_sram_words_per_header is 24.54, needs <= 22
+```
+
+Uniform and burst give the figures of 0b9c948 to the last digit. Fullqueue
+retried 6,096 headers against 6,107 and hot read 24.54 words per header
+against 24.55, the only changes that the one-clock later accepted-write count
+made. Every event, counter, buffer offset, handler row and next pointer of the
+four runs equals the model, and the deep traces compared 7,672, 7,674, 7,559
+and 7,680 decision records with the log.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
