@@ -303,19 +303,30 @@ places without regions until the sequencer's forwarding path is registered,
 and the engines have since grown to 2,260 LUT4 each with claims, beyond the
 656 LUT4 that the regions above were sized for.
 
-5.2 Egress event memory region
-------------------------------
+5.2 Regions of the crossing memories
+------------------------------------
 
-On commit 0b9c948, seed 2 missed ``clk_tx`` by 0.35 ns because the placer
-spread the eight block RAMs of the egress event memory along row 70 from X 35
-to X 120, and the read enable from the egress framer, beside the tx pins at
-the right edge, ran 4.23 ns to the farthest. ``fpga/regions.py`` is therefore
-passed to every route without ``FLOORPLAN=1``: it binds only those eight
-DP16KD cells to X 80 to 124 on rows 46 and 70, where about 32 block RAM sites
-lie, and stops the route if it does not find exactly eight of them. Every
-other cell stays free. The routed result is in the run record of the commit
-that added it. With ``FLOORPLAN=1`` the full floorplan replaces it; its egress
-region covers row 46 right of X 96.
+``fpga/regions.py`` is passed to every route without ``FLOORPLAN=1``. It binds
+only the block RAMs of the two memories that cross between a 150 MHz link
+clock and the core clock, each beside its link-side logic, so that a long
+route, where there is one, falls on the core side with two thirds more time.
+It stops the route if it does not find the expected number of cells, and every
+other cell stays free.
+
+* The egress event memory, eight DP16KD read on ``clk_tx``, goes to X 80 to 124
+  on rows 46 and 70 (36 sites). On 0b9c948, seed 2 missed ``clk_tx`` by
+  0.35 ns because the placer spread the memory along row 70 from X 35 to X 120,
+  and the read enable from the egress framer at the right edge ran 4.23 ns to
+  the farthest tile.
+* The ingress header memory, sixteen DP16KD written on ``clk_rx``, goes to X 2
+  to 66 on rows 46 and 70 (about 50 sites). On 7602049, with only the egress
+  region, the placer put it at X 51 to 111, took the ingress bridge and the
+  deframer's frame fit test after it, and seeds 1 and 3 missed ``clk_rx`` by
+  0.61 and 0.75 ns on a route from the deframer at X 14 to X 74 and back. On
+  0b9c948 it sat at X 26 to 64 of row 46 and ``clk_rx`` met on every seed.
+
+The routed results are in the run records of 7602049 and of the commit that
+added the second region. With ``FLOORPLAN=1`` the full floorplan replaces both.
 
 6. Limits
 =========
