@@ -48,30 +48,32 @@ content of their inputs is unchanged (`scripts/stage.py`).
 ## Status
 
 Each figure names the run record in `runs/` that holds it and the commit it was
-made on. The RTL and synthesis script of the landed head are those of 0b9c948,
-the release candidate; later commits change documents and run records only.
+made on. The RTL and synthesis script of the landed head are those of 7602049
+(engine response FIFOs in flip-flops, accepted-write count registered after its
+decode); later commits add the placement regions of the crossing memories
+(`fpga/regions.py`), unit tests, testbench checks, documents and run records.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 2864c3f | `runs/ci.md` |
+| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of ef819a6 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of 2864c3f in 4 min 55 s (530f0c1: 11 min 28 s beside four routes and four full-length runs) | `runs/ci.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of ef819a6 in 6 min beside four routes; the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
 | CI planted faults | three caught, one in the flow | met in the clean-clone CI run of bbe57aa: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.6% (2,991 of 3,066 lines) on 0b9c948 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on 0b9c948: checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlist of 0b9c948 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 0b9c948: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,107 retries in order), hot 3.600 M/s with no resume or repeat; every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.55 (miss), 0b9c948 | `runs/tb_full.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (2,995 of 3,070 lines) on 7602049 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on 7602049: checker 7 of 7 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlist of 7602049 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 7602049: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,096 retries in order), hot 3.600 M/s with no resume or repeat; every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.54 (miss), 7602049 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1 | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
-| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.6 ns mean in the uniform full-length run (0b9c948) | `runs/tb_full.md` |
+| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.6 ns mean in the uniform full-length run (7602049) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 180.4 and 175.0 on seeds 1 and 2 of 7602049), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 0b9c948: seed 1 (the committed seed) meets every clock (clk_core 51.01 MHz, clk_rx 212.27, clk_sram 149.43, clk_tx 166.56, clk_usb 106.58) with no hold violation, but seeds 2 to 4 each miss one clock (seed 2 clk_tx 142.45 MHz of 150, seed 3 clk_core 47.92 of 50, seed 4 clk_core 49.68 of 50), with no hold violation. On d07583f, whose hot rate missed, seeds 1 and 2 met every clock (`runs/pnr_d07583f.md`) | `runs/pnr_0b9c948.md` |

@@ -169,3 +169,25 @@ now continues to the models with `-k`), with an empty HOME, passed in 301 s
 (5 min 1 s) with nothing else running: 253 model tests, 9 unit testbenches
 (core: 104 cases), 52 CI cases with no listed miss, synth and pack, and the
 three planted faults of the table caught.
+
+## Eleventh run, commit 500c917 (failed)
+
+`.ci/run` on a clean clone of 500c917 (engine response FIFOs of four
+flip-flop words, 7602049, and their unit tests), with an empty HOME, failed
+in 305 s in the unit stage: the SRAM unit testbench kept up to 16 reads open on
+every port, beyond the four words of an engine port's new response FIFO, and
+Icarus seed 5 returned wrong words on port 6 once responses were lost. Lint,
+the model tests and the other eight unit testbenches passed; make stopped
+before the CI cases.
+
+Fix (ef819a6): the testbench keeps an engine port to four open reads, as the
+engine does, and fails any response written into a FIFO without room (seen
+to fail on seeds 1 to 3 with 16 open reads allowed).
+
+## Twelfth run, commit ef819a6
+
+`.ci/run` on a clean clone of ef819a6, with an empty HOME, passed in 360 s
+(6 min) beside four routes: lint of both views clean, 253 model tests, 9 unit
+testbenches (core: 104 cases; wrap: 101 with the flip-flop memory and FIFO
+configurations), 52 CI cases with no listed miss, synth and pack, and the
+three planted faults caught (F001 and F004 listed as equivalent).

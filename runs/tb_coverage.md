@@ -83,3 +83,19 @@ with line coverage while four routes shared the machine:
 The files below 97% are the same eight as on 6491b09, with the same counts
 (`host_decoder.v` 133 of 149, 89.3%, the lowest). The engine reaches 378 of
 385 lines (98.2%); which of its 7 unreached lines are new was not looked up.
+
+## Commit 7602049
+
+`TB_JOBS=3 bash tb/top/run.sh coverage` on a worktree of 7602049 (flip-flop
+engine response FIFOs, registered accepted-write count), beside four routes
+and the full-length runs:
+
+    52 passed, 0 failed
+    rtl line coverage: 2995 of 3070 lines, 97.6%
+
+The four more lines counted lie in files that the change touched, which all
+reach 100% (`async_fifo.v` 29 of 29, `gray_count_sync.v` 11 of 11,
+`sram_controller.v` 53 of 53, the memory model 8 of 8); the simulations use
+the ASIC memory view, so the flip-flop branch of the ECP5 view is covered by
+the unit testbench only. The files below 97% were not compared line by line
+with 0b9c948.

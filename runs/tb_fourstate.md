@@ -81,3 +81,9 @@ ran beside it:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 100 s
     1 passed, 0 failed
+
+On 7602049 the run passed again beside four routes and the full-length runs:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 149 s
+    1 passed, 0 failed

@@ -79,3 +79,10 @@ routes read. The smoke case passes on it:
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 58 s
     1 passed, 0 failed
+
+On the netlist of 7602049 (synthesized in its worktree for its routes):
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 7 passed, 0 failed, 44 s
+    1 passed, 0 failed
