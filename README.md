@@ -76,11 +76,11 @@ decode); later commits add the placement regions of the crossing memories
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 180.4 and 175.0 on seeds 1 and 2 of 7602049), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 0b9c948: seed 1 (the committed seed) meets every clock (clk_core 51.01 MHz, clk_rx 212.27, clk_sram 149.43, clk_tx 166.56, clk_usb 106.58) with no hold violation, but seeds 2 to 4 each miss one clock (seed 2 clk_tx 142.45 MHz of 150, seed 3 clk_core 47.92 of 50, seed 4 clk_core 49.68 of 50), with no hold violation. On d07583f, whose hot rate missed, seeds 1 and 2 met every clock (`runs/pnr_d07583f.md`) | `runs/pnr_0b9c948.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on 0b9c948 seeds 1, 2 and 4 (unclocked divider and stop pins 0.92 to 6.80 ns of 20 ns); on seed 3 the core reset release into clk_rx and clk_tx takes 6.84 ns against 6.67 ns | `runs/pnr_0b9c948.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 52,639 TRELLIS_COMB (44,308 LUT4 and 2,780 CCU2C after synthesis), 28,531 flip-flops, 118 DP16KD, on 0b9c948 | `runs/pnr_0b9c948.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 7602049: clk_core meets on seeds 1 to 3 by 1.5 to 2.1 ns (54.47, 55.82, 54.13 MHz), clk_tx and clk_sram meet, but clk_rx misses on each (137.36, 149.25, 134.84 MHz of 150.01) because the ingress header memory moved across the die; seed 4 had not finished. 1570228 adds a region for that memory; its routes are not yet recorded. On 0b9c948 only seed 1 met every clock (`runs/pnr_0b9c948.md`) | `runs/pnr_7602049.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on 7602049 seeds 1 to 3 (clk_sram to clk_core 4.76 to 5.04 ns of 8 ns, core reset release into clk_rx and clk_tx at most 4.11 ns of 6.67 ns, unclocked pins at most 3.19 ns of 20 ns); on 0b9c948 seed 3 the core reset release took 6.84 ns against 6.67 ns | `runs/pnr_7602049.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,129 TRELLIS_COMB (45,621 LUT4 and 2,708 CCU2C after synthesis), 29,796 flip-flops, 110 DP16KD, on 7602049 | `runs/pnr_7602049.md` |
 | `make full` from a clean checkout | reproduces every figure | run on 5cf163b in 2 h 42 min: every route, bitstream and full-length figure equal to the worktree runs of 0b9c948; it stopped before the models on the hot row A5 miss, and `make model` run after passed (recipe now continues with `-k`, not run again) | `runs/make_full.md` |
-| Bitstream | packs | met on 0b9c948: seed 1 packed with ecppack (1,463,054 bytes) | `runs/pnr_0b9c948.md` |
+| Bitstream | packs | met on 0b9c948: seed 1 packed with ecppack (1,463,054 bytes); not packed on 7602049, whose seeds all missed clk_rx | `runs/pnr_0b9c948.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 
 ## Known issues
@@ -88,32 +88,25 @@ decode); later commits add the placement regions of the crossing memories
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route: only the committed seed meets every clock.** On
-   0b9c948 seed 1 meets every clock with no hold violation (clk_core by 0.40
-   ns), seed 2 meets clk_core by 0.41 ns but misses clk_tx by 0.35 ns (the
-   egress event memory's read enable routed 4.23 ns to a block RAM tile placed
-   across the die), and seeds 3 and 4 miss clk_core by 0.87 and 0.13 ns; seed 3
-   also exceeds the bound of the core reset release into clk_rx and clk_tx by
-   0.17 ns (`runs/pnr_0b9c948.md`). So the release condition, the committed
-   seed and one of three others, is not met on the commit that meets the rates,
-   and no release is declared. The clk_core paths are the engine's claim look-up
-   from the SRAM response FIFO into the registered answer (seeds 1 to 3) and the
-   commit buffer's forward look-up from the SRAM controller's accepted-write
-   count (seed 4), two thirds to seven eighths routing. The attempts on the
-   claim look-up so far: the look-up from the registered entry (a cycle per
-   entry, 61.6 MHz out of context, not taken, `runs/claims.md`), the look-up
-   query prepared from registers with a tree test for two claims (b23085c,
-   f213950), and the separate mapping of the fast units, which closed clk_sram
-   and clk_tx on d07583f. A register stage for the responses in front of the
-   engines adds a cycle to every read and drops uniform and hot to 3.40 and
-   3.42 M headers/s (`runs/response_register.md`), so it was left out. A
-   floorplan region per engine, a registered not-empty flag and an output
-   register on the response FIFO that keep the latency, and a region for the
-   egress event memory are not built. nextpnr prints no hold slack figure, only
-   hold violations, so hold is reported as the count of violations. Router1
-   took 44 to 88 minutes per seed beside the full-length simulations.
-2. **Hot scenario above 22 SRAM words per header.** On 0b9c948 the hot scenario
-   runs 1,000,000 headers at 3.600 M/s but reads 24.55 words per header against
+1. **Full place and route: the release condition is not yet shown.** On
+   7602049 clk_core meets on seeds 1 to 3 by 1.5 to 2.1 ns, after the engine
+   response FIFOs moved into flip-flops (the claim look-up no longer starts at
+   a block RAM's 4.1 ns clock-to-out), the accepted-write count was registered
+   and the egress event memory got a region; clk_tx and clk_sram meet too. But
+   clk_rx misses on each (by 0.61, 0.03 and 0.75 ns): the ingress header
+   memory's block RAMs moved from X 26 to 64 to X 51 to 111, and the deframer's
+   frame fit test followed the bridge across the die (`runs/pnr_7602049.md`).
+   1570228 binds that memory beside the deframer; its routes are not recorded
+   yet. On 0b9c948 only seed 1 met every clock (`runs/pnr_0b9c948.md`). Until
+   two seeds of one commit meet every clock, no release is declared. A
+   register stage for the responses in front of the engines was tried and left
+   out, since it adds a cycle to every read (uniform and hot 3.40 and 3.42 M
+   headers/s, `runs/response_register.md`). nextpnr prints no hold slack
+   figure, only hold violations, so hold is reported as the count of
+   violations. Router1 took 70 to 95 minutes per seed beside the full-length
+   simulations.
+2. **Hot scenario above 22 SRAM words per header.** On 7602049 the hot scenario
+   runs 1,000,000 headers at 3.600 M/s but reads 24.54 words per header against
    the 22 of review row A5 (`runs/tb_full.md`). The 22 words hold only with no
    read wasted, and each hot header wastes about 2.6: the early word 1 of the
    pool entry that the walk then skips, the early word 1 of the entry after its
@@ -131,9 +124,10 @@ here with its reason.
 4. **Resources against the estimates.** The sequencer takes 14,185 LUT4 and
    carry cells against 3,000 (0cb632d, `runs/hot_slowdown.md`), and each engine
    2,727 against 2,600 but with no block RAM (999db80); the SRAM crossing FIFOs
-   sit in the SRAM controller, about 30 block RAMs against 2, and the controller
-   takes 3,239 LUT4 against 2,000 (42e0ebf). The design is neither padded nor
-   cut to the estimates.
+   sit in the SRAM controller, 22 block RAMs against 2 since the engine
+   response FIFOs moved into flip-flops, and the controller takes 3,765
+   TRELLIS_COMB against 2,000 LUTs (7602049, `runs/ooc_sram.md`). The design is
+   neither padded nor cut to the estimates.
 5. **SRAM bus after a read.** A write directly behind a read still overlaps the
    SRAM's read data by up to 1.01 ns at the worst corner, on assumed figures. A
    second dead cycle would drop the worst access mix to 62.5 M words/s, below
