@@ -124,9 +124,11 @@ in the core domain.
      - holds every ``req_ready`` low
 
 A requester must take every response in the cycle it is offered and must never
-have more than 16 reads outstanding, counted from its request handshake to its
-response. The controller does not check this, and a seventeenth outstanding
-read can lose a response.
+have more reads outstanding, counted from its request handshake to its
+response, than its response FIFO holds: four on an engine port (0 to 7), as
+the engine keeps to, and 16 on ports 8 and 9. The controller does not check
+this, and one read more can lose a response; the unit and top-level
+testbenches fail a run in which that happens (section 6).
 
 3. Operation
 ============
