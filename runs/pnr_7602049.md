@@ -34,20 +34,19 @@ Figures in MHz after routing, slack in ns; placement estimates in brackets.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 50.00 | 54.47, +1.642 (39.71) | 55.82, +2.086 (40.02) | 54.13, +1.526 (38.57) | not finished |
-| clk_rx | 150.01 | 137.36, -0.614 (90.07) | 149.25, -0.034 (104.61) | 134.84, -0.750 (87.62) | |
-| clk_sram | 125.00 | 130.26, +0.323 (82.33) | 131.10, +0.372 (81.09) | 139.04, +0.808 (86.30) | |
-| clk_tx | 150.01 | 174.92, +0.949 (122.96) | 165.86, +0.637 (122.03) | 161.50, +0.474 (117.58) | |
-| clk_usb | 60.00 | 115.83 (129.47) | 106.76 (106.54) | 118.74 (125.53) | |
-| hold violations | | 0 | 0 | 0 | |
-| router1 time | | 4,936 s | 5,635 s | 4,204 s | |
+| clk_core | 50.00 | 54.47, +1.642 (39.71) | 55.82, +2.086 (40.02) | 54.13, +1.526 (38.57) | 56.27, +2.229 (39.52) |
+| clk_rx | 150.01 | 137.36, -0.614 (90.07) | 149.25, -0.034 (104.61) | 134.84, -0.750 (87.62) | 128.60, -1.110 (88.10) |
+| clk_sram | 125.00 | 130.26, +0.323 (82.33) | 131.10, +0.372 (81.09) | 139.04, +0.808 (86.30) | 135.08, +0.597 (96.64) |
+| clk_tx | 150.01 | 174.92, +0.949 (122.96) | 165.86, +0.637 (122.03) | 161.50, +0.474 (117.58) | 174.00, +0.919 (121.11) |
+| clk_usb | 60.00 | 115.83 (129.47) | 106.76 (106.54) | 118.74 (125.53) | 114.84 (123.61) |
+| hold violations | | 0 | 0 | 0 | 0 |
+| router1 time | | 4,936 s | 5,635 s | 4,204 s | 8,612 s |
 
-clk_core now meets on every finished seed by 1.5 to 2.1 ns, against +0.40,
-+0.41, -0.87 and -0.13 ns on 0b9c948, and clk_tx meets on each. But each of
-the three misses clk_rx, which met on every seed of 0b9c948 (169 to 212 MHz),
-so the release condition is not met on this commit. Seed 4 had not finished
-routing after 5,600 s (51,000 arcs left) when the next run started; its
-figures are added below if it ends.
+clk_core now meets on every seed by 1.5 to 2.2 ns, against +0.40, +0.41,
+-0.87 and -0.13 ns on 0b9c948, and clk_tx meets on each. But each seed misses
+clk_rx, which met on every seed of 0b9c948 (169 to 212 MHz), so the release
+condition is not met on this commit. Seed 4 routed for 8,612 s and ended on
+the same deframer path as seed 1 (X 14 to X 83 and back).
 
 ## Cause of the clk_rx miss
 
@@ -78,11 +77,11 @@ X 2 to 66 on rows 46 and 70, beside the deframer (floorplan, section 5.2).
 
 ## Crossings
 
-`scripts/check_crossings.py` passed on seeds 1 to 3. Every netlist crossing is
+`scripts/check_crossings.py` passed on all four seeds. Every netlist crossing is
 reported; the clk_sram to clk_core crossings, which now include the response
-words from the flip-flop FIFOs to the engines, take 4.76 to 5.04 ns of 8 ns,
-and the core reset release into clk_rx and clk_tx 3.63 to 4.11 ns of 6.67 ns.
-The unclocked divider and stop pins take 1.94 to 3.19 ns of 20 ns.
+words from the flip-flop FIFOs to the engines, take 4.76 to 5.22 ns of 8 ns,
+and the core reset release into clk_rx and clk_tx 2.92 to 4.11 ns of 6.67 ns.
+The unclocked divider and stop pins take 1.94 to 3.30 ns of 20 ns.
 
 ## Not done
 
