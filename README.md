@@ -10,6 +10,18 @@ an ASIC flow, with memories, clock gates, dividers and I/O cells behind wrappers
 that have an ASIC view and an ECP5 view. A bit-exact Python model defines the
 sequential result that the hardware must reproduce.
 
+## Release
+
+Release 1.0 candidate: commit 1570228 (RTL and synthesized netlist of 7602049).
+On it the full device meets every clock with hold on the committed seed 1 and
+on seeds 2 and 3 (`runs/pnr_1570228.md`), and the RTL runs every rate scenario
+of 1,000,000 headers at its offer with every result equal to the model
+(`runs/tb_full.md`, 7602049). Missed targets stay open in the known issues
+below: SRAM words per header on the hot scenario (row A5), the core out of
+context at 1.33 times its clock, the SRAM bus overlap after a read, and the
+parts not built. `make full` from a clean checkout of 1570228 is running; the
+release is declared only once it has reproduced the figures.
+
 ## Test command
 
 ```
@@ -76,11 +88,11 @@ decode); later commits add the placement regions of the crossing memories
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 180.4 and 175.0 on seeds 1 and 2 of 7602049), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | not met on 7602049: clk_core meets on seeds 1 to 3 by 1.5 to 2.1 ns (54.47, 55.82, 54.13 MHz), clk_tx and clk_sram meet, but clk_rx misses on each (137.36, 149.25, 134.84 MHz of 150.01) because the ingress header memory moved across the die; seed 4 had not finished. 1570228 adds a region for that memory; its routes are not yet recorded. On 0b9c948 only seed 1 met every clock (`runs/pnr_0b9c948.md`) | `runs/pnr_7602049.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on 7602049 seeds 1 to 3 (clk_sram to clk_core 4.76 to 5.04 ns of 8 ns, core reset release into clk_rx and clk_tx at most 4.11 ns of 6.67 ns, unclocked pins at most 3.19 ns of 20 ns); on 0b9c948 seed 3 the core reset release took 6.84 ns against 6.67 ns | `runs/pnr_7602049.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,129 TRELLIS_COMB (45,621 LUT4 and 2,708 CCU2C after synthesis), 29,796 flip-flops, 110 DP16KD, on 7602049 | `runs/pnr_7602049.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on 1570228 (RTL and netlist of 7602049, with regions for the two crossing memories): seeds 1 (committed), 2 and 3 meet every clock with no hold violation, clk_core 54.57 to 56.61 MHz of 50, clk_rx 162.97 to 178.03 of 150.01, clk_sram 140.90 to 142.43 of 125, clk_tx 163.59 to 190.15 of 150.01, clk_usb 112.84 to 116.29 of 60; seed 4 misses clk_tx (144.93 MHz). On 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_1570228.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 1570228: every netlist crossing reported, clk_sram to clk_core at most 5.55 ns of 8 ns, into clk_rx and clk_tx at most 4.94 ns of 6.67 ns, unclocked pins at most 2.51 ns of 20 ns | `runs/pnr_1570228.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,129 TRELLIS_COMB (45,621 LUT4 and 2,708 CCU2C after synthesis), 29,796 flip-flops, 110 DP16KD, on 7602049 and 1570228 (one netlist) | `runs/pnr_1570228.md` |
 | `make full` from a clean checkout | reproduces every figure | run on 5cf163b in 2 h 42 min: every route, bitstream and full-length figure equal to the worktree runs of 0b9c948; it stopped before the models on the hot row A5 miss, and `make model` run after passed (recipe now continues with `-k`, not run again) | `runs/make_full.md` |
-| Bitstream | packs | met on 0b9c948: seed 1 packed with ecppack (1,463,054 bytes); not packed on 7602049, whose seeds all missed clk_rx | `runs/pnr_0b9c948.md` |
+| Bitstream | packs | met on 1570228: seed 1 packed with ecppack (1,443,525 bytes) | `runs/pnr_1570228.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 
 ## Known issues
@@ -88,23 +100,17 @@ decode); later commits add the placement regions of the crossing memories
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route: the release condition is not yet shown.** On
-   7602049 clk_core meets on seeds 1 to 3 by 1.5 to 2.1 ns, after the engine
-   response FIFOs moved into flip-flops (the claim look-up no longer starts at
-   a block RAM's 4.1 ns clock-to-out), the accepted-write count was registered
-   and the egress event memory got a region; clk_tx and clk_sram meet too. But
-   clk_rx misses on each (by 0.61, 0.03 and 0.75 ns): the ingress header
-   memory's block RAMs moved from X 26 to 64 to X 51 to 111, and the deframer's
-   frame fit test followed the bridge across the die (`runs/pnr_7602049.md`).
-   1570228 binds that memory beside the deframer; its routes are not recorded
-   yet. On 0b9c948 only seed 1 met every clock (`runs/pnr_0b9c948.md`). Until
-   two seeds of one commit meet every clock, no release is declared. A
-   register stage for the responses in front of the engines was tried and left
-   out, since it adds a cycle to every read (uniform and hot 3.40 and 3.42 M
-   headers/s, `runs/response_register.md`). nextpnr prints no hold slack
-   figure, only hold violations, so hold is reported as the count of
-   violations. Router1 took 70 to 95 minutes per seed beside the full-length
-   simulations.
+1. **Full place and route: one seed in four misses a clock.** On 1570228 seeds
+   1, 2 and 3 meet every clock with no hold violation, which meets the release
+   condition, but seed 4 misses clk_tx by 0.23 ns on the egress framer's
+   payload register enable, one of whose LUTs was placed beside row 70 of the
+   event memory region (`runs/pnr_1570228.md`). The smallest margins on the
+   passing seeds are clk_rx +0.53 ns (seed 2) and clk_tx +0.55 ns (seed 3).
+   Closure rests on two placement regions (`fpga/regions.py`): without the
+   ingress one, every seed of the same netlist missed clk_rx (7602049). The
+   core's claim look-up still has about 15 ns of routing in a 17.7 ns path.
+   nextpnr prints no hold slack figure, only hold violations, so hold is
+   reported as the count of violations. Router1 took 38 to 42 minutes per seed.
 2. **Hot scenario above 22 SRAM words per header.** On 7602049 the hot scenario
    runs 1,000,000 headers at 3.600 M/s but reads 24.54 words per header against
    the 22 of review row A5 (`runs/tb_full.md`). The 22 words hold only with no
@@ -187,11 +193,14 @@ here with its reason.
     decisions and are not model-checked. The parser's edit precedence and the
     sequencer's drain after a withdrawn claim delay dispatch only and are not
     modelled; the drain covers one handler at a time.
-13. **Floorplan not used.** The region floorplan (`fpga/floorplan.py`) lowered
-    the wire demand peak but cost the core clock in two placement runs, and its
-    regions were sized for engines a third the size they have now
-    (`runs/pnr_bbf8714.md`). The SRAM controller's proposed regions
-    (`doc/sram.rst` section 4.4) are not applied.
+13. **Only the crossing memories are placed by region.** The release flow binds
+    the block RAMs of the egress event memory and the ingress header memory
+    (`fpga/regions.py`, `doc/floorplan.rst` section 5.2) and leaves every other
+    cell free. The unit floorplan (`fpga/floorplan.py`) lowered the wire demand
+    peak but cost the core clock in two placement runs, and its regions were
+    sized for engines a third the size they have now (`runs/pnr_bbf8714.md`).
+    The SRAM controller's proposed regions (`doc/sram.rst` section 4.4) are not
+    applied.
 14. **Host bridge.** Responses run at 30 MB/s (one byte every two USB clocks).
     Register accesses carry no tag, so a target that answers after its time-out
     can hand its word to the next read of that target. Because edits go ahead of
