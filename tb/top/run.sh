@@ -249,7 +249,11 @@ ci_dirs() {
 plant_file=core/sequencer.v
 plant_edits=("counted_load[c] = log_valid[c] &&|counted_load[c] = 1'b0 && log_valid[c] &&"
              "counted[k] = log_valid[k] &&|counted[k] = 1'b0 && log_valid[k] &&")
-plant_case=tests/cases/r1_eight
+# r1_eight was the plant's case until claims kept its walks from going stale;
+# on 0b9c948 and later the planted stale check passes it, which the run prints.
+# claim_hot_head reaches the stale check through a skip whose claim did not
+# commit as a hit of that entry.
+plant_cases=(tests/cases/r1_eight tests/cases/claim_hot_head)
 
 run_plant() {
     local out=$build/plant status=0 baseline planted edit
@@ -283,23 +287,29 @@ PY
     build "$out/planted" "$out/rtl" real || status=1
     wait "$baseline_build" || status=1
     [ "$status" -eq 0 ] || { echo "0 passed, 1 failed"; return 1; }
-    baseline=$(run_case "$out/baseline/obj/tb_top" "$plant_case" "$out/baseline/run" || true)
-    planted=$(run_case "$out/planted/obj/tb_top" "$plant_case" "$out/planted/run" || true)
-    echo "baseline: $baseline"
-    echo "planted:  $planted"
-    local check_exit=0
-    python3 -m model.check "$plant_case" "$out/planted/run" > /dev/null 2>&1 || check_exit=$?
-    if [[ "$baseline" != PASS* ]]; then
-        echo "run.sh: the unplanted design fails $plant_case, so the plant cannot be judged"
-        echo "0 passed, 1 failed"
-        return 1
-    fi
-    if [ "$check_exit" -eq 1 ]; then
-        echo "plant caught: the checker failed the planted run"
+    local plant_case name caught=0 judged=1
+    for plant_case in "${plant_cases[@]}"; do
+        name=$(basename "$plant_case")
+        baseline=$(run_case "$out/baseline/obj/tb_top" "$plant_case" "$out/baseline/$name" || true)
+        planted=$(run_case "$out/planted/obj/tb_top" "$plant_case" "$out/planted/$name" || true)
+        echo "baseline: $baseline"
+        echo "planted:  $planted"
+        local check_exit=0
+        python3 -m model.check "$plant_case" "$out/planted/$name" > /dev/null 2>&1 || check_exit=$?
+        if [[ "$baseline" != PASS* ]]; then
+            echo "run.sh: the unplanted design fails $name, so the plant cannot be judged on it"
+            judged=0
+        elif [ "$check_exit" -eq 1 ]; then
+            echo "plant caught on $name: the checker failed the planted run"
+            caught=$((caught + 1))
+        else
+            echo "plant missed on $name: checker exit $check_exit on the planted run"
+        fi
+    done
+    if [ "$judged" -eq 1 ] && [ "$caught" -gt 0 ]; then
         echo "1 passed, 0 failed"
         return 0
     fi
-    echo "plant missed: checker exit $check_exit on the planted run"
     echo "0 passed, 1 failed"
     return 1
 }

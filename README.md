@@ -172,7 +172,10 @@ here with its reason.
     paired runs), with no fault behind them that it could find
     (`runs/hot_rate.md`). Two walks waiting on one entry both read ahead.
 11. **Testbench limits** (`doc/testbench.rst` section 7): the CI cases compare
-    the trace for the first 7,680 records, `NEXT` pointers come from the SRAM
+    the trace for the first 7,680 records, the planted stale check of
+    `run.sh plant` is no longer caught by r1_eight, whose walks skip rather
+    than go stale since claims, and is caught by claim_hot_head
+    (`runs/tb_plant.md`), `NEXT` pointers come from the SRAM
     model by backdoor, CI uses a transport-delay model of DELAYF, the egress
     receiver does not sweep its sampling point, every case but `fourstate`
     relies on unwritten tables reading 0, and the testbench hangs on a core
