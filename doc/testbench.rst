@@ -865,9 +865,11 @@ result). ``make sim`` runs ``run.sh ci``.
        place of the engines and sequencer), less ``reset_core``
    * - ``plant``
      - copies ``rtl/`` to ``build/tb/plant``, makes the stale check of the
-       sequencer never count a log record, and runs ``r1_eight`` on the copy and
-       on the unplanted design; passes only when the unplanted run passes and
-       the checker fails the planted one
+       sequencer never count a log record, and runs ``r1_eight`` and
+       ``claim_hot_head`` on the copy and on the unplanted design; passes only
+       when every unplanted run passes and the checker fails at least one
+       planted run, and prints the result of each (``r1_eight`` no longer
+       reaches the stale check since claims)
    * - ``fourstate``
      - Icarus (``-g2012``) run of ``tests/cases/fourstate``
    * - ``netlist``
