@@ -12,15 +12,18 @@ sequential result that the hardware must reproduce.
 
 ## Release
 
-Release 1.0 candidate: commit 1570228 (RTL and synthesized netlist of 7602049).
-On it the full device meets every clock with hold on the committed seed 1 and
-on seeds 2 and 3 (`runs/pnr_1570228.md`), and the RTL runs every rate scenario
-of 1,000,000 headers at its offer with every result equal to the model
-(`runs/tb_full.md`, 7602049). Missed targets stay open in the known issues
-below: SRAM words per header on the hot scenario (row A5), the core out of
-context at 1.33 times its clock, the SRAM bus overlap after a read, and the
-parts not built. `make full` from a clean checkout of 1570228 is running; the
-release is declared only once it has reproduced the figures.
+Release 1.0: commit 1570228 (RTL and synthesized netlist of 7602049). On it
+the full device meets every clock with hold on the committed seed 1 and on
+seeds 2 and 3 (`runs/pnr_1570228.md`); the RTL runs every rate scenario of
+1,000,000 headers at its offer with every result equal to the model
+(`runs/tb_full.md`); coverage, the four-state and netlist runs, the planted
+faults and CI pass; and `make full` from a clean checkout reproduces every
+figure (`runs/make_full.md`). The targets it misses are in the known issues
+below: seed 4 misses clk_tx, the hot scenario reads 24.54 SRAM words per
+header against 22 (row A5), the core misses 1.33 times its clock out of
+context, a write behind a read overlaps the SRAM's read data on assumed
+figures, and the parts listed as not built. Later commits change documents and
+run records only.
 
 ## Test command
 
@@ -91,7 +94,7 @@ decode); later commits add the placement regions of the crossing memories
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on 1570228 (RTL and netlist of 7602049, with regions for the two crossing memories): seeds 1 (committed), 2 and 3 meet every clock with no hold violation, clk_core 54.57 to 56.61 MHz of 50, clk_rx 162.97 to 178.03 of 150.01, clk_sram 140.90 to 142.43 of 125, clk_tx 163.59 to 190.15 of 150.01, clk_usb 112.84 to 116.29 of 60; seed 4 misses clk_tx (144.93 MHz). On 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_1570228.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 1570228: every netlist crossing reported, clk_sram to clk_core at most 5.55 ns of 8 ns, into clk_rx and clk_tx at most 4.94 ns of 6.67 ns, unclocked pins at most 2.51 ns of 20 ns | `runs/pnr_1570228.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,129 TRELLIS_COMB (45,621 LUT4 and 2,708 CCU2C after synthesis), 29,796 flip-flops, 110 DP16KD, on 7602049 and 1570228 (one netlist) | `runs/pnr_1570228.md` |
-| `make full` from a clean checkout | reproduces every figure | run on 5cf163b in 2 h 42 min: every route, bitstream and full-length figure equal to the worktree runs of 0b9c948; it stopped before the models on the hot row A5 miss, and `make model` run after passed (recipe now continues with `-k`, not run again) | `runs/make_full.md` |
+| `make full` from a clean checkout | reproduces every figure | met on 1570228 in 1 h 55 min: every route report, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the two missed targets (seed 4 clk_tx, hot row A5) | `runs/make_full.md` |
 | Bitstream | packs | met on 1570228: seed 1 packed with ecppack (1,443,525 bytes) | `runs/pnr_1570228.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
 

@@ -1,4 +1,28 @@
-# make full from a clean checkout, commit 5cf163b
+# make full from a clean checkout, commit 1570228
+
+`make full` ran on a fresh clone of 1570228 (RTL of 7602049 with the regions
+of both crossing memories) from 00:19, beside the worktree routes of 1570228,
+the last route of 7602049 and the plant runs. It took 6,871 s (114 min 31 s)
+of wall time and exited with status 2, for the two missed targets below.
+
+| Stage | Result |
+|---|---|
+| lint, model-tests, unit, sim | pass (both views clean, 253 model tests, 9 unit testbenches, 52 CI cases, no listed miss) |
+| ooc | binding 95.47 MHz, egress clk_tx 215.66 MHz, ingress rx 217.72 MHz, SRAM clk_sram 180.38 MHz, `matcher_core` 56.21 MHz (missed, 66.7), every other unit met |
+| seeds 1 to 4 | seeds 1, 2 and 3 meet every clock with no hold violation; seed 4 misses clk_tx (144.93 MHz) |
+| bitstream | seed 1, 1,443,525 bytes |
+| full-length | uniform, burst, fullqueue pass; hot fails row A5 (24.54 words per header) at 3.600 M/s |
+| model | messages pass (6,646,368 states, 59 s), messages-egress pass (6,359,596 states, 41 s), commit pass (15,583,033 states, 68 s) |
+
+Every route report (`build/pnr/seed*/report.json`) is byte for byte the one of
+the worktree routes of 1570228 (`runs/pnr_1570228.md`), the bitstream has the
+same MD5 sum (d4ac01c849782f3745b63948b05260e3), and each scenario's
+`stats.txt` equals that of the worktree full-length runs of 7602049
+(`runs/tb_full.md`), from a netlist with the same MD5 sum
+(0225e20b281ae49dd06463a28c513234). With `-k` the models ran after the failed
+hot condition, as the recipe now intends.
+
+## Earlier run, commit 5cf163b
 
 `make full` ran on a fresh clone of 5cf163b (RTL and flow of 0b9c948) with an
 empty HOME, from 19:16, beside one CI run and the last seed of the release
