@@ -22,8 +22,9 @@ figure (`runs/make_full.md`). The targets it misses are in the known issues
 below: seed 4 misses clk_tx, the hot scenario reads 24.54 SRAM words per
 header against 22 (row A5), the core misses 1.33 times its clock out of
 context, a write behind a read overlaps the SRAM's read data on assumed
-figures, and the parts listed as not built. Later commits change documents and
-run records only.
+figures, and the parts listed as not built. Later commits change documents,
+run records and the top-level plant run (`runs/tb_plant.md`), not the RTL or
+the flow.
 
 ## Test command
 
@@ -65,8 +66,10 @@ content of their inputs is unchanged (`scripts/stage.py`).
 Each figure names the run record in `runs/` that holds it and the commit it was
 made on. The RTL and synthesis script of the landed head are those of 7602049
 (engine response FIFOs in flip-flops, accepted-write count registered after its
-decode); later commits add the placement regions of the crossing memories
-(`fpga/regions.py`), unit tests, testbench checks, documents and run records.
+decode), and its place and route flow that of 1570228, the release; later
+commits add the placement regions of the crossing memories
+(`fpga/regions.py`, up to 1570228), unit tests, testbench checks, documents
+and run records.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
