@@ -191,3 +191,11 @@ to fail on seeds 1 to 3 with 16 open reads allowed).
 testbenches (core: 104 cases; wrap: 101 with the flip-flop memory and FIFO
 configurations), 52 CI cases with no listed miss, synth and pack, and the
 three planted faults caught (F001 and F004 listed as equivalent).
+
+## Thirteenth run, commit c60f46d
+
+`.ci/run` on a clean clone of c60f46d (the release 1570228 with its records and
+the top-level plant run change), with an empty HOME, passed in 287 s (4 min
+47 s) with nothing else running: both lint views clean, 253 model tests, 9
+unit testbenches, 52 CI cases with no listed miss, synth and pack, and the
+three planted faults caught (F001 and F004 listed as equivalent).
