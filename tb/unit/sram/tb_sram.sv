@@ -783,7 +783,6 @@ module tb_sram;
         $finish;
     end
 
-    // ---- Coverage probes ---------------------------------------------------
     // ---- Response FIFO room ------------------------------------------------
     // The controller writes a response without looking at the FIFO's ready;
     // with every port inside its read limit the FIFO always has room.
@@ -792,6 +791,7 @@ module tb_sram;
             fail($sformatf("response written into a full response FIFO, ports %03h",
                            dut.rsp_write & ~dut.rsp_ready_unused));
 
+    // ---- Coverage probes ---------------------------------------------------
     always @(posedge clk_sram) begin
         if (dut.write_queue.forward_hit)
             queue_forwards = queue_forwards + 1;
