@@ -12,8 +12,8 @@ completion order sequencer and port 9 the host bridge. Every port has its own
 request FIFO into the sram domain, 16 words deep, and its own response FIFO
 back, 4 words in flip-flops for an engine port and 16 words in a block RAM for
 ports 8 and 9. A round-robin arbiter at 125 MHz issues one access per clock while
-requests are queued, except for one dead cycle on the pins between a write and
-a following read. Writes from port 8 pass through a write queue that
+requests are queued, except for one dead cycle on the pins where the bus
+changes direction, between a write and a read in either order. Writes from port 8 pass through a write queue that
 forwards its pending data to later reads, so the sequencer can count a write as
 done as soon as the queue has taken it. The parts are listed below.
 
@@ -162,12 +162,17 @@ holding a request when its second arrival register or its spare place holds a
 word, or when its head word is not granted now. The granted head word goes
 into the slot register in the next cycle and to the pins one cycle after that.
 The write queue is the eleventh source. Once it holds two or more writes it
-goes ahead of every port.
+goes ahead of every port and keeps the grant until it is empty, so its writes
+reach the pins in runs. A write alone in the queue waits until the queue has
+held one write for 15 cycles before it asks for the pins, so that a second
+write can join it: each change of direction on the pins costs a dead cycle
+(section 3.4), and a run of writes pays two however long it is.
 
 Each source reaches the arbiter as three terms (``base``, ``extra`` and
 ``block``), each one LUT from flops, and is a candidate when base is set, or
 extra without block. The terms are listed below. The write queue registers its
-fill flags (two writes or more, one write) from its next count for them.
+fill flags (two writes or more, one write alone for 15 cycles) from its next
+count and the count of cycles it has held one write.
 
 .. list-table:: Candidate terms
    :header-rows: 1
@@ -187,8 +192,9 @@ fill flags (two writes or more, one write) from its next count for them.
        spare place is empty
      - write at the head that the write queue does not take in this cycle
    * - write queue
-     - two writes or more, or one that is not granted
-     - port 8 write entering in this cycle
+     - two writes or more, or one write alone for 15 cycles that is not
+       granted
+     - 0
      - 0
 
 Port 8 writes do not take part in arbitration. A port 8 write at the head of
@@ -202,7 +208,7 @@ write.
 ------------------------------
 
 The write queue holds four port 8 writes in arrival order and writes them to
-the SRAM one at a time when it wins arbitration. Two pending writes may have
+the SRAM in runs when it wins arbitration (section 3.1). Two pending writes may have
 the same address. A port 8 write counts as accepted at the ``clk_sram`` edge
 at which it enters the write queue, and ``write_accepted_count`` in the sram
 domain increments at that edge. The count reaches the core domain as a Gray
@@ -305,16 +311,19 @@ decode and its route leave the commit buffer's forward look-up.
 3.4 Bus turnaround
 ------------------
 
-A read never follows a write on the pins directly. When the slot holds a read
-and the access on the pins is a write, the read stays in the slot for one more
-cycle and the pins carry a deselect. The grant and the round-robin pointer
-hold in that cycle, no head word and no write queue entry leaves, and no port 8
-write enters the write queue. The flag that holds them (``turnaround``) is
-registered one cycle ahead from the values that load the slot, and the
-testbench asserts in every cycle that it equals a read in the slot behind a
-write on the pins. The dead cycle costs one access for every read that follows
-a write in issue order. A write after a read gets no dead cycle, and the
-overlap that remains there at the worst corner is given in section 4.2.
+A read never follows a write on the pins directly, and a write never follows
+a read. When the slot holds an access that goes the other way from the access
+on the pins, it stays in the slot for one more cycle and the pins carry a
+deselect. The grant and the round-robin pointer hold in that cycle, no head
+word and no write queue entry leaves, and no port 8 write enters the write
+queue. The flag that holds them (``turnaround``) is registered one cycle ahead
+from the values that load the slot. It clears in the held cycle, because the
+slot keeps its access and the pins then carry the deselect, and a held write
+starts its write data one cycle later with it. The testbench asserts in every
+cycle that the flag equals a read in the slot behind a write on the pins or a
+write in the slot behind a read on the pins. The dead cycle costs one access
+for every change of direction in issue order. The bus gaps it leaves at the
+worst corner are given in section 4.2.
 
 4. Timing
 =========
@@ -363,29 +372,35 @@ figure. With word 1 of each entry read first, an entry costs L cycles, and at
 8 entries per walk the eight engines give 4.5 M walks/s against 3.5 M
 headers/s.
 
-Under random traffic at 80% of the 125 M accesses per second, the average read
-latency was 241 ns, against 189 ns before the turnaround, because the dead
-cycles come on top of those accesses and bring the controller closer to
-saturation. The maximum of 2.4 us comes from port 8 reads held behind port 8
+Under random traffic offered at 80% of the 125 M accesses per second, the
+controller issued 0.74 accesses per cycle and the average read latency was
+266 ns, against 241 ns with the dead cycle after a write only and 189 ns before
+any turnaround, because the dead cycles come on top of those accesses and
+bring the controller closer to saturation. The maximum of 2.4 us comes from port 8 reads held behind port 8
 writes while the testbench kept the write queue out of arbitration. With all
 ports saturated by reads, the controller issued 1.00 access per ``clk_sram``
 cycle.
 
-The specification needs about 70 M words/s of the SRAM. Every read that
-follows a write on the pins costs one dead cycle, so with a share *w* of
-writes among the accesses the worst order, each write followed by a read,
+The specification needs about 70 M words/s of the SRAM. Every change of
+direction on the pins costs one dead cycle, so a write costs at most two, one
+after the read ahead of it and one before the read behind it. With a share *w*
+of writes among the accesses the worst order, each write between two reads,
 gives
 
-   125 M / (1 + *w*) accesses/s for *w* <= 0.5.
+   125 M / (1 + 2 *w*) accesses/s for *w* <= 0.5.
 
-Alternate reads and writes (*w* = 0.5) are the worst mix and give 83.3 M
-words/s, 19% above the need. The worst header of the bridge sizing, section 3,
-is 19 reads and 3 writes, at most 3 dead cycles and 25 cycles per header, so
-3.5 M headers/s take 87.5 M of the 125 M cycles per second. In the
-testbench's mixed saturation, with every port busy and half of the requests
-writes, the controller used every cycle and issued 0.80 accesses per cycle,
-more than the 0.67 of strict alternation because the write queue sends port 8
-writes in runs.
+Strict alternation (*w* = 0.5) gives 62.5 M words/s, below the need, but the
+matcher's traffic is far from it: the worst header of the bridge sizing,
+section 3, is 19 reads and 3 writes, at most 6 dead cycles and 28 cycles per
+header, so 3.5 M headers/s take 98 M of the 125 M cycles per second. The write
+queue sends port 8 writes in runs, and a run costs two dead cycles however
+long it is. The full-length runs count the pin cycles taken by accesses and by
+dead cycles in their measured window (``window_sram_access_share`` and
+``window_sram_dead_share``, testbench datasheet, section 3.3), and the run
+record of the read-to-write turnaround lists them. In the unit testbench's
+mixed saturation, with every port busy and half of the requests writes, the
+controller used every cycle and issued 0.67 accesses per cycle, which is
+what strict alternation with runs of reads and writes of about two gives.
 
 4.2 SRAM interface budget
 -------------------------
@@ -473,9 +488,9 @@ phase are listed below. The typical column takes the middle database values,
    * - bus gap from a write to a following read, with the turnaround
      - 4.30 ns
      - 5.41 ns
-   * - bus overlap from a read to a following write
-     - 1.01 ns
-     - none, 0.09 ns gap
+   * - bus gap from a read to a following write, with the turnaround
+     - 6.99 ns
+     - 8.09 ns
 
 The phase of 9 eighths (2.25 ns) derived for fabric registers fails here, by
 0.73 ns in read hold and 0.60 ns in address setup, because the I/O cell
@@ -499,16 +514,19 @@ fabric would not help either, because the SRAM takes the write data up to
 9.19 ns after the edge that starts the write data cycle, tH included, while a
 release on the falling edge reaches the pin from 7.18 ns.
 
-The overlap from a read to a following write is still there. The SRAM
-releases the bus up to tCHZ = 3.5 ns after its edge, which arrives up to *phi*
-+ 3.94 ns after a ``clk_sram`` edge, while the controller drives from 3.18 ns
-after the next ``clk_sram`` edge. The overlap is *phi* - 3.74 ns at the worst
-corner, 1.01 ns at *phi* = 4.75 ns, and the typical corner leaves a gap. It
-is not removed, for two reasons. A dead cycle after every read that meets a
-write would cost a second access per write in the worst mix and bring it to
-62.5 M words/s, below the 70 M words/s need (section 4.1). A phase below 3.74
-ns would leave at most 0.76 ns of read hold margin (*phi* - 2.98 ns), taken
-from assumed figures, and the phase is set in the clock plan.
+A write directly behind a read would overlap the read data. The SRAM
+releases the bus up to tCHZ = 3.5 ns after the edge that ends the read's data
+cycle, which arrives up to *phi* + 3.94 ns after a ``clk_sram`` edge, while
+the controller drives write data from 3.18 ns after the next ``clk_sram``
+edge. The overlap would be *phi* - 3.74 ns at the worst corner, 1.01 ns at
+*phi* = 4.75 ns, with a 0.09 ns gap at the typical corner. The turnaround of
+section 3.4 holds such a write one cycle, so the controller drives 8 ns later
+and the bus is free for 6.99 ns at the worst corner between the SRAM's release
+and the write data. A phase below 3.74 ns would have removed the overlap
+without the dead cycle, but it leaves at most 0.76 ns of read hold margin
+(*phi* - 2.98 ns) and under 0.3 ns of bus gap, both on assumed figures, so the
+phase stays at 4.75 ns and the second dead cycle is paid in accesses (section
+4.1).
 
 The testbench runs at *phi* = 4.75 ns with the ZBT model's lumped read path at
 the worst corner, 9.4 ns to valid data and 5.0 ns to the next change from the
@@ -753,11 +771,13 @@ testbench fails if a response is written into a response FIFO without room.
 The ZBT model checks the bus by cycles. An SRAM edge that takes write data
 and also starts the data cycle of a read is reported as bus contention,
 because the controller's release comes several ns after that edge (section
-4.2). A read ending at an edge with a write behind it is only counted. The
+4.2), and so is an edge that ends a read's data cycle with a write behind it,
+because the SRAM releases the bus several ns after that edge. The
 model returns the word ``BAD_BAD_BAD`` for a read right behind a write to the
 same address, and the testbench fails if that happens at all, since the
 turnaround rules it out. It also asserts in every cycle that the registered
-turnaround flag equals a read in the slot behind a write on the pins, and that
+turnaround flag equals a read in the slot behind a write on the pins or a write
+in the slot behind a read on the pins, and that
 the arbiter's candidates equal the first form of section 3.1, computed from the
 head queues and the write queue count.
 
@@ -769,7 +789,7 @@ by induction (``equiv_induct``), from any state in which the two agree.
 
 ``tb/unit/sram/run.sh`` lints both views, runs three seeds in Verilator and a
 shorter one in Icarus, one more with the ECP5 views of the pad cells and the
-forwarded clock, three planted bugs, the equivalence proof with one planted
+forwarded clock, four planted bugs, the equivalence proof with one planted
 fault, and two phases outside the window of section 4.2. The results of seed 1
 on the testbench with the read limits above (the commit after 7602049) are
 listed below.

@@ -264,8 +264,9 @@ interval of 200 us at about 7 M items/s come to fewer than 10,000 items.
 2.4 SRAM and primitive models
 -----------------------------
 
-``tb/models/zbt_sram.v`` sits on the SRAM pins. Its setup and hold violations
-and unknown controls, addresses or write data fail the run; its count of reads
+``tb/models/zbt_sram.v`` sits on the SRAM pins. Its setup and hold violations,
+unknown controls, addresses or write data, and bus contention (a read's data
+cycle next to a write's in either order) fail the run; its count of reads
 that meet a write in flight (``zbt_hazards``) is reported only, because the
 controller forwards those. ``tb/top/delayf_fast.v`` replaces
 ``tb/ecp5/DELAYF.v`` by default. It has the same taps (128 of 25 ps), the same
@@ -428,6 +429,12 @@ end.
        committed (decision record)
    * - ``window_commit_busy_share``
      - share of core clocks with the sequencer's commit output valid
+   * - ``window_sram_access_share``, ``window_sram_dead_share``
+     - share of ``clk_sram`` cycles with an access on the SRAM pins, and with
+       the controller's turnaround hold set (a dead cycle between a write and a
+       read in either order); not in the netlist run
+   * - ``window_sram_dead_per_header``
+     - dead cycles per event in the window
 
 3.4 Ports at reset release
 --------------------------

@@ -186,7 +186,7 @@ module sram_controller (
     wire [19:0] queue_head_addr;
     wire [35:0] queue_head_data;
     wire        queue_several;
-    wire        queue_single;
+    wire        queue_lone;
     wire        queue_urgent;
     wire        queue_empty;
 
@@ -269,7 +269,7 @@ module sram_controller (
         .hold           (hold),
         .queue_in_ready (queue_in_ready),
         .queue_several  (queue_several),
-        .queue_single   (queue_single),
+        .queue_lone     (queue_lone),
         .base           (base),
         .extra          (extra),
         .block          (block)
@@ -357,7 +357,7 @@ module sram_controller (
         .head_data       (queue_head_data),
         .head_pop        (taken[QUEUE]),
         .several         (queue_several),
-        .single          (queue_single),
+        .lone            (queue_lone),
         .urgent          (queue_urgent),
         .lookup_valid    (lookup_valid),
         .lookup_addr     (lookup_addr),
@@ -518,7 +518,7 @@ module sram_candidates #(
     input                   hold,
     input                   queue_in_ready,
     input                   queue_several,
-    input                   queue_single,
+    input                   queue_lone,
     output [PORTS:0]        base,
     output [PORTS:0]        extra,
     output [PORTS:0]        block
@@ -545,13 +545,16 @@ module sram_candidates #(
         end
     endgenerate
 
-    // The write queue keeps a head when it holds two writes or more, or one
-    // that does not leave, and gains one when a port 8 write enters.
-    wire queue_held     = queue_several || (queue_single && !(grant[PORTS] && !hold));
-    wire queue_arriving = head_valid[LIST_PORT] && head_write && queue_in_ready && !hold;
+    // The write queue asks for the pins when it holds two writes or more, or
+    // one that has waited out its lone time and does not leave. A port 8
+    // write entering the queue does not make it a candidate in advance, so
+    // that a first write waits for a second one; several then follows the
+    // count with the same one-cycle lag as the grant, and an urgent queue
+    // keeps its grant, so a run drains the queue.
+    wire queue_held     = queue_several || (queue_lone && !(grant[PORTS] && !hold));
 
     assign base[PORTS]  = queue_held;
-    assign extra[PORTS] = queue_arriving;
+    assign extra[PORTS] = 1'b0;
     assign block[PORTS] = 1'b0;
 
 endmodule

@@ -51,13 +51,21 @@ module sram_pins (
     reg        late_write;
     reg        turnaround;
 
-    // A read is held in the slot for one cycle when a write is on the pins
-    // ahead of it, so the pins carry a deselect between the two. The bus
-    // then has a free cycle between the write data and the read data,
-    // because the tristate flops release the bus up to 4.7 ns after the SRAM
-    // edge that takes the write data, while the SRAM drives a read from
-    // 1.0 ns after the following edge. turnaround equals late_write &&
-    // slot_read, registered ahead from the values that load them.
+    // An access is held in the slot for one cycle when the access on the
+    // pins ahead of it goes the other way, so the pins carry a deselect
+    // between a write and a read in either order. The bus then has a free
+    // cycle between the two drivers. After a write, the tristate flops
+    // release the bus up to 4.7 ns after the SRAM edge that takes the write
+    // data, while the SRAM drives a read from 1.0 ns after the following
+    // edge. After a read, the SRAM releases the bus up to 3.5 ns after the
+    // edge that follows its data cycle, while the pad flops drive write
+    // data from 3.2 ns after the next clk edge, which comes before it
+    // without the deselect. turnaround equals (late_write && slot_read) ||
+    // (tag1_read && slot_write), registered ahead from the values that load
+    // them. In the held cycle the slot keeps its access, so the flag clears.
+    wire read_behind_write = slot_write && issue_read;
+    wire write_behind_read = slot_read && issue_write;
+
     assign hold = turnaround;
 
     (* keep *)
@@ -70,7 +78,7 @@ module sram_pins (
             slot_port  <= 4'd0;
             turnaround <= 1'b0;
         end else begin
-            turnaround <= slot_write && issue_read;
+            turnaround <= !turnaround && (read_behind_write || write_behind_read);
             if (!turnaround) begin
                 slot_read  <= issue_read;
                 slot_write <= issue_write;
@@ -96,7 +104,7 @@ module sram_pins (
     ) control_pads (
         .clk         (clk),
         .rst         (rst),
-        .out_data    ({!slot_write, !((slot_read && !turnaround) || slot_write)}),
+        .out_data    ({!(slot_write && !turnaround), !((slot_read || slot_write) && !turnaround)}),
         .pad         ({sram_we_n, sram_ce_n})
     );
 
@@ -136,7 +144,7 @@ module sram_pins (
             bus_data    <= 36'd0;
             bus_held    <= 1'b0;
         end else begin
-            late_write  <= slot_write;
+            late_write  <= slot_write && !turnaround;
             late_data   <= slot_wdata;
             bus_driving <= late_write;
             bus_data    <= late_data;

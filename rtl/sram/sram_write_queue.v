@@ -19,7 +19,7 @@ module sram_write_queue #(
     output [35:0]               head_data,
     input                       head_pop,
     output reg                  several,
-    output reg                  single,
+    output reg                  lone,
     output reg                  urgent,
 
     input                       lookup_valid,
@@ -49,6 +49,13 @@ module sram_write_queue #(
     // independent of the pop.
     // The fill flags for the arbiter are registered from the next count,
     // because the arbiter's candidate term must be one LUT from flops.
+    // A write alone in the queue waits until it has been alone for LONE_WAIT
+    // cycles (lone) before it asks for the pins, so that a second write can
+    // join it: every change of direction on the pins costs a dead cycle
+    // (doc/sram.rst section 3.4), and a run of writes pays two in all. The
+    // age counts cycles with one write in the queue, whichever write it is.
+    localparam LONE_WAIT = 15;
+    reg  [3:0]            lone_age;
     reg                   room;
     reg  [PTR-1:0]        count;
     wire [DEPTH_LOG2-1:0] head_slot = head[DEPTH_LOG2-1:0];
@@ -56,6 +63,10 @@ module sram_write_queue #(
     wire                  push      = in_valid && room;
     wire [PTR-1:0]        filled    = count + {{(PTR-1){1'b0}}, push};
     wire [PTR-1:0]        remaining = filled - {{(PTR-1){1'b0}}, head_pop};
+    wire [3:0]            lone_next = remaining != 1         ? 4'd0 :
+                                      count != 1             ? 4'd1 :
+                                      lone_age == LONE_WAIT  ? lone_age :
+                                                               lone_age + 4'd1;
 
     assign in_ready = room;
 
@@ -66,7 +77,8 @@ module sram_write_queue #(
             count   <= {PTR{1'b0}};
             room    <= 1'b1;
             several <= 1'b0;
-            single  <= 1'b0;
+            lone    <= 1'b0;
+            lone_age <= 4'd0;
             urgent  <= 1'b0;
         end else begin
             if (head_pop)
@@ -76,7 +88,8 @@ module sram_write_queue #(
             count   <= remaining;
             room    <= filled < DEPTH;
             several <= remaining > 1;
-            single  <= remaining == 1;
+            lone    <= lone_next == LONE_WAIT;
+            lone_age <= lone_next;
             urgent  <= remaining >= DEPTH / 2;
         end
 

@@ -225,15 +225,21 @@ module zbt_sram #(
         // Bus turnaround
         // The controller holds write data until its own next edge, several
         // ns past this one, and a read in stage one starts driving 1 ns after
-        // it. A read ending here with a write behind it is only counted,
-        // because its overlap is a corner case of the interface budget.
+        // it. A read ending here with a write behind it still drives the bus
+        // up to tCHZ after the next edge, while the controller starts the
+        // write data from its own next edge, which comes earlier at the
+        // worst corner of the interface budget. Both orders are contention.
         if (stage2_op == OP_WRITE && stage1_op == OP_READ) begin
             $display("zbt_sram: %0t bus contention, read data right behind write data", $realtime);
             error_count      = error_count + 1;
             contention_count = contention_count + 1;
         end
-        if (stage2_op == OP_READ && stage1_op == OP_WRITE)
+        if (stage2_op == OP_READ && stage1_op == OP_WRITE) begin
+            $display("zbt_sram: %0t bus contention, write data right behind read data", $realtime);
+            error_count         = error_count + 1;
+            contention_count    = contention_count + 1;
             read_to_write_count = read_to_write_count + 1;
+        end
 
         // Read output for stage one
         // A write whose data arrives at this same edge is not forwarded, so

@@ -671,6 +671,83 @@ module monitors #(
         rob_fill_sum   = 0;
     end
 
+    // SRAM pin cycles in the window: accesses on the pins and the dead cycles of
+    // the bus turnaround, whose sum must stay inside the sram clock.
+`ifndef NETLIST
+    integer sram_cycles;
+    integer sram_accesses;
+    integer sram_dead;
+
+    initial begin
+        sram_cycles   = 0;
+        sram_accesses = 0;
+        sram_dead     = 0;
+    end
+
+    always @(posedge clk_sram)
+        if (in_window) begin
+            sram_cycles = sram_cycles + 1;
+            if (tb_top.sram_ce_n === 1'b0)
+                sram_accesses = sram_accesses + 1;
+            if (`SRAM_CTRL.hold === 1'b1)
+                sram_dead = sram_dead + 1;
+        end
+`endif
+
+    // Engine reads whose data is dropped, by the reason that dropped them: a
+    // cancelled early read (a skip of the entry whose word 1 left early, or a
+    // hit or a skip at a hit, which make the next entry's early word 1 useless)
+    // and a read ahead of a wait that no skip took over.
+`ifdef ENGINE_PROBES
+    integer dropped_cancel   [0:7];
+    integer dropped_ahead    [0:7];
+    integer cancels_skip     [0:7];
+    integer cancels_hit      [0:7];
+    integer cancels_hit_skip [0:7];
+
+    genvar probe_engine;
+    generate
+        for (probe_engine = 0; probe_engine < 8; probe_engine = probe_engine + 1) begin : g_drop
+            initial begin
+                dropped_cancel[probe_engine]   = 0;
+                dropped_ahead[probe_engine]    = 0;
+                cancels_skip[probe_engine]     = 0;
+                cancels_hit[probe_engine]      = 0;
+                cancels_hit_skip[probe_engine] = 0;
+            end
+            always @(posedge clk_core)
+                if (in_window) begin
+                    if (`ENGINE(probe_engine).rsp_valid && `ENGINE(probe_engine).head_kind == 2'd1)
+                        dropped_cancel[probe_engine] = dropped_cancel[probe_engine] + 1;
+                    if (`ENGINE(probe_engine).rsp_valid && `ENGINE(probe_engine).head_kind == 2'd3)
+                        dropped_ahead[probe_engine] = dropped_ahead[probe_engine] + 1;
+                    if (`ENGINE(probe_engine).cancel_word1)
+                        cancels_skip[probe_engine] = cancels_skip[probe_engine] + 1;
+                    if (`ENGINE(probe_engine).cancel_follow && `ENGINE(probe_engine).entry_found)
+                        cancels_hit[probe_engine] = cancels_hit[probe_engine] + 1;
+                    if (`ENGINE(probe_engine).cancel_follow && `ENGINE(probe_engine).hit_skip)
+                        cancels_hit_skip[probe_engine] = cancels_hit_skip[probe_engine] + 1;
+                end
+        end
+    endgenerate
+
+    function integer engine_sum;
+        input integer which;
+        integer e;
+        begin
+            engine_sum = 0;
+            for (e = 0; e < 8; e = e + 1)
+                case (which)
+                    0: engine_sum = engine_sum + dropped_cancel[e];
+                    1: engine_sum = engine_sum + dropped_ahead[e];
+                    2: engine_sum = engine_sum + cancels_skip[e];
+                    3: engine_sum = engine_sum + cancels_hit[e];
+                    default: engine_sum = engine_sum + cancels_hit_skip[e];
+                endcase
+        end
+    endfunction
+`endif
+
     task window_mark;
         input integer which;
         begin
@@ -762,6 +839,13 @@ module monitors #(
                           (mark_repeats[1] - mark_repeats[0]) * 1.0 / events);
                 $fdisplay(handle, "window_retries %0d", mark_retries[1] - mark_retries[0]);
                 $fdisplay(handle, "window_items %0d", items);
+`ifndef NETLIST
+                if (sram_cycles > 0) begin
+                    $fdisplay(handle, "window_sram_access_share %0.4f", sram_accesses * 1.0 / sram_cycles);
+                    $fdisplay(handle, "window_sram_dead_share %0.4f", sram_dead * 1.0 / sram_cycles);
+                    $fdisplay(handle, "window_sram_dead_per_header %0.2f", sram_dead * 1.0 / events);
+                end
+`endif
 `ifdef ENGINE_PROBES
                 if (window_cycles > 0) begin
                     $fdisplay(handle, "window_core_cycles_per_item %0.2f", window_cycles * 1.0 / items);
@@ -774,6 +858,11 @@ module monitors #(
                     $fdisplay(handle, "window_parser_starved_share %0.4f", parser_starved * 1.0 / window_cycles);
                     $fdisplay(handle, "window_engines_busy_mean %0.2f", engines_busy_sum * 1.0 / window_cycles);
                     $fdisplay(handle, "window_items_in_flight_mean %0.2f", rob_fill_sum * 1.0 / window_cycles);
+                    $fdisplay(handle, "window_dropped_cancelled_per_header %0.3f", engine_sum(0) * 1.0 / events);
+                    $fdisplay(handle, "window_dropped_ahead_per_header %0.3f", engine_sum(1) * 1.0 / events);
+                    $fdisplay(handle, "window_cancels_skip_per_header %0.3f", engine_sum(2) * 1.0 / events);
+                    $fdisplay(handle, "window_cancels_hit_per_header %0.3f", engine_sum(3) * 1.0 / events);
+                    $fdisplay(handle, "window_cancels_hit_skip_per_header %0.3f", engine_sum(4) * 1.0 / events);
                 end
 `endif
             end

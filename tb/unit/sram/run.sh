@@ -55,9 +55,9 @@ done
 # ---- Planted bugs ----------------------------------------------------------
 # Each edit must make seed 1 fail with its own message: forwarding from the
 # write queue cut, so a read that races a counted port 8 write returns stale
-# data, the turnaround removed, so read data follows write data on the bus,
-# and the write queue's single-entry flag stuck low, so the arbiter misses a
-# queue candidate.
+# data, either turnaround removed, so read data follows write data on the
+# bus or write data follows read data, and the write queue's lone-write flag
+# stuck low, so the arbiter misses a queue candidate.
 planted() {
     local name=$1 edit=$2 file=$3 expect=$4
     local mutant=build/sram/mutant_$name
@@ -82,9 +82,11 @@ planted() {
 }
 
 planted forwarding "s/tag3_hit  <= queue_hit;/tag3_hit  <= 1'b0;/" sram_pins.v "stale version"
-planted turnaround "s/turnaround <= slot_write \&\& issue_read;/turnaround <= 1'b0;/" sram_pins.v \
-    "bus contention"
-planted queue_flag "s/single  <= remaining == 1;/single  <= 1'b0;/" sram_write_queue.v "arbiter candidates"
+planted turnaround "s/wire read_behind_write = slot_write \&\& issue_read;/wire read_behind_write = 1'b0;/" \
+    sram_pins.v "read data right behind write data"
+planted write_turnaround "s/wire write_behind_read = slot_read \&\& issue_write;/wire write_behind_read = 1'b0;/" \
+    sram_pins.v "write data right behind read data"
+planted queue_flag "s/lone    <= lone_next == LONE_WAIT;/lone    <= 1'b0;/" sram_write_queue.v "arbiter candidates"
 
 # ---- Arbiter equivalence -------------------------------------------------------
 # The kept-level arbiter must equal the flat reference in every state, and a

@@ -792,13 +792,19 @@ module tb_sram;
                            dut.rsp_write & ~dut.rsp_ready_unused));
 
     // ---- Coverage probes ---------------------------------------------------
+    reg read_on_pins = 1'b0;
+
     always @(posedge clk_sram) begin
         if (dut.write_queue.forward_hit)
             queue_forwards = queue_forwards + 1;
         if (dut.hold)
             turnarounds = turnarounds + 1;
-        if (dut.pins.turnaround !== (dut.pins.late_write && dut.pins.slot_read))
-            fail("registered turnaround differs from a read behind a write");
+        if (dut.pins.turnaround !== ((dut.pins.late_write && dut.pins.slot_read) ||
+                                     (read_on_pins && dut.pins.slot_write)))
+            fail("registered turnaround differs from an access behind one the other way");
+        // The read on the pins, kept here because the controller's own copy
+        // (tag1_read) is cleared by a core reset while the read still runs.
+        read_on_pins <= dut.pins.slot_read && !dut.pins.turnaround;
         if (dut.write_queue.match_valid && $countones(dut.write_queue.match) > 1)
             queue_several = queue_several + 1;
         if (dut.pins.tag3_read && dut.pins.tag3_hit && dut.pins.tag3_data != dut.pins.captured)
@@ -816,14 +822,12 @@ module tb_sram;
             queue_hold_left = queue_hold_left - 1;
             if (queue_hold_left == 0) begin
                 release dut.candidates.queue_held;
-                release dut.candidates.queue_arriving;
                 release dut.queue_urgent;
             end
         end else if (mode == MODE_RANDOM && pick(400) == 0) begin
             queue_hold_left = 20 + pick(300);
             queue_holds     = queue_holds + 1;
             force dut.candidates.queue_held     = 1'b0;
-            force dut.candidates.queue_arriving = 1'b0;
             force dut.queue_urgent   = 1'b0;
         end
     end
@@ -833,10 +837,14 @@ module tb_sram;
     // write queue's fill flags are registered. Their sum must equal the
     // candidate as first written, from the head queues and the queue count.
     // They are sampled at the falling edge, after the stall force has settled.
+    // A write alone in the queue is a candidate once the queue has held one
+    // write for 15 cycles in a row, this one included.
     reg [10:0] first_candidate;
     integer    source;
+    integer    lone_cycles = 0;
 
     always @(negedge clk_sram) begin
+        lone_cycles = dut.write_queue.count == 1 ? lone_cycles + 1 : 0;
         for (source = 0; source < 10; source = source + 1)
             first_candidate[source] = dut.spare_valid[source] || dut.arrive_valid[source] ||
                                       (dut.head_valid[source] && !dut.grant[source]);
@@ -845,8 +853,8 @@ module tb_sram;
                              dut.spare_valid[8] ? !dut.spare_word[8][56] :
                                                   dut.arrive_valid[8] && !dut.arrive_word[8][56];
         first_candidate[10] = dut.write_queue.count > 1 ||
-                              (dut.write_queue.count == 1 && !dut.write_queue.head_pop) ||
-                              dut.write_queue.push;
+                              (dut.write_queue.count == 1 && lone_cycles >= 15 &&
+                               !dut.write_queue.head_pop);
         if (queue_hold_left > 0)
             first_candidate[10] = 1'b0;
         if (!rst_sram && dut.arbiter.candidate !== first_candidate)
