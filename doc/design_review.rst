@@ -18,7 +18,9 @@ change (specification, section 7.8), which was given only the requirements, the
 specification and the change. Rows E1 to E7 are the faults that a
 separate review of the egress event resend found. Row H1 is the fault that a
 separate review of the engine's reads ahead, early release and link image
-registers (engine datasheet, sections 3.2 and 3.3) found.
+registers (engine datasheet, sections 3.2 and 3.3) found. Rows G1 to G9 are
+the functional gaps found in reading the built design against the
+requirements, each shown by its failing case.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -337,3 +339,74 @@ registers (engine datasheet, sections 3.2 and 3.3) found.
        and the first look-up answer after the skip ends it.
      - core unit testbench, ``claim_ahead_stale`` (read check on every
        response)
+   * - G1
+     - An event frame damaged on the egress link was dropped by the far end,
+       and with it the completion of a matched header.
+     - critical
+     - Event numbers, a replay buffer sized from the round trip, acknowledgements
+       on the ingress control frames and resend after a damaged frame or a
+       retrain (specification, section 4.6).
+     - rows E1 to E7; top level: ``egress_damage``,
+       ``murphi_event_last_damaged``; egress unit testbench; message model,
+       egress scope
+   * - G2
+     - The 8-bit link epoch crossed into the rx domain bit by bit (crossing
+       X9), so a change could be sampled torn.
+     - major
+     - The core holds each new value and sends it under a toggle handshake;
+       the rx side takes no header until the first value after a bridge reset
+       has arrived.
+     - ``tb/unit/ingress/epoch.sh``, which also builds the former crossing and
+       requires it to be caught with torn values
+   * - G3
+     - After a write the FPGA and the SRAM drove the data bus together for up
+       to 3.70 ns at the worst corner, when a read followed directly.
+     - major
+     - A read behind a write waits one cycle in the slot and the pins carry a
+       deselect (SRAM controller datasheet, section 3.4).
+     - ZBT model bus check in the SRAM unit testbench and every top-level case;
+       planted bug ``turnaround`` of ``tb/unit/sram/run.sh``
+   * - G4
+     - A write directly behind a read drove the bus up to 1.01 ns before the
+       SRAM released it at the worst corner of the interface budget.
+     - major
+     - A write behind a read also waits one cycle, and the write queue sends
+       its writes in runs to pay for the dead cycles (SRAM controller
+       datasheet, sections 3.1, 3.4 and 4.2).
+     - ZBT model bus check in both orders; planted bug ``write_turnaround``;
+       full-length rate runs of d3e6900
+   * - G5
+     - The USB budget closed with 0.04 ns of read hold on assumed figures.
+     - minor
+     - ``usb_clk`` enters PLL C in zero-delay feedback (interface document,
+       section 4.3); 1.04 ns worst margin on assumed figures.
+     - timing budget only, on assumed board and clock tree figures
+   * - G6
+     - The host decoder waited for ever on a register target that never
+       answered, and the bridge hung.
+     - major
+     - The decoder times out after 64 core clocks with an error response
+       (``0xE1`` or ``0xE2``) and sets bit 0 of ``HOST_ERROR`` (interface
+       document, section 1).
+     - host unit testbench, register time-out phase and its planted fault
+       ``no_register_timeout``
+   * - G7
+     - The generator case ``reset_tx`` failed on any design: its re-arm
+       cool-down of 32 headers was shorter than the egress outage of the tx
+       reset, so an entry was named again before its re-arm could commit.
+     - minor
+     - The cool-down is derived from the egress outage (137 headers).
+     - top level: ``reset_tx`` in CI
+   * - G8
+     - The protocol model's counterexample of a re-arm of the head entry beside
+       its unlink had no stimulus at the top level.
+     - minor
+     - The case was written with held walks and a held SRAM port.
+     - top level: ``murphi_rearm_head_unlink`` in CI
+   * - G9
+     - The project's IDDRX2F model moved the word boundary by two bits per
+       ALIGNWD step, where the vendor's behavioral model moves it by one.
+     - minor
+     - The model, the ASIC view and the ``tb_lvds`` check step one bit
+       (wrapper datasheet, section 7.1).
+     - wrapper unit testbench (``tb_lvds``); the device itself is not measured

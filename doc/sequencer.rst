@@ -146,7 +146,7 @@ is ``row[26:0]`` shifted left by 9, and a disabled or out-of-range header takes
 ``default_binding`` shifted left by 9.
 
 4. Commit buffer, log and stale check
-====================================
+=====================================
 
 4.1 Commit buffer
 -----------------

@@ -1,6 +1,6 @@
-=====================================
+=========================================
 Dispatch Matcher Prototype, Specification
-=====================================
+=========================================
 
 1. Design
 =========

@@ -374,10 +374,11 @@ headers/s.
 
 Under random traffic offered at 80% of the 125 M accesses per second, the
 controller issued 0.74 accesses per cycle and the average read latency was
-266 ns, against 241 ns with the dead cycle after a write only and 189 ns before
-any turnaround, because the dead cycles come on top of those accesses and
-bring the controller closer to saturation. The maximum of 2.4 us comes from port 8 reads held behind port 8
-writes while the testbench kept the write queue out of arbitration. With all
+260 ns (seed 1), against 241 ns with the dead cycle after a write only and 189
+ns before any turnaround, because the dead cycles come on top of those
+accesses and bring the controller closer to saturation. The maximum of 2.9 us
+comes from port 8 reads held behind port 8 writes while the testbench kept the
+write queue out of arbitration. With all
 ports saturated by reads, the controller issued 1.00 access per ``clk_sram``
 cycle.
 
@@ -397,10 +398,10 @@ queue sends port 8 writes in runs, and a run costs two dead cycles however
 long it is. The full-length runs count the pin cycles taken by accesses and by
 dead cycles in their measured window (``window_sram_access_share`` and
 ``window_sram_dead_share``, testbench datasheet, section 3.3), and the run
-record of the read-to-write turnaround lists them. In the unit testbench's
+record of the SRAM turnaround behind a read lists them. In the unit testbench's
 mixed saturation, with every port busy and half of the requests writes, the
-controller used every cycle and issued 0.67 accesses per cycle, which is
-what strict alternation with runs of reads and writes of about two gives.
+controller used every cycle and issued 0.68 accesses per cycle, about what
+runs of two reads and two writes in turn give.
 
 4.2 SRAM interface budget
 -------------------------
@@ -791,8 +792,8 @@ by induction (``equiv_induct``), from any state in which the two agree.
 shorter one in Icarus, one more with the ECP5 views of the pad cells and the
 forwarded clock, four planted bugs, the equivalence proof with one planted
 fault, and two phases outside the window of section 4.2. The results of seed 1
-on the testbench with the read limits above (the commit after 7602049) are
-listed below.
+with the turnaround in both directions and the write runs of section 3.1
+(commit d3e6900) are listed below.
 
 .. list-table:: Results, seed 1
    :header-rows: 1
@@ -800,20 +801,18 @@ listed below.
    * - Check
      - Result
    * - reads checked, writes accepted
-     - 87,168 and 43,800
+     - 75,690 and 41,118
    * - port 8 reads from other ports, of these at the last counted address
-     - 45,909 and 11,422
+     - 39,553 and 9,963
    * - reads that took write queue data, several matching entries
-     - 5,834 and 1,090
-   * - turnaround cycles, model hazards, bus contention
-     - 23,633, 0 and 0
-   * - reads ending at an edge with a write behind them (counted only)
-     - 23,875
+     - 5,472 and 836
+   * - turnaround cycles (both directions), model hazards, bus contention
+     - 41,763, 0 and 0
    * - dependent read latency, minimum and maximum
      - 180 ns and 180 ns
    * - mixed saturation, accesses and used cycles per cycle at a write share
-       of 0.52
-     - 0.81 and 1.00
+       of 0.51
+     - 0.68 and 1.00
    * - sram reset after drain, core reset without drain, mid-traffic
      - one each, passed
    * - first-cycle requests after each reset, answered
@@ -826,14 +825,15 @@ listed below.
 
 With the write queue lookup cut from the forwarding merge, the testbench fails
 on a read from another port that returns a version older than the count seen
-at its handshake (2.2 us into seed 1). With the turnaround removed, the model
-reports bus contention at the first read behind a write (0.38 us into seed
-1). The same testbench and model, run against the controller before the
-turnaround was added, reported contention first at 0.36 us and 22,750 times
-in seed 1, and 339 reads right behind a write to their address, while its
-mixed saturation issued 1.00 access per cycle against 0.80 now. With the
-write queue's one-write flag held low, the candidate check fails at 0.31 us
-into seed 1, and with the masked winners ignored in the last arbiter level,
+at its handshake (5.4 us into seed 1). With the turnaround behind a write
+removed, the model reports bus contention at the first read behind a write
+(0.38 us into seed 1), and with the turnaround behind a read removed, at the
+first write behind a read (0.36 us). The same testbench and model, run against
+the controller before any turnaround was added, reported contention first at
+0.36 us and 22,750 times in seed 1, and 339 reads right behind a write to
+their address, while its mixed saturation issued 1.00 access per cycle
+against 0.68 now. With the write queue's lone-write flag held low, the
+candidate check fails at 2.2 us into seed 1, and with the masked winners ignored in the last arbiter level,
 10 of the 22 register bits are left unproven. With the
 shifted clock moved to 7.0 ns, so that read data arrives after the capture
 edge, or to 2.5 ns, so that the next change comes before it, the testbench
@@ -843,8 +843,8 @@ written into a full response FIFO (first at 638.6 us into seed 1), a check
 run by hand and not kept as a planted bug.
 
 The testbench lumps the read path into the model's two delays and does not
-model pad delays on the bidirectional bus, so the overlap from a read to a
-following write and the other corner margins of section 4.2 are not
+model pad delays on the bidirectional bus, so the bus gaps and the other
+corner margins of section 4.2 are not
 simulated. Where its clocks put a ``clk_core`` edge on a ``clk_sram`` edge,
 the simulator resolves the tie the other way from the top-level PLL models, so
 a latency that depends on such a tie shows only in the top-level cases
@@ -870,8 +870,6 @@ selection takes about 57 LUT4 per port. The write queue sits in flip-flops.
 
 The following are not built.
 
-- A dead cycle between a read and a following write, which would remove the
-  read-to-write overlap of section 4.2 (1.01 ns at the worst corner).
 - A floorplan region of its own for the controller's arbiter and head
   queues (section 4.4).
 - A check in the design that a requester keeps within the outstanding reads

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Dispatch Matcher Prototype, Top-Level Testbench
-==============================================
+===============================================
 
 1. Design
 =========

@@ -22,9 +22,14 @@ figure (`runs/make_full.md`). The targets it misses are in the known issues
 below: seed 4 misses clk_tx, the hot scenario reads 24.54 SRAM words per
 header against 22 (row A5), the core misses 1.33 times its clock out of
 context, a write behind a read overlaps the SRAM's read data on assumed
-figures, and the parts listed as not built. Later commits change documents,
-run records and the top-level plant run (`runs/tb_plant.md`), not the RTL or
-the flow.
+figures, and the parts listed as not built.
+
+Commit d3e6900 changes the RTL after the release: the SRAM pins carry a dead
+cycle before a write that follows a read, which removes that overlap, and the
+write queue sends its writes in runs. On d3e6900 all four seeds meet every
+clock with hold (`runs/pnr_d3e6900.md`) and every rate scenario holds its
+target, hot at 3.532 M/s (`runs/tb_full.md`). The figures below are those of
+d3e6900 where they say so.
 
 ## Test command
 
@@ -64,68 +69,69 @@ content of their inputs is unchanged (`scripts/stage.py`).
 ## Status
 
 Each figure names the run record in `runs/` that holds it and the commit it was
-made on. The RTL and synthesis script of the landed head are those of 7602049
-(engine response FIFOs in flip-flops, accepted-write count registered after its
-decode), and its place and route flow that of 1570228, the release; later
-commits add the placement regions of the crossing memories
-(`fpga/regions.py`, up to 1570228), unit tests, testbench checks, documents
-and run records.
+made on. The RTL of the landed head is that of d3e6900 (SRAM turnaround
+behind a read and write runs, on the RTL of 7602049) and its place and route
+flow that of 1570228, the release; later commits add documents and run
+records.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
-| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims) and E1 to E7 (event resend) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
+| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead) and G1 to G9 (gaps found in the built design) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
 | Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of c60f46d | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss (`hot_short` asserts 3.5 M/s and runs at 3.60 M/s), clean-clone CI run of c60f46d in 4 min 47 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on d3e6900 (`hot_short` asserts 3.5 M/s and runs at 3.546 M/s, 3.60 M/s before the turnaround), clean-clone CI run of c60f46d in 4 min 47 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
 | CI planted faults | three caught, one in the flow | met in the clean-clone CI run of bbe57aa: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.6% (2,995 of 3,070 lines) on 7602049 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on 7602049: checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlist of 7602049 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 7602049: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,096 retries in order), hot 3.600 M/s with no resume or repeat; every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.54 (miss), 7602049 | `runs/tb_full.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (3,002 of 3,076 lines) on d3e6900 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on d3e6900: checker 7 of 7 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlist of d3e6900 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on d3e6900: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,091 retries in order), hot 3.532 M/s with no resume or repeat (3.600 on 7602049, before the turnaround behind a read); every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.92 (miss), of which 2.90 are dropped reads, d3e6900 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1 | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
-| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 187.6 ns mean in the uniform full-length run (7602049) | `runs/tb_full.md` |
+| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.1 ns mean in the uniform full-length run and 198.1 ns in the hot one (d3e6900) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 180.4 and 175.0 on seeds 1 and 2 of 7602049), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
-| SRAM pin budget | no bus contention, setup and hold met | a read behind a write has a 4.30 ns gap; a write behind a read still overlaps by up to 1.01 ns at the worst corner | `doc/sram.rst`, `runs/tb_sram_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on 1570228 (RTL and netlist of 7602049, with regions for the two crossing memories): seeds 1 (committed), 2 and 3 meet every clock with no hold violation, clk_core 54.57 to 56.61 MHz of 50, clk_rx 162.97 to 178.03 of 150.01, clk_sram 140.90 to 142.43 of 125, clk_tx 163.59 to 190.15 of 150.01, clk_usb 112.84 to 116.29 of 60; seed 4 misses clk_tx (144.93 MHz). On 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_1570228.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 1570228: every netlist crossing reported, clk_sram to clk_core at most 5.55 ns of 8 ns, into clk_rx and clk_tx at most 4.94 ns of 6.67 ns, unclocked pins at most 2.51 ns of 20 ns | `runs/pnr_1570228.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,129 TRELLIS_COMB (45,621 LUT4 and 2,708 CCU2C after synthesis), 29,796 flip-flops, 110 DP16KD, on 7602049 and 1570228 (one netlist) | `runs/pnr_1570228.md` |
+| SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of d3e6900 with no hold violation: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (the release) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_d3e6900.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,147 TRELLIS_COMB (45,639 LUT4 and 2,708 CCU2C after synthesis), 29,800 flip-flops, 110 DP16KD, on d3e6900 | `runs/pnr_d3e6900.md` |
 | `make full` from a clean checkout | reproduces every figure | met on 1570228 in 1 h 55 min: every route report, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the two missed targets (seed 4 clk_tx, hot row A5) | `runs/make_full.md` |
-| Bitstream | packs | met on 1570228: seed 1 packed with ecppack (1,443,525 bytes) | `runs/pnr_1570228.md` |
-| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 0b9c948) | `runs/tb_full.md` |
+| Bitstream | packs | met on d3e6900: seed 1 packed with ecppack (1,449,462 bytes) | `runs/pnr_d3e6900.md` |
+| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on d3e6900) | `runs/tb_full.md` |
 
 ## Known issues
 
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route: one seed in four misses a clock.** On 1570228 seeds
-   1, 2 and 3 meet every clock with no hold violation, which meets the release
-   condition, but seed 4 misses clk_tx by 0.23 ns on the egress framer's
+1. **Full place and route margins.** On d3e6900 all four seeds meet every
+   clock with no hold violation; the smallest margins are clk_rx +0.43 ns
+   (seed 3) and clk_tx +0.48 ns (seed 2) (`runs/pnr_d3e6900.md`). On the
+   release, 1570228, seed 4 missed clk_tx by 0.23 ns on the egress framer's
    payload register enable, one of whose LUTs was placed beside row 70 of the
-   event memory region (`runs/pnr_1570228.md`). The smallest margins on the
-   passing seeds are clk_rx +0.53 ns (seed 2) and clk_tx +0.55 ns (seed 3).
-   Closure rests on two placement regions (`fpga/regions.py`): without the
-   ingress one, every seed of the same netlist missed clk_rx (7602049). The
-   core's claim look-up still has about 15 ns of routing in a 17.7 ns path.
-   nextpnr prints no hold slack figure, only hold violations, so hold is
-   reported as the count of violations. Router1 took 38 to 42 minutes per seed.
-2. **Hot scenario above 22 SRAM words per header.** On 7602049 the hot scenario
-   runs 1,000,000 headers at 3.600 M/s but reads 24.54 words per header against
-   the 22 of review row A5 (`runs/tb_full.md`). The 22 words hold only with no
-   read wasted, and each hot header wastes about 2.6: the early word 1 of the
-   pool entry that the walk then skips, the early word 1 of the entry after its
-   hit, and a word 1 read ahead of a wait that did not end in a skip to it
-   (`doc/engine.rst` section 7, `runs/hot_rate.md`). Word 1 of an entry does not
-   say whether the entry is use-once, so none of these can be held back without
-   a cycle per entry. Uniform, burst and fullqueue read 18.88 words per header.
+   event memory region (`runs/pnr_1570228.md`). Closure rests on two placement
+   regions (`fpga/regions.py`): without the ingress one, every seed of the
+   7602049 netlist missed clk_rx. The core's claim look-up still has about
+   15 ns of routing in a 17.8 ns path. nextpnr prints no hold slack figure,
+   only hold violations, so hold is reported as the count of violations.
+   Router1 took 34 to 40 minutes per seed.
+2. **Hot scenario above 22 SRAM words per header.** On d3e6900 the hot scenario
+   runs 1,000,000 headers at 3.532 M/s but reads 24.92 words per header against
+   the 22 of review row A5 (`runs/tb_full.md`; 24.54 on 7602049). The full-length
+   runs now count the engines' dropped reads: on hot 2.90 words per header, the
+   early word 1 of the pool entry that the walk then skips (1.00), the early
+   word 1 of the entry after its hit (1.00) and reads ahead of a wait that no
+   skip took over (0.92). Without any dropped read hot would still read 22.02
+   words per header, so holding reads back cannot meet row A5 on hot by itself,
+   and each of these reads was added for the rate (`doc/engine.rst` section 7,
+   `runs/hot_rate.md`, `runs/engine_rate.md`). Word 1 of an entry does not say
+   whether the entry is use-once, so none of them can be held back without a
+   cycle per entry. Uniform, burst and fullqueue read 18.88 words per header.
    The parser's edit precedence lowered `hot_short` on an earlier engine for a
    reason not found (`runs/hot_slowdown.md`); it no longer holds the rate.
 3. **Core out of context at 55.73 to 56.04 MHz against 66.7 MHz** (999db80; 55.27
@@ -137,13 +143,19 @@ here with its reason.
    carry cells against 3,000 (0cb632d, `runs/hot_slowdown.md`), and each engine
    2,727 against 2,600 but with no block RAM (999db80); the SRAM crossing FIFOs
    sit in the SRAM controller, 22 block RAMs against 2 since the engine
-   response FIFOs moved into flip-flops, and the controller takes 3,765
-   TRELLIS_COMB against 2,000 LUTs (7602049, `runs/ooc_sram.md`). The design is
+   response FIFOs moved into flip-flops, and the controller takes 3,794
+   TRELLIS_COMB against 2,000 LUTs (d3e6900, `runs/ooc_sram.md`). The design is
    neither padded nor cut to the estimates.
-5. **SRAM bus after a read.** A write directly behind a read still overlaps the
-   SRAM's read data by up to 1.01 ns at the worst corner, on assumed figures. A
-   second dead cycle would drop the worst access mix to 62.5 M words/s, below
-   the 70 M words/s need (`doc/sram.rst`).
+5. **SRAM dead cycles cost the hot rate.** Since d3e6900 the pins carry a dead
+   cycle wherever the bus changes direction. Strict alternation of reads and
+   writes would now give 62.5 M words/s, below the 70 M words/s need, while
+   the worst header of the bridge sizing takes 28 of the 125 M cycles per
+   second at 3.5 M headers/s, 98 M in all (`doc/sram.rst` section 4.1). The
+   write queue holds a lone write for up to 15 cycles so that writes go in
+   runs; hot still pays 2.68 dead cycles per header, its mean read latency
+   rose from 193.5 to 198.1 ns and its rate from 3.600 to 3.532 M/s, 0.9% above
+   the target, and `hot_short` runs at 3.546 M/s against its 3.5 M/s
+   condition (`runs/sram_write_turnaround.md`).
 6. **Pin budgets rest on assumed figures.** The USB budget (1.04 ns worst) and
    the SRAM budget take board, input buffer, PLL and clock tree figures that
    nextpnr does not model. Loss of lock of PLL C is not simulated, because the

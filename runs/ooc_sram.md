@@ -181,3 +181,19 @@ Both clocks still meet 1.33 times their target. The unit takes 526 more
 TRELLIS_COMB and 1,265 more flip-flops than on 42e0ebf (3,239 and 4,663), for
 the four words of 36 bits of eight FIFOs, their multiplexers and the count
 register, and eight block RAMs fewer. Seeds 3 and 4 were not run.
+
+## Commit d3e6900
+
+`OOC_OUT=build/sram/ooc_d3e6900_s<seed> fpga/ooc/sram.sh <seed>` for seeds 1
+and 2 on a worktree of d3e6900 (turnaround behind a read, write runs), beside
+the four full routes and the full-length runs:
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| `clk_sram`, target 166 MHz | 173.82 MHz | 180.73 MHz |
+| `clk_core`, target 66.7 MHz | 136.86 MHz | 153.42 MHz |
+
+TRELLIS_COMB 3,794, TRELLIS_FF 5,932, DP16KD 22, SIOLOGIC 59. Seed 1's worst
+`clk_sram` path is the arbiter's choice, from a second arrival register's
+valid through the extra term, the masked request, group, rank and pick levels
+into the grant (1.29 ns logic, 4.46 ns routing), as before the change.

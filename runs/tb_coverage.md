@@ -99,3 +99,17 @@ reach 100% (`async_fifo.v` 29 of 29, `gray_count_sync.v` 11 of 11,
 the ASIC memory view, so the flip-flop branch of the ECP5 view is covered by
 the unit testbench only. The files below 97% were not compared line by line
 with 0b9c948.
+
+## Commit d3e6900
+
+`TB_JOBS=3 bash tb/top/run.sh coverage` on a worktree of d3e6900 (dead cycle
+before a write that follows a read, write runs from the write queue), beside
+four routes and the full-length runs:
+
+    52 passed, 0 failed
+    rtl line coverage: 3002 of 3076 lines, 97.6%
+
+The files that the change touched all reach 100%: `sram_pins.v` 60 of 60,
+`sram_write_queue.v` 70 of 70 (the lone-write age included) and
+`sram_controller.v` 53 of 53. The other files were not compared line by line
+with 7602049.

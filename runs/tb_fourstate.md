@@ -87,3 +87,10 @@ On 7602049 the run passed again beside four routes and the full-length runs:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 149 s
     1 passed, 0 failed
+
+On d3e6900 (SRAM turnaround behind a read, write runs) the run passed beside
+four routes, the coverage run and the full-length runs:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 135 s
+    1 passed, 0 failed

@@ -340,6 +340,56 @@ made. Every event, counter, buffer offset, handler row and next pointer of the
 four runs equals the model, and the deep traces compared 7,672, 7,674, 7,559
 and 7,680 decision records with the log.
 
+## Results on commit d3e6900
+
+`TB_FULL_DIR=build/tb/full_runs TB_JOBS=4 bash tb/top/run.sh full` (the
+command of `make full-length`) ran the four scenarios side by side on d3e6900:
+a dead cycle on the SRAM pins before a write that follows a read, and the
+write queue sending its writes in runs (run record of the SRAM write
+turnaround, which also gives the first attempt without the runs). The machine
+also ran the CI cases and, from the second minute, the four routes of the
+commit.
+
+| Scenario | Simulated | Wall | Checker |
+|---|---|---|---|
+| uniform | 286 ms | 2,108 s | 9 of 9 pass |
+| burst | 294 ms | 2,122 s | 9 of 9 pass |
+| fullqueue | 286 ms | 2,083 s | 9 of 9 pass |
+| hot | 287 ms | 2,197 s | 8 of 9: SRAM words missed |
+
+| Figure (window from event 100,000 to 900,000) | uniform | burst | fullqueue | hot |
+|---|---|---|---|---|
+| rate (target 3.5 M/s) | 3.6000 M/s | 3.5000 M/s | 3.6001 M/s | 3.5324 M/s |
+| lowest 1 ms rate | 3.512 M/s | 3.433 M/s | 3.069 M/s | 3.516 M/s |
+| SRAM words per header (row A5, at most 22) | 18.88 | 18.88 | 18.88 | 24.92 |
+| SRAM pin cycles with an access, dead cycles | 0.544, 0.010 | 0.529, 0.009 | 0.544, 0.010 | 0.704, 0.076 |
+| USB load | 2.50 MB/s | 2.43 MB/s | 2.50 MB/s | 17.66 MB/s |
+| resume and repeat shares | 0, 0.0004 | 0, 0.0005 | 0, 0.0005 | 0, 0 |
+| core clocks per item | 12.20 | 12.54 | 12.20 | 7.08 |
+| parser busy | 83.9% | 87.3% | 84.1% | 85.9% |
+| item refused, reorder buffer full | 29.9% | 32.2% | 30.0% | 17.6% |
+| item refused, no idle engine | 15.0% | 17.2% | 15.1% | 11.8% |
+| busy engines, mean of 8 | 5.96 | 5.80 | 5.96 | 7.37 |
+| retries (row A8) | 0 | 0 | 6,091 (4,829 in the window), all in order | 0 |
+| mean dependent read latency | 188.1 ns | 188.3 ns | 188.1 ns | 198.1 ns |
+| deep trace from header 500,000 | 7,673, pass | 7,673, pass | 7,560, pass | 7,680, pass |
+
+```
+uniform   PASS window_rate_per_s 3600044, needs >= 3.5e+06
+burst     PASS window_rate_per_s 3500043, needs >= 3.5e+06
+fullqueue PASS window_rate_per_s 3600056, needs >= 3.5e+06
+hot       PASS window_rate_per_s 3532407, needs >= 3.5e+06
+hot       FAIL window_sram_words_per_header 1 difference
+               window_sram_words_per_header is 24.92, needs <= 22
+```
+
+Every event, counter, buffer offset, handler row and next pointer of the four
+runs equals the model. Hot lost 1.9% of its rate against 7602049 (3.600 M/s)
+with 4.6 ns more mean read latency: its items in flight stay at the limit of
+16, so its rate follows the latency. Its dropped reads come to 2.90 words per
+header (1.98 cancelled early reads, 0.92 reads ahead), so without any it would
+read 22.02 words per header.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with

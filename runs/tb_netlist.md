@@ -86,3 +86,11 @@ On the netlist of 7602049 (synthesized in its worktree for its routes):
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 44 s
     1 passed, 0 failed
+
+On the netlist of d3e6900 (synthesized in its worktree for its routes, MD5
+c5da74bcd7f5f43d9c037aabf40e6722):
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 7 passed, 0 failed, 40 s
+    1 passed, 0 failed
