@@ -309,7 +309,10 @@ requirements, each shown by its failing case.
      - minor
      - Older is 1 to 512 behind modulo 2^16 and everything else is newer
        (specification, section 4.6).
-     - both testbench far ends apply the rule; no run crosses the 2^16 wrap
+     - both testbench far ends apply the rule; the egress unit testbench runs
+       72,000 events across the 2^16 wrap with damaged frames on both sides of
+       it, and its planted fault ``plain_compare`` is caught only there; no
+       top-level run crosses the wrap
    * - E6
      - A far end that sends a queue credit frame per event at 7.5 M events/s
        takes 55% of the ingress link, which the stated 7.3% does not allow for.

@@ -534,13 +534,22 @@ clocks. The scenario runs damaged frames at saturation, a hold of the
 acknowledgements, a tx reset after ``bridge_empty`` with events still offered, a
 tx reset in the middle of an event frame with damage going on, a core reset
 with 453 events in the bridge and the acknowledgements held back after it, and a
-saturated phase with acknowledgements at the specification's limits.
-``run.sh --planted`` damages a copy of the RTL in eleven ways (CRC seed, commit at
+saturated phase with acknowledgements at the specification's limits. Without
+``--view`` the script also runs the ASIC view with 72,000 events: from 64
+numbers before the 2^16 wrap of the event number to 64 after it the link is
+saturated and one event frame in 16 is damaged, so resend requests,
+acknowledgements and go-backs name numbers on both sides of the wrap (5
+frames damaged there in seed 1, 18 s), and the run fails if no frame was
+damaged there or the numbers did not wrap.
+``run.sh --planted`` damages a copy of the RTL in twelve ways (CRC seed, commit at
 slot 4, status due at 1,100 clocks, status changes ignored, status fields taken
 from the live inputs, credit epoch shown during the hold after a core reset, whole
 status held after a core reset, bridge cleared by a core reset, slots freed
 without an acknowledgement, go-back to the release pointer, no go-back on a
-request), and each must make the testbench fail. The commit at slot 4 no longer
+request, an acknowledgement compared as a plain number rather than modulo
+2^16), and each must make the testbench fail. The plain compare runs with
+72,000 events, because it fails only across the wrap: there the bridge stops
+releasing and the run times out, while the run of 6,000 events passes with it. The commit at slot 4 no longer
 does: its event stays in the bridge until the far end acknowledges it, so the
 early commit loses nothing and the fault is now equivalent. The script reports it
 as such.

@@ -5,8 +5,9 @@
 # ============================================================================
 # Usage: run.sh [--view ecp5|asic] [--sim verilator|icarus] [--seed N]
 #               [--events N] [--plant NAME] [--planted]
-# Without --view both views run. --planted runs every planted fault in turn
-# and fails unless the testbench fails on each.
+# Without --view both views run, and the ASIC view once more with 72,000
+# events, whose numbers cross the 2^16 wrap. --planted runs every planted
+# fault in turn and fails unless the testbench fails on each.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -32,6 +33,7 @@ done
 if [ -z "$view" ] && [ "$planted" = 0 ]; then
     bash "$0" --view ecp5 --sim "$sim" --seed "$seed" --events "$events" ${plant:+--plant "$plant"}
     bash "$0" --view asic --sim "$sim" --seed "$seed" --events "$events" ${plant:+--plant "$plant"}
+    bash "$0" --view asic --sim "$sim" --seed "$seed" --events 72000 ${plant:+--plant "$plant"}
     exit 0
 fi
 view=${view:-ecp5}
@@ -40,9 +42,13 @@ view=${view:-ecp5}
 if [ "$planted" = 1 ]; then
     status=0
     for name in crc_seed early_commit slow_status change_ignored split_status status_unheld \
-                status_frozen core_flush early_release stale_go_back no_go_back; do
+                status_frozen core_flush early_release stale_go_back no_go_back plain_compare; do
         result=0
-        bash "$0" --view "$view" --sim "$sim" --seed "$seed" --plant "$name" > /dev/null || result=$?
+        count=$events
+        # The plain compare of event numbers fails only across the wrap.
+        [ "$name" = plain_compare ] && count=72000
+        bash "$0" --view "$view" --sim "$sim" --seed "$seed" --events "$count" --plant "$name" \
+            > /dev/null || result=$?
         case "$result" in
         1) echo "tb_egress: plant $name caught" ;;
         0) if [ "$name" = early_commit ]; then
@@ -58,7 +64,9 @@ if [ "$planted" = 1 ]; then
     exit $status
 fi
 
-out=build/egress/tb_${view}_${sim}_seed${seed}${plant:+_$plant}
+suffix=
+[ "$events" != 6000 ] && suffix=_e$events
+out=build/egress/tb_${view}_${sim}_seed${seed}${suffix}${plant:+_$plant}
 rm -rf "$out"
 mkdir -p "$out/rtl"
 
@@ -118,6 +126,9 @@ stale_go_back)
                 send_seq   <= ack_target;" "                send_count <= rd_count;
                 send_plus  <= rd_count + 1'b1;
                 send_seq   <= release_seq;" ;;
+plain_compare)
+    plant_edit egress_bridge.v "ack_inside <= ack_distance <= {6'd0, ack_held};" \
+        "ack_inside <= ack_checked >= release_seq && ack_distance <= {6'd0, ack_held};" ;;
 no_go_back)
     plant_edit egress_bridge.v "            if (ack_rewind)
                 rewind <= 1'b1;" "            if (1'b0)

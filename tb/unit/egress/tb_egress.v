@@ -211,6 +211,8 @@ module tb_egress;
     reg         asking         = 1'b0;
     integer     damage_rate    = 0;
     integer     damage_event   = -1;
+    integer     wraps          = 0;
+    integer     wrap_damaged   = 0;
     integer     damage_left    = 0;
     integer     damaged        = 0;
     integer     duplicates     = 0;
@@ -443,6 +445,8 @@ module tb_egress;
     task take_in_order;
         reg [259:0] want;
         begin
+            if (frame_seq == 16'hFFFF)
+                wraps = wraps + 1;
             expected_seq = frame_seq + 1'b1;
             asking       = 1'b0;
             loss_seen    = 1'b0;
@@ -783,6 +787,25 @@ module tb_egress;
         status_mode  = 2;
         offer        = 10;
 
+        // Event numbers across the 2^16 wrap, in a run long enough to reach
+        // it: the link saturated, and damage at one frame in 16 from 64
+        // numbers before the wrap to 64 after it, so that resend requests
+        // and go-backs name numbers on both sides (review row E5).
+        if (EVENTS > 70000) begin
+            offer = 128;
+            wait (expected_seq == 16'hFFC0);
+            wrap_damaged = damaged;
+            damage_rate  = 64;
+            wait (wraps > 0 && expected_seq == 16'h0040);
+            damage_rate  = 0;
+            wrap_damaged = damaged - wrap_damaged;
+            $display("wrap: %0d frames damaged from 0xFFC0 to 0x0040, %0d gaps, %0d duplicates",
+                     wrap_damaged, gaps, duplicates);
+            if (wrap_damaged == 0)
+                fail("no frame damaged across the event number wrap");
+            offer = 10;
+        end
+
         // Remaining traffic, then the final drain.
         wait_events(EVENTS);
         status_mode = 0;
@@ -803,6 +826,10 @@ module tb_egress;
             fail("no damaged frame or no resend seen");
         if (received != EVENTS || accepted != EVENTS)
             fail("event count");
+        if (EVENTS > 70000 && wraps == 0)
+            fail("event numbers did not wrap");
+        if (wraps > 0)
+            $display("event numbers wrapped %0d times", wraps);
         if (errors == 0)
             $display("RESULT PASS");
         else
@@ -811,7 +838,7 @@ module tb_egress;
     end
 
     initial begin
-        #(20_000_000.0);
+        #(20_000_000.0 + EVENTS * 400.0);
         fail("time-out");
         $display("RESULT FAIL time-out");
         $finish;

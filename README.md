@@ -161,8 +161,9 @@ here with its reason.
    nextpnr does not model. Loss of lock of PLL C is not simulated, because the
    PLL model keeps running without its reference.
 7. **Event resend limits.** A joint core and tx reset request is checked by the
-   reset controller testbench only. No run crosses the 2^16 event number wrap,
-   and the top-level far end does not run at the 1 us, 2 us and 10 us
+   reset controller testbench only. Only the egress unit testbench crosses the
+   2^16 event number wrap (72,000 events, damaged frames on both sides of it);
+   no top-level run does, and the top-level far end does not run at the 1 us, 2 us and 10 us
    acknowledgement limits. After a tx reset up to 11 events that the far end
    already took are sent again. The message model checks the ingress and egress
    faults in separate scopes.
