@@ -199,3 +199,12 @@ the top-level plant run change), with an empty HOME, passed in 287 s (4 min
 47 s) with nothing else running: both lint views clean, 253 model tests, 9
 unit testbenches, 52 CI cases with no listed miss, synth and pack, and the
 three planted faults caught (F001 and F004 listed as equivalent).
+
+## Fourteenth run, commit f271c65
+
+`.ci/run` on a clean clone of f271c65 (the SRAM turnaround behind a read and
+write runs of d3e6900, with their records), with an empty HOME, passed in 302 s
+(5 min 2 s) beside a `make full` of d3e6900 in another clone: both lint views
+clean, 253 model tests, 9 unit testbenches (SRAM: four planted bugs), 52 CI
+cases with no listed miss, synth and pack, and the three planted faults caught
+(F001 and F004 listed as equivalent).
