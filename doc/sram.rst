@@ -568,7 +568,10 @@ head queue flag or the grant into the grant or the round-robin pointer
 (5.57 ns to 5.75 ns, three quarters of it routing), and seed 4 on the write
 queue's newest-match pick (5.37 ns). The figures are those of commit 42e0ebf,
 and they and the paths are kept in the out-of-context run record of the SRAM
-controller.
+controller. With the turnaround behind a read and the write runs (d3e6900),
+seeds 1 and 2 give 173.82 and 180.73 MHz on ``clk_sram`` and 136.86 and 153.42
+MHz on ``clk_core``, seed 1 again ending on the arbiter; seeds 3 and 4 were
+not run.
 
 In the whole design the arbiter is five LUT levels deep as in the unit alone
 (section 4.5). The placement estimates and the full route of the whole design

@@ -208,3 +208,12 @@ write runs of d3e6900, with their records), with an empty HOME, passed in 302 s
 clean, 253 model tests, 9 unit testbenches (SRAM: four planted bugs), 52 CI
 cases with no listed miss, synth and pack, and the three planted faults caught
 (F001 and F004 listed as equivalent).
+
+## Fifteenth run, commit 0359729
+
+`.ci/run` on a clean clone of 0359729 (the egress run across the event number
+wrap), with an empty HOME, passed in 317 s (5 min 17 s) beside a `make full` of
+d3e6900 in another clone: both lint views clean, 253 model tests, 9 unit
+testbenches (egress: both views and the 72,000-event wrap run), 52 CI cases
+with no listed miss, synth and pack, and the three planted faults caught (F001
+and F004 listed as equivalent).
