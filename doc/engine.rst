@@ -523,14 +523,17 @@ misses 66.7 MHz (section 7).
   architecture is not built, because with the early release of section 3 and
   the link image registers the engines are busy about 7 of 8 on the hot
   scenario and 6 of 8 on the uniform one, and both run at their offer.
-* The hot scenario reads 24.55 SRAM words per header at 40,000 headers against
-  the 22 of review row A5 (hot-rate run record). The 22 words hold only with no
-  read wasted, and each hot header wastes about 2.6: the early word 1 of the
-  pool entry that the walk then skips, the early word 1 of the entry after its
-  hit, and word 1 read ahead of a wait that did not end in a skip to it (for
-  instance at a persistent entry that the older walk misses). Word 1 of an entry
-  does not tell whether the entry is use-once, so none of these can be held
-  back without a cycle per entry.
+* The hot scenario reads 24.92 SRAM words per header at 1,000,000 headers on
+  d3e6900 against the 22 of review row A5 (full-length run record). The
+  full-length runs count the reads whose data the engines drop: on hot 2.90
+  words per header, the early word 1 of the pool entry that the walk then
+  skips (1.00), the early word 1 of the entry after its hit (1.00) and word 1
+  or word 0 read ahead of a wait that did not end in a skip to it (0.92, for
+  instance at a persistent entry that the older walk misses). Without any of
+  them hot would still read 22.02 words per header. Word 1 of an entry does
+  not tell whether the entry is use-once, so none of these can be held back
+  without a cycle per entry. Uniform drops 0.82 words per header, all early
+  word 1 reads after a hit.
 * Two walks that wait on the same entry both read ahead from the older engine,
   and the younger one's reads are dropped when it waits again behind the other.
 * A link walk still holds its engine in FINISH while the result registers hold
