@@ -74,7 +74,10 @@ requirements, each shown by its failing case.
      - Handler row on chip, the walk carries the predecessor's word image, and a
        re-arm costs 4 words, at most 22 words per header.
      - full-length runs: 18.88 words on uniform, burst and fullqueue; hot
-       24.55 words, open
+       24.92 words on d3e6900, open. Of these 2.90 are reads whose data the
+       engines drop (early and ahead reads); without them hot would read
+       22.02, so on hot the figure leaves no room for the early reads that
+       give the walk its rate
    * - A6
      - Full appends of about 18 bytes at 3.5 M/s need 63 MB/s, above the USB
        FIFO's 60 MB/s.

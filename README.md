@@ -127,8 +127,10 @@ here with its reason.
    early word 1 of the pool entry that the walk then skips (1.00), the early
    word 1 of the entry after its hit (1.00) and reads ahead of a wait that no
    skip took over (0.92). Without any dropped read hot would still read 22.02
-   words per header, so holding reads back cannot meet row A5 on hot by itself,
-   and each of these reads was added for the rate (`doc/engine.rst` section 7,
+   words per header: the reads and writes that a hot header uses already come
+   to the 22 words of row A5, so on hot the row leaves no room for the reads
+   that give the walk an entry per dependent read and the rate. Each of
+   these reads was added for the rate (`doc/engine.rst` section 7,
    `runs/hot_rate.md`, `runs/engine_rate.md`). Word 1 of an entry does not say
    whether the entry is use-once, so none of them can be held back without a
    cycle per entry. Uniform, burst and fullqueue read 18.88 words per header.
