@@ -58,6 +58,9 @@ mixed saturation: 0.682 accesses and 1.000 slots per cycle, write share 0.510
 at 0.74 utilization: read latency 259.9 ns average, 2940.0 ns maximum
 ```
 
+Seeds 6 to 11 (`SEEDS="6 7 8 9 10 11" bash tb/unit/sram/run.sh`, with the
+same planted bugs and phase checks) passed as well.
+
 Mixed saturation fell from 0.80 to 0.68 accesses per cycle and the mean read
 latency at 0.74 of the SRAM rate rose from 241 to 260 ns; the dependent read
 stays at 180 ns.
