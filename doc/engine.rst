@@ -522,7 +522,11 @@ misses 66.7 MHz (section 7).
 * An engine holds one walk at a time. The second walk per engine of the
   architecture is not built, because with the early release of section 3 and
   the link image registers the engines are busy about 7 of 8 on the hot
-  scenario and 6 of 8 on the uniform one, and both run at their offer.
+  scenario and 6 of 8 on the uniform one. Uniform runs at its offer of 3.6 M
+  headers/s; hot ran at its offer on 7602049 and at 3.532 M/s on d3e6900,
+  whose SRAM dead cycles raised its mean read latency by 4.6 ns. Its items in
+  flight then stay at the limit of 16, so the rate follows the latency, and a
+  second walk per engine would not lift that limit.
 * The hot scenario reads 24.92 SRAM words per header at 1,000,000 headers on
   d3e6900 against the 22 of review row A5 (full-length run record). The
   full-length runs count the reads whose data the engines drop: on hot 2.90
