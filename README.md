@@ -12,24 +12,25 @@ sequential result that the hardware must reproduce.
 
 ## Release
 
-Release 1.0: commit 1570228 (RTL and synthesized netlist of 7602049). On it
-the full device meets every clock with hold on the committed seed 1 and on
-seeds 2 and 3 (`runs/pnr_1570228.md`); the RTL runs every rate scenario of
-1,000,000 headers at its offer with every result equal to the model
-(`runs/tb_full.md`); coverage, the four-state and netlist runs, the planted
-faults and CI pass; and `make full` from a clean checkout reproduces every
-figure (`runs/make_full.md`). The targets it misses are in the known issues
-below: seed 4 misses clk_tx, the hot scenario reads 24.54 SRAM words per
-header against 22 (row A5), the core misses 1.33 times its clock out of
-context, a write behind a read overlaps the SRAM's read data on assumed
-figures, and the parts listed as not built.
+Release 1.1: commit d3e6900. On it the full device meets every clock with hold
+on all four seeds, the committed seed 1 among them (`runs/pnr_d3e6900.md`); the
+RTL runs every rate scenario of 1,000,000 headers at or above 3.5 M headers/s
+with every result equal to the model, hot at 3.532 M/s (`runs/tb_full.md`);
+the SRAM bus has a dead cycle wherever it changes direction, so neither order
+of a read and a write overlaps on the assumed figures
+(`runs/sram_write_turnaround.md`); coverage, the four-state and netlist runs,
+the planted faults and CI pass; and `make full` from a clean checkout
+reproduces every route report, the bitstream and every full-length statistic
+(`runs/make_full.md`). The targets it misses are in the known issues below:
+the hot scenario reads 24.92 SRAM words per header against 22 (row A5), the
+core misses 1.33 times its clock out of context, and the parts listed as not
+built. Later commits add the egress run across the event number wrap (a
+testbench change), documents and run records, not RTL or flow changes.
 
-Commit d3e6900 changes the RTL after the release: the SRAM pins carry a dead
-cycle before a write that follows a read, which removes that overlap, and the
-write queue sends its writes in runs. On d3e6900 all four seeds meet every
-clock with hold (`runs/pnr_d3e6900.md`) and every rate scenario holds its
-target, hot at 3.532 M/s (`runs/tb_full.md`). The figures below are those of
-d3e6900 where they say so.
+Release 1.0 was commit 1570228 (RTL of 7602049): seeds 1 to 3 met every clock,
+seed 4 missed clk_tx by 0.23 ns, hot ran at 3.600 M/s with 24.54 words per
+header, and a write behind a read overlapped the SRAM's read data by up to
+1.01 ns on assumed figures.
 
 ## Test command
 
@@ -69,10 +70,10 @@ content of their inputs is unchanged (`scripts/stage.py`).
 ## Status
 
 Each figure names the run record in `runs/` that holds it and the commit it was
-made on. The RTL of the landed head is that of d3e6900 (SRAM turnaround
-behind a read and write runs, on the RTL of 7602049) and its place and route
-flow that of 1570228, the release; later commits add documents and run
-records.
+made on. The RTL, netlist and place and route flow of the landed head are
+those of d3e6900, release 1.1 (SRAM turnaround behind a read and write runs on
+the RTL of 7602049, with the placement regions of 1570228); later commits add
+the egress unit run across the event number wrap, documents and run records.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
@@ -97,10 +98,10 @@ records.
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of d3e6900 with no hold violation: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (the release) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_d3e6900.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of d3e6900 with no hold violation: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_d3e6900.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,147 TRELLIS_COMB (45,639 LUT4 and 2,708 CCU2C after synthesis), 29,800 flip-flops, 110 DP16KD, on d3e6900 | `runs/pnr_d3e6900.md` |
-| `make full` from a clean checkout | reproduces every figure | met on 1570228 in 1 h 55 min: every route report, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the two missed targets (seed 4 clk_tx, hot row A5) | `runs/make_full.md` |
+| `make full` from a clean checkout | reproduces every figure | met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
 | Bitstream | packs | met on d3e6900: seed 1 packed with ecppack (1,449,462 bytes) | `runs/pnr_d3e6900.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on d3e6900) | `runs/tb_full.md` |
 

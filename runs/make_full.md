@@ -1,4 +1,27 @@
-# make full from a clean checkout, commit 1570228
+# make full from a clean checkout, commit d3e6900
+
+`make full` ran on a fresh clone of d3e6900 (SRAM turnaround behind a read
+and write runs) with an empty HOME, from 05:02, beside one clean-clone CI run
+and unit testbench runs. It took 7,626 s (127 min 6 s) of wall time and exited
+with status 2, for the missed target below.
+
+| Stage | Result |
+|---|---|
+| lint, model-tests, unit, sim | pass (both views clean, 253 model tests, 9 unit testbenches, 52 CI cases, no listed miss) |
+| ooc | binding 95.47 MHz, egress clk_tx 215.66 MHz, ingress rx 217.72 MHz, SRAM clk_sram 173.82 MHz, host clk_usb 103.25 MHz, `matcher_core` 56.21 MHz (missed, 66.7), every other unit met |
+| seeds 1 to 4 | all four meet every clock with no hold violation (`4 passed, 0 failed`) |
+| bitstream | seed 1, 1,449,462 bytes |
+| full-length | uniform, burst, fullqueue pass; hot fails row A5 (24.92 words per header) at 3.532 M/s |
+| model | messages pass (6,646,368 states, 67 s), messages-egress pass (6,359,596 states, 44 s), commit pass (15,583,033 states, 71 s) |
+
+Every route report (`build/pnr/seed*/report.json`) is byte for byte the one of
+the worktree routes of d3e6900 (`runs/pnr_d3e6900.md`), the synthesized
+netlist has the same MD5 sum (c5da74bcd7f5f43d9c037aabf40e6722), the
+bitstream has the same MD5 sum (2b87db2be714d6b764c8a991c92e7a08), and each
+scenario's `stats.txt` equals that of the worktree full-length runs of
+d3e6900 (`runs/tb_full.md`).
+
+## Earlier run, commit 1570228
 
 `make full` ran on a fresh clone of 1570228 (RTL of 7602049 with the regions
 of both crossing memories) from 00:19, beside the worktree routes of 1570228,
