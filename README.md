@@ -79,9 +79,9 @@ the egress unit run across the event number wrap, documents and run records.
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead) and G1 to G9 (gaps found in the built design) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of c60f46d | `runs/ci.md` |
+| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 6fcfb24 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on d3e6900 (`hot_short` asserts 3.5 M/s and runs at 3.546 M/s, 3.60 M/s before the turnaround), clean-clone CI run of c60f46d in 4 min 47 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on d3e6900 (`hot_short` asserts 3.5 M/s and runs at 3.546 M/s, 3.60 M/s before the turnaround), clean-clone CI run of 6fcfb24 in 4 min 48 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |

@@ -217,3 +217,11 @@ d3e6900 in another clone: both lint views clean, 253 model tests, 9 unit
 testbenches (egress: both views and the 72,000-event wrap run), 52 CI cases
 with no listed miss, synth and pack, and the three planted faults caught (F001
 and F004 listed as equivalent).
+
+## Sixteenth run, commit 6fcfb24
+
+`.ci/run` on a clean clone of 6fcfb24 (release 1.1 on d3e6900 with its
+records and the egress wrap run), with an empty HOME, passed in 288 s (4 min
+48 s) with nothing else running: both lint views clean, 253 model tests, 9
+unit testbenches, 52 CI cases with no listed miss, synth and pack, and the
+three planted faults caught (F001 and F004 listed as equivalent).
