@@ -138,7 +138,8 @@ here with its reason.
    The parser's edit precedence lowered `hot_short` on an earlier engine for a
    reason not found (`runs/hot_slowdown.md`); it no longer holds the rate.
 3. **Core out of context at 55.73 to 56.04 MHz against 66.7 MHz** (999db80; 55.27
-   to 56.58 MHz on b23085c and f213950). The path runs from the walk's control
+   to 56.58 MHz on b23085c and f213950; 56.21 MHz in the `make full` of
+   d3e6900, whose core RTL is that of 0b9c948). The path runs from the walk's control
    or read-kind registers through the query select and the claim compares into
    the registered look-up answer, and five sixths of it is routing; the engine
    alone meets 80.2 to 84.0 MHz (`runs/hot_rate.md`).
