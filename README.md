@@ -159,7 +159,11 @@ here with its reason.
    runs; hot still pays 2.68 dead cycles per header, its mean read latency
    rose from 193.5 to 198.1 ns and its rate from 3.600 to 3.532 M/s, 0.9% above
    the target, and `hot_short` runs at 3.546 M/s against its 3.5 M/s
-   condition (`runs/sram_write_turnaround.md`).
+   condition (`runs/sram_write_turnaround.md`). The lone-write wait of 15
+   cycles was set from hot's mean write spacing of about 12 cycles and not
+   varied. The comment on the turnaround flag in `rtl/sram/sram_pins.v` names
+   `tag1_read` for the read on the pins, which a core reset clears while the
+   read still runs; the unit testbench's assertion keeps its own flag.
 6. **Pin budgets rest on assumed figures.** The USB budget (1.04 ns worst) and
    the SRAM budget take board, input buffer, PLL and clock tree figures that
    nextpnr does not model. Loss of lock of PLL C is not simulated, because the
