@@ -213,6 +213,8 @@ module tb_egress;
     integer     damage_event   = -1;
     integer     wraps          = 0;
     integer     wrap_damaged   = 0;
+    integer     wrap_gaps      = 0;
+    integer     wrap_duplicates = 0;
     integer     damage_left    = 0;
     integer     damaged        = 0;
     integer     duplicates     = 0;
@@ -794,13 +796,15 @@ module tb_egress;
         if (EVENTS > 70000) begin
             offer = 128;
             wait (expected_seq == 16'hFFC0);
-            wrap_damaged = damaged;
-            damage_rate  = 64;
+            wrap_damaged    = damaged;
+            wrap_gaps       = gaps;
+            wrap_duplicates = duplicates;
+            damage_rate     = 64;
             wait (wraps > 0 && expected_seq == 16'h0040);
-            damage_rate  = 0;
-            wrap_damaged = damaged - wrap_damaged;
+            damage_rate     = 0;
+            wrap_damaged    = damaged - wrap_damaged;
             $display("wrap: %0d frames damaged from 0xFFC0 to 0x0040, %0d gaps, %0d duplicates",
-                     wrap_damaged, gaps, duplicates);
+                     wrap_damaged, gaps - wrap_gaps, duplicates - wrap_duplicates);
             if (wrap_damaged == 0)
                 fail("no frame damaged across the event number wrap");
             offer = 10;

@@ -13,13 +13,16 @@ Command (Verilator 5.046), on the working tree of the commit that adds the
 phase (RTL of d3e6900):
 
     $ bash tb/unit/egress/run.sh --view asic --events 72000
-    wrap: 5 frames damaged from 0xFFC0 to 0x0040, 571 gaps, 10 duplicates
+    wrap: 5 frames damaged from 0xFFC0 to 0x0040, 10 gaps, 1 duplicates
     events accepted 72000, received 72000, status frames 8375, longest status gap 1014
     damaged 81, gaps 571, duplicates 10, resend requests 41, stale resends 0
     event numbers wrapped 1 times
     RESULT PASS
 
-18 s of wall time. The gap and duplicate counts are those of the whole run.
+18 s of wall time. The wrap line counts the gaps and duplicates of the wrap
+window only (10 frames dropped behind a damaged one, 1 resend of an event
+already taken); its first version printed the counts of the whole run (571
+and 10), which the last summary line still gives.
 
 ## Seen to fail
 
