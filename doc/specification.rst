@@ -125,6 +125,12 @@ A match entry is two SRAM words. Word 1 holds the next pointer, so an unlink
 rewrites word 1 of the predecessor from the image that the walk carries. Reserved
 bits are written as 0 and ignored on read.
 
+Word 1 is read first, and its once copy tells the engine ahead of the compare
+that the entry is likely to be hit, so it holds back its read of the next entry
+(engine datasheet, section 3). Matching uses only ``use_once`` in word 0, so an
+entry whose copy differs is matched and unlinked the same way and costs at most
+one SRAM read more or one core cycle later.
+
 .. list-table:: Match entry words
    :header-rows: 1
 
@@ -147,8 +153,11 @@ bits are written as 0 and ignored on read.
      - [23:0]
      - match[23:0]
    * - 1
-     - [35:34]
+     - [35]
      - reserved
+   * - 1
+     - [34]
+     - once copy, written equal to ``use_once``
    * - 1
      - [33:18]
      - ignore[15:0]

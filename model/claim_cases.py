@@ -29,7 +29,7 @@ HOLD_CLOCKS = 3000
 EDIT_WAIT   = 3000
 
 # The host pause of claim_hot_backlog, in USB clocks of 16.7 ns
-BACKLOG_WAIT = 1800
+BACKLOG_WAIT = 1500
 
 
 # ---- Building blocks -------------------------------------------------------
@@ -521,7 +521,7 @@ def case_claim_hot_backlog(out_dir):
         "128 use-once entries of one class, 3,000 headers of that class are sent at line "
         "rate, and the host re-arms every unlinked entry at the tail after its event. "
         "After the re-arm that follows header 600 the host pauses for %d USB clocks "
-        "(about 30 us), so about 100 headers are dispatched without their re-arms and "
+        "(about 25 us), so about 100 headers are dispatched without their re-arms and "
         "the list keeps only a few live entries. The parser must then take the waiting "
         "re-arms ahead of headers until the backlog is gone. Taken one for one with "
         "headers, the backlog would last to the end of the run, and walks would keep "

@@ -55,7 +55,7 @@ REG_BUFFER_BASE     = 0x1200
 def pack_entry(valid, use_once, match, ignore, next):
     word0 = ((valid & 1) << 35 | (use_once & 1) << 34 | (ignore >> 16 & 0xFF) << 24
              | match & MATCH_MASK)
-    word1 = (ignore & 0xFFFF) << 18 | next & NEXT_MASK
+    word1 = (use_once & 1) << 34 | (ignore & 0xFFFF) << 18 | next & NEXT_MASK
     return word0, word1
 
 

@@ -147,6 +147,7 @@ module engine #(
     reg          follow_requested;
     reg  [1:0]   follow_index;
     reg  [17:0]  following;
+    reg          follow_hold;
     reg  [17:0]  probe;
     reg  [15:0]  ignore_low;
     reg  [17:0]  current_image;
@@ -291,6 +292,7 @@ module engine #(
     wire        match_hit    = read_data[35] && high_ok && low_ok;
     wire        entry_hit    = mode == MODE_REMOVE ? current == target : match_hit;
     wire        entry_once   = read_data[34];
+    wire        once_hint    = mode == MODE_MATCH && read_data[34];
     wire [7:0]  count_next   = count + 8'd1;
     wire        limit_end    = count_next >= limit;
     wire        list_end     = following == 18'd0;
@@ -448,9 +450,14 @@ module engine #(
     // the compare, because the dependent read latency sets the walk rate. It
     // always follows word 0 of the current entry, so the compare is done before
     // it arrives. A hit or a skip cancels it.
+    // The read is held back when a claim names the next entry, which the walk
+    // will skip, and behind a use-once entry, which is usually hit. Word 1
+    // repeats the use-once bit for this. A held read leaves in the cycle of a
+    // miss, or once the look-up of the next entry shows no claim.
     wire launch       = follow_query && mode != MODE_LINK && rsp_next != 18'd0 && !limit_end &&
-                        room;
+                        !once_hint && !(live_any || recent_any) && room;
     wire relaunch     = walking && word1_seen && word0_requested && !follow_requested &&
+                        !follow_hold && look_follow && !look_fresh && !look_claimed &&
                         !walk_response && !list_end && !limit_end && room;
     wire check_word1  = check_clear && !word1_requested && room;
     wire check_word0  = check_clear && word1_requested && room && !promote_word0;
@@ -485,6 +492,7 @@ module engine #(
     reg         ahead_src_ok;
     reg         ahead_src_hit;
     reg  [17:0] ahead_src;
+    reg  [ENGINES-1:0] ahead_owner;
     wire        current_moves = start || check_skip || hit_skip || entry_missed;
 
     always @(posedge clk_core or posedge rst_core)
@@ -496,14 +504,21 @@ module engine #(
             ahead_src_hit <= |ahead_claim && !current_moves && mode == MODE_MATCH;
         end
 
-    always @(posedge clk_core)
-        ahead_src <= ahead_pick;
+    always @(posedge clk_core) begin
+        ahead_src   <= ahead_pick;
+        ahead_owner <= ahead_match;
+    end
+
+    // Word 1 ahead waits until the older walk claims the entry, because a
+    // walk that misses it moves on and the read would only be dropped. The
+    // claim shows one cycle after the compare, as early as the pointer.
+    wire ahead_claimed = ahead_src_hit || |(ahead_owner & peer_claiming);
 
     wire waiting       = looking && look_pending && !look_claimed;
     wire ahead1_arrive = rsp_valid && ahead1_live && drain_index == ahead1_index;
     wire ahead0_arrive = rsp_valid && ahead0_live && drain_index == ahead0_index;
-    wire ahead_word1   = waiting && ahead_src_ok && ahead_src != 18'd0 && !ahead1_live &&
-                         !ahead0_live && room;
+    wire ahead_word1   = waiting && ahead_src_ok && ahead_claimed && ahead_src != 18'd0 &&
+                         !ahead1_live && !ahead0_live && room;
     wire ahead_word0   = waiting && ahead1_live && !ahead1_arrive && !ahead0_live && room &&
                          ahead_src_hit;
 
@@ -549,6 +564,8 @@ module engine #(
     // the request valid, and it keeps an entry at L cycles, because word 0
     // would otherwise wait for the compare of the entry before.
     wire early_word0  = advance && follow_requested && look_follow && !look_fresh &&
+                        !look_claimed && !look_pending && room;
+    wire late_launch  = advance && !follow_requested && look_follow && !look_fresh &&
                         !look_claimed && !look_pending && room;
 
     // The next look-up is for the entry held in the next cycle. At a word 1
@@ -602,8 +619,8 @@ module engine #(
             case (state)
                 STATE_WALK: begin
                     if (word0_requested) begin
-                        req_valid = early_word0;
-                        req_addr  = {1'b0, following, 1'b0};
+                        req_valid = early_word0 || late_launch;
+                        req_addr  = {1'b0, following, late_launch};
                     end else if (ahead_word1 || ahead_word0) begin
                         req_valid    = 1'b1;
                         req_addr     = {1'b0, ahead_word1 ? ahead_src : ahead_addr, ahead_word1};
@@ -749,7 +766,7 @@ module engine #(
                 word0_requested  <= 1'b0;
                 follow_requested <= 1'b0;
             end else if (advance) begin
-                word1_requested  <= follow_requested;
+                word1_requested  <= follow_requested || (late_launch && req_ready);
                 word1_seen       <= 1'b0;
                 word0_requested  <= early_word0 && req_ready;
                 follow_requested <= 1'b0;
@@ -843,13 +860,14 @@ module engine #(
         if (request_fire && (launch || relaunch))
             follow_index <= fill_index;
         if (advance)
-            word1_index <= follow_index;
+            word1_index <= late_launch ? fill_index : follow_index;
         if (take_word1)
             word1_index <= ahead1_index;
 
         // Word 1
         if (word1_arrive) begin
             following     <= rsp_next;
+            follow_hold   <= once_hint;
             ignore_low    <= read_data[33:18];
             current_image <= read_data[35:18];
         end

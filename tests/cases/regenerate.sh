@@ -26,7 +26,9 @@ gen smoke         smoke
 gen uniform_short uniform    --headers 200 --handlers 16 --cooldown 32 --disabled 0.1 --seed 2 \
                              --window 50 190 --expect window_rate_per_s ">=" 3500000
 gen hot_short     hot        --headers 200 --handlers 8 --pool 64 --seed 3 \
-                             --window 50 190 --expect window_rate_per_s ">=" 3500000
+                             --window 50 190 --expect window_rate_per_s ">=" 3500000 \
+                             --expect window_dropped_cancelled_per_header "<=" 0.1 \
+                             --expect window_dropped_ahead_per_header "<=" 0.1
 gen burst_pacing  burst      --headers 2048 --handlers 16 --cooldown 32 --burst-size 1024 --seed 12 \
                              --expect bridge_max_headers ">=" 512
 gen r1_two        r1         --headers 2

@@ -29,7 +29,7 @@ REG_BUFFER          = 0x1200
 
 def entry_words(valid=1, use_once=0, match=0, ignore=0, next=0):
     word0 = valid << 35 | use_once << 34 | (ignore >> 16) << 24 | match
-    word1 = (ignore & 0xFFFF) << 18 | next
+    word1 = use_once << 34 | (ignore & 0xFFFF) << 18 | next
     return word0, word1
 
 

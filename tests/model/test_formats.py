@@ -36,7 +36,7 @@ def test_status_flag_bits():
 
 @pytest.mark.parametrize("field, value, word0, word1", [
     ("valid",    1,        1 << 35,     0),
-    ("use_once", 1,        1 << 34,     0),
+    ("use_once", 1,        1 << 34,     1 << 34),
     ("match",    0xFFFFFF, 0xFFFFFF,    0),
     ("ignore",   0xFF0000, 0xFF << 24,  0),
     ("ignore",   0x00FFFF, 0,           0xFFFF << 18),
@@ -49,8 +49,8 @@ def test_entry_field_position(field, value, word0, word1):
 
 
 def test_entry_all_fields():
-    assert formats.pack_entry(1, 1, 0xABCDEF, 0x123456, 0x2ABCD) == (0xC12ABCDEF, 0xD15AABCD)
-    assert formats.unpack_entry(0xC12ABCDEF, 0xD15AABCD) == dict(
+    assert formats.pack_entry(1, 1, 0xABCDEF, 0x123456, 0x2ABCD) == (0xC12ABCDEF, 0x4D15AABCD)
+    assert formats.unpack_entry(0xC12ABCDEF, 0x4D15AABCD) == dict(
         valid=1, use_once=1, match=0xABCDEF, ignore=0x123456, next=0x2ABCD)
 
 
