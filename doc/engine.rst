@@ -170,11 +170,17 @@ result ports hold a finished walk while the engine runs the next one, so
      - 8, 8 x 18, 8 x 18, 8 x 6
      - the eight newest honoured unlinks (committed claims) and their commit
        numbers
-   * - ``claim_publish``, ``claim_publish_next``, ``claim_ack``
-     - out, out, in
-     - 1, 18, 1
-     - claim on the current entry with its next pointer, held until the
-       sequencer takes it
+   * - ``claim_publish``, ``claim_publish_next``, ``claim_publish_pred``,
+       ``claim_ack``
+     - out, out, out, in
+     - 1, 18, 18, 1
+     - claim on the current entry with its next pointer and predecessor, held
+       until the sequencer takes it
+   * - ``walk_ahead_entry``, ``next_claimed``
+     - out, in
+     - 18, 1
+     - the entry whose word 1 the walk waits for next, and the sequencer's
+       registered guess that a claim names that entry's successor
    * - ``walk_pending``, ``walk_entry``, ``walk_slot``
      - out
      - 1, 18, 4
@@ -226,11 +232,28 @@ takes the count to the limit. Word 0 of the current entry has left by then, so
 its compare is made before the early read returns. In the cycle of a miss, word
 0 of the next entry is requested if its claim look-up (section 3.1) is already
 clear, so the compare gates that request. A hit, a remove that finds its entry
-and a skip at a hit cancel the early read, and its data is dropped on arrival. A
-walk that hits with a non-zero next pointer below the limit therefore reads one
-word more than it compares. The first entry of a walk, an entry reached by a
-skip, and an entry whose early read could not leave, are requested once their
-look-up is answered clear.
+and a skip at a hit cancel the early read, and its data is dropped on arrival.
+
+The early read is held back in two cases where it would mostly be dropped:
+
+* The entry's word 1 carries the once copy (specification, section 3.2). A
+  use-once entry is usually hit, so word 1 of the next entry is requested in
+  the cycle of a miss instead, and its word 0 one cycle later.
+* The sequencer guesses that a claim names the next entry, so the walk would
+  skip it. The guess (``next_claimed``) is registered in the sequencer: the
+  entry whose word 1 the engine waits for (``walk_ahead_entry``) is the
+  predecessor of a recent claim (sequencer datasheet, section 2.1). Word 1 is
+  then requested only if the next entry's own look-up answers clear. A wrong
+  guess costs a dropped read or one cycle, never a result, and it keeps the
+  claim compares off the request path.
+
+When word 1 of an entry arrived before its word 0 left, as after a wait or a
+skip, word 1 of the next entry is requested once the look-up of the next entry
+has been answered and shows no claim. A walk that hits a persistent entry with a
+non-zero next pointer below the limit therefore reads one word more than it
+compares. The first entry of a walk, an entry reached by a skip, and an entry
+whose early read could not leave, are requested once their look-up is answered
+clear.
 
 The predecessor and its word 1 image move along with the walk, so a hit carries
 both to the sequencer. A finished walk moves into the result registers when they
@@ -363,13 +386,15 @@ While the answer of section 3.1 is wait for the walk's current entry E, the
 engine then requests:
 
 * word 1 of E's next pointer N, as a read of kind ahead, once the pointer is
-  known, no ahead read of the walk is live and a place is free;
-* word 0 of N, also of kind ahead, in a later cycle once the older engine is
-  also claiming E and word 1 of N is still outstanding.
+  known, the older engine is claiming E, no ahead read of the walk is live and a
+  place is free;
+* word 0 of N, also of kind ahead, in a later cycle while word 1 of N is still
+  outstanding.
 
-Word 0 waits for the claim because a walk that misses E moves its pending state
-to N and the waiting walk then reads E itself. Word 1 goes earlier because the
-waiting walk needs word 1 of N no sooner than word 0.
+Both wait for the claim because a walk that misses E moves its pending state to
+N and the waiting walk then reads E itself, so its reads of N would be dropped.
+The older engine shows the claim in the cycle after its compare, so word 1 of N
+still leaves in that cycle and word 0 in the next.
 
 The wait then ends in one of three ways:
 
@@ -449,9 +474,10 @@ its reads in cycles 1 and 2 and hands over in cycle 3 when the result registers
 are free, so it holds its engine for 5 cycles plus any wait for the link image
 or result registers.
 
-A skip costs three cycles, from the claim's appearance in the table to the
-request of word 0 of the entry that it moves to, whose compare follows L cycles
-later. A wait lasts until the older walk's claim is taken. Walks of the same
+A use-once entry that misses costs one cycle more, because word 1 of the next
+entry leaves at the miss and its word 0 one cycle later. A skip costs three
+cycles, from the claim's appearance in the table to the request of word 0 of
+the entry that it moves to, whose compare follows L cycles later. A wait lasts until the older walk's claim is taken. Walks of the same
 list trail one another by one read at every entry they share, which costs
 nothing where other lists keep the engines busy, as in the uniform scenario.
 

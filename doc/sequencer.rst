@@ -69,6 +69,17 @@ An honoured unlink also enters a table of the eight newest committed claims
 engines look up before the live claims. An entry is dropped 16 commits after
 its own, beyond any skip distance.
 
+A claim also carries the walk's predecessor. The sequencer keeps the four
+newest distinct predecessors of claims, each until 32 commits after its last
+claim, which covers the claim's time in flight and in the committed table. Each
+cycle it compares the entry that each engine will read word 1 of next
+(``walk_ahead_entry``) with them and registers the result as ``next_claimed``.
+An engine with the flag set holds back its early read of the next pointer,
+which would most likely name a claimed entry and be dropped (engine datasheet,
+section 3). The flag is a guess: it ignores slot order, skip distance and
+whether the claim still stands, and it is one cycle old, so it changes only
+which reads leave and when.
+
 3. Commit
 =========
 

@@ -72,6 +72,9 @@ module engine #(
     input  wire [16*18-1:0]      claim_next,
     output wire                  claim_publish,
     output wire [17:0]           claim_publish_next,
+    output wire [17:0]           claim_publish_pred,
+    output wire [17:0]           walk_ahead_entry,
+    input  wire                  next_claimed,
     input  wire                  claim_ack,
     output wire                  walk_pending,
     output wire [17:0]           walk_entry,
@@ -164,6 +167,7 @@ module engine #(
     reg  [17:0]  link_target_image;
     reg          claim_held;
     reg  [17:0]  claim_held_next;
+    reg  [17:0]  claim_held_pred;
 
     assign req_write = 1'b0;
     assign req_wdata = 36'd0;
@@ -450,18 +454,22 @@ module engine #(
     // the compare, because the dependent read latency sets the walk rate. It
     // always follows word 0 of the current entry, so the compare is done before
     // it arrives. A hit or a skip cancels it.
-    // The read is held back when a claim names the next entry, which the walk
-    // will skip, and behind a use-once entry, which is usually hit. Word 1
-    // repeats the use-once bit for this. A held read leaves in the cycle of a
-    // miss, or once the look-up of the next entry shows no claim.
+    // The read is held back behind a use-once entry, which is usually hit, and
+    // when the sequencer guesses that a claim names the next entry, which the
+    // walk would skip. Word 1 repeats the use-once bit for this. A held read
+    // leaves in the cycle of a miss, or once the look-up of the next entry
+    // shows no claim.
     wire launch       = follow_query && mode != MODE_LINK && rsp_next != 18'd0 && !limit_end &&
-                        !once_hint && !(live_any || recent_any) && room;
+                        !once_hint && !next_claimed && room;
     wire relaunch     = walking && word1_seen && word0_requested && !follow_requested &&
                         !follow_hold && look_follow && !look_fresh && !look_claimed &&
                         !walk_response && !list_end && !limit_end && room;
     wire check_word1  = check_clear && !word1_requested && room;
     wire check_word0  = check_clear && word1_requested && room && !promote_word0;
-    wire word0_sent   = (request_fire && check_word0) || promote_word0;
+    // A request of the check or of a read ahead is the only one in its cycle,
+    // so req_ready alone tells that it left. This keeps the launch terms off
+    // the walk registers that follow these requests.
+    wire word0_sent   = (req_ready && check_word0) || promote_word0;
 
     // ---- Reads ahead of a wait -------------------------------------------------
     // A walk that waits for an older walk's pending entry requests word 1 and
@@ -534,12 +542,12 @@ module engine #(
         end else begin
             if (ahead1_arrive || check_skip || check_clear)
                 ahead1_live <= 1'b0;
-            else if (request_fire && ahead_word1)
+            else if (req_ready && ahead_word1)
                 ahead1_live <= 1'b1;
             if (ahead0_arrive || promote_word0 || (check_skip && !take_word1) ||
                 (check_clear && !ahead_taken))
                 ahead0_live <= 1'b0;
-            else if (request_fire && ahead_word0)
+            else if (req_ready && ahead_word0)
                 ahead0_live <= 1'b1;
             // Taken over only with a word 0 ahead still to come, and ended by
             // the first answer after it, so a later word 0 read ahead for
@@ -551,11 +559,11 @@ module engine #(
         end
 
     always @(posedge clk_core) begin
-        if (request_fire && ahead_word1) begin
+        if (req_ready && ahead_word1) begin
             ahead1_index <= fill_index;
             ahead_addr   <= ahead_src;
         end
-        if (request_fire && ahead_word0)
+        if (req_ready && ahead_word0)
             ahead0_index <= fill_index;
     end
 
@@ -701,15 +709,19 @@ module engine #(
             claim_held <= 1'b0;
 
     always @(posedge clk_core)
-        if (claim_now || claim_late)
+        if (claim_now || claim_late) begin
             claim_held_next <= following;
+            claim_held_pred <= pred;
+        end
 
     assign claim_publish      = claim_held;
     assign claim_publish_next = claim_held_next;
+    assign claim_publish_pred = claim_held_pred;
     assign walk_pending       = claim_held ||
                                 (mode != MODE_LINK &&
                                  (walking || (state == STATE_FINISH && claim_want)));
     assign walk_entry         = current;
+    assign walk_ahead_entry   = word1_seen ? following : current;
     assign walk_slot          = slot;
     assign walk_next_valid    = claim_held ||
                                 (mode == MODE_MATCH &&
@@ -753,7 +765,7 @@ module engine #(
             // Entry reads
             if (request_fire && (launch || relaunch))
                 follow_requested <= 1'b1;
-            if (request_fire && check_word1)
+            if (req_ready && check_word1)
                 word1_requested <= 1'b1;
             if (word0_sent)
                 word0_requested <= 1'b1;
@@ -855,7 +867,7 @@ module engine #(
             claim_want       <= 1'b0;
         end
 
-        if (request_fire && check_word1)
+        if (req_ready && check_word1)
             word1_index <= fill_index;
         if (request_fire && (launch || relaunch))
             follow_index <= fill_index;

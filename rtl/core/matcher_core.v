@@ -229,6 +229,9 @@ module matcher_core #(
     wire [ENGINES-1:0]    claim_publish;
     wire [ENGINES-1:0]    claim_ack;
     wire [ENGINES*18-1:0] claim_publish_next;
+    wire [ENGINES*18-1:0] claim_publish_pred;
+    wire [ENGINES-1:0]    next_claimed;
+    wire [ENGINES*18-1:0] walk_ahead_entry;
     wire [ENGINES-1:0]    walk_pending;
     wire [ENGINES*18-1:0] walk_entry;
     wire [ENGINES*4-1:0]  walk_slot;
@@ -297,6 +300,9 @@ module matcher_core #(
                 .claim_next          (claim_next),
                 .claim_publish       (claim_publish[i]),
                 .claim_publish_next  (claim_publish_next[i*18 +: 18]),
+                .claim_publish_pred  (claim_publish_pred[i*18 +: 18]),
+                .walk_ahead_entry    (walk_ahead_entry[i*18 +: 18]),
+                .next_claimed        (next_claimed[i]),
                 .claim_ack           (claim_ack[i]),
                 .walk_pending        (walk_pending[i]),
                 .walk_entry          (walk_entry[i*18 +: 18]),
@@ -406,6 +412,9 @@ module matcher_core #(
         .claim_ack            (claim_ack),
         .claim_publish_entry  (walk_entry),
         .claim_publish_next   (claim_publish_next),
+        .claim_publish_pred   (claim_publish_pred),
+        .walk_ahead_entry     (walk_ahead_entry),
+        .next_claimed         (next_claimed),
         .claim_valid          (claim_valid),
         .recent_valid         (recent_valid),
         .recent_entry         (recent_entry),

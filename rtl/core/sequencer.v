@@ -91,6 +91,9 @@ module sequencer #(
     output reg  [ENGINES-1:0]    claim_ack,
     input  wire [ENGINES*18-1:0] claim_publish_entry,
     input  wire [ENGINES*18-1:0] claim_publish_next,
+    input  wire [ENGINES*18-1:0] claim_publish_pred,
+    input  wire [ENGINES*18-1:0] walk_ahead_entry,
+    output reg  [ENGINES-1:0]    next_claimed,
     output reg  [15:0]           claim_valid,
     output reg  [RECENT-1:0]     recent_valid,
     output reg  [RECENT*18-1:0]  recent_entry,
@@ -932,18 +935,21 @@ module sequencer #(
     reg  [3:0]   claim_slot;
     reg  [17:0]  claim_write_entry;
     reg  [17:0]  claim_write_next;
+    reg  [17:0]  claim_write_pred;
 
     always @(*) begin
         claim_ack         = {ENGINES{1'b0}};
         claim_slot        = 4'd0;
         claim_write_entry = 18'd0;
         claim_write_next  = 18'd0;
+        claim_write_pred  = 18'd0;
         for (claimer = ENGINES - 1; claimer >= 0; claimer = claimer - 1)
             if (claim_publish[claimer]) begin
                 claim_ack         = {{(ENGINES-1){1'b0}}, 1'b1} << claimer;
                 claim_slot        = result_slot[claimer*4 +: 4];
                 claim_write_entry = claim_publish_entry[claimer*18 +: 18];
                 claim_write_next  = claim_publish_next[claimer*18 +: 18];
+                claim_write_pred  = claim_publish_pred[claimer*18 +: 18];
             end
     end
 
@@ -991,6 +997,69 @@ module sequencer #(
             recent_commit <= {recent_commit[(RECENT-1)*6-1:0], commit_count[5:0]};
         end
 
+
+    // ---- Claimed successors -----------------------------------------------------------
+    // An engine about to read word 1 of the predecessor of a claimed entry
+    // will most likely find the claimed entry as its next pointer and skip it,
+    // so it holds back its early read of that pointer. The sequencer keeps the
+    // predecessors of the newest claims, four distinct ones, each for 32
+    // commits after its last claim, which covers the claim's time in flight and
+    // in the committed table. The flag is a registered guess, which keeps the
+    // compares off the engine's request path. A wrong guess costs a read or a
+    // cycle.
+    localparam GUESSES = 4;
+
+    reg  [17:0]         guess_pred   [0:GUESSES-1];
+    reg  [5:0]          guess_commit [0:GUESSES-1];
+    reg  [GUESSES-1:0]  guess_valid;
+    reg  [1:0]          guess_victim;
+    reg  [GUESSES-1:0]  guess_same;
+    reg  [ENGINES-1:0]  guess;
+    integer             guess_index;
+    integer             guess_engine;
+    integer             guess_age;
+    integer             guess_write;
+
+    always @(*) begin
+        for (guess_index = 0; guess_index < GUESSES; guess_index = guess_index + 1)
+            guess_same[guess_index] = guess_valid[guess_index] &&
+                                      guess_pred[guess_index] == claim_write_pred;
+        guess = {ENGINES{1'b0}};
+        for (guess_engine = 0; guess_engine < ENGINES; guess_engine = guess_engine + 1)
+            for (guess_index = 0; guess_index < GUESSES; guess_index = guess_index + 1)
+                guess[guess_engine] = guess[guess_engine] |
+                    (guess_valid[guess_index] &&
+                     guess_pred[guess_index] == walk_ahead_entry[guess_engine*18 +: 18]);
+    end
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            guess_valid  <= {GUESSES{1'b0}};
+            guess_victim <= 2'd0;
+            next_claimed <= {ENGINES{1'b0}};
+        end else begin
+            next_claimed <= guess;
+            for (guess_age = 0; guess_age < GUESSES; guess_age = guess_age + 1)
+                if (commit_count[5:0] - guess_commit[guess_age] >= 6'd32)
+                    guess_valid[guess_age] <= 1'b0;
+            if (|claim_publish && claim_write_pred != 18'd0) begin
+                if (!(|guess_same)) begin
+                    guess_valid[guess_victim] <= 1'b1;
+                    guess_victim <= guess_victim + 2'd1;
+                end
+            end
+        end
+
+    always @(posedge clk_core)
+        if (|claim_publish && claim_write_pred != 18'd0) begin
+            for (guess_write = 0; guess_write < GUESSES; guess_write = guess_write + 1)
+                if (guess_same[guess_write])
+                    guess_commit[guess_write] <= commit_count[5:0];
+            if (!(|guess_same)) begin
+                guess_pred[guess_victim]   <= claim_write_pred;
+                guess_commit[guess_victim] <= commit_count[5:0];
+            end
+        end
 
     // ---- Entry frees ----------------------------------------------------------------------
     always @(posedge clk_core or posedge rst_core) begin
