@@ -20,7 +20,10 @@ separate review of the egress event resend found. Row H1 is the fault that a
 separate review of the engine's reads ahead, early release and link image
 registers (engine datasheet, sections 3.2 and 3.3) found. Rows G1 to G9 are
 the functional gaps found in reading the built design against the
-requirements, each shown by its failing case.
+requirements, each shown by its failing case. Rows W1 to W3 are the faults that
+a separate review of the held-back reads (the once copy in word 1, the
+sequencer's guess of a claimed successor and reads ahead after the claim) found
+by working cycle sequences through the RTL; none changes a result.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -73,11 +76,10 @@ requirements, each shown by its failing case.
      - major
      - Handler row on chip, the walk carries the predecessor's word image, and a
        re-arm costs 4 words, at most 22 words per header.
-     - full-length runs: 18.88 words on uniform, burst and fullqueue; hot
-       24.92 words on d3e6900, open. Of these 2.90 are reads whose data the
-       engines drop (early and ahead reads); without them hot would read
-       22.02, so on hot the figure leaves no room for the early reads that
-       give the walk its rate
+     - full-length runs on 5f78406: hot 22.00 words (no margin), uniform,
+       burst and fullqueue 18.75 to 18.76; ``hot_short`` in CI fails on more
+       than 0.1 dropped reads per header of each kind. On d3e6900 hot read
+       24.92, 2.90 of them dropped early and ahead reads
    * - A6
      - Full appends of about 18 bytes at 3.5 M/s need 63 MB/s, above the USB
        FIFO's 60 MB/s.
@@ -416,3 +418,29 @@ requirements, each shown by its failing case.
      - The model, the ASIC view and the ``tb_lvds`` check step one bit
        (wrapper datasheet, section 7.1).
      - wrapper unit testbench (``tb_lvds``); the device itself is not measured
+   * - W1
+     - ``current`` has no reset, so an engine that has not yet taken a walk
+       exports an unknown ``walk_ahead_entry``, and its ``next_claimed`` is
+       unknown once the guess table holds a predecessor.
+     - minor
+     - Not changed: ``launch`` uses the flag only during a walk, so no port and
+       no result sees it.
+     - four-state run (``fourstate``): no unknown value on a pin or a monitored
+       handshake; the internal flag is not checked
+   * - W2
+     - A predecessor claimed again in the cycle in which its guess reaches 32
+       commits has its stamp refreshed but its valid bit cleared, so the next
+       walk past it sends a read that it drops.
+     - minor
+     - Not changed: it costs one read, not a result.
+     - open (rate only)
+   * - W3
+     - A use-once entry that misses costs one core cycle, because the next
+       entry's word 1 waits for the compare. A list of use-once entries that
+       mostly miss loses a cycle per entry.
+     - minor
+     - Not changed: the rate scenarios hit the use-once entries they reach
+       (hot), or have few use-once misses per walk (uniform at its offer of
+       3.6 M headers/s).
+     - full-length uniform scenario; a list of use-once misses at full rate is
+       not run

@@ -553,17 +553,14 @@ misses 66.7 MHz (section 7).
   whose SRAM dead cycles raised its mean read latency by 4.6 ns. Its items in
   flight then stay at the limit of 16, so the rate follows the latency, and a
   second walk per engine would not lift that limit.
-* The hot scenario reads 24.92 SRAM words per header at 1,000,000 headers on
-  d3e6900 against the 22 of review row A5 (full-length run record). The
-  full-length runs count the reads whose data the engines drop: on hot 2.90
-  words per header, the early word 1 of the pool entry that the walk then
-  skips (1.00), the early word 1 of the entry after its hit (1.00) and word 1
-  or word 0 read ahead of a wait that did not end in a skip to it (0.92, for
-  instance at a persistent entry that the older walk misses). Without any of
-  them hot would still read 22.02 words per header. Word 1 of an entry does
-  not tell whether the entry is use-once, so none of these can be held back
-  without a cycle per entry. Uniform drops 0.82 words per header, all early
-  word 1 reads after a hit.
+* The hot scenario reads 22.00 SRAM words per header at 1,000,000 headers on
+  5f78406, exactly the 22 of review row A5 (full-length run record). The reads
+  and writes that a hot header uses make up the 22 words, and 0.001 dropped
+  reads per header remain, so the row holds with no margin. Uniform drops
+  0.70 words per header, all early word 1 reads after a persistent hit.
+* A use-once entry that misses costs one cycle (review row W3), and the
+  sequencer's guess of a claimed successor can be wrong, which costs a read or
+  a cycle (rows W1 and W2).
 * Two walks that wait on the same entry both read ahead from the older engine,
   and the younger one's reads are dropped when it waits again behind the other.
 * A link walk still holds its engine in FINISH while the result registers hold

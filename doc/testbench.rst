@@ -809,7 +809,9 @@ header after training walked.
 
 The short cases run for 50 to 600 us of traffic, so ``rate_per_s`` includes the
 ramp at the start and the re-arm waits. ``uniform_short`` and ``hot_short`` carry
-their rate over events 50 to 190 as a pass condition. The dependent read latency
+their rate over events 50 to 190 as a pass condition, and ``hot_short`` also
+its dropped reads per header (``window_dropped_cancelled_per_header`` and
+``window_dropped_ahead_per_header``, at most 0.1 each). The dependent read latency
 seen by an engine is 160 ns without contention, 171 ns on average and 280 ns at
 most in the full-length uniform run, against the 180 ns estimate of the
 architecture, section 8.

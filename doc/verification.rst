@@ -595,7 +595,8 @@ expected property.
      - ``hot``
      - 200
      - hot handler with a 64-entry use-once pool and re-arms at 3.6 M/s offered,
-       at least 3.5 M events/s between events 50 and 190
+       at least 3.5 M events/s and at most 0.1 dropped early reads and 0.1
+       dropped reads ahead per header between events 50 and 190
    * - ``burst_pacing``
      - ``burst``
      - 2,048

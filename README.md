@@ -74,36 +74,39 @@ made on. The RTL, netlist and place and route flow of the landed head are
 those of d3e6900, release 1.1 (SRAM turnaround behind a read and write runs on
 the RTL of 7602049, with the placement regions of 1570228); later commits add
 the egress unit run across the event number wrap, documents and run records.
+Commit 5f78406 changes the engine and the sequencer so that reads whose data
+would be dropped are held back (`runs/sram_words_hot.md`); its figures are
+given where they were measured.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
-| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead) and G1 to G9 (gaps found in the built design) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
+| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design) and W1 to W3 (held-back reads, minor, not changed) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
 | Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 6fcfb24 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on d3e6900 (`hot_short` asserts 3.5 M/s and runs at 3.546 M/s, 3.60 M/s before the turnaround), clean-clone CI run of 6fcfb24 in 4 min 48 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on 5f78406 (`hot_short` asserts 3.5 M/s and at most 0.1 dropped reads per header of each kind, and runs at 3.596 M/s with none; on the RTL of d3e6900 it drops 1.979 and 0.879 and fails), 52 of 52 on d3e6900; clean-clone CI run of 6fcfb24 in 4 min 48 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
 | CI planted faults | three caught, one in the flow | met in the clean-clone CI run of bbe57aa: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.6% (3,002 of 3,076 lines) on d3e6900 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on d3e6900: checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlist of d3e6900 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on d3e6900: uniform 3.600 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (6,091 retries in order), hot 3.532 M/s with no resume or repeat (3.600 on 7602049, before the turnaround behind a read); every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | 18.88 for uniform, burst and fullqueue; hot 24.92 (miss), of which 2.90 are dropped reads, d3e6900 | `runs/tb_full.md` |
-| Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1 | `runs/engine_rate.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (3,036 of 3,111 lines) on 5f78406, 97.6% (3,002 of 3,076) on d3e6900 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on 5f78406 and d3e6900: checker 7 of 7 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlists of 5f78406 and d3e6900 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 5f78406: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,999 retries in order), hot 3.600 M/s with no resume or repeat (3.532 on d3e6900); every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | met on 5f78406 with no margin on hot: 22.00 for hot (0.001 dropped reads per header), 18.75 to 18.76 for uniform, burst and fullqueue; on d3e6900 hot read 24.92, of which 2.90 were dropped reads | `runs/tb_full.md` |
+| Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1; since 5f78406 a use-once entry that misses costs L + 1 (review row W3) | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
-| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.1 ns mean in the uniform full-length run and 198.1 ns in the hot one (d3e6900) | `runs/tb_full.md` |
+| Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.5 ns mean in the uniform full-length run and 195.0 ns in the hot one (5f78406) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.73 to 56.04 MHz of 66.7 (999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406 (55.73 to 56.04 on 999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of d3e6900 with no hold violation: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_d3e6900.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 53,147 TRELLIS_COMB (45,639 LUT4 and 2,708 CCU2C after synthesis), 29,800 flip-flops, 110 DP16KD, on d3e6900 | `runs/pnr_d3e6900.md` |
-| `make full` from a clean checkout | reproduces every figure | met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
+| `make full` from a clean checkout | reproduces every figure | not run on 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
 | Bitstream | packs | met on d3e6900: seed 1 packed with ecppack (1,449,462 bytes) | `runs/pnr_d3e6900.md` |
-| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on d3e6900) | `runs/tb_full.md` |
+| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 5f78406 and d3e6900) | `runs/tb_full.md` |
 
 ## Known issues
 
@@ -121,25 +124,27 @@ here with its reason.
    15 ns of routing in a 17.8 ns path. nextpnr prints no hold slack figure,
    only hold violations, so hold is reported as the count of violations.
    Router1 took 34 to 40 minutes per seed.
-2. **Hot scenario above 22 SRAM words per header.** On d3e6900 the hot scenario
-   runs 1,000,000 headers at 3.532 M/s but reads 24.92 words per header against
-   the 22 of review row A5 (`runs/tb_full.md`; 24.54 on 7602049). The full-length
-   runs now count the engines' dropped reads: on hot 2.90 words per header, the
-   early word 1 of the pool entry that the walk then skips (1.00), the early
-   word 1 of the entry after its hit (1.00) and reads ahead of a wait that no
-   skip took over (0.92). Without any dropped read hot would still read 22.02
-   words per header: the reads and writes that a hot header uses already come
-   to the 22 words of row A5, so on hot the row leaves no room for the reads
-   that give the walk an entry per dependent read and the rate. Each of
-   these reads was added for the rate (`doc/engine.rst` section 7,
-   `runs/hot_rate.md`, `runs/engine_rate.md`). Word 1 of an entry does not say
-   whether the entry is use-once, so none of them can be held back without a
-   cycle per entry. Uniform, burst and fullqueue read 18.88 words per header.
-   The parser's edit precedence lowered `hot_short` on an earlier engine for a
-   reason not found (`runs/hot_slowdown.md`); it no longer holds the rate.
-3. **Core out of context at 55.73 to 56.04 MHz against 66.7 MHz** (999db80; 55.27
-   to 56.58 MHz on b23085c and f213950; 56.21 MHz in the `make full` of
-   d3e6900, whose core RTL is that of 0b9c948). The path runs from the walk's control
+2. **Hot scenario at exactly 22 SRAM words per header.** On 5f78406 the hot
+   scenario reads 22.00 words per header at 3.600 M/s over 1,000,000 headers
+   (`runs/tb_full.md`), which meets review row A5 with no margin: the reads and
+   writes that a hot header uses are the 22 words of the row, and only 0.001
+   dropped reads per header remain. One dropped read in 200 headers would
+   fail the row again. The engines hold back the reads they used to drop
+   (24.92 words on d3e6900) on a copy of `use_once` in word 1 and on a
+   registered guess of a claimed successor from the sequencer
+   (`runs/sram_words_hot.md`). Reading the tail's word 1 for a re-arm, one
+   word per hot header, could be taken from the image of the link record
+   that moved the tail; this is not built. The guess and the once copy have
+   three minor weaknesses that were left as they are (review rows W1 to W3):
+   the guess flag of an engine that has not walked yet is unknown in a
+   four-state run, a guess refreshed in the cycle it ages out is lost, and a
+   use-once entry that misses costs a core cycle, which no rate scenario
+   exercises at length.
+3. **Core out of context at 55.82 and 53.29 MHz against 66.7 MHz** (seeds 1
+   and 2 of 5f78406; 55.73 to 56.04 MHz on 999db80, 55.27 to 56.58 MHz on
+   b23085c and f213950, 56.21 MHz in the `make full` of d3e6900). A first
+   form of the held-back reads that put the claim compares on the request
+   path reached 48.60 MHz and was replaced (`runs/sram_words_hot.md`). The path runs from the walk's control
    or read-kind registers through the query select and the claim compares into
    the registered look-up answer, and five sixths of it is routing; the engine
    alone meets 80.2 to 84.0 MHz (`runs/hot_rate.md`).
@@ -156,10 +161,11 @@ here with its reason.
    the worst header of the bridge sizing takes 28 of the 125 M cycles per
    second at 3.5 M headers/s, 98 M in all (`doc/sram.rst` section 4.1). The
    write queue holds a lone write for up to 15 cycles so that writes go in
-   runs; hot still pays 2.68 dead cycles per header, its mean read latency
-   rose from 193.5 to 198.1 ns and its rate from 3.600 to 3.532 M/s, 0.9% above
-   the target, and `hot_short` runs at 3.546 M/s against its 3.5 M/s
-   condition (`runs/sram_write_turnaround.md`). The lone-write wait of 15
+   runs; hot paid 2.68 dead cycles per header on d3e6900, its mean read
+   latency rose from 193.5 to 198.1 ns and its rate fell from 3.600 to
+   3.532 M/s (`runs/sram_write_turnaround.md`). With the reads held back on
+   5f78406 hot pays 2.47 dead cycles per header at 195.0 ns and runs at its
+   offer of 3.600 M/s, and `hot_short` at 3.596 M/s. The lone-write wait of 15
    cycles was set from hot's mean write spacing of about 12 cycles and not
    varied. The comment on the turnaround flag in `rtl/sram/sram_pins.v` names
    `tag1_read` for the read on the pins, which a core reset clears while the
@@ -208,10 +214,12 @@ here with its reason.
     relies on unwritten tables reading 0, and the testbench hangs on a core
     reset that comes after the host script has ended. Each trace status read
     holds up the host script for about 1.7 us, now every 200 us.
-    `claim_hot_backlog` pauses the host for 30 us; at 37 us the faster engines
-    ran its 128-entry pool dry, and at 30 us it passes with the parser's earlier
-    alternation too, so it no longer tells the edit precedence apart (it failed
-    without it on the earlier engine). The core unit testbench checks results
+    `claim_hot_backlog` pauses the host for 25 us: at 30 us the engines of
+    5f78406 ran its 128-entry pool dry (the model stopped on a re-arm of an
+    entry still on the list, `runs/sram_words_hot.md`), as 37 us did on an
+    earlier engine. At 30 us it passed with the parser's earlier alternation
+    too, so it no longer tells the edit precedence apart (it failed without it
+    on the earlier engine); that was not run again at 25 us. The core unit testbench checks results
     without the cases' pass conditions (`--no-conditions`), so an engine fault
     that only adds sequencer repairs passes there and shows only in the printed
     resume and repeat counts and in the top-level rate conditions.

@@ -3,7 +3,7 @@
 Review row A5 allows 22 SRAM words per header: 16 entry words, the binding
 word, the unlink write and the four words of a re-arm. On d3e6900 the hot
 scenario read 24.92, and 2.90 of them were reads whose data the engines
-dropped. Commit WORDS_COMMIT holds back those reads and brings hot to 22.00 at
+dropped. Commit 5f78406 holds back those reads and brings hot to 22.00 at
 3.600 M headers/s.
 
 ## Cause and fix
@@ -40,7 +40,7 @@ class; the failing line of the hot runs is row A5.
 | the same, and the re-request waits for the next entry's own answer | 3.600 | 3.592 | 22.00 | 0.001, 0 | 3.602, 18.75 |
 | registered guess on the current entry | 3.600 | 3.584 | 22.01 | 0.005, 0 | 3.602, 18.75 |
 | registered guess on the entry whose word 1 comes next, 24 predecessors | 3.599 | 3.588 | 22.00 | 0.001, 0 | 3.602, 18.75 |
-| the same guess from the four newest claim predecessors (WORDS_COMMIT) | 3.599 | 3.588 | 22.00 | 0.001, 0 | 3.602, 18.75 |
+| the same guess from the four newest claim predecessors (5f78406) | 3.599 | 3.588 | 22.00 | 0.001, 0 | 3.602, 18.75 |
 
 Holding the early read back for any pending entry costs hot its rate, because
 walks of one list trail one another by one read at every persistent entry, and
@@ -61,6 +61,15 @@ synthesis of `matcher_core`). With it the out-of-context routes of the core
 took 1,243 s on seed 2 and were stopped after 1,730 s on seed 1, against 512 s
 on seed 1 without the guess, and seed 2 reached 56.98 MHz. Four predecessors
 give the same reads on both scenarios for 1,083 LUT4 (38,324).
+
+## Timing and resources
+
+`fpga/ooc/core.sh matcher_core` on a worktree of 5f78406, seeds 1 and 2,
+beside the routes of the commit: 55.82 and 53.29 MHz against 66.7 MHz
+(56.21 MHz on seed 1 of d3e6900 in its `make full`), 43,521 TRELLIS_COMB and
+19,063 flip-flops. The whole design after synthesis: 47,033 LUT4, 2,720
+CCU2C, 30,285 flip-flops and 110 DP16KD, against 45,639, 2,708, 29,959 and
+110 on d3e6900.
 
 ## Checks seen to fail
 

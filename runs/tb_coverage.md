@@ -113,3 +113,14 @@ The files that the change touched all reach 100%: `sram_pins.v` 60 of 60,
 `sram_write_queue.v` 70 of 70 (the lone-write age included) and
 `sram_controller.v` 53 of 53. The other files were not compared line by line
 with 7602049.
+
+On 5f78406 (the engine holds back reads it would drop, with the sequencer's
+guess of a claimed successor), `bash tb/top/run.sh coverage` on a worktree of
+the commit, beside four routes and the full-length runs:
+
+    52 passed, 0 failed
+    rtl line coverage: 3036 of 3111 lines, 97.6%
+
+`engine.v` reaches 382 of 389 lines (379 of 385 on d3e6900) and
+`sequencer.v` 613 of 628 (582 of 597). The uncovered lines of the two files
+were not read one by one.

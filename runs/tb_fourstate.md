@@ -94,3 +94,11 @@ four routes, the coverage run and the full-length runs:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 135 s
     1 passed, 0 failed
+
+On 5f78406 (reads held back by the engines, the sequencer's guess table, which
+starts unknown apart from its valid bits) the run passed beside four routes and
+the full-length runs:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 104 s
+    1 passed, 0 failed

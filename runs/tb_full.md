@@ -340,6 +340,51 @@ made. Every event, counter, buffer offset, handler row and next pointer of the
 four runs equals the model, and the deep traces compared 7,672, 7,674, 7,559
 and 7,680 decision records with the log.
 
+## Results on commit 5f78406
+
+`TB_FULL_DIR=<worktree build>/tb/full_runs TB_JOBS=4 bash tb/top/run.sh full`
+ran the four scenarios side by side on a worktree of 5f78406 (reads that the
+engines would drop are held back, run record of the hot scenario's SRAM
+words), beside the four routes of the commit, the coverage, four-state and
+netlist runs and two out-of-context runs of the core.
+
+| Scenario | Simulated | Wall | Checker |
+|---|---|---|---|
+| uniform | 286 ms | 2,013 s | 9 of 9 pass |
+| burst | 294 ms | 2,068 s | 9 of 9 pass |
+| fullqueue | 286 ms | 2,021 s | 9 of 9 pass |
+| hot | 282 ms | 2,060 s | 9 of 9 pass |
+
+| Figure (window from event 100,000 to 900,000) | uniform | burst | fullqueue | hot |
+|---|---|---|---|---|
+| rate (target 3.5 M/s) | 3.5993 M/s | 3.5000 M/s | 3.5995 M/s | 3.6000 M/s |
+| lowest 1 ms rate | 3.505 M/s | 3.426 M/s | 3.032 M/s | 3.586 M/s |
+| SRAM words per header (row A5, at most 22) | 18.76 | 18.75 | 18.76 | 22.00 |
+| dropped reads per header (cancelled, ahead) | 0.699, 0 | 0.699, 0 | 0.699, 0 | 0.001, 0 |
+| SRAM pin cycles with an access, dead cycles | 0.540, 0.009 | 0.525, 0.009 | 0.540, 0.009 | 0.634, 0.071 |
+| USB load | 2.50 MB/s | 2.43 MB/s | 2.50 MB/s | 18.00 MB/s |
+| resume and repeat shares | 0, 0.0005 | 0, 0.0005 | 0, 0.0005 | 0, 0 |
+| core clocks per item | 12.20 | 12.54 | 12.20 | 6.94 |
+| parser busy | 90.8% | 88.6% | 91.1% | 74.5% |
+| item refused, reorder buffer full | 34.5% | 33.4% | 34.6% | 9.4% |
+| item refused, no idle engine | 17.3% | 17.2% | 17.4% | 7.6% |
+| busy engines, mean of 8 | 6.01 | 5.85 | 6.01 | 7.18 |
+| retries (row A8) | 0 | 0 | 5,999 (4,748 in the window), all in order | 0 |
+| mean dependent read latency | 188.5 ns | 188.5 ns | 188.5 ns | 195.0 ns |
+| deep trace from header 500,000 | 7,673, pass | 7,674, pass | 7,545, pass | 7,680, pass |
+
+```
+hot       PASS window_rate_per_s 3599999, needs >= 3.5e+06
+hot       PASS window_sram_words_per_header 22.00, needs <= 22
+```
+
+Every event, counter, buffer offset, handler row and next pointer of the four
+runs equals the model. Hot reads 19,001,547 words and writes 3,000,000 for
+1,000,000 headers, so it meets row A5 with no margin: the reads that it uses
+are the 22 words of the row, and 0.001 dropped reads per header remain.
+Against d3e6900 hot went from 3.532 to 3.600 M/s (its offer) and from 24.92 to
+22.00 words, and uniform, burst and fullqueue from 18.88 to 18.76 words.
+
 ## Results on commit d3e6900
 
 `TB_FULL_DIR=build/tb/full_runs TB_JOBS=4 bash tb/top/run.sh full` (the

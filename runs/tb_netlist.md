@@ -94,3 +94,11 @@ c5da74bcd7f5f43d9c037aabf40e6722):
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 40 s
     1 passed, 0 failed
+
+On the netlist of 5f78406 (synthesized in its worktree for its routes, MD5
+11ec985bb678d1af7a37a5377c81464f):
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 7 passed, 0 failed, 49 s
+    1 passed, 0 failed
