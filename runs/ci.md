@@ -225,3 +225,17 @@ records and the egress wrap run), with an empty HOME, passed in 288 s (4 min
 48 s) with nothing else running: both lint views clean, 253 model tests, 9
 unit testbenches, 52 CI cases with no listed miss, synth and pack, and the
 three planted faults caught (F001 and F004 listed as equivalent).
+
+## Seventeenth run, commit 65b719d
+
+`.ci/run` on a clean clone of 65b719d (the held-back reads of 5f78406 with
+their records), with an empty HOME, passed in 307 s (5 min 7 s) beside two
+routes of 5f78406: both lint views clean, 253 model tests, 9 unit
+testbenches, 52 CI cases with no listed miss (`hot_short` with its new
+dropped-read conditions, `claim_hot_backlog` with its 25 us pause), synth and
+pack, and the three planted faults caught (F001 and F004 listed as
+equivalent). The first CI run of f60cb5e in the working tree failed
+`claim_hot_backlog` (run record of the hot scenario's SRAM words), and the
+first of 5f78406's working form failed synthesis on a loop variable shared by
+three processes of the sequencer's guess table (conflicting drivers), fixed
+before the commit.
