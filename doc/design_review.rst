@@ -439,8 +439,8 @@ by working cycle sequences through the RTL; none changes a result.
        entry's word 1 waits for the compare. A list of use-once entries that
        mostly miss loses a cycle per entry.
      - minor
-     - Not changed: the rate scenarios hit the use-once entries they reach
-       (hot), or have few use-once misses per walk (uniform at its offer of
-       3.6 M headers/s).
+     - Not changed: the hot scenario hits the use-once entries that it reaches,
+       and uniform, whose walks miss use-once entries, runs at its offer of
+       3.6 M headers/s.
      - full-length uniform scenario; a list of use-once misses at full rate is
        not run

@@ -14,15 +14,15 @@ sequential result that the hardware must reproduce.
 
 Release 1.2: commit 5f78406. On it the full device meets every clock with
 hold on seeds 1 (the committed seed), 3 and 4, with smaller margins than
-before (`runs/pnr_5f78406.md`); the RTL runs every rate scenario of 1,000,000
+before, and seed 2 misses clk_sram by 0.112 ns (`runs/pnr_5f78406.md`); the RTL runs every rate scenario of 1,000,000
 headers at or above 3.5 M headers/s with every result equal to the model, hot
 at its offer of 3.600 M/s, and hot reads 22.00 SRAM words per header, exactly
 the 22 of row A5 (`runs/tb_full.md`, `runs/sram_words_hot.md`); coverage, the
 four-state and netlist runs, the planted faults and CI pass. `make full` was
 not run on it, so its reproduction from a clean checkout is shown for release
-1.1 only. The targets it misses are in the known issues below: the core
-misses 1.33 times its clock out of context, and the parts listed as not
-built. Later commits add documents and run records, not RTL or flow changes.
+1.1 only. The targets it misses are in the known issues below: seed 2's
+clk_sram, the core at 1.33 times its clock out of context, and the parts
+listed as not built. Later commits add documents and run records, not RTL or flow changes.
 
 Release 1.1 was commit d3e6900: all four seeds met every clock, hot ran at
 3.532 M/s with 24.92 words per header, and `make full` from a clean checkout
@@ -100,8 +100,8 @@ engines used to drop (`runs/sram_words_hot.md`); figures of release 1.1
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406 (55.73 to 56.04 on 999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on seeds 1, 3 and 4 of 5f78406 with no hold violation: clk_core 50.11 to 53.15 MHz of 50, clk_rx 153.30 to 170.18 of 150.01, clk_sram 125.34 to 131.46 of 125, clk_tx 171.50 to 199.84 of 150.01, clk_usb 108.28 to 114.34 of 60; seed 2 had not finished routing. On all four seeds of d3e6900: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_5f78406.md`, `runs/pnr_d3e6900.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on seeds 1, 3 and 4 of 5f78406 (clk_sram to clk_core at most 6.41 ns of 8 ns, into clk_rx and clk_tx at most 4.74 ns of 6.67 ns) and all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on seeds 1, 3 and 4 of 5f78406 with no hold violation: clk_core 50.11 to 53.15 MHz of 50, clk_rx 153.30 to 170.18 of 150.01, clk_sram 125.34 to 131.46 of 125, clk_tx 171.50 to 199.84 of 150.01, clk_usb 108.28 to 114.34 of 60; seed 2 misses clk_sram (123.27 MHz, -0.112 ns) and meets the other clocks. On all four seeds of d3e6900: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_5f78406.md`, `runs/pnr_d3e6900.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 5f78406 (clk_sram to clk_core at most 6.41 ns of 8 ns, into clk_rx and clk_tx at most 4.74 ns of 6.67 ns) and all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,581 TRELLIS_COMB (47,033 LUT4 and 2,720 CCU2C after synthesis), 30,126 flip-flops, 110 DP16KD, on 5f78406 (53,147 on d3e6900) | `runs/pnr_5f78406.md` |
 | `make full` from a clean checkout | reproduces every figure | not run on 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
 | Bitstream | packs | met on 5f78406: seed 1 packed with ecppack (1,478,741 bytes) | `runs/pnr_5f78406.md` |
@@ -115,8 +115,9 @@ here with its reason.
 1. **Full place and route margins.** On 5f78406 seeds 1, 3 and 4 meet every
    clock with no hold violation, but with small margins: clk_core +0.044 ns
    on seed 4, clk_sram +0.022 ns and clk_rx +0.143 ns on seed 3
-   (`runs/pnr_5f78406.md`). Seed 2 had not finished routing when the commit
-   was recorded. The design grew by 1,434 TRELLIS_COMB over d3e6900, the die's
+   (`runs/pnr_5f78406.md`). Seed 2 misses clk_sram by 0.112 ns on a reset
+   path of the SRAM controller, whose RTL did not change, from the
+   accepted-write count's reset register to `spare_valid`. The design grew by 1,434 TRELLIS_COMB over d3e6900, the die's
    mean wire demand from 49.1 to 51.5 tracks per tile, and router1 took up to
    56 minutes per seed (34 to 40 on d3e6900). The core's claim look-up has
    16.4 ns of routing in a 19.2 ns path on seed 1. On d3e6900 all four seeds
@@ -140,7 +141,11 @@ here with its reason.
    the guess flag of an engine that has not walked yet is unknown in a
    four-state run, a guess refreshed in the cycle it ages out is lost, and a
    use-once entry that misses costs a core cycle, which no rate scenario
-   exercises at length.
+   exercises at length. A use-once entry is hit only if it is the first
+   match, so in lists with many use-once entries most are missed. The
+   comment on `ahead_claimed` in `rtl/core/engine.v` says that the claim shows
+   as early as the pointer; the read ahead in fact waits one cycle or more
+   after the older walk's next pointer is known. The RTL was left as released.
 3. **Core out of context at 55.82 and 53.29 MHz against 66.7 MHz** (seeds 1
    and 2 of 5f78406; 55.73 to 56.04 MHz on 999db80, 55.27 to 56.58 MHz on
    b23085c and f213950, 56.21 MHz in the `make full` of d3e6900). A first

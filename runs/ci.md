@@ -239,3 +239,9 @@ equivalent). The first CI run of f60cb5e in the working tree failed
 first of 5f78406's working form failed synthesis on a loop variable shared by
 three processes of the sequencer's guess table (conflicting drivers), fixed
 before the commit.
+
+## Eighteenth run, commit 456652d
+
+`.ci/run` on a clean clone of 456652d (release 1.2 on 5f78406 with its place
+and route record), with an empty HOME, passed in 290 s (4 min 50 s) beside
+the last route of 5f78406: the same stages and results as the seventeenth run.
