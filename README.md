@@ -119,7 +119,7 @@ here with its reason.
    path of the SRAM controller, whose RTL did not change, from the
    accepted-write count's reset register to `spare_valid`. The design grew by 1,434 TRELLIS_COMB over d3e6900, the die's
    mean wire demand from 49.1 to 51.5 tracks per tile, and router1 took up to
-   56 minutes per seed (34 to 40 on d3e6900). The core's claim look-up has
+   62 minutes per seed (34 to 40 on d3e6900). The core's claim look-up has
    16.4 ns of routing in a 19.2 ns path on seed 1. On d3e6900 all four seeds
    met with at least +0.43 ns; on 1570228 seed 4 missed clk_tx by 0.23 ns
    (`runs/pnr_1570228.md`). Closure rests on two placement regions

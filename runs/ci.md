@@ -245,3 +245,9 @@ before the commit.
 `.ci/run` on a clean clone of 456652d (release 1.2 on 5f78406 with its place
 and route record), with an empty HOME, passed in 290 s (4 min 50 s) beside
 the last route of 5f78406: the same stages and results as the seventeenth run.
+
+## Nineteenth run, commit 42e79e1
+
+`.ci/run` on a clean clone of 42e79e1 (seed 2's record), with an empty HOME,
+passed in 260 s (4 min 20 s) with nothing else running: the same stages and
+results as the seventeenth run.

@@ -30,9 +30,9 @@ Figures in MHz after routing, slack in ns.
 | router1 time | | 3,357 s | 3,741 s | 1,807 s | 2,894 s |
 
 Seeds 1 (the committed seed), 3 and 4 meet every clock with no hold
-violation. The margins are smaller than on d3e6900 (clk_core +1.59 ns or more
+violation, and seed 2 misses clk_sram. The margins are smaller than on d3e6900 (clk_core +1.59 ns or more
 there): clk_core +0.044 ns on seed 4, clk_sram +0.022 ns and clk_rx
-+0.143 ns on seed 3. Router1 took up to 3,357 s against 2,017 to 2,361 s.
++0.143 ns on seed 3. Router1 took up to 3,741 s against 2,017 to 2,361 s.
 Seed 2 misses clk_sram by 0.112 ns (123.27 MHz of 125) on a reset path from
 the accepted-write count's reset register (`u_sram.accepted_count.src_rst`)
 to the reset of `u_sram.spare_valid`, 0.86 ns of logic and 7.25 ns of
