@@ -1,5 +1,24 @@
 # Binding unit, out-of-context timing
 
+## 1. Baseline for the counter-threshold trigger
+
+The unit was run again on commit 5f78406 (release 1.2), with the same script
+and seeds, before any trigger logic was written. The figures are those below,
+equal on every seed to the earlier runs, and they are the baseline against
+which the trigger's growth is judged.
+
+| Figure | Seed 1 | Seed 2 | Seed 3 | Bar, 1.10 times |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry halves, LUT RAM) | 629 | 629 | 629 | 691 |
+| Flip-flops (TRELLIS_FF) | 755 | 755 | 755 | 830 |
+| DP16KD | 2 | 2 | 2 | 2 |
+| `clk_core`, target 66.7 MHz | 95.47 MHz | 101.17 MHz | 101.07 MHz | |
+
+The trigger may add at most 62 TRELLIS_COMB and 75 flip-flops to the unit and
+no block RAM tile.
+
+## 2. First runs
+
 The binding unit (`binding` with its two table wrappers) was synthesized and
 routed alone with `fpga/ooc/binding.sh`, with `clk_core` constrained at
 66.7 MHz, 1.33 times the 50 MHz core clock. It met on all three seeds run, with
