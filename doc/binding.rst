@@ -91,7 +91,7 @@ Every port is in the core domain. The ports are listed below.
    * - ``binding_reg_addr``, ``binding_reg_wdata``
      - in
      - 16, 32
-     - register address (bits 9:0 decoded) and write data
+     - register address (bits 10:0 decoded) and write data
    * - ``binding_reg_ready``
      - out
      - 1
@@ -157,7 +157,9 @@ its operands in registers, so a later table write cannot be missed.
 -------------------
 
 ``COUNTER[i]`` is at ``0x1000`` + *i* and ``BUFFER[i]`` at ``0x1200`` + *i*, both
-read and write. Address bit 9 selects the table and bits 8:0 the index. The
+read and write. Address bit 9 selects the table and bits 8:0 the index.
+``TRIGGER`` (``0x1400``) and ``THRESHOLD`` (``0x1401``) are selected by bit 10
+and told apart by bit 0 (section 3.5). The
 register block decodes the upper bits before it selects this target.
 
 A host access takes both table ports for one cycle. In that cycle no commit is
@@ -175,11 +177,109 @@ An increment computed from the value before the write never overwrites it. A
 host read returns the table contents, which do not yet include the item in
 stage 1.
 
+3.5 Threshold trigger
+---------------------
+
+The unit holds the counter threshold trigger of the specification (section
+5.4) in five registers: the armed flag, the counter number, the trigger queue,
+the 32-bit threshold and the queue latched for the trigger event. A host write
+of ``TRIGGER`` (address bit 10 set, bit 0 clear) or ``THRESHOLD`` (bits 10 and 0
+set) takes the host slot like a table access and writes no table.
+
+The compare is split over two cycles. When an item leaves stage 1 and the
+trigger is armed on its counter, the item becomes a candidate, and in the next
+cycle the threshold is compared with the counter value in the event register
+(event word 3). No host write can land in that cycle, because the write would
+have to be granted in the cycle of the move, in which the host slot is not
+granted. The compare therefore sees the trigger as the item saw it. While a
+candidate is in the event register, stage 1 does not move. A firing clears the
+armed flag, and once the completion has been taken the event register is loaded
+with the trigger event: the same words with flag ``trigger`` (bit 21) set and
+the latched trigger queue on ``ev_queue``. Stage 1 waits until the trigger event
+is loaded, so the trigger event leaves directly after its completion and ahead
+of every later item.
+
+3.6 Where the trigger is held
+-----------------------------
+
+The counter unit may grow by a tenth at most, which on the baseline of
+629 TRELLIS_COMB and 755 flip-flops (``runs/ooc_binding.md``) leaves 62
+TRELLIS_COMB and 75 flip-flops, and no block RAM tile. The choices worked
+through are listed below, with figures from the out-of-context script on
+seed 1 where a form was built.
+
+.. list-table:: Trigger storage
+   :header-rows: 1
+
+   * - Storage
+     - Triggers
+     - Cost
+     - Outcome
+   * - A threshold per counter in a table of its own
+     - 512
+     - 512 x 32 bits, a third 512 x 36 tile
+     - rejected, a block RAM growth of a half
+   * - The four spare bits of each counter word
+     - 512
+     - 2,048 bits per tile, four bits per counter
+     - rejected, four bits hold an armed flag and a slot number but no 32-bit
+       threshold, and arming would need a read-modify-write of the counter word
+   * - A table of 16 thresholds in LUT RAM, armed by counter number
+     - 16
+     - 48 TRELLIS_COMB and 8 RAMW for the 16 x 32 bits alone (measured), and 16
+       counter compares
+     - rejected, beyond 62 TRELLIS_COMB before any control
+   * - Two triggers in flip-flops
+     - 2
+     - 2 x 46 flip-flops
+     - rejected, beyond 75 flip-flops
+   * - One trigger in flip-flops
+     - 1
+     - measured below
+     - chosen
+
+The forms of the chosen storage that were built are listed below. A compare on
+the stage-1 increment puts the 32-bit equality behind the counter forwarding
+and the incrementer, and the mapper spread it over 44 LUTs. The compare one
+cycle later against the event register is a compare of two registers. Reading
+back the counter number and the trigger queue costs about 18 TRELLIS_COMB in
+the host read multiplexer, so those fields are write-only.
+
+.. list-table:: Trigger forms, seed 1
+   :header-rows: 1
+
+   * - Form
+     - TRELLIS_COMB
+     - Flip-flops
+     - ``clk_core``
+   * - Baseline, no trigger (5f78406)
+     - 629
+     - 755
+     - 95.47 MHz
+   * - Compare on the stage-1 increment, ``TRIGGER`` and ``THRESHOLD`` readable
+     - 709
+     - 808
+     - 80.19 MHz
+   * - As above, ``THRESHOLD`` write-only
+     - 694
+     - 807
+     - 83.38 MHz
+   * - Compare on the event register, counter and queue readable
+     - 695
+     - 812
+     - 98.07 MHz
+   * - Compare on the event register, armed flag readable (built)
+     - 677
+     - 814
+     - 100.35 MHz
+
 4. Timing
 =========
 
 An item accepted in cycle *t* has ``ev_valid`` high from cycle *t* + 2, and the
-next item can be accepted in cycle *t* + 1. The required rate is one item per 4
+next item can be accepted in cycle *t* + 1. An item that is a trigger candidate
+holds the next item in stage 1 for one more cycle, and a firing for one more
+event. The required rate is one item per 4
 core cycles. The out-of-context run places the unit at 95.5 MHz against the
 66.7 MHz target (``runs/ooc_binding.md``). The critical path runs from the
 counter table's read data through the forwarding multiplexer and the 32-bit
@@ -188,8 +288,8 @@ incrementer into the wrapper's write register.
 5. Resets
 =========
 
-``rst_core`` clears stage 1, the event register, the forwarding registers and
-the host access slot. The counter and buffer tables are kept, as the
+``rst_core`` clears stage 1, the event register, the forwarding registers, the
+host access slot, the trigger's armed flag and a pending trigger event. The counter and buffer tables are kept, as the
 specification requires for a core reset (section 9). ``commit_ready`` and
 ``binding_reg_ready`` are low during reset and in the first cycle after it,
 because they are gated by a flop that is set one cycle after release. An item
@@ -236,7 +336,7 @@ reset) and fails unless the testbench fails on every copy.
 7. Not built
 ============
 
-The unit keeps no statistics of its own. The counter-threshold completion is not
-built. Host reads of counters and buffers that headers are updating return a
+The unit keeps no statistics of its own. It holds one trigger, for the reasons
+of section 3.6. Host reads of counters and buffers that headers are updating return a
 value that lags the items in stage 1, which the order-free rule of the
 specification allows.

@@ -121,7 +121,8 @@ An event is accepted when its queue holds fewer than 8 events or fewer than 896
 shared slots are in use. An event that takes a queue beyond its eighth counts
 against the shared part, and a send from a queue holding more than 8 gives a
 shared slot back. ``ev_ready`` is low only when the event's queue has neither
-reserve nor shared space, during reset, in the first cycle after it, and in one
+reserve nor shared space, during reset, in the first cycle after it, for a
+trigger event while the previous trigger record waits (section 3.4), and in one
 further case. A sent slot needs two cycles to come back through the free list,
 so when that slot is the only free one, ``ev_ready`` can stay low for one cycle
 after the send. The binding unit, and behind it the sequencer, stall while
@@ -190,6 +191,14 @@ had credit again. The record format is listed below.
      - status flags of the refused event (event word 0, bits 23:16)
    * - 15:0
      - low 16 bits of its header number (event word 1)
+
+A trigger event (event word 0, bit 21 set) writes a trigger record (record type
+5, interface document, section 6) into a second output register when it is
+accepted. The record holds the counter number from event word 7, the queue of
+the event and the entry, flags and header number fields of a retry record. A
+waiting retry record goes out first. While a trigger record waits,
+``ev_ready`` is low for the next trigger event, which at most one armed trigger
+makes rare.
 
 The record waits in an output register until ``trace_ready`` is high. The host
 bridge's trace input has no ready, so the core top merges the two record streams

@@ -228,6 +228,17 @@ document.
      - ``BUFFER[i]``
      - RW
      - buffer offset *i*, *i* = 0 to 511, forwarded to the binding unit
+   * - ``0x1400``
+     - ``TRIGGER``
+     - RW
+     - counter threshold trigger, forwarded to the binding unit. Write: bit 31
+       armed (1 arms, 0 disarms), bits 19:16 trigger queue, bits 8:0 counter
+       number, other bits ignored. Read: bit 31 armed, other bits 0
+   * - ``0x1401``
+     - ``THRESHOLD``
+     - WO
+     - threshold of the trigger, bits 31:0, forwarded to the binding unit,
+       reads as 0
    * - ``0x2000`` + 4\ *h* + *k*
      - ``HANDLER[h]``
      - RO
@@ -348,6 +359,23 @@ specification gives and belongs to that unit's verification.
      - No defined order (specification, section 3.7). The host must write a
        counter or buffer only while no header bound to it is in flight.
      - binding, host software
+   * - Write to ``TRIGGER`` or ``THRESHOLD`` against a header's update of
+       the trigger's counter
+     - The write lands between two headers in commit order. In the binding
+       unit a host write and a header's update never share a cycle: the header
+       in stage 1 is compared against the trigger after the write, and every
+       header that has left stage 1 against the trigger before it. Against
+       headers in flight the order is free within the bounds of the
+       specification, section 5.4.
+     - binding, host software
+   * - Write to ``COUNTER[i]`` of the armed trigger's counter
+     - The trigger stays armed, and increments after the write are compared
+       from the written value. The write itself never fires it.
+     - binding
+   * - Trigger event against a full trigger queue
+     - The binding unit holds the trigger event, and every later event behind
+       it, until the queue has space (specification, section 5.4).
+     - binding, event-queue engine
    * - Write to ``DEFAULT_BINDING`` against headers in flight
      - The new value is driven from the cycle after the write is taken. A header
        that takes the default binding earlier uses the old value, so the order
@@ -706,6 +734,32 @@ decision records/s, the buffer covers 1.1 ms, and the host reads it back in abou
 2 ms at 30 MB/s. The records are those of the core (trace record format), stored
 and returned unchanged, most significant byte first.
 
+The event-queue engine's record of a trigger event (record type 5) is listed
+below. Kind, entry, flags and header number follow the decision record's
+fields, so a trace trigger on the header number or entry also matches it.
+
+.. list-table:: Trigger record
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 63:61
+     - record type 5
+   * - 60:58
+     - item kind 0 (header)
+   * - 57:55
+     - zero
+   * - 54:46
+     - counter number
+   * - 45:42
+     - trigger queue
+   * - 41:24
+     - entry number of the firing header (event word 2, bits 17:0)
+   * - 23:16
+     - status flags of the trigger event, ``trigger`` (bit 21 of word 0) set
+   * - 15:0
+     - low 16 bits of the firing header's number
+
 6.2 Trigger and capture
 -----------------------
 
@@ -832,7 +886,7 @@ or more cycles after the accepted request, exactly once per accepted read.
        ``binding_reg_wdata``
      - out
      - 1, 1, 16, 32
-     - binding target, ``0x1000`` to ``0x13FF``
+     - binding target, ``0x1000`` to ``0x1401``
    * - ``binding_reg_ready``, ``binding_reg_rdata_valid``, ``binding_reg_rdata``
      - in
      - 1, 1, 32

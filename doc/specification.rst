@@ -263,8 +263,9 @@ A header is 64 bytes, sent as 16 words of 32 bits with word 0 first. Only words
 3.6 Event
 ---------
 
-Every header produces exactly one event of 32 bytes, sent as 8 words with word 0
-first. List edits produce no event.
+Every header produces one completion event of 32 bytes, sent as 8 words with
+word 0 first. The header that fires the counter threshold trigger produces a
+trigger event as well (section 5.4). List edits produce no event.
 
 .. list-table:: Event words
    :header-rows: 1
@@ -321,7 +322,7 @@ first. List edits produce no event.
      - [13:0]
      - reserved
 
-The status flags are listed below. Bits 23:21 are reserved and sent as 0. Whether a
+The status flags are listed below. Bits 23:22 are reserved and sent as 0. Whether a
 walk was resumed or repeated depends on timing, so it appears in the trace and not
 in the event.
 
@@ -346,6 +347,9 @@ in the event.
    * - 20
      - ``range``
      - the handler index is 512 or above
+   * - 21
+     - ``trigger``
+     - the event is a trigger event (section 5.4), never set in a completion
 
 3.7 Counter and buffer tables
 -----------------------------
@@ -600,6 +604,54 @@ target offset depends on the ``managed`` flag of the binding.
    * - 1
      - ``buffer[b]``
      - ``buffer[b] := buffer[b] + header.length``
+
+5.4 Counter threshold trigger
+-----------------------------
+
+The binding unit holds one counter threshold trigger. The host writes the
+threshold into ``THRESHOLD`` and then arms the trigger by writing ``TRIGGER``
+with the counter number, the trigger queue and bit 31 set (interface document,
+section 2). While the trigger is armed, the header whose increment of that
+counter gives a new value equal to the threshold fires it. The compare is for
+equality after the increment, modulo 2^32, so a threshold of 0 fires on the
+increment that wraps the counter from ``0xFFFFFFFF`` to 0.
+
+A firing disarms the trigger, and the host arms it again with a new write of
+``TRIGGER``. A threshold that the counter has already reached or passed when
+the trigger is armed fires only when header increments bring the counter to it
+again, after a wrap. The host reads the counter after arming to find such a
+case. A host write of a counter never fires the trigger. An armed trigger stays
+armed through a host write of its counter, and later increments are compared
+from the written value. A write of ``THRESHOLD`` or ``TRIGGER`` while the
+trigger is armed applies to every later increment. ``TRIGGER`` reads back only
+the armed bit, and ``THRESHOLD`` reads as 0.
+
+The firing header produces its completion event as usual and then a trigger
+event. The trigger event holds the completion's 8 words with status flag
+``trigger`` set, so word 2 keeps the completion's queue number, word 3 holds
+the counter value, which equals the threshold, and word 7 the counter number.
+It is sent on the trigger queue. In that queue it takes the place that a
+completion of the firing header would take: after every event of earlier
+headers and before every event of later headers, directly after the
+completion when both use one queue.
+
+A trigger event takes a pool slot and a queue credit like a completion. When
+the trigger queue is full, the binding unit holds the trigger event, and with
+it every later event, until the queue has space, so no later completion on any
+queue overtakes it. A stall of the trigger queue for lack of credit writes a
+retry record for the trigger event as for any head event (section 8).
+
+A host write of ``TRIGGER`` or ``THRESHOLD`` lands between two headers in
+commit order, as a counter write does (section 3.7). The header in the binding
+unit's stage 1 is compared against the trigger as it stands after the write,
+and every header that has left stage 1 against the trigger before it. Against
+headers in flight the order is free. The write lands after the commit of every
+header whose event the host had received when it sent the write, and before
+every header sequenced after the next list edit that the host sends. A core
+reset disarms the trigger.
+
+The event-queue engine writes a trace record of type 5 for every trigger event
+that it takes (interface document, section 6).
 
 6. List edits
 =============
@@ -858,6 +910,7 @@ handlers.
 
 The matcher has 16 event queues. The far end holds 64 events per queue. Queue
 credits are cumulative 16-bit counts per queue, carried in queue credit frames.
+Trigger events are events of their queue for every rule of this section.
 An event may be sent on queue *q* only while the number of events sent on *q* in
 the current credit epoch is below *q*'s credit count. A queue without credit holds
 its head event, which is sent first when credit returns, and no later event on
@@ -918,7 +971,7 @@ The table below gives what each domain's reset alone clears and keeps. Table con
      - the host sends its last command again
    * - core
      - parser, engines, sequencer, log, claims and committed claims, binding
-       pipeline, event pool, every
+       pipeline, the trigger's armed state, event pool, every
        header in the bridge, every event not yet in the event bridge, the core
        ends of every crossing
      - handler table, counters, buffers, every host bridge register, the trace
@@ -966,6 +1019,10 @@ Lists average eight entries walked per header in every scenario.
      - the uniform traffic with queues 0 and 1 each carrying 1/16 of the headers,
        and their credits withheld together for 2.0 ms
      - 3.5 M headers/s sustained through the stall
+   * - trigger
+     - the uniform traffic with the trigger armed and re-armed by the host
+       throughout, on busy counters and changing trigger queues
+     - 3.5 M headers/s sustained, every trigger event equal to the model
 
 The longest credit stall under which the rate must hold is 2.0 ms on two queues of
 1/16 share each, 875 events held in the pool. The derivation is given in the
