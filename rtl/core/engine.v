@@ -519,7 +519,9 @@ module engine #(
 
     // Word 1 ahead waits until the older walk claims the entry, because a
     // walk that misses it moves on and the read would only be dropped. The
-    // claim shows one cycle after the compare, as early as the pointer.
+    // claim shows in the cycle after the older walk's compare, which is one
+    // cycle or more after its next pointer is exported, and the read can
+    // leave in that cycle.
     wire ahead_claimed = ahead_src_hit || |(ahead_owner & peer_claiming);
 
     wire waiting       = looking && look_pending && !look_claimed;

@@ -61,8 +61,11 @@ module sram_pins (
     // edge that follows its data cycle, while the pad flops drive write
     // data from 3.2 ns after the next clk edge, which comes before it
     // without the deselect. turnaround equals (late_write && slot_read) ||
-    // (tag1_read && slot_write), registered ahead from the values that load
-    // them. In the held cycle the slot keeps its access, so the flag clears.
+    // (read on the pins && slot_write), registered ahead from the values that
+    // load them, where the read on the pins is the slot read that left in the
+    // cycle before. tag1_read is not that read, because a core reset clears it
+    // (rst_tag) while the read still runs on the pins. In the held cycle the
+    // slot keeps its access, so the flag clears.
     wire read_behind_write = slot_write && issue_read;
     wire write_behind_read = slot_read && issue_write;
 
