@@ -227,7 +227,7 @@ module usb_host #(
     reg  [17:0]       entry_list [0:MAX_ENTRY-1];
 
     integer           reset_count;
-    integer           reset_domain [0:MAX_FAR-1];
+    reg  [4:0]        reset_mask   [0:MAX_FAR-1];
     real              reset_time   [0:MAX_FAR-1];
     reg               reset_done   [0:MAX_FAR-1];
 
@@ -243,6 +243,8 @@ module usb_host #(
     integer           lines_done;
     integer           edits_sent;
     integer           index;
+    integer           other;
+    integer           joined;
 
     initial begin
         script_done = 1'b0;
@@ -269,12 +271,21 @@ module usb_host #(
             far_count = MAX_FAR;
         if (far_count > 0)
             $readmemh({input_dir, "/far.mem"}, far_mem, 0, 4 * far_count - 1);
+        // Resets due at the same time go out in one RESET write.
         for (index = 0; index < far_count; index = index + 1)
             if (far_mem[4*index] == 6) begin
-                reset_domain[reset_count] = far_mem[4*index+1];
-                reset_time[reset_count]   = far_mem[4*index+2];
-                reset_done[reset_count]   = 1'b0;
-                reset_count = reset_count + 1;
+                joined = 0;
+                for (other = 0; other < reset_count; other = other + 1)
+                    if (reset_time[other] == far_mem[4*index+2]) begin
+                        reset_mask[other] = reset_mask[other] | (5'd1 << far_mem[4*index+1]);
+                        joined = 1;
+                    end
+                if (!joined) begin
+                    reset_mask[reset_count] = 5'd1 << far_mem[4*index+1];
+                    reset_time[reset_count] = far_mem[4*index+2];
+                    reset_done[reset_count] = 1'b0;
+                    reset_count = reset_count + 1;
+                end
             end
         if (entry_count > MAX_ENTRY) begin
             fail("more entries than the testbench holds");
@@ -291,6 +302,17 @@ module usb_host #(
     integer resets_done;
     initial resets_done = 0;
 
+    function reset_level;
+        input integer domain;
+        case (domain)
+            0: reset_level = `RST_RX;
+            1: reset_level = `RST_TX;
+            2: reset_level = `RST_SRAM;
+            3: reset_level = `RST_USB;
+            default: reset_level = `RST_CORE;
+        endcase
+    endfunction
+
     task wait_reset_edge;
         input integer domain;
         input         level;
@@ -302,59 +324,121 @@ module usb_host #(
             while (seen != level && waited < 100000) begin
                 @(posedge usb_clk);
                 waited = waited + 1;
-                case (domain)
-                    0: seen = `RST_RX;
-                    1: seen = `RST_TX;
-                    2: seen = `RST_SRAM;
-                    3: seen = `RST_USB;
-                    default: seen = `RST_CORE;
-                endcase
+                seen   = reset_level(domain);
             end
             if (seen != level)
                 fail("domain reset edge not seen within 1.6 ms");
         end
     endtask
 
-    task domain_reset;
-        input integer domain;
-        reg [7:0]  value;
-        reg [35:0] data;
-        integer    i;
+    // ---- Reset entries after power-on -----------------------------------------------------
+    // Counted on the core clock, because the host looks at the levels only
+    // between its own commands and could miss a whole reset of one domain
+    // while it waits on another. The core and tx edges are printed. The two
+    // resets must never be held together after power-on, even on a joint
+    // request, or the event bridge is cleared and the event numbers restart.
+    integer   reset_entries [0:4];
+    reg [4:0] reset_last;
+    reg       overlap_seen;
+    integer   watched;
+
+    initial begin
+        reset_last   = 5'd0;
+        overlap_seen = 1'b0;
+        for (watched = 0; watched < 5; watched = watched + 1)
+            reset_entries[watched] = 0;
+    end
+
+    always @(posedge `CLK_CORE)
+        if (device_ready) begin
+            for (watched = 0; watched < 5; watched = watched + 1) begin
+                if (reset_level(watched) === 1'b1 && !reset_last[watched])
+                    reset_entries[watched] = reset_entries[watched] + 1;
+                if ((watched == 1 || watched == 4) &&
+                    (reset_level(watched) === 1'b1) != reset_last[watched])
+                    $display("usb_host: %0t: %0s reset %0s", $time, watched == 4 ? "core" : "tx",
+                             reset_last[watched] ? "released" : "asserted");
+                reset_last[watched] = reset_level(watched) === 1'b1;
+            end
+            if (reset_last[4] && reset_last[1] && !overlap_seen)
+                fail("core and tx resets held together after power-on");
+            overlap_seen = reset_last[4] && reset_last[1];
+        end
+
+    // next_reset <mask> <entries> <domain>: waits for the first domain of the
+    // mask that is in reset or has been since the counts were taken
+    task next_reset;
+        input  [4:0]  mask;
+        input  [159:0] entries;
+        output integer domain;
+        integer       waited;
+        integer       d;
         begin
-            $display("usb_host: %0t: reset of domain %0d", $time, domain);
+            waited = 0;
+            domain = -1;
+            while (domain < 0 && waited < 100000) begin
+                @(posedge usb_clk);
+                waited = waited + 1;
+                for (d = 4; d >= 0; d = d - 1)
+                    if (mask[d] && (reset_level(d) || reset_entries[d] != entries[32*d +: 32]))
+                        domain = d;
+            end
+            if (domain < 0)
+                fail("domain reset edge not seen within 1.6 ms");
+        end
+    endtask
+
+    task domain_reset;
+        input [4:0] mask;
+        reg   [7:0]  value;
+        reg   [35:0] data;
+        reg   [4:0]  left;
+        reg   [159:0] entries;
+        integer      domain;
+        integer      i;
+        begin
+            $display("usb_host: %0t: reset of domains %b (core, usb, sram, tx, rx)", $time, mask);
             sync;
-            if (domain == 1)
+            if (mask[1])
                 tb_top.u_far.errors_allowed_until_training = 1;
-            command_reg_write(16'h0002, 32'd1 << domain);
-            if (domain >= 3) begin
-                // Bytes sent behind the reset write would be cut by the reset, so
-                // the next command is queued only once the reset is asserted. It
-                // then waits in the chip and is taken when the port opens.
-                wait_reset_edge(domain, 1'b1);
-                if (domain == 4 && phases == 2 && tb_top.phase == 0) begin
-                    tb_top.u_far.pause_headers = 1'b1;
-                    tb_top.u_mon.begin_phase({input_dir, "/after"}, {output_dir, "/after"},
-                                             after_edits, after_headers);
-                    switch_now = 1'b1;
-                end
-                sync;
-            end else begin
-                wait_reset_edge(domain, 1'b1);
-                if (domain == 2) begin
-                    // Port 9 waits through the drain and the reset with this read.
-                    send_bytes({8'h04, 4'd0, SPARE_ADDR}, 4);
-                    expect_byte(8'h84);
-                    for (i = 0; i < 5; i = i + 1) begin
-                        receive_byte(value);
-                        data = {data[27:0], value};
+            for (i = 0; i < 5; i = i + 1)
+                entries[32*i +: 32] = reset_entries[i];
+            command_reg_write(16'h0002, {27'd0, mask});
+            left = mask;
+            while (left != 5'd0) begin
+                next_reset(left, entries, domain);
+                if (domain < 0) begin
+                    left = 5'd0;
+                end else begin
+                    $display("usb_host: %0t: domain %0d in reset", $time, domain);
+                    if (domain >= 3) begin
+                        // Bytes sent behind the reset write would be cut by the reset, so
+                        // the next command is queued only once the reset is asserted. It
+                        // then waits in the chip and is taken when the port opens.
+                        if (domain == 4 && phases == 2 && tb_top.phase == 0) begin
+                            tb_top.u_far.pause_headers = 1'b1;
+                            tb_top.u_mon.begin_phase({input_dir, "/after"}, {output_dir, "/after"},
+                                                     after_edits, after_headers);
+                            switch_now = 1'b1;
+                        end
+                        sync;
+                    end else if (domain == 2) begin
+                        // Port 9 waits through the drain and the reset with this read.
+                        send_bytes({8'h04, 4'd0, SPARE_ADDR}, 4);
+                        expect_byte(8'h84);
+                        for (i = 0; i < 5; i = i + 1) begin
+                            receive_byte(value);
+                            data = {data[27:0], value};
+                        end
+                        if (data !== SPARE_VALUE)
+                            fail("spare SRAM word read across the sram reset is wrong");
                     end
-                    if (data !== SPARE_VALUE)
-                        fail("spare SRAM word read across the sram reset is wrong");
+                    wait_reset_edge(domain, 1'b0);
+                    left[domain] = 1'b0;
+                    $display("usb_host: %0t: domain %0d out of reset", $time, domain);
                 end
             end
-            wait_reset_edge(domain, 1'b0);
             resets_done = resets_done + 1;
-            $display("usb_host: %0t: domain %0d out of reset", $time, domain);
         end
     endtask
 
@@ -365,7 +449,7 @@ module usb_host #(
                 for (r = 0; r < reset_count; r = r + 1)
                     if (!reset_done[r] && $realtime >= tb_top.u_far.go_time + reset_time[r]) begin
                         reset_done[r] = 1'b1;
-                        domain_reset(reset_domain[r]);
+                        domain_reset(reset_mask[r]);
                     end
         end
     endtask
