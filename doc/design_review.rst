@@ -85,7 +85,10 @@ by working cycle sequences through the RTL; none changes a result.
        FIFO's 60 MB/s.
      - major
      - A re-arm by entry number of 5 bytes (17.5 MB/s).
-     - open (USB load in the hot scenario)
+     - full-length runs on 5f78406 (run record of the full-length runs): hot
+       sends 18.00 MB/s to the device at its offer of 3.600 M headers/s, 5.0
+       bytes per header and 30% of the FIFO's 60 MB/s; uniform, burst and
+       fullqueue 2.43 to 2.50 MB/s
    * - A7
      - A queue credit frame cut by an ingress clock stop was never sent again, and
        with the bridge full a credit frame could not get in, so one full queue
@@ -101,7 +104,11 @@ by working cycle sequences through the RTL; none changes a result.
      - major
      - A shared event pool of 1,024 events with a reserve per queue, sized from
        the credit stall stated in the specification.
-     - open (full-queue scenario at full length)
+     - full-length fullqueue run on 5f78406 (run record of the full-length
+       runs): queues 0 and 1 withheld together for 2.0 ms fourteen times,
+       3.5995 M headers/s over the window, 5,999 retry records, every event in
+       order and equal to the model. The lowest rate in one whole millisecond
+       at the far end is 3.032 M events/s
    * - A9
      - A core reset cleared the read pointer of the USB command FIFO but not its
        write pointer, so every command ran again. An sram reset dropped accepted
@@ -118,7 +125,13 @@ by working cycle sequences through the RTL; none changes a result.
      - major
      - A 64-bit bridge read port with only the field words read (2 reads per
        header), and recent log records in registers for a one-cycle stale check.
-     - open (parser and sequencer occupancy from the rate scenarios)
+     - full-length runs on 5f78406 (run record of the full-length runs): hot,
+       with a re-arm behind every header, runs at its offer of 3.600 M
+       headers/s, 6.94 core clocks per item against the 7.1 that 3.5 M/s
+       needs, with the parser busy in 74.5% of the core clocks; uniform takes
+       12.20 clocks per item with the parser busy in 90.8%. The busy share
+       includes cycles in which the parser holds an item that the sequencer
+       refuses, and the sequencer's own occupancy is not measured
    * - B1
      - List P, X, Y, Z with X and Y use-once. H1 matches only Y, H2 only X. H2
        reads X while X.next is still Y. H1 commits and writes X.next = Z. H2
@@ -307,7 +320,9 @@ by working cycle sequences through the RTL; none changes a result.
      - critical
      - The reset controller never holds the core and tx resets together
        except at power-on and ``reset_n`` (specification, section 9).
-     - reset controller testbench; top level: open
+     - reset controller testbench; top level: ``reset_core_tx``, one
+       ``RESET`` write with bits 1 and 4 in mid-traffic, which fails on a copy
+       of the reset controller that holds both resets together
    * - E5
      - The far end compares plain event numbers, so a resend of 0xFFFE when it
        expects 0x0005 is read as newer and asks for another go-back.
@@ -433,7 +448,10 @@ by working cycle sequences through the RTL; none changes a result.
        walk past it sends a read that it drops.
      - minor
      - Not changed: it costs one read, not a result.
-     - open (rate only)
+     - open: no case puts a claim in the cycle in which the guess ages out.
+       Such a read would be one of the dropped reads that the rate runs count
+       (0.001 per header in hot on 5f78406), which are not broken down by
+       cause
    * - W3
      - A use-once entry that misses costs one core cycle, because the next
        entry's word 1 waits for the compare. A list of use-once entries that
