@@ -135,7 +135,8 @@ The ``far.txt`` keys are applied as listed below.
      - the lanes stop after that word of the first queue credit frame that starts
        at or after the time (word 0 is the frame word)
    * - ``reset``
-     - the host writes ``RESET`` for that domain at that time (section 2.3)
+     - the host writes ``RESET`` for that domain at that time (section 2.3).
+       Lines due at the same time go out as one ``RESET`` write
    * - ``burst``, ``rate``
      - release times of first sends, as above
    * - ``hold_walk``
@@ -343,6 +344,9 @@ message naming the time.
      - ``usb_host.v``
    * - egress CRC, framing and sequence numbers, outside a tx reset
      - ``far_end.v``
+   * - the core and tx resets of a joint request never held together after
+       power-on
+     - ``usb_host.v``
    * - SRAM pin setup and hold, no unknown control, address or write data
      - ``zbt_sram.v``
    * - no run without progress (events, items or USB bytes) for 1 ms plus the
@@ -543,6 +547,9 @@ others by ``tb/top/cases.py``, and each of them carries a README.
        sram), with an access at the first cycle after the reset
    * - ``reset_core``
      - core reset in mid-traffic in two phases (section 4.2)
+   * - ``reset_core_tx``
+     - review row E4: core and tx reset requested in one ``RESET`` write in
+       mid-traffic at 3.5 M headers/s, in two phases
    * - ``reset_core_then_stop``, ``reset_core_in_stop``
      - review row E1: a core reset with an ingress clock stop starting 600 ns
        after it or 4 us before it; the link status must still show rx trained
@@ -960,7 +967,10 @@ The points below are not covered, or covered only in part.
   on a device, whose RAM contents are undefined at power-on. The four-state run
   showed it: without the writes, unknown counter values reach the egress lanes.
 * Host register and SRAM writes after GO, an ingress reset by the clock-loss
-  watchdog during a host rx reset, and two resets at once are not exercised.
+  watchdog during a host rx reset, and two resets at once other than a joint
+  core and tx request (``reset_core_tx``) are not exercised. The overlap
+  assertion of that case watches the reset controller's outputs on the core
+  clock, not the event bridge's view of them.
 * ``hold_walk`` needs the engine probes of ``probes.vh``; on the self-test top it
   is not applied.
 * A usb reset is checked only with a host that cuts no command; a host that
