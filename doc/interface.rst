@@ -92,6 +92,23 @@ response for a read and as an extra response for a write. It sets bit 0 of
 ``HOST_ERROR`` and goes on with the next command. Every error response is 5
 bytes long, so the host can skip it by its first byte.
 
+Register accesses carry no tag, so the register block keeps, for each of the
+unit window, binding, core and trace targets, whether that target owes the
+answer to a read it has taken. A read that timed out after its target took it
+stays owed, and the target's next read data is taken as its late answer and
+discarded. Until that answer has come, a read of the same target is held in the
+register block and not presented to the target. It is presented from the clock
+after the late answer and then runs as usual. Its 64 clocks count from its first
+presentation by the decoder, held clocks included, so it ends with the ``0xE2``
+response if the late answer, the taking of the read and its data do not all fit
+in them. A read that ends held was never taken and leaves the target owing the
+same one answer. A late answer is therefore never returned as the data of a
+later read, however late it comes: a later read of that target returns its own
+data or ``0xE2``. A target that never answers gives ``0xE2`` for every read of
+it until a core reset, which clears what is owed as it resets the targets.
+Writes are not held, and reads of the other targets are not affected. The local
+registers answer in the next clock and owe nothing.
+
 .. list-table:: Error responses
    :header-rows: 1
 
@@ -103,7 +120,9 @@ bytes long, so the host can skip it by its first byte.
      - the target did not take the write in 64 core clocks
    * - ``0xE2``, address (2), ``0x0000``
      - register read
-     - the target did not take the read or return its data in 64 core clocks
+     - the target did not take the read or return its data in 64 core clocks,
+       or the read was held for 64 core clocks because the target still owed
+       the answer to an earlier read that timed out
 
 The limit follows from the slowest legal answer. A ``HANDLER[h]`` read waits
 for the handler table read port behind at most one parser lookup and one
@@ -290,13 +309,17 @@ specification gives and belongs to that unit's verification.
        same for their own registers.
      - host bridge for local and trace registers, the target unit otherwise
    * - Register command that timed out, then a late answer of its target
-     - The request was withdrawn when the error response was built. An answer
-       that arrives while no read waits is ignored. An answer that arrives
-       after the next read of the same target was taken is returned as that
-       read's data. A write that timed out was never taken and has no
-       effect.
-     - host software, which treats a target that timed out as failed until a
-       core reset
+     - The request was withdrawn when the error response was built. A write that
+       timed out was never taken and has no effect. A read that timed out after
+       its target took it stays owed (section 1): the target's next read data is
+       discarded as its late answer, whenever it comes, and a later read of that
+       target is not presented to it before then. That read returns its own data
+       if the late answer comes early enough for the read to be answered within
+       its own 64 clocks, and ``0xE2`` otherwise. The late word is never
+       returned to the host. A target that never answers gives ``0xE2`` for
+       every later read until a core reset. Writes to it and accesses to other
+       targets go on as usual.
+     - host bridge
    * - Host SRAM write, then host SRAM read of the same word
      - The read returns the written word, provided the SRAM controller serves
        port 9 in request order. The specification does not state this rule
@@ -656,7 +679,8 @@ synchronizers. What each reset alone clears and keeps is listed below.
    * - ``rst_core``
      - the decoder, both crossings with their contents, the remainder of a
        command that the USB framer was receiving, the response bytes queued at
-       the pins, the register bus state, the reset request pulses
+       the pins, the register bus state with the reads owed by targets, the
+       reset request pulses
      - every register of section 2 held in the bridge, the trace state and
        buffer, the USB side, which resumes at the next command boundary
    * - ``rst_registers``
@@ -783,7 +807,10 @@ in which ``trace_valid`` is high.
 The ports of ``host_bridge`` are listed below. Ports on ``clk_usb`` are marked
 usb, and every other port is in the core domain. Handshakes transfer when valid
 and ready are high in one cycle. Read data on a register target port comes one
-or more cycles after the accepted request, exactly once per accepted read.
+or more cycles after the accepted request, exactly once per accepted read, and
+never for a write. The register block relies on this to match a late answer to
+the read that timed out (section 1), and it presents no read to a target that
+still owes one.
 
 .. list-table:: host_bridge ports
    :header-rows: 1
@@ -962,9 +989,12 @@ The items below are not built, or hold only under a stated condition.
 * Commands that are whole in the command crossing are lost at a reset of either
   domain. Only with the host sequence of section 5.2 is nothing but a partly
   received command lost.
-* Register accesses carry no tag. A target that answers a read after its
-  time-out can have that answer taken for the next read of the same target,
-  so the host must treat a target that timed out as failed until a core reset.
+* Register accesses carry no tag, and a late answer is matched to the read that
+  timed out only by the order of the target's answers. A target that takes a
+  read and never answers it therefore leaves every later read of it ending with
+  ``0xE2`` until a core reset (section 1). Every target of the matcher answers a
+  taken read within 5 core clocks (section 1), so only a fault makes an answer
+  late.
 * A ``HANDLER[h]`` row is read in three accesses, with no snapshot of the whole
   row.
 * The trace has no time stamp, no post-trigger count other than a full buffer,

@@ -107,23 +107,52 @@ module dm_registers (
             target = TARGET_LOCAL;
     end
 
+    // ---- Reads owed by the targets -----------------------------------------------
+    // Accesses carry no tag. A read that a target has taken is owed until the
+    // target's next read data, which is its answer. The decoder waits for that
+    // answer, so outside a time-out the bit is clear again before the next
+    // request. A read withdrawn at its time-out leaves the bit set, and a read
+    // of that target is then held here, off the target, until the late answer
+    // has come. That answer therefore never finds a read of its target
+    // waiting, and a held read that the answer does not free within the
+    // decoder's limit ends with the time-out error like any read not taken.
+    // Writes pass, because they have no read data. Local reads answer in the
+    // next clock and need no bit. Bits 0 to 3 are the window, binding, core
+    // and trace targets, and a bit of free is set where a request to that
+    // target may pass.
+    reg  [3:0] owed;
+    wire [3:0] answered = {trace_reg_rdata_valid, core_reg_rdata_valid,
+                           binding_reg_rdata_valid, reg_rdata_valid};
+    wire [3:0] free     = ~owed | {4{bus_write}};
+    reg  [3:0] selected;
+
+    always @(*) begin
+        case (target)
+            TARGET_WINDOW:  selected = 4'b0001;
+            TARGET_BINDING: selected = 4'b0010;
+            TARGET_CORE:    selected = 4'b0100;
+            TARGET_TRACE:   selected = 4'b1000;
+            default:        selected = 4'b0000;
+        endcase
+    end
+
     // ---- Forwarding ------------------------------------------------------------
-    assign reg_valid         = bus_valid && (target == TARGET_WINDOW);
+    assign reg_valid         = bus_valid && (target == TARGET_WINDOW) && free[0];
     assign reg_write         = bus_write;
     assign reg_addr          = bus_addr;
     assign reg_wdata         = bus_wdata;
 
-    assign binding_reg_valid = bus_valid && (target == TARGET_BINDING);
+    assign binding_reg_valid = bus_valid && (target == TARGET_BINDING) && free[1];
     assign binding_reg_write = bus_write;
     assign binding_reg_addr  = bus_addr;
     assign binding_reg_wdata = bus_wdata;
 
-    assign core_reg_valid    = bus_valid && (target == TARGET_CORE);
+    assign core_reg_valid    = bus_valid && (target == TARGET_CORE) && free[2];
     assign core_reg_write    = bus_write;
     assign core_reg_addr     = bus_addr;
     assign core_reg_wdata    = bus_wdata;
 
-    assign trace_reg_valid   = bus_valid && (target == TARGET_TRACE);
+    assign trace_reg_valid   = bus_valid && (target == TARGET_TRACE) && free[3];
     assign trace_reg_write   = bus_write;
     assign trace_reg_addr    = bus_addr[3:0];
     assign trace_reg_wdata   = bus_wdata;
@@ -132,10 +161,10 @@ module dm_registers (
 
     always @(*) begin
         case (target)
-            TARGET_WINDOW:  target_ready = reg_ready;
-            TARGET_BINDING: target_ready = binding_reg_ready;
-            TARGET_CORE:    target_ready = core_reg_ready;
-            TARGET_TRACE:   target_ready = trace_reg_ready;
+            TARGET_WINDOW:  target_ready = reg_ready         && free[0];
+            TARGET_BINDING: target_ready = binding_reg_ready && free[1];
+            TARGET_CORE:    target_ready = core_reg_ready    && free[2];
+            TARGET_TRACE:   target_ready = trace_reg_ready   && free[3];
             default:        target_ready = 1'b1;
         endcase
     end
@@ -145,9 +174,20 @@ module dm_registers (
     wire bus_take   = bus_valid && bus_ready;
     wire local_read = bus_take && !bus_write && (target == TARGET_LOCAL);
 
+    // A read is taken only while its bit is clear, so an answer in the same
+    // clock cannot be its own, and the take wins.
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core)
+            owed <= 4'd0;
+        else if (bus_take && !bus_write)
+            owed <= (owed & ~answered) | selected;
+        else
+            owed <= owed & ~answered;
+
     // ---- Read return -----------------------------------------------------------
-    // The decoder keeps one access outstanding, so the read data comes from
-    // the target that took the last read.
+    // The decoder keeps one access outstanding, and a target that owes a read
+    // is given no other read, so the read data comes from the target that
+    // took the last read. A late answer of any other target is not selected.
     reg [2:0]  pending;
     reg        local_valid;
     reg [31:0] local_rdata;

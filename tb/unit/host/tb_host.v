@@ -554,6 +554,41 @@ module tb_host;
         end
     endtask
 
+    // ---- Late answer release -----------------------------------------------------------
+    // Held answers of the stubs are released 12 core clocks after the decoder
+    // first presents a read of release_address, whether or not the register
+    // block passes that read on to the target.
+    reg  [15:0] release_address = 16'd0;
+    reg         release_armed   = 1'b0;
+    integer     release_count   = 0;
+
+    task automatic hold_target;
+        input integer which;
+        input         on;
+        begin
+            case (which)
+                0:       window_stub.hold_answer  = on;
+                1:       binding_stub.hold_answer = on;
+                default: core_stub.hold_answer    = on;
+            endcase
+        end
+    endtask
+
+    always @(posedge clk_core) begin
+        if (release_count > 0) begin
+            release_count = release_count - 1;
+            if (release_count == 0) begin
+                window_stub.hold_answer  = 1'b0;
+                binding_stub.hold_answer = 1'b0;
+                core_stub.hold_answer    = 1'b0;
+            end
+        end
+        if (release_armed && dut.bus_valid && !dut.bus_write && dut.bus_addr == release_address) begin
+            release_armed = 1'b0;
+            release_count = 12;
+        end
+    end
+
     // ---- Expected edits ------------------------------------------------------------------
     reg [137:0] edit_expect [0:EDIT_LOG-1];
     reg [137:0] edit_seen   [0:EDIT_LOG-1];
@@ -859,6 +894,10 @@ module tb_host;
     reg  [19:0] sram_addr [0:255];
     reg  [35:0] sram_data [0:255];
     reg  [15:0] address;
+    reg  [15:0] late_address;
+    reg  [15:0] next_address;
+    integer     reads_before;
+    integer     bad_before;
     integer     index;
     integer     round;
     integer     count_mark;
@@ -1004,17 +1043,20 @@ module tb_host;
         // ---- Register time-out ------------------------------------------------------------
         host_reg_check(16'h0006, 32'd0);
 
-        // Read taken and never answered
-        window_stub.mute_answer = 1'b1;
+        // Read taken and answered only after its time-out, while no read waits
+        reads_before = window_stub.reads;
+        window_stub.hold_answer = 1'b1;
         sync();
         register_wait_clocks = 0;
         host_send(8'h02);
         host_send16(16'h0123);
         host_expect_error(8'hE2, 16'h0123);
         expect_wait(64);
-        window_stub.mute_answer = 1'b0;
-        if (window_stub.dropped != 1) begin
-            $display("FAIL window stub dropped %0d reads, expected 1", window_stub.dropped);
+        window_stub.hold_answer = 1'b0;
+        wait_core(10);
+        if (window_stub.reads != reads_before + 1 || window_stub.answer_head != window_stub.answer_tail) begin
+            $display("FAIL window stub took %0d reads and owes %0d, expected 1 and 0",
+                     window_stub.reads - reads_before, window_stub.answer_tail - window_stub.answer_head);
             errors = errors + 1;
         end
 
@@ -1060,6 +1102,92 @@ module tb_host;
         host_reg_write(16'h0006, 32'd1);
         host_reg_check(16'h0006, 32'd0);
         $display("registers: time-out after 64 core clocks on a silent read, a refused write and two refused reads");
+
+        // ---- Late answers after a time-out ----------------------------------------------
+        // A target takes a read and answers it only after the decoder has given
+        // up on it. Its late word must never complete a later read of the same
+        // target: the later read returns its own word, or the time-out error
+        // while the late answer is still to come.
+        bad_before = window_stub.bad + binding_stub.bad + core_stub.bad;
+        for (round = 0; round < 4; round = round + 1) begin
+            case (round)
+                0:       late_address = 16'h0200;
+                1:       late_address = 16'h1100;
+                2:       late_address = 16'h0038;
+                default: late_address = 16'h2100;
+            endcase
+            next_address = late_address + 16'd1;
+            host_reg_write(late_address, 32'h1A7E0000 + round);
+            host_reg_write(next_address, 32'h600D0000 + round);
+
+            // The late answer comes 12 clocks after the next read of the target
+            // is presented, well inside that read's own 64 clocks.
+            hold_target(round, 1'b1);
+            host_send(8'h02);
+            host_send16(late_address);
+            host_expect_error(8'hE2, late_address);
+            release_address = next_address;
+            release_armed   = 1'b1;
+            host_reg_check(next_address, 32'h600D0000 + round);
+
+            // The late answer comes only during the read after next, so the
+            // next read also ends with the time-out error.
+            hold_target(round, 1'b1);
+            host_send(8'h02);
+            host_send16(late_address);
+            host_expect_error(8'hE2, late_address);
+            host_send(8'h02);
+            host_send16(next_address);
+            host_expect_error(8'hE2, next_address);
+            release_address = next_address;
+            release_armed   = 1'b1;
+            host_reg_check(next_address, 32'h600D0000 + round);
+            host_reg_check(late_address, 32'h1A7E0000 + round);
+            if (release_armed) begin
+                $display("FAIL round %0d: the read that frees the late answer was never presented", round);
+                errors = errors + 1;
+                release_armed = 1'b0;
+                hold_target(round, 1'b0);
+            end
+        end
+        if (window_stub.bad + binding_stub.bad + core_stub.bad != bad_before) begin
+            $display("FAIL a target was given a read while it owed a late answer");
+            errors = errors + 1;
+        end
+
+        // A target that never answers gets no other read until a core reset,
+        // and its writes still pass.
+        window_stub.mute_answer = 1'b1;
+        host_send(8'h02);
+        host_send16(16'h0300);
+        host_expect_error(8'hE2, 16'h0300);
+        window_stub.mute_answer = 1'b0;
+        if (window_stub.dropped != 1) begin
+            $display("FAIL window stub dropped %0d reads, expected 1", window_stub.dropped);
+            errors = errors + 1;
+        end
+        reads_before  = window_stub.reads;
+        writes_before = window_stub.writes;
+        host_reg_write(16'h0301, 32'h0DDBA11);
+        host_send(8'h02);
+        host_send16(16'h0301);
+        host_expect_error(8'hE2, 16'h0301);
+        host_reg_check(16'h1100, 32'h1A7E0001);
+        if (window_stub.reads != reads_before || window_stub.writes != writes_before + 1) begin
+            $display("FAIL window stub took %0d reads and %0d writes while it owed a read",
+                     window_stub.reads - reads_before, window_stub.writes - writes_before);
+            errors = errors + 1;
+        end
+        sync();
+        pulse_core_reset(0.9);
+        wait_usb(40);
+        host_purge();
+        sync();
+        host_reg_check(16'h0301, 32'h0DDBA11);
+        host_reg_check(16'h0006, 32'd1);
+        host_reg_write(16'h0006, 32'd1);
+        host_reg_check(16'h0006, 32'd0);
+        $display("registers: late answers of window, binding, statistics and handler reads never complete a later read");
 
         // ---- SRAM port -----------------------------------------------------------------------
         for (index = 0; index < 256; index = index + 1) begin

@@ -26,19 +26,24 @@ module tb_reg_stub #(
 
     reg  [31:0] mem [0:SIZE+SIZE2-1];
     reg  [63:0] rng;
-    reg         pending;
-    reg  [2:0]  delay;
-    reg  [31:0] pending_data;
+    reg  [31:0] answer_data  [0:3];
+    reg  [2:0]  answer_delay [0:3];
+    integer     answer_head;
+    integer     answer_tail;
     integer     writes;
     integer     reads;
     integer     bad;
     integer     index;
 
     // Failure modes set by the testbench: mute_ready never takes a request,
-    // and mute_answer takes reads and never answers them.
+    // mute_answer takes reads and never answers them, and hold_answer keeps
+    // the answers of taken reads until it is cleared, which makes them late.
+    // Reads are answered in order, and a read taken while an earlier one is
+    // still unanswered is queued behind it, as a pipelined target would do.
     reg         ready_q;
     reg         mute_ready  = 1'b0;
     reg         mute_answer = 1'b0;
+    reg         hold_answer = 1'b0;
     integer     dropped     = 0;
 
     assign ready = ready_q && !mute_ready;
@@ -81,12 +86,23 @@ module tb_reg_stub #(
             ready_q     <= 1'b0;
             rdata_valid <= 1'b0;
             rdata       <= 32'd0;
-            pending     <= 1'b0;
-            delay       <= 3'd0;
+            answer_head = 0;
+            answer_tail = 0;
         end else begin
             rng         <= rng ^ (rng << 13) ^ (rng >> 7) ^ (rng << 17);
             ready_q     <= (rng[3:0] > 4'd4);
             rdata_valid <= 1'b0;
+            // The oldest read is answered first, before a read of this clock
+            // is queued, so an answer comes no sooner than the clock after next.
+            if (answer_head != answer_tail && !hold_answer) begin
+                if (answer_delay[answer_head % 4] == 3'd0) begin
+                    rdata_valid <= 1'b1;
+                    rdata       <= answer_data[answer_head % 4];
+                    answer_head = answer_head + 1;
+                end else begin
+                    answer_delay[answer_head % 4] = answer_delay[answer_head % 4] - 3'd1;
+                end
+            end
             if (valid && ready) begin
                 if (!in_first(addr) && !in_second(addr)) begin
                     $display("FAIL stub %h saw address %h", BASE, addr);
@@ -97,23 +113,16 @@ module tb_reg_stub #(
                 end else if (mute_answer) begin
                     dropped = dropped + 1;
                 end else begin
-                    if (pending) begin
-                        $display("FAIL stub %h saw a second read outstanding", BASE);
+                    if (answer_head != answer_tail) begin
+                        $display("FAIL stub %h saw a second read outstanding at %0t", BASE, $time);
                         bad = bad + 1;
                     end
-                    pending      <= 1'b1;
-                    delay        <= {1'b0, rng[9:8]};
-                    pending_data <= mem[slot(addr)];
+                    if (answer_tail - answer_head < 4) begin
+                        answer_data[answer_tail % 4]  = mem[slot(addr)];
+                        answer_delay[answer_tail % 4] = {1'b0, rng[9:8]};
+                        answer_tail = answer_tail + 1;
+                    end
                     reads = reads + 1;
-                end
-            end
-            if (pending) begin
-                if (delay == 3'd0) begin
-                    rdata_valid <= 1'b1;
-                    rdata       <= pending_data;
-                    pending     <= 1'b0;
-                end else begin
-                    delay <= delay - 3'd1;
                 end
             end
         end

@@ -39,6 +39,24 @@ flops and, for the inputs, the 127-tap input delay. SIWU# is a constant and
 has no register. The time-out adds 88 LUT4 and carry cells and 9 flip-flops:
 the 7-bit wait count, its compare, the error response and `HOST_ERROR`.
 
+## Owed-read hold
+
+The hold of reads on a target that still owes a late answer (interface
+document, section 1) was measured against its base 482bed8 with the same
+command on seeds 1 and 2. Synthesized alone, `dm_registers` grows from 376 to
+377 LUT4 and from 195 to 199 flip-flops (the four owed bits). In the routed unit
+the difference is lost in packing noise:
+
+| Figure | 482bed8, seeds 1 / 2 | Owed-read hold, seeds 1 / 2 |
+|---|---|---|
+| LUT4 and carry cells (TRELLIS_COMB) | 3,086 / 3,086 | 3,060 / 3,060 |
+| Flip-flops in the fabric | 1,215 / 1,215 | 1,219 / 1,219 |
+| `clk_usb`, target 80.0 MHz | 103.25 / 104.80 MHz | 103.85 / 95.95 MHz |
+| `clk_core`, target 66.7 MHz | 86.84 / 91.73 MHz | 90.50 / 90.31 MHz |
+
+The `clk_core` critical path stays the command crossing's block RAM into the
+decoder's first-byte logic on both seeds, and the feedback check passed.
+
 ## Critical paths
 
 The `clk_usb` critical path is the same on every run. It starts at the write
