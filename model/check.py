@@ -11,11 +11,13 @@ import sys
 import time
 import traceback
 
-from .files import (FileError, count_headers, format_event, format_words, host_entries,
-                    read_events, read_far, read_final, read_headers, read_host, read_order,
-                    read_trace, write_final)
-from .formats import FLAG_MASK, NUM_BUFFERS, NUM_COUNTERS, NUM_HANDLERS, NUM_QUEUES
-from .matcher import Matcher, ModelError, format_decision
+from .files import (TRIGGER_FORMAT, FileError, count_headers, format_event,
+                    format_trigger_record, format_words, host_entries, read_events, read_far,
+                    read_final, read_headers, read_host, read_order, read_trace, write_final)
+from .formats import (FLAG_MASK, FLAG_TRIGGER, NUM_BUFFERS, NUM_COUNTERS, NUM_HANDLERS,
+                      NUM_QUEUES, REG_THRESHOLD, REG_TRIGGER, TRIGGER_ARMED)
+from .matcher import (TRIGGER_CLEAR, Matcher, ModelError, firing_of, format_decision,
+                      trigger_event, trigger_fires, trigger_write)
 
 EXIT_PASS  = 0
 EXIT_FAIL  = 1
@@ -46,9 +48,13 @@ class Case:
 
 
 class Replay:
-    """Drives a matcher through a case, one sequenced item at a time."""
+    """Drives a matcher through a case, one sequenced item at a time.
 
-    def __init__(self, case, matcher):
+    Trigger register writes go to a TriggerPlacement, so the matcher's own
+    trigger stays disarmed and the replay adds the trigger events.
+    """
+
+    def __init__(self, case, matcher, trigger_at="latest", observed=None, absent_known=True):
         self.case        = case
         self.matcher     = matcher
         self.headers     = read_headers(case.headers_path)
@@ -56,13 +62,24 @@ class Replay:
         self.next_edit   = 0
         self.applied     = [False] * len(case.host)
         self.host_pos    = 0
+        self.firings     = []
+
+        self.trigger_lines = [index for index, line in enumerate(case.host)
+                              if line.op == "REG" and line.args[0] in TRIGGER_REGISTERS]
+        self.trigger_index = {index: position
+                              for position, index in enumerate(self.trigger_lines)}
+        writes = [(case.host[index].after, *case.host[index].args)
+                  for index in self.trigger_lines]
+        self.placement = TriggerPlacement(writes, trigger_at, observed, absent_known)
 
     def _apply(self, index):
         line = self.case.host[index]
         if self.applied[index] or line.op not in ("REG", "SRAM"):
             return
         self.applied[index] = True
-        if line.op == "REG":
+        if index in self.trigger_index:
+            self.placement.settle(self.trigger_index[index] + 1)
+        elif line.op == "REG":
             self.matcher.reg_write(*line.args)
         else:
             self.matcher.sram_write(*line.args)
@@ -77,8 +94,15 @@ class Replay:
         words = next(self.headers, None)
         if words is None:
             raise ModelError("header %d is not in headers.hex" % self.next_header)
+        self.placement.open(self.next_header)
         self.next_header += 1
-        return self.matcher.header(words)
+        result = self.matcher.header(words)
+        event  = result.event
+        queue  = self.placement.header(event[1], event[7] >> 23 & 0x1FF, event[3])
+        if queue is not None:
+            result.events.append((queue, trigger_event(event)))
+            self.firings.append(firing_of(event, queue, result.decision.seq))
+        return result
 
     def edit(self):
         if self.next_edit >= len(self.case.edits):
@@ -101,6 +125,124 @@ class Replay:
     def finish(self):
         for index in range(len(self.case.host)):
             self._apply(index)
+        self.matcher.trigger = self.placement.states[0][0]
+
+
+# ---- Trigger placement -----------------------------------------------------
+
+TRIGGER_REGISTERS = (REG_TRIGGER, REG_THRESHOLD)
+
+
+class TriggerPlacement:
+    """Trigger states that the legal placements of the host's trigger writes allow.
+
+    A TRIGGER or THRESHOLD write after GO lands between two headers, after the
+    header of the host's last AFTER line and before the next edit of the host
+    script is sequenced, in host order with the other trigger writes. Every
+    state is (trigger, writes applied), and at a header each state may take the
+    writes whose window has opened. trigger_at "latest" takes a write at the end
+    of its window, "earliest" at its start, and "run" keeps every state that the
+    trigger events of the run (observed, header number to queues) allow.
+    """
+
+    def __init__(self, writes, trigger_at, observed=None, absent_known=True):
+        if trigger_at not in ("latest", "earliest", "run"):
+            raise ValueError("trigger_at is latest, earliest or run")
+        self.writes       = writes
+        self.trigger_at   = trigger_at
+        self.observed     = observed if observed is not None else {}
+        self.absent_known = absent_known
+        self.states       = [(TRIGGER_CLEAR, 0)]
+        self.opened       = 0
+        self.differences  = []
+        self.visited      = set()
+
+    def open(self, header):
+        """Open the windows of the writes that may land before this header."""
+        writes = self.writes
+        while self.opened < len(writes) and writes[self.opened][0] < header:
+            self.opened += 1
+
+    def settle(self, count):
+        """The first count writes have landed in every state."""
+        self.opened = max(self.opened, count)
+        states = []
+        for trigger, applied in self.states:
+            for index in range(applied, count):
+                trigger = trigger_write(trigger, *self.writes[index][1:])
+            states.append((trigger, max(applied, count)))
+        self.states = list(dict.fromkeys(states))
+
+    def header(self, number, counter, count):
+        """Trigger queue of the event that this header fires, or None."""
+        queues = self.observed.get(number)
+        if len(self.states) == 1 and self.states[0][1] == self.opened:
+            trigger = self.states[0][0]
+            if not trigger.armed and queues is None:
+                return None
+        if queues is not None:
+            self.visited.add(number)
+            if len(queues) > 1:
+                self.differences.append("header %d: %d trigger events received"
+                                        % (number, len(queues)))
+
+        candidates = []
+        for trigger, applied in self.states:
+            chain = [(trigger, applied)]
+            for index in range(applied, self.opened):
+                trigger = trigger_write(trigger, *self.writes[index][1:])
+                chain.append((trigger, index + 1))
+            if self.trigger_at == "latest":
+                chain = chain[:1]
+            elif self.trigger_at == "earliest":
+                chain = chain[-1:]
+            candidates += chain
+        firing = [state for state in candidates if trigger_fires(state[0], counter, count)]
+        quiet  = [state for state in candidates if not trigger_fires(state[0], counter, count)]
+
+        if self.trigger_at != "run":
+            chosen = firing or quiet
+        elif queues is not None:
+            chosen = [state for state in firing if state[0].queue in queues]
+            if not chosen:
+                self.differences.append(
+                    "header %d: trigger event on queue %s, which no legal placement of the "
+                    "trigger writes gives" % (number, ",".join("%x" % q for q in queues)))
+                chosen = quiet or firing
+        elif quiet:
+            chosen = quiet
+        else:
+            if self.absent_known:
+                trigger = firing[0][0]
+                self.differences.append(
+                    "header %d: every legal placement of the trigger writes fires here "
+                    "(counter %03x reaches %08x), and no trigger event was received"
+                    % (number, trigger.counter, trigger.threshold))
+            chosen = firing
+
+        fired = trigger_fires(chosen[0][0], counter, count)
+        if fired:
+            queue  = chosen[0][0].queue
+            chosen = [(trigger._replace(armed=0), applied) for trigger, applied in chosen
+                      if trigger.queue == queue]
+        self.states = list(dict.fromkeys(chosen))
+        return queue if fired else None
+
+    def unvisited(self):
+        """Header numbers with a received trigger event that the replay never reached."""
+        return sorted(set(self.observed) - self.visited)
+
+    def armed_values(self):
+        return sorted({TRIGGER_ARMED if trigger.armed else 0 for trigger, _ in self.states})
+
+
+def observed_triggers(received):
+    """Queues of the received trigger events, by header number."""
+    observed = {}
+    for queue, text in received:
+        if int(text[0:8], 16) >> 16 & FLAG_TRIGGER:
+            observed.setdefault(int(text[9:17], 16), []).append(queue)
+    return observed
 
 
 # ---- Perfect testbench -----------------------------------------------------
@@ -131,23 +273,25 @@ def reference_order(case, lag=0, seed=None):
     return order
 
 
-def run_reference(case_dir, run_dir, lag=0, seed=None, trace=True):
+def run_reference(case_dir, run_dir, lag=0, seed=None, trace=True, trigger_at="latest"):
     """Write the run files of a testbench that matches the model exactly.
 
     An edit after GO is placed lag headers after the header that its AFTER lines
     wait for (a random lag up to lag when seed is given), and never ahead of the
     edit before it. With a seed the events of
     different queues are also interleaved at random, keeping per-queue order.
+    Trigger writes land at the end of their window, or at its start with
+    trigger_at="earliest", and a trigger record follows the decision record of
+    its header.
     """
     case    = Case(case_dir)
     matcher = Matcher()
-    replay  = Replay(case, matcher)
+    replay  = Replay(case, matcher, trigger_at)
     order   = reference_order(case, lag, seed)
     events  = []
     for kind, _ in order:
         if kind == "H":
-            result = replay.header()
-            events.append((result.queue, result.event))
+            events += replay.header().events
         else:
             replay.edit()
     replay.finish()
@@ -176,10 +320,13 @@ def run_reference(case_dir, run_dir, lag=0, seed=None, trace=True):
             stream.write(format_event(queue, words) + "\n")
     write_final(os.path.join(run_dir, "final.txt"), matcher, case.entries, note)
     if trace:
+        firings = {firing.seq: firing for firing in replay.firings}
         with open(os.path.join(run_dir, "trace.txt"), "w") as stream:
             stream.write("# %s\n" % note)
             for decision in matcher.log:
                 stream.write(format_decision(decision) + "\n")
+                if decision.seq in firings:
+                    stream.write(format_trigger_record(firings[decision.seq]) + "\n")
     with open(os.path.join(run_dir, "stats.txt"), "w") as stream:
         stream.write("# %s\n" % note)
         stream.write("headers %d\n" % case.header_count)
@@ -349,6 +496,62 @@ def compare_trace(trace, decisions):
     return differences
 
 
+# A trigger record waits behind the sequencer's decision records for a few
+# items at most, so a capture cut by a full buffer is not asked for the trigger
+# records of its last TRACE_TAIL items.
+TRACE_TAIL = 64
+
+
+def trigger_bounds(trace, triggers):
+    """Sequence number by which the header of each trigger record was sequenced,
+    None for the end of the run."""
+    return [trace[position][0] if position < len(trace) else None
+            for *_, position in triggers]
+
+
+def compare_trigger_records(trace, triggers, firings, headers_at, last_seq):
+    """Trigger records against the model's firings; returns differences and notes."""
+    differences = []
+    notes       = []
+    by_header   = {firing.header: firing for firing in firings}
+    seen        = set()
+    for record, bound in zip(triggers, trigger_bounds(trace, triggers)):
+        have = TRIGGER_FORMAT % record[:5]
+        if bound not in headers_at:
+            differences.append("%s: precedes seq %08x, which is not in order.txt"
+                               % (have, bound))
+            continue
+        limit  = headers_at[bound]
+        number = limit - 1 - ((limit - 1 - record[0]) & 0xFFFF)
+        firing = by_header.get(number)
+        if number < 0 or firing is None:
+            differences.append("%s: the model fires no trigger at header %d, the latest "
+                               "with these low bits" % (have, number))
+            continue
+        if number in seen:
+            differences.append("%s: second trigger record of header %d" % (have, number))
+            continue
+        seen.add(number)
+        want = format_trigger_record(firing)
+        if want != have:
+            differences.append("header %d expected %s received %s" % (number, want, have))
+
+    first_seq = trace[0][0]
+    last      = trace[-1][0]
+    cut       = last < last_seq
+    for firing in firings:
+        if firing.header in seen or not first_seq <= firing.seq <= last:
+            continue
+        if cut and firing.seq > last - TRACE_TAIL:
+            notes.append("header %d (seq %08x) fired the trigger within %d items of the end "
+                         "of the capture, and its trigger record is not asked for"
+                         % (firing.header, firing.seq, TRACE_TAIL))
+            continue
+        differences.append("header %d (seq %08x) fired the trigger, and the trace holds no "
+                           "trigger record of it" % (firing.header, firing.seq))
+    return differences, notes
+
+
 def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
     """Compare a run directory with the model; returns the exit code."""
     report = Report(stream)
@@ -364,12 +567,14 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
         received = read_events(os.path.join(run_dir, "events.txt"))
         final    = read_final(os.path.join(run_dir, "final.txt"))
         trace_path = os.path.join(run_dir, "trace.txt")
-        trace    = read_trace(trace_path) if os.path.isfile(trace_path) else None
+        trace, triggers = read_trace(trace_path) if os.path.isfile(trace_path) else (None, [])
         order    = read_order(os.path.join(run_dir, "order.txt"))
 
         matcher      = Matcher(keep_log=False)
-        replay       = Replay(case, matcher)
+        replay       = Replay(case, matcher, "run", observed_triggers(received))
         traced       = {record[0] for record in trace} if trace else set()
+        bounds       = set(trigger_bounds(trace, triggers)) if trace else set()
+        headers_at   = {}
         decisions    = {}
         model_events = []
         order_errors = []
@@ -409,7 +614,8 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
             try:
                 if kind == "H":
                     result = replay.header()
-                    model_events.append((number, result.queue, format_words(result.event)))
+                    for queue, words in result.events:
+                        model_events.append((number, queue, format_words(words)))
                     decision = result.decision
                 else:
                     decision = replay.edit()
@@ -418,6 +624,8 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
                 break
             if seq in traced:
                 decisions[seq] = decision
+            if seq in bounds:
+                headers_at[seq] = replay.next_header
             items += 1
 
         if model_error is None and not order_errors:
@@ -427,7 +635,12 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
             if replay.next_edit != len(case.edits):
                 order_errors.append("%d of %d edits dispatched"
                                     % (replay.next_edit, len(case.edits)))
+            for header in replay.placement.unvisited():
+                replay.placement.differences.append(
+                    "header %d: trigger event received for a header that was never "
+                    "dispatched" % header)
         replay.finish()
+        headers_at[None] = replay.next_header
     except FileError as error:
         stream.write("error: %s\n" % error)
         report.failed += 1
@@ -441,7 +654,7 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
                   % (items, replay.next_header, replay.next_edit))
     if model_error is not None:
         report.result("model", [model_error], "")
-        report.not_run(["events", "counters", "buffers", "handlers", "next"]
+        report.not_run(["events", "counters", "buffers", "handlers", "next", "trigger"]
                        + (["trace"] if trace is not None else [])
                        + [condition[0] for condition in conditions], "model stopped")
         report.totals()
@@ -458,9 +671,27 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
                   "%d handler rows" % NUM_HANDLERS)
     report.result("next", compare_next(matcher, case.entries, final["NEXT"]),
                   "%d entries" % len(final["NEXT"]))
+
+    placement   = replay.placement
+    differences = list(placement.differences)
+    if final["TRG"] not in placement.armed_values():
+        differences.append("TRG expected %s received %08x" % (
+            " or ".join("%08x" % value for value in placement.armed_values()), final["TRG"]))
+    report.result("trigger", differences, "%d firings, TRG %08x"
+                  % (len(replay.firings), final["TRG"]))
+
     if trace is not None:
-        differences = compare_trace(trace, decisions) if trace else ["trace.txt holds no records"]
-        report.result("trace", differences, "%d records" % len(trace))
+        if trace:
+            differences = compare_trace(trace, decisions)
+            more, trace_notes = compare_trigger_records(trace, triggers, replay.firings,
+                                                        headers_at, items - 1)
+            differences += more
+            for text in trace_notes[:SHOWN]:
+                stream.write("note: %s\n" % text)
+        else:
+            differences = ["trace.txt holds no records"]
+        report.result("trace", differences, "%d records, %d trigger records"
+                      % (len(trace), len(triggers)))
     check_conditions(conditions, run_dir, report)
     stream.write("model: %d headers and %d edits in %.1f s\n"
                  % (replay.next_header, replay.next_edit, elapsed))

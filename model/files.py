@@ -6,18 +6,20 @@
 import os
 import re
 
-from .formats import MASK32, MASK72, NEXT_MASK, NUM_ENTRIES, NUM_HANDLERS
+from .formats import MASK32, MASK72, NEXT_MASK, NUM_ENTRIES, NUM_HANDLERS, REG_TRIGGER
 
 
 class FileError(Exception):
     """A missing file or a line that does not parse."""
 
 
-HEADER_LINE = re.compile(r"\s*[0-9a-fA-F]{1,8}(?:\s+[0-9a-fA-F]{1,8}){15}\s*$")
-HEADER_FAST = re.compile(r"[0-9a-fA-F]{8}(?: [0-9a-fA-F]{8}){15}\n?$")
-ORDER_LINE  = re.compile(r"\s*([0-9a-fA-F]{1,8})\s+([HEhe])\s+([0-9a-fA-F]{1,8})\s*$")
-TRACE_LINE  = re.compile(r"\s*([0-9a-fA-F]{1,8})\s+([0-9a-fA-F])\s+([0-9a-fA-F]{1,4})"
-                         r"\s+([0-9a-fA-F]{1,5})\s+([0-9a-fA-F]{1,2})\s*$")
+HEADER_LINE  = re.compile(r"\s*[0-9a-fA-F]{1,8}(?:\s+[0-9a-fA-F]{1,8}){15}\s*$")
+HEADER_FAST  = re.compile(r"[0-9a-fA-F]{8}(?: [0-9a-fA-F]{8}){15}\n?$")
+ORDER_LINE   = re.compile(r"\s*([0-9a-fA-F]{1,8})\s+([HEhe])\s+([0-9a-fA-F]{1,8})\s*$")
+TRACE_LINE   = re.compile(r"\s*([0-9a-fA-F]{1,8})\s+([0-9a-fA-F])\s+([0-9a-fA-F]{1,4})"
+                          r"\s+([0-9a-fA-F]{1,5})\s+([0-9a-fA-F]{1,2})\s*$")
+TRIGGER_LINE = re.compile(r"\s*T\s+([0-9a-fA-F]{1,4})\s+([0-9a-fA-F]{1,3})\s+([0-9a-fA-F])"
+                          r"\s+([0-9a-fA-F]{1,5})\s+([0-9a-fA-F]{1,2})\s*$")
 
 EDIT_OPS = ("HWR", "APP", "ARM", "REM")
 
@@ -123,7 +125,7 @@ class HostLine:
 
 
 def read_host(path):
-    """Host script lines, with edit numbers and the AFTER bound of every edit."""
+    """Host script lines, with edit numbers and the AFTER bound of every line."""
     lines  = []
     edits  = 0
     pre_go = True
@@ -139,6 +141,7 @@ def read_host(path):
                 for text, width in zip(fields[1:], widths)]
         item = HostLine(op, args, number)
         item.pre_go = pre_go
+        item.after  = after
         if op == "GO":
             if not pre_go:
                 raise FileError("%s:%d: second GO" % (path, number))
@@ -151,8 +154,7 @@ def read_host(path):
                 raise FileError("%s:%d: handler %x out of range" % (path, number, handler))
             if op != "HWR" and not 0 < args[1] < NUM_ENTRIES:
                 raise FileError("%s:%d: entry %x out of range" % (path, number, args[1]))
-            item.edit  = edits
-            item.after = after
+            item.edit = edits
             edits += 1
         lines.append(item)
     return lines
@@ -239,32 +241,49 @@ FINAL_FIELDS = {
 
 
 def read_final(path):
-    """Final state as {tag: {key: value}}."""
+    """Final state as {tag: {key: value}}, and TRIGGER as state["TRG"]."""
     state = {tag: {} for tag in FINAL_FIELDS}
+    state["TRG"] = None
     for number, fields in records(path):
         tag = fields[0].upper()
+        if tag == "TRG" and len(fields) == 2:
+            if state["TRG"] is not None:
+                raise FileError("%s:%d: TRG given twice" % (path, number))
+            state["TRG"] = hex_field(path, number, fields[1], 8)
+            continue
         if tag not in FINAL_FIELDS or len(fields) != 3:
-            raise FileError("%s:%d: expected CNT, BUF, HDL or NEXT with 2 fields"
-                            % (path, number))
+            raise FileError("%s:%d: expected CNT, BUF, HDL or NEXT with 2 fields, or TRG "
+                            "with 1" % (path, number))
         key, value = (hex_field(path, number, text, width)
                       for text, width in zip(fields[1:], FINAL_FIELDS[tag]))
         if key in state[tag]:
             raise FileError("%s:%d: %s %x given twice" % (path, number, tag, key))
         state[tag][key] = value
+    if state["TRG"] is None:
+        raise FileError("%s: no TRG line" % path)
     return state
 
 
 def read_trace(path):
-    trace = []
+    """Decision records, and trigger records as (header16, counter, queue, entry,
+    flags, position), position being the number of decision records before it."""
+    trace    = []
+    triggers = []
     with open_text(path) as stream:
         for number, line in enumerate(stream, 1):
             found = TRACE_LINE.match(line)
             if found:
                 trace.append(tuple(int(field, 16) for field in found.groups()))
+                continue
+            found = TRIGGER_LINE.match(line)
+            if found:
+                triggers.append(tuple(int(field, 16) for field in found.groups())
+                                + (len(trace),))
             elif not line.startswith("#") and line.strip():
-                raise FileError("%s:%d: expected '<seq> <kind> <handler> <entry> <flags>'"
+                raise FileError("%s:%d: expected '<seq> <kind> <handler> <entry> <flags>' "
+                                "or 'T <header> <counter> <queue> <entry> <flags>'"
                                 % (path, number))
-    return trace
+    return trace, triggers
 
 
 # ---- Writers ---------------------------------------------------------------
@@ -280,6 +299,14 @@ def format_words(words):
 
 def format_event(queue, words):
     return "%x %s" % (queue, format_words(words))
+
+
+TRIGGER_FORMAT = "T %04x %03x %x %05x %02x"
+
+
+def format_trigger_record(firing):
+    return TRIGGER_FORMAT % (firing.header & 0xFFFF, firing.counter, firing.queue, firing.entry,
+                             firing.flags)
 
 
 def format_host(op, *args):
@@ -299,4 +326,5 @@ def write_final(path, matcher, entries, comment=None):
             stream.write("HDL %03x %018x\n" % (index, row & MASK72))
         for number in sorted(entries):
             stream.write("NEXT %05x %05x\n" % (number, matcher.next_of(number)))
+        stream.write("TRG %08x\n" % matcher.reg_read(REG_TRIGGER))
 

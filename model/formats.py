@@ -29,6 +29,7 @@ FLAG_UNLINKED = 0x02
 FLAG_LIMIT    = 0x04
 FLAG_DISABLED = 0x08
 FLAG_RANGE    = 0x10
+FLAG_TRIGGER  = 0x20
 FLAG_MASK     = 0x1F
 
 # Trace records of edits carry this bit when the edit took effect
@@ -48,6 +49,24 @@ REG_RESET           = 0x0002
 REG_DEFAULT_BINDING = 0x0010
 REG_COUNTER_BASE    = 0x1000
 REG_BUFFER_BASE     = 0x1200
+REG_TRIGGER         = 0x1400
+REG_THRESHOLD       = 0x1401
+
+TRIGGER_ARMED = 1 << 31
+
+
+# ---- Trigger register ------------------------------------------------------
+
+def pack_trigger(armed, counter, queue):
+    return (armed & 1) << 31 | (queue & 0xF) << 16 | counter & 0x1FF
+
+
+def unpack_trigger(word):
+    return {
+        "armed":   word >> 31 & 1,
+        "queue":   word >> 16 & 0xF,
+        "counter": word & 0x1FF,
+    }
 
 
 # ---- Match entry -----------------------------------------------------------

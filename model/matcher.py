@@ -6,10 +6,11 @@
 from collections import namedtuple
 
 from .formats import (BINDING_BASE, FLAG_DISABLED, FLAG_DONE, FLAG_HIT, FLAG_LIMIT,
-                      FLAG_RANGE, FLAG_UNLINKED, KIND_APPEND, KIND_HANDLER, KIND_HEADER,
-                      KIND_REARM, KIND_REMOVE, MASK32, MASK36, MASK72, NEXT_MASK,
+                      FLAG_RANGE, FLAG_TRIGGER, FLAG_UNLINKED, KIND_APPEND, KIND_HANDLER,
+                      KIND_HEADER, KIND_REARM, KIND_REMOVE, MASK32, MASK36, MASK72, NEXT_MASK,
                       NUM_BUFFERS, NUM_COUNTERS, NUM_ENTRIES, NUM_HANDLERS,
-                      REG_BUFFER_BASE, REG_COUNTER_BASE, REG_DEFAULT_BINDING, SRAM_WORDS)
+                      REG_BUFFER_BASE, REG_COUNTER_BASE, REG_DEFAULT_BINDING, REG_THRESHOLD,
+                      REG_TRIGGER, SRAM_WORDS, TRIGGER_ARMED, unpack_trigger)
 
 HEAD_SHIFT = 53
 TAIL_SHIFT = 35
@@ -31,13 +32,50 @@ Decision = namedtuple("Decision", "seq kind handler entry flags")
 
 
 class Result:
-    __slots__ = ("event", "queue", "decision", "compared")
+    """Events of one header as (queue, words), the completion first.
 
-    def __init__(self, event, queue, decision, compared):
-        self.event    = event
-        self.queue    = queue
+    event and queue name the completion alone.
+    """
+
+    __slots__ = ("events", "event", "queue", "decision", "compared")
+
+    def __init__(self, events, decision, compared):
+        self.events   = events
+        self.queue, self.event = events[0]
         self.decision = decision
         self.compared = compared
+
+
+# ---- Trigger ---------------------------------------------------------------
+
+Trigger = namedtuple("Trigger", "armed counter queue threshold")
+Firing  = namedtuple("Firing", "header seq counter queue entry flags")
+
+TRIGGER_CLEAR = Trigger(0, 0, 0, 0)
+
+
+def trigger_write(trigger, addr, data):
+    if addr == REG_TRIGGER:
+        fields = unpack_trigger(data)
+        return Trigger(fields["armed"], fields["counter"], fields["queue"], trigger.threshold)
+    if addr == REG_THRESHOLD:
+        return trigger._replace(threshold=data & MASK32)
+    return trigger
+
+
+def trigger_fires(trigger, counter, count):
+    """True when an increment of counter to count fires the trigger."""
+    return bool(trigger.armed) and counter == trigger.counter and count == trigger.threshold
+
+
+def trigger_event(event):
+    return [event[0] | FLAG_TRIGGER << 16] + event[1:]
+
+
+def firing_of(event, queue, seq):
+    """The trace view of the trigger event that the completion event gives."""
+    return Firing(event[1], seq, event[7] >> 23 & 0x1FF, queue, event[2] & NEXT_MASK,
+                  (event[0] >> 16 & 0xFF) | FLAG_TRIGGER)
 
 
 def format_decision(decision):
@@ -54,7 +92,9 @@ class Matcher:
         self.registers       = {}
         self.seq             = 0
         self.header_number   = 0
+        self.trigger         = TRIGGER_CLEAR
         self.log             = [] if keep_log else None
+        self.firings         = [] if keep_log else None
 
         # Walk view of every entry: (care mask, match value, next), where an
         # invalid entry gets a value that no header can produce
@@ -68,6 +108,7 @@ class Matcher:
         self.compared_total = 0
         self.status_count   = [0] * 32
         self.edit_count     = [0] * 5
+        self.trigger_count  = 0
 
     # ---- Host access -------------------------------------------------------
 
@@ -93,6 +134,8 @@ class Matcher:
             self.counters[addr - REG_COUNTER_BASE] = data
         elif REG_BUFFER_BASE <= addr < REG_BUFFER_BASE + NUM_BUFFERS:
             self.buffers[addr - REG_BUFFER_BASE] = data
+        elif addr in (REG_TRIGGER, REG_THRESHOLD):
+            self.trigger = trigger_write(self.trigger, addr, data)
         else:
             self.registers[addr] = data
 
@@ -106,7 +149,17 @@ class Matcher:
         if REG_HANDLER_BASE <= addr < REG_HANDLER_BASE + 4 * NUM_HANDLERS and addr & 3 < 3:
             row = self.handlers[(addr - REG_HANDLER_BASE) >> 2]
             return row >> 32 * (addr & 3) & MASK32
+        if addr == REG_TRIGGER:
+            return TRIGGER_ARMED if self.trigger.armed else 0
+        if addr == REG_THRESHOLD:
+            return 0
         return self.registers.get(addr, 0)
+
+    def core_reset(self):
+        """State that a core reset leaves: tables kept, trigger disarmed, numbers from 0."""
+        self.trigger       = self.trigger._replace(armed=0)
+        self.seq           = 0
+        self.header_number = 0
 
     def next_of(self, number):
         return self.sram[2 * number + 1] & NEXT_MASK
@@ -179,14 +232,21 @@ class Matcher:
             match,
             counter << 23 | buffer << 14,
         ]
+        events   = [(queue, event)]
         decision = Decision(self.seq, KIND_HEADER, handler, entry, status)
+        if self.trigger.armed and trigger_fires(self.trigger, counter, count):
+            events.append((self.trigger.queue, trigger_event(event)))
+            if self.firings is not None:
+                self.firings.append(firing_of(event, self.trigger.queue, self.seq))
+            self.trigger = self.trigger._replace(armed=0)
+            self.trigger_count += 1
         self.seq += 1
         self.header_number = (self.header_number + 1) & MASK32
         self.compared_total += compared
         self.status_count[status] += 1
         if self.log is not None:
             self.log.append(decision)
-        return Result(event, queue, decision, compared)
+        return Result(events, decision, compared)
 
     # ---- List edits --------------------------------------------------------
 

@@ -7,7 +7,7 @@ import argparse
 import os
 import sys
 
-from model.check import EXIT_ERROR, EXIT_FAIL, EXIT_PASS, Case, Replay
+from model.check import EXIT_ERROR, EXIT_FAIL, EXIT_PASS, Case, Replay, observed_triggers
 from model.files import FileError, format_words, read_events, read_order
 from model.formats import NUM_QUEUES
 from model.matcher import Matcher, ModelError
@@ -45,7 +45,10 @@ def prefix_check(case_dir, run_dir, stream=sys.stdout):
         stream.write("error: %s\n0 passed, 1 failed\n" % error)
         return EXIT_ERROR
 
-    replay   = Replay(case, Matcher(keep_log=False))
+    # The reset may drop a trigger event with the rest of the queue, so a missing
+    # one is not taken as a sign of where the trigger writes landed.
+    replay   = Replay(case, Matcher(keep_log=False), "run", observed_triggers(received),
+                      absent_known=False)
     expected = [[] for _ in range(NUM_QUEUES)]
     problems = []
     for index, (seq, kind, number) in enumerate(order):
@@ -57,8 +60,8 @@ def prefix_check(case_dir, run_dir, stream=sys.stdout):
                 if number != replay.next_header:
                     problems.append("seq %08x: header %d out of order" % (seq, number))
                     break
-                result = replay.header()
-                expected[result.queue].append(format_words(result.event))
+                for queue, words in replay.header().events:
+                    expected[queue].append(format_words(words))
             else:
                 if number != replay.next_edit:
                     problems.append("seq %08x: edit %d out of order" % (seq, number))
@@ -78,7 +81,7 @@ def prefix_check(case_dir, run_dir, stream=sys.stdout):
     got = [[] for _ in range(NUM_QUEUES)]
     for queue, text in received:
         got[queue].append(text)
-    differences = []
+    differences = list(replay.placement.differences)
     for queue in range(NUM_QUEUES):
         if len(got[queue]) > len(expected[queue]):
             differences.append("queue %x: %d events received, %d dispatched"

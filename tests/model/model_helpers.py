@@ -13,6 +13,7 @@ UNLINKED = 0x02
 LIMIT    = 0x04
 DISABLED = 0x08
 RANGE    = 0x10
+TRIGGER  = 0x20
 
 KIND_HEADER  = 0
 KIND_APPEND  = 1
@@ -23,6 +24,8 @@ KIND_HANDLER = 4
 REG_DEFAULT_BINDING = 0x0010
 REG_COUNTER         = 0x1000
 REG_BUFFER          = 0x1200
+REG_TRIGGER         = 0x1400
+REG_THRESHOLD       = 0x1401
 
 
 # ---- Formats written from the specification tables -------------------------
@@ -58,6 +61,10 @@ def row_fields(row):
         "buffer":  row >> 5 & 0x1FF,
         "managed": row & 1,
     }
+
+
+def trigger_word(armed=1, counter=0, queue=0):
+    return armed << 31 | queue << 16 | counter
 
 
 def header_words(type=1, handler=0, match=0, source=0, length=0, offset=0, payload=None,
