@@ -15,7 +15,8 @@ import time
 from .files import format_host
 from .formats import (BINDING_BASE, FLAG_HIT, FLAG_LIMIT, FLAG_UNLINKED, MASK32, NUM_HANDLERS,
                       NUM_QUEUES, REG_BUFFER_BASE, REG_COUNTER_BASE, REG_DEFAULT_BINDING,
-                      pack_binding, pack_entry, pack_handler)
+                      REG_THRESHOLD, REG_TRIGGER, pack_binding, pack_entry, pack_handler,
+                      pack_trigger)
 from .matcher import Matcher
 
 # Match bits 23:12 name an entry within its list and bits 11:0 are free. Entries
@@ -72,6 +73,7 @@ class CaseWriter:
         self.next_entry   = 1
         self.auto_rearm   = False
         self.rearm_hook   = None
+        self.header_hook  = None
         self.pending      = []
         self.stalled      = set()
         self.started      = False
@@ -90,6 +92,17 @@ class CaseWriter:
     def sram(self, addr, data):
         self.host.append(format_host("SRAM", addr, data))
         self.matcher.sram_write(addr, data)
+
+    def write_threshold(self, threshold):
+        self.reg(REG_THRESHOLD, threshold & MASK32)
+
+    def arm_trigger(self, counter, queue, threshold=None):
+        if threshold is not None:
+            self.write_threshold(threshold)
+        self.reg(REG_TRIGGER, pack_trigger(1, counter, queue))
+
+    def disarm_trigger(self):
+        self.reg(REG_TRIGGER, pack_trigger(0, 0, 0))
 
     def handler_write(self, handler, row):
         self.host.append(format_host("HWR", handler, row))
@@ -184,6 +197,8 @@ class CaseWriter:
                 if self.rearm_hook:
                     self.rearm_hook(number, handler_number, entry)
             self.pending = []
+        if self.header_hook:
+            self.header_hook(number, result)
         return result
 
     # ---- Output
@@ -491,6 +506,103 @@ def scenario_fullqueue(writer, args):
             "other queues go on, and every result equals the model."
             % (args.rate, ", ".join(str(queue) for queue in stalled), args.stall_length,
                args.stall_period, stalls))
+
+
+# ---- Trigger scenario -------------------------------------------------------
+
+# Counter increments are counted over the last TRIGGER_HISTORY headers to find
+# a busy counter and its rate.
+TRIGGER_HISTORY = 4096
+
+
+class TriggerHost:
+    """Host of the trigger scenario: arms on a busy counter and re-arms after each firing."""
+
+    def __init__(self, writer, args):
+        self.writer   = writer
+        self.distance = args.trigger_distance
+        self.recent   = collections.deque()
+        self.counts   = collections.Counter()
+        self.due      = args.trigger_distance
+        self.action   = "arm"
+        self.fired    = 0
+        self.arms     = 0
+        self.moves    = 0
+        self.disarms  = 0
+        self.steps    = []
+
+    def header(self, number, result):
+        counter = result.event[7] >> 23 & 0x1FF
+        self.recent.append(counter)
+        self.counts[counter] += 1
+        if len(self.recent) > TRIGGER_HISTORY:
+            self.counts[self.recent.popleft()] -= 1
+
+        if len(result.events) > 1:
+            self.fired += 1
+            self.arm(number)
+        elif number >= self.due:
+            if self.action == "disarm":
+                self.writer.after(number)
+                self.writer.disarm_trigger()
+                self.disarms += 1
+                self.action = "arm"
+                self.due    = number + self.distance // 3
+            else:
+                # A move rewrites THRESHOLD and TRIGGER while armed. An arm that has
+                # not fired after four distances is moved as well.
+                self.moves += self.action != "arm"
+                self.arm(number)
+
+    def arm(self, number):
+        writer = self.writer
+        rng    = writer.rng
+        counter, seen = self.counts.most_common(1)[0]
+        steps = max(2, round(seen * self.distance / len(self.recent)))
+        writer.after(number)
+        writer.arm_trigger(counter, rng.randrange(NUM_QUEUES),
+                           writer.matcher.counters[counter] + steps)
+        self.arms += 1
+        self.steps.append(steps)
+
+        draw = rng.random()
+        if draw < 0.125:
+            self.action = "move"
+            self.due    = number + self.distance // 3
+        elif draw < 0.25:
+            self.action = "disarm"
+            self.due    = number + self.distance // 3
+        else:
+            self.action = "timeout"
+            self.due    = number + 4 * self.distance
+
+
+def scenario_trigger(writer, args):
+    host = TriggerHost(writer, args)
+    writer.header_hook = host.header
+    uniform_traffic(writer, args)
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", args.credit_delay)
+    writer.setting("rate", args.rate)
+    writer.expect((args.headers // 10, args.headers * 9 // 10),
+                  [("window_rate_per_s", ">=", TARGET),
+                   ("window_sram_words_per_header", "<=", 22)])
+    return ("Counter-threshold trigger: the uniform traffic (%d handlers, lists of %d to %d "
+            "entries, use-once hits re-armed) at %d headers/s offered, with the trigger armed "
+            "by the host throughout. Each arm, written once the event of a header has arrived "
+            "(AFTER), takes the busiest counter of the last %d headers and a threshold %d to "
+            "%d increments ahead, about %d headers of traffic, with a random trigger queue. "
+            "After every firing the host arms again, one arm in eight is moved to the busiest "
+            "counter a third of that distance later, one in eight is disarmed then and armed "
+            "again a third later, and an arm that has not fired after four distances is "
+            "moved. In the earliest legal order there are %d arms, %d firings, %d moves and "
+            "%d disarms. Expected: every completion and trigger event, the trace records and "
+            "the final TRIGGER read equal the model for some legal placement of the trigger "
+            "writes, and at least %d events/s between events %d and %d."
+            % (min(args.handlers, NUM_HANDLERS), args.list_min, args.list_max, args.rate,
+               TRIGGER_HISTORY, min(host.steps, default=2), max(host.steps, default=2),
+               args.trigger_distance, host.arms, host.fired, host.moves, host.disarms,
+               TARGET, args.headers // 10, args.headers * 9 // 10))
 
 
 # ---- Directed cases ---------------------------------------------------------
@@ -847,6 +959,7 @@ SCENARIOS = {
     "hot":        (scenario_hot,       dict(headers=100000, handlers=64, rate=OFFERED)),
     "burst":      (scenario_burst,     dict(headers=100000)),
     "fullqueue":  (scenario_fullqueue, dict(headers=100000, rate=OFFERED)),
+    "trigger":    (scenario_trigger,   dict(headers=100000, rate=OFFERED)),
     "smoke":      (scenario_smoke,     dict(headers=12)),
     "r1":         (scenario_r1,        dict(headers=2)),
     "r2_tail":    (scenario_r2_tail,   dict(headers=4)),
@@ -887,6 +1000,8 @@ def parser_for():
     parser.add_argument("--stall-period", type=int, default=20000000, help="ns")
     parser.add_argument("--stall-start", type=int, default=1000000, help="ns")
     parser.add_argument("--ppm", type=int, default=200)
+    parser.add_argument("--trigger-distance", type=int, default=300,
+                        help="trigger: headers from an arm to its expected firing")
     parser.add_argument("--domain", choices=("rx", "tx", "sram"), default="tx")
     parser.add_argument("--reset-at", type=int, help="ns after GO")
     parser.add_argument("--window", type=int, nargs=2, metavar=("FIRST", "LAST"),
