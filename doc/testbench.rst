@@ -234,13 +234,14 @@ on.
 At the end of the run, once the script is done, every event has arrived, every
 edit has been dispatched and the SRAM controller has been idle for 500 core
 clocks, the host reads all 512 ``COUNTER``, ``BUFFER`` and ``HANDLER`` registers
-over the bridge into ``final.txt``, and the statistics registers into
-``stats.txt``. The ``NEXT`` lines come from the ZBT model's memory through a
+and ``TRIGGER`` over the bridge into ``final.txt``, and the statistics registers
+into ``stats.txt``. The ``NEXT`` lines come from the ZBT model's memory through a
 backdoor, one for every entry that the host script writes, links or names. The
 host then reads ``TRACE_COUNT`` and every captured record with trace read
 commands, and writes the decision records to ``trace.txt``, their sequence
-numbers widened from 16 bits in order. The trace buffer holds 7,680 records, so a
-longer run compares only the first 7,680.
+numbers widened from 16 bits in order, with the trigger records of section 4.3
+in their places among them. The trace buffer holds 7,680 records, so a longer
+run compares only the first 7,680.
 
 A case can instead arm the trace deep in the run with the ``tb.txt`` line
 ``trace_arm`` *header* *pre* *match* *mask* (match and mask in hex). The host then
@@ -393,6 +394,8 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
    * - ``trace_arm_header``, ``trace_trigger_index``, ``trace_first_seq``
      - the deep trace trigger of section 2.3, its record index and the widened
        sequence number of the first decision record
+   * - ``trace_trigger_events``
+     - trigger records (type 5) written to ``trace.txt`` (section 4.3)
    * - ``trace_status_polls``, ``trace_poll_wait_ns``
      - ``TRACE_STATUS`` reads of the host while the deep trace was armed, and
        the script time spent waiting for their responses
@@ -652,6 +655,77 @@ model's cleared ones, and then runs as a case of its own, its headers numbered
 from 0 in the new link epoch. It writes its files to ``after/`` of the run
 directory and is checked in full.
 
+4.3 Counter-threshold trigger
+-----------------------------
+
+The model fires the counter-threshold trigger of the binding unit as the
+specification gives it (``TRIGGER`` at ``0x1400``, ``THRESHOLD`` at ``0x1401``).
+A header whose increment brings the armed counter to the threshold gives its
+completion and then a trigger event on the trigger queue, which is the completion
+with status flag bit 5 (event word 0 bit 21) set. The testbench writes the two
+lines below for it.
+
+.. list-table:: Trigger lines of the run files
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Contents
+   * - ``final.txt``
+     - ``TRG <value8>``
+     - ``TRIGGER`` read over the bridge after the ``HANDLER`` rows. A
+       ``final.txt`` without exactly one such line is an error (exit code 2).
+   * - ``trace.txt``
+     - ``T <header4> <counter3> <queue1> <entry5> <flags2>``
+     - a trace record of type 5, made when the event-queue engine accepts a
+       trigger event: record bits 15:0 (low bits of the header number),
+       54:46 (counter number), 45:42 (trigger queue), 41:24 (entry number) and
+       23:16 (status flags), in hex
+
+A ``TRIGGER`` or ``THRESHOLD`` write after ``GO`` has no fixed place among the
+headers. It lands after the header that the host's last ``AFTER`` line waits
+for, and before the next edit of the host script is sequenced (at the end of the
+run when none follows), in host order with the other trigger writes. The checker
+therefore keeps every trigger state that some placement of the pending writes
+allows. At each header it keeps only the states whose result agrees with the run,
+a received trigger event on the queue that the state gives or no trigger event at
+all. The ``trigger`` class fails on a trigger event that no placement explains,
+on a header that fires in every placement while no trigger event of it was
+received, and on a ``TRG`` value that no remaining state gives (bit 31 armed,
+every other bit 0). Other register and SRAM writes after ``GO`` keep their
+place at the end of the window.
+
+The header of a trigger record is found from its low 16 bits and its place in
+``trace.txt``: it is the latest header with those bits that was sequenced by the
+next decision record in the file, or by the end of the run after the last one.
+The record must equal the model's firing of that header, and every firing whose
+header lies between the first and the last decision record of the file must have
+a record, in the ``trace`` class. A capture that stops before the end of the run
+is not asked for the records of firings in its last 64 items, because a trigger
+record can wait behind decision records, and each such firing is printed as a
+note.
+
+A core reset disarms the trigger and keeps ``THRESHOLD``. The first phase of a
+core-reset case is checked with its received trigger events, and a trigger event
+missing at the end of a queue passes, because the reset can drop it. The second
+phase starts from a fresh model, disarmed with a threshold of 0, so a second
+phase must write ``THRESHOLD`` before it arms.
+
+The generator's ``trigger`` scenario (100,000 headers by default) is the uniform
+traffic at 3.6 M headers/s offered with the trigger armed by the host throughout.
+Each arm waits for the event of the last header (``AFTER``), takes the busiest
+counter of the last 4,096 headers and a threshold about 300 headers of its
+traffic ahead, so that with a short host lag the firing falls after the window
+of the write, and a random trigger queue. The host arms again after each firing,
+moves or disarms one arm in eight each, and moves an arm that has not fired after
+1,200 headers. Its ``expect.txt`` asks for 3,500,000 events/s and at most 22 SRAM
+words per header between 10% and 90% of the events. ``CaseWriter`` has
+``arm_trigger``, ``disarm_trigger`` and ``write_threshold`` for directed cases.
+
+The binding unit does not build the trigger yet, so on this design ``TRIGGER``
+reads 0 and no trigger event or record is made. No CI case arms the trigger,
+and each gives a ``trigger`` class of 0 firings and ``TRG 00000000``.
+
 5. Results
 ==========
 
@@ -664,7 +738,8 @@ shared machine. ``reset_tx_long`` was run alone afterwards on the same tree and
 passed. With it back in the list, ``TB_JOBS=4 make sim`` on commit cd0cad9 gave
 28 passes, no failure and the same listed miss in 6 min 11 s. The counts are those of the checker's classes (order, events, counters,
 buffers, handlers, next, trace, and one per pass condition); ``reset_core`` adds
-the two classes of its first phase. The results are listed below.
+the two classes of its first phase. The results are listed below. The trigger
+class of section 4.3 came later and adds one class to every case.
 
 .. list-table:: CI results, commit 941541b
    :header-rows: 1
@@ -982,7 +1057,11 @@ The points below are not covered, or covered only in part.
   ``claim_remove_pred`` and ``claim_remove_skip`` it is the first remove, and in
   ``claim_tail_link`` and ``claim_handler_write`` the repeat of header 2. Their
   second edits are placed only by the timing.
-* The trace file holds decision records only, so a case shows a resume or a
-  repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that matches its
-  record. A trigger that never fires leaves the capture empty and fails the
+* The egress receiver fails a second event of one header and files each event
+  under the queue in its word 2, so a run that fires the trigger needs it to
+  take one trigger event per header on the trigger queue. The trigger scenario
+  has not been run on the testbench.
+* The trace file holds decision and trigger records only, so a case shows a
+  resume or a repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that
+  matches its record. A trigger that never fires leaves the capture empty and fails the
   trace class.

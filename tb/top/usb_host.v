@@ -604,7 +604,9 @@ module usb_host #(
     reg [31:0] register_value [0:63];
     integer    trace_records;
     integer    decision_records;
+    integer    trigger_records;
     reg [31:0] trace_first_seq;
+    reg [31:0] trigger_value;
     integer    order_headers;
     integer    order_edits;
 
@@ -612,6 +614,7 @@ module usb_host #(
         order_headers = 0;
         order_edits   = 0;
         trace_first_seq = 32'd0;
+        trigger_records = 0;
     end
 
     task read_table;
@@ -677,6 +680,7 @@ module usb_host #(
                 word1 = tb_top.u_zbt.mem[{1'b0, entry_list[i], 1'b1}];
                 $fdisplay(handle, "NEXT %05x %05x", entry_list[i], word1[17:0]);
             end
+            $fdisplay(handle, "TRG %08x", trigger_value);
             $fclose(handle);
         end
     endtask
@@ -685,7 +689,8 @@ module usb_host #(
     // 16 bits, which is exact because records come in sequence order. A deep
     // capture holds fewer than 65,536 items, all sequenced before the count
     // read when it was done, so its first record takes the latest number
-    // below that count with the same low bits.
+    // below that count with the same low bits. Trigger records keep their
+    // place among them, because the checker finds their header from it.
     task read_trace;
         integer    handle;
         integer    first;
@@ -700,11 +705,12 @@ module usb_host #(
             read_register(16'h0043, data);
             trace_records    = data;
             decision_records = 0;
+            trigger_records  = 0;
             seq              = 32'hFFFFFFFF;
             handle = $fopen({output_dir, "/trace.txt"}, "w");
             if (handle == 0)
                 fail("cannot write trace.txt");
-            $fdisplay(handle, "# trace.txt, decision records read over the host bridge");
+            $fdisplay(handle, "# trace.txt, decision and trigger records read over the host bridge");
             if (trace_arm_header >= 0) begin
                 $fdisplay(handle, "# armed after the event of header %0d, trigger record %0d, %0d items sequenced when %0s",
                           trace_arm_header, trace_trigger, trace_items_done,
@@ -747,6 +753,10 @@ module usb_host #(
                         if (decision_records == 0)
                             trace_first_seq = seq;
                         decision_records = decision_records + 1;
+                    end else if (record[63:61] == 3'd5) begin
+                        $fdisplay(handle, "T %04x %03x %x %05x %02x", record[15:0],
+                                  record[54:46], record[45:42], record[41:24], record[23:16]);
+                        trigger_records = trigger_records + 1;
                     end
                 end
             end
@@ -783,6 +793,7 @@ module usb_host #(
                 read_register(16'h0030 + index, register_value[16 + index]);
             read_register(16'h0003, register_value[32]);
             read_register(16'h0005, register_value[33]);
+            read_register(16'h1400, trigger_value);
             write_final;
             read_trace;
             final_done = 1'b1;
@@ -805,6 +816,7 @@ module usb_host #(
             $fdisplay(handle, "trace_poll_wait_ns %0.0f", trace_poll_wait);
             $fdisplay(handle, "trace_first_seq %0d", trace_first_seq);
             $fdisplay(handle, "trace_decisions %0d", decision_records);
+            $fdisplay(handle, "trace_trigger_events %0d", trigger_records);
             $fdisplay(handle, "reg_crc_errors %0d", register_value[0]);
             $fdisplay(handle, "reg_frame_errors %0d", register_value[1]);
             $fdisplay(handle, "reg_sequence_errors %0d", register_value[2]);
