@@ -628,9 +628,10 @@ the armed bit, and ``THRESHOLD`` reads as 0.
 
 The firing header produces its completion event as usual and then a trigger
 event. The trigger event holds the completion's 8 words with status flag
-``trigger`` set, so word 2 keeps the completion's queue number, word 3 holds
-the counter value, which equals the threshold, and word 7 the counter number.
-It is sent on the trigger queue. In that queue it takes the place that a
+``trigger`` set and the trigger queue in word 2, bits 31:28, because the egress
+link writes the sending queue there for every event. Word 3 holds the counter
+value, which equals the threshold, and word 7 the counter number. It is sent
+on the trigger queue. In that queue it takes the place that a
 completion of the firing header would take: after every event of earlier
 headers and before every event of later headers, directly after the
 completion when both use one queue.

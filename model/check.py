@@ -100,7 +100,7 @@ class Replay:
         event  = result.event
         queue  = self.placement.header(event[1], event[7] >> 23 & 0x1FF, event[3])
         if queue is not None:
-            result.events.append((queue, trigger_event(event)))
+            result.events.append((queue, trigger_event(event, queue)))
             self.firings.append(firing_of(event, queue, result.decision.seq))
         return result
 

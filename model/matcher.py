@@ -68,8 +68,10 @@ def trigger_fires(trigger, counter, count):
     return bool(trigger.armed) and counter == trigger.counter and count == trigger.threshold
 
 
-def trigger_event(event):
-    return [event[0] | FLAG_TRIGGER << 16] + event[1:]
+def trigger_event(event, queue):
+    """Completion words with flag trigger set; word 2 carries the sending queue."""
+    return ([event[0] | FLAG_TRIGGER << 16, event[1], (event[2] & 0x0FFFFFFF) | queue << 28]
+            + event[3:])
 
 
 def firing_of(event, queue, seq):
@@ -235,7 +237,7 @@ class Matcher:
         events   = [(queue, event)]
         decision = Decision(self.seq, KIND_HEADER, handler, entry, status)
         if self.trigger.armed and trigger_fires(self.trigger, counter, count):
-            events.append((self.trigger.queue, trigger_event(event)))
+            events.append((self.trigger.queue, trigger_event(event, self.trigger.queue)))
             if self.firings is not None:
                 self.firings.append(firing_of(event, self.trigger.queue, self.seq))
             self.trigger = self.trigger._replace(armed=0)

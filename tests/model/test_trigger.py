@@ -52,10 +52,12 @@ def test_trigger_event_copies_completion(armed):
     assert (first_queue, second_queue) == (2, 9)
     assert result.event is completion and result.queue == 2
     assert trigger[0] == completion[0] | TRIGGER << 16
-    assert trigger[1:] == completion[1:]
+    assert trigger[1] == completion[1]
+    assert trigger[2] == (completion[2] & 0x0FFFFFFF) | 9 << 28
+    assert trigger[3:] == completion[3:]
     fields = event_fields(trigger)
     assert fields["status"] == HIT | TRIGGER
-    assert (fields["queue"], fields["count"], fields["counter"]) == (2, 1, 7)
+    assert (fields["queue"], fields["count"], fields["counter"]) == (9, 1, 7)
 
 
 def test_use_once_status_kept(armed):

@@ -176,6 +176,7 @@ def add_trigger_event(run, header, queue=TARGET):
     fields = lines[index].split()
     fields[0] = f"{queue:x}"
     fields[1] = f"{int(fields[1], 16) | TRIGGER << 16:08x}"
+    fields[3] = f"{int(fields[3], 16) & 0x0FFFFFFF | queue << 28:08x}"
     lines.insert(index + 1, " ".join(fields))
     (run / "events.txt").write_text("\n".join(lines) + "\n")
 
