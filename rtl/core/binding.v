@@ -58,6 +58,7 @@ module binding (
     reg  host_last;
     wire host_grant    = running && binding_reg_valid && !host_last;
     wire host_write    = host_grant && binding_reg_write;
+    wire host_trigger  = binding_reg_addr[10];
     wire host_buffer   = binding_reg_addr[9];
     wire [8:0] host_index = binding_reg_addr[8:0];
 
@@ -65,7 +66,8 @@ module binding (
 
     // ---- Pipeline control -------------------------------------------------------
     reg  s1_valid;
-    wire s1_move      = s1_valid && !host_grant && (!ev_valid || ev_ready);
+    wire s1_held;
+    wire s1_move      = s1_valid && !host_grant && !s1_held;
     wire commit_fire  = commit_valid && commit_ready;
 
     assign commit_ready = running && !host_grant && (!s1_valid || s1_move);
@@ -86,11 +88,11 @@ module binding (
     wire [8:0]  counter_rd_addr = host_grant ? host_index : commit_counter;
     wire [8:0]  buffer_rd_addr  = host_grant ? host_index : commit_buffer;
 
-    wire        count_wr_en   = s1_move || (host_write && !host_buffer);
+    wire        count_wr_en   = s1_move || (host_write && !host_trigger && !host_buffer);
     wire [8:0]  count_wr_addr = s1_move ? s1_counter : host_index;
     wire [31:0] count_wr_data = s1_move ? count_next : binding_reg_wdata;
 
-    wire        buffer_wr_en   = (s1_move && s1_managed) || (host_write && host_buffer);
+    wire        buffer_wr_en   = (s1_move && s1_managed) || (host_write && !host_trigger && host_buffer);
     wire [8:0]  buffer_wr_addr = s1_move ? s1_buffer : host_index;
     wire [31:0] buffer_wr_data = s1_move ? buffer_sum : binding_reg_wdata;
 
@@ -166,8 +168,8 @@ module binding (
     wire [31:0] buffer_now = !s1_fresh      ? buffer_held      :
                              buffer_forward ? last_buffer_data : buffer_rd_data;
 
-    wire host_hits_count  = host_write && !host_buffer && host_index == s1_counter;
-    wire host_hits_buffer = host_write &&  host_buffer && host_index == s1_buffer;
+    wire host_hits_count  = host_write && !host_trigger && !host_buffer && host_index == s1_counter;
+    wire host_hits_buffer = host_write && !host_trigger &&  host_buffer && host_index == s1_buffer;
 
     always @(posedge clk_core) begin
         count_held  <= host_hits_count  ? binding_reg_wdata : count_now;
@@ -221,11 +223,86 @@ module binding (
 
     wire [31:0] target = s1_managed ? buffer_now : buffer_sum;
 
+    // ---- Threshold trigger ------------------------------------------------------------
+    // A host write lands between two items like a counter write. The counter
+    // number is compared as the item leaves stage 1, and the threshold in the
+    // next cycle against the event register, in which no host write can land.
+    reg         trigger_armed;
+    reg  [8:0]  trigger_counter;
+    reg  [3:0]  trigger_queue;
+    reg  [31:0] trigger_threshold;
+    reg  [3:0]  second_queue;
+    reg         candidate;
+    reg         second_due;
+    reg         second_phase;
+
+    wire host_arm       = host_write && host_trigger && !binding_reg_addr[0];
+    wire host_threshold = host_write && host_trigger &&  binding_reg_addr[0];
+    wire match_counter  = s1_counter == trigger_counter;
+
+    // Pairwise compare kept as nets of its own, because the mapper otherwise
+    // chains the 32 bits at one bit per LUT.
+    (* keep *) wire [15:0] threshold_pair;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 16; pair = pair + 1) begin : compare
+            assign threshold_pair[pair] =
+                ev_data[97 + 2 * pair -: 2] == trigger_threshold[2 * pair + 1 -: 2];
+        end
+    endgenerate
+
+    wire fire        = candidate && &threshold_pair;
+    wire ev_taken    = ev_valid && ev_ready;
+    wire load_second = ev_taken && !second_phase && (fire || second_due);
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            trigger_armed <= 1'b0;
+            candidate     <= 1'b0;
+            second_due    <= 1'b0;
+            second_phase  <= 1'b0;
+        end else begin
+            candidate <= s1_move && trigger_armed && match_counter;
+
+            if (host_arm)
+                trigger_armed <= binding_reg_wdata[31];
+            else if (fire)
+                trigger_armed <= 1'b0;
+
+            if (load_second)
+                second_due <= 1'b0;
+            else if (fire)
+                second_due <= 1'b1;
+
+            if (load_second)
+                second_phase <= 1'b1;
+            else if (ev_taken)
+                second_phase <= 1'b0;
+        end
+
+    always @(posedge clk_core) begin
+        if (host_arm) begin
+            trigger_counter <= binding_reg_wdata[8:0];
+            trigger_queue   <= binding_reg_wdata[19:16];
+        end
+        if (host_threshold)
+            trigger_threshold <= binding_reg_wdata;
+        if (s1_move)
+            second_queue <= trigger_queue;
+    end
+
+    // An item waits behind a trigger candidate until its compare is done, and
+    // behind a firing completion until the trigger event is loaded.
+    assign s1_held = ev_valid && (!ev_ready || candidate || second_due);
+
     // ---- Event ------------------------------------------------------------------------
+    // A firing item leaves two events: its completion, then the same words with
+    // flag trigger set, on the trigger's queue.
     always @(posedge clk_core or posedge rst_core)
         if (rst_core)
             ev_valid <= 1'b0;
-        else if (s1_move)
+        else if (s1_move || load_second)
             ev_valid <= 1'b1;
         else if (ev_ready)
             ev_valid <= 1'b0;
@@ -243,11 +320,16 @@ module binding (
                 s1_header,
                 s1_type, s1_flags, s1_handler
             };
+        end else if (load_second) begin
+            ev_queue    <= second_queue;
+            ev_data[21] <= 1'b1;
         end
 
     // ---- Host read data -----------------------------------------------------------------
     reg host_rd_pending;
     reg host_rd_buffer;
+    reg host_rd_trigger;
+    reg host_rd_threshold;
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
@@ -261,10 +343,14 @@ module binding (
         end
 
     always @(posedge clk_core) begin
-        if (host_grant)
-            host_rd_buffer <= host_buffer;
+        if (host_grant) begin
+            host_rd_buffer    <= host_buffer;
+            host_rd_trigger   <= host_trigger;
+            host_rd_threshold <= binding_reg_addr[0];
+        end
         if (host_rd_pending)
-            binding_reg_rdata <= host_rd_buffer ? buffer_rd_data : count_rd_data;
+            binding_reg_rdata <= !host_rd_trigger ? (host_rd_buffer ? buffer_rd_data : count_rd_data) :
+                                 {trigger_armed && !host_rd_threshold, 31'd0};
     end
 
 endmodule

@@ -25,7 +25,7 @@ module eventq (
     input  wire          queue_credit_update,
     input  wire [7:0]    credit_epoch,
 
-    // ---- Retry trace records ------------------------------------------------------
+    // ---- Retry and trigger records -------------------------------------------------
     output wire          trace_valid,
     input  wire          trace_ready,
     output wire [63:0]   trace_data,
@@ -106,7 +106,11 @@ module eventq (
     wire        space_ok     = !at_reserve[ev_queue] || shared_used < SHARED;
     wire        slot_ok      = fresh_left || free_valid;
 
-    assign ev_ready = running && slot_ok && space_ok;
+    // A trigger event waits while the record of the previous one is unread.
+    reg         fire_full;
+    wire        fire_record = ev_data[21];
+
+    assign ev_ready = running && slot_ok && space_ok && !(fire_record && fire_full);
 
     wire        enq_fire     = ev_valid && ev_ready;
     wire [9:0]  enq_slot     = fresh_left ? fresh[9:0] : free_slot;
@@ -337,6 +341,7 @@ module eventq (
             capture         <= 1'b0;
             capture_queue   <= 4'd0;
             trace_full      <= 1'b0;
+            fire_full       <= 1'b0;
             pool_used       <= 11'd0;
             pool_high       <= 11'd0;
             shared_high     <= 10'd0;
@@ -373,6 +378,12 @@ module eventq (
             else if (trace_ready)
                 trace_full <= 1'b0;
 
+            // Trigger record
+            if (enq_fire && fire_record)
+                fire_full <= 1'b1;
+            else if (trace_ready && !trace_full)
+                fire_full <= 1'b0;
+
             // Statistics
             pool_used <= pool_used + {10'd0, enq_fire} - {10'd0, pick_fire};
             if (clear_pool)
@@ -396,8 +407,16 @@ module eventq (
             trace_word   <= {pool_rd_data[81:64], pool_rd_data[23:16], pool_rd_data[47:32]};
         end
 
-    assign trace_valid = trace_full;
-    assign trace_data  = {3'd2, 3'd0, 12'd0, trace_source, trace_word};
+    reg  [54:0] fire_word;
+
+    always @(posedge clk_core)
+        if (enq_fire && fire_record)
+            fire_word <= {ev_data[255:247], ev_queue, ev_data[81:64], ev_data[23:16],
+                          ev_data[47:32]};
+
+    assign trace_valid = trace_full || fire_full;
+    assign trace_data  = trace_full ? {3'd2, 3'd0, 12'd0, trace_source, trace_word} :
+                                      {3'd5, 3'd0, 3'd0, fire_word};
 
     // ---- Register read ------------------------------------------------------------------------------
     assign eventq_reg_ready = running;

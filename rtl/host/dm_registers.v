@@ -26,7 +26,7 @@ module dm_registers (
     input               reg_rdata_valid,
     input  [31:0]       reg_rdata,
 
-    // ---- Binding 0x1000 to 0x13FF ----------------------------------------------
+    // ---- Binding 0x1000 to 0x1401 ----------------------------------------------
     output              binding_reg_valid,
     input               binding_reg_ready,
     output              binding_reg_write,
@@ -99,7 +99,7 @@ module dm_registers (
             target = TARGET_TRACE;
         else if (bus_addr >= 16'h0100 && bus_addr <= 16'h0FFF)
             target = TARGET_WINDOW;
-        else if (bus_addr >= 16'h1000 && bus_addr <= 16'h13FF)
+        else if (bus_addr >= 16'h1000 && bus_addr <= 16'h1401)
             target = TARGET_BINDING;
         else if (bus_addr >= 16'h2000 && bus_addr <= 16'h27FF)
             target = TARGET_CORE;
@@ -108,18 +108,9 @@ module dm_registers (
     end
 
     // ---- Reads owed by the targets -----------------------------------------------
-    // Accesses carry no tag. A read that a target has taken is owed until the
-    // target's next read data, which is its answer. The decoder waits for that
-    // answer, so outside a time-out the bit is clear again before the next
-    // request. A read withdrawn at its time-out leaves the bit set, and a read
-    // of that target is then held here, off the target, until the late answer
-    // has come. That answer therefore never finds a read of its target
-    // waiting, and a held read that the answer does not free within the
-    // decoder's limit ends with the time-out error like any read not taken.
-    // Writes pass, because they have no read data. Local reads answer in the
-    // next clock and need no bit. Bits 0 to 3 are the window, binding, core
-    // and trace targets, and a bit of free is set where a request to that
-    // target may pass.
+    // Accesses carry no tag, so a read withdrawn at its time-out leaves its
+    // target owing an answer. Further reads of that target are held here until
+    // the late answer has come and been dropped, to avoid handing it to them.
     reg  [3:0] owed;
     wire [3:0] answered = {trace_reg_rdata_valid, core_reg_rdata_valid,
                            binding_reg_rdata_valid, reg_rdata_valid};
