@@ -269,6 +269,8 @@ module sequencer #(
     wire         item_slot_free = item_distance < 16'd16;
     wire [17:0]  item_head = item_row[70:53];
     wire [17:0]  item_tail = item_row[52:35];
+    reg          item_tail_known;
+    reg  [17:0]  item_tail_image;
     reg          item_walks;
     always @(*) begin
         case (item_kind)
@@ -317,7 +319,8 @@ module sequencer #(
     assign start_pred_image  = repair_go ? repair_pred_image : 18'd0;
     assign start_count       = repair_go ? repair_count : 8'd0;
     assign start_limit       = repair_go ? override_limit : item_row[34:27];
-    assign start_tail        = repair_go ? override_tail : item_tail;
+    assign start_tail        = repair_go ? override_tail :
+                               item_tail_known ? 18'd0 : item_tail;
 
     // ---- Event and payload memory ---------------------------------------------------
     reg          head_read;
@@ -326,7 +329,7 @@ module sequencer #(
     wire [127:0] fields_wr_data = item_kind == KIND_HEADER ?
                                   {item_header, item_type, item_match, item_source,
                                    item_length, item_offset} :
-                                  {item_payload, 20'd0};
+                                  {item_payload, 1'b0, item_tail_known, item_tail_image};
 
     mem_1r1w #(
         .WIDTH    (128),
@@ -405,10 +408,33 @@ module sequencer #(
     (* ram_style = "logic" *) reg  [15:0]      log_commit  [0:LOG_DEPTH-1];
     (* ram_style = "logic" *) reg       log_touched [0:LOG_DEPTH-1];
     (* ram_style = "logic" *) reg       log_honoured [0:LOG_DEPTH-1];
+    (* ram_style = "logic" *) reg       log_current  [0:LOG_DEPTH-1];
 
     // Newest record pushed out of the log, which bounds the start points covered
     reg              lost_valid;
     reg  [15:0]      lost_commit;
+
+    // ---- Tail image at dispatch ---------------------------------------------------
+    // A link record whose entry has neither been linked nor left its list since,
+    // with no handler write after it, holds that entry's word 1 bits 35:18
+    // (log_current). When it names the tail of an append or re-arm, the image
+    // goes to the slot and the engine does not read the tail. A handler write
+    // ends every image, because the host may rewrite an entry that a handler
+    // write took off its list and install it again by another one.
+    reg  [LOG_DEPTH-1:0] tail_logged;
+    integer              logged;
+
+    always @(*) begin
+        item_tail_image = 18'd0;
+        for (logged = 0; logged < LOG_DEPTH; logged = logged + 1) begin
+            tail_logged[logged] = log_valid[logged] && log_current[logged] &&
+                                  log_entry[logged] == item_tail &&
+                                  log_handler[logged] == item_handler[8:0];
+            if (tail_logged[logged])
+                item_tail_image = item_tail_image | log_image[logged];
+        end
+        item_tail_known = |tail_logged;
+    end
 
     // ---- Stale check --------------------------------------------------------------
     // A record counts against the head walk when its commit is at or after the
@@ -1160,6 +1186,8 @@ module sequencer #(
                 log_tail[move]    <= log_tail[move - 1];
                 log_commit[move]  <= log_commit[move - 1];
                 log_honoured[move] <= log_honoured[move - 1];
+                log_current[move] <= log_current[move - 1] && record_change != CHANGE_HANDLER &&
+                                     record_entry != log_entry[move - 1];
                 log_touched[move] <= log_touched[move - 1] ||
                                      (head_index == log_handler[move - 1] &&
                                       (record_writer == log_writer[move - 1] ||
@@ -1176,10 +1204,16 @@ module sequencer #(
             log_commit[0]  <= commit_count;
             log_touched[0] <= 1'b0;
             log_honoured[0] <= honoured;
+            log_current[0]  <= record_change[0];
         end
     end
 
     // ---- Head pipeline ------------------------------------------------------------------
+    // A repaired link walk read its tail again, so the image kept at dispatch
+    // is used only before the first repair.
+    wire load_link        = slot_kind[head_slot] == KIND_APPEND || slot_kind[head_slot] == KIND_REARM;
+    wire load_tail_logged = load_link && !override && fields_rd_data[18];
+
     // The next slot is read in the cycle its predecessor commits, when it is
     // already done, which saves the empty cycle.
     wire [3:0] next_slot  = head_slot + 4'd1;
@@ -1228,6 +1262,8 @@ module sequencer #(
             else
                 {head_hit, head_limit_hit, head_once, head_hit_entry, head_pred,
                  head_pred_image, head_next, head_count, head_binding} <= 119'd0;
+            if (load_tail_logged)
+                head_binding[35:18] <= fields_rd_data[17:0];
         end
     end
 

@@ -10,7 +10,7 @@ import shutil
 import sys
 
 from model import gen
-from model.formats import REG_BUFFER_BASE, REG_COUNTER_BASE, pack_binding
+from model.formats import REG_BUFFER_BASE, REG_COUNTER_BASE, pack_binding, pack_handler
 
 OUT_ROOT = "tests/cases"
 
@@ -430,6 +430,64 @@ def case_murphi_rearm_tail_moved(out_dir):
     write_tb(out_dir, ["hold_item 2 100"])
 
 
+# ---- Tail image from the log ---------------------------------------------------------
+
+def case_tail_image_stale(out_dir):
+    writer = writer_for(out_dir, "tail_image_stale", 47)
+    first  = entry(writer, 0x0C1 << gen.ID_SHIFT, ignore=0x00F)
+    behind = entry(writer, 0x0C2 << gen.ID_SHIFT)
+    moved  = entry(writer, 0x0D1 << gen.ID_SHIFT, ignore=0x300)
+    front  = entry(writer, 0x0D2 << gen.ID_SHIFT)
+    last   = entry(writer, 0x0D3 << gen.ID_SHIFT)
+    first_new = first._replace(ignore=0x0F0)
+    moved_new = moved._replace(ignore=0x0C0)
+    empty_one = pack_handler(1, 0, 0, 255, 9, 3, 9, 0)
+
+    writer.handler_write(1, empty_one)
+    writer.handler_write(2, pack_handler(1, 0, 0, 255, 10, 4, 10, 0))
+    writer.append(1, first)
+    writer.wait(300)
+    writer.handler_write(1, empty_one)
+    writer.wait(300)
+    writer.write_entry(first_new, 0)
+    writer.handler_write(1, pack_handler(1, first.number, first.number, 255, 9, 3, 9, 0))
+    writer.wait(300)
+    writer.append(1, behind)
+
+    writer.append(2, moved)
+    writer.append(2, front)
+    writer.wait(300)
+    writer.remove(2, moved.number)
+    writer.wait(300)
+    writer.write_entry(moved_new, 0)
+    writer.rearm(2, moved.number)
+    writer.wait(300)
+    writer.append(2, last)
+
+    writer.go()
+    writer.header(1, first.match ^ 0x010)
+    writer.header(1, behind.match)
+    writer.header(2, moved.match ^ 0x100)
+    writer.header(2, moved.match ^ 0x040)
+    writer.header(2, last.match)
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    writer.setting("burst", 1, 2000)
+    writer.finish(
+        "Tail image taken from the log: every edit is sent before GO, with waits of 300 usb "
+        "clocks where a host SRAM write must follow the commit writes and where an edit "
+        "must read the row that the edit before it left. Handler 1 gets entry "
+        "A by an append (ignore bits 3:0), loses it by a handler write that empties the list, "
+        "and the host rewrites A with ignore bits 7:4 and installs it as the only entry by a "
+        "second handler write. The append of B behind A must take A's word 1 from the SRAM, "
+        "because the handler writes end the image of A's append record. Handler 2 gets "
+        "entries C (ignore bits 9:8) and D by appends, C is removed, rewritten with ignore "
+        "bits 7:6 and re-armed behind D, and E is appended behind C, which must take the "
+        "image of the re-arm record and not that of C's first append. Expected: header 0 "
+        "(A's match with bit 4 flipped) hits A, header 2 (C's match with bit 8 flipped) finds "
+        "no entry, header 3 (bit 6 flipped) hits C, and the list words end as the model's.")
+
+
 # ---- Four-state run ----------------------------------------------------------------
 
 def case_fourstate(out_dir):
@@ -473,6 +531,7 @@ CASES = {
     "murphi_rearm_stale_path":         case_murphi_rearm_stale_path,
     "murphi_rearm_head_unlink":        case_murphi_rearm_head_unlink,
     "murphi_rearm_tail_moved":         case_murphi_rearm_tail_moved,
+    "tail_image_stale":                case_tail_image_stale,
     "b1_next":       case_b1_next,
     "b2_reuse":      case_b2_reuse,
     "b4_binding":    case_b4_binding,
