@@ -44,7 +44,7 @@ them.
      - entry number equal to the edit's entry, end of list, or walk limit
    * - link (2)
      - append, re-arm
-     - word 1 of the tail named at dispatch (when not 0), then word 1 of the
+     - word 1 of the tail it is started with (when not 0), then word 1 of the
        edited entry (re-arm only)
      - the last of these reads
 
@@ -420,9 +420,12 @@ order, so the results and the commit rules of the specification are unchanged.
 3.3 Link walks
 --------------
 
-A link walk (append or re-arm) reads word 1 of the tail named at dispatch and,
-for a re-arm, word 1 of the edited entry. Its data goes to the link image
-registers of the engine, not to the walk, so the walk does not wait for it:
+A link walk (append or re-arm) reads word 1 of the tail it is started with and,
+for a re-arm, word 1 of the edited entry. The sequencer starts it with tail 0
+when one of the two newest link records still holds the tail's image
+(sequencer datasheet, section 2.2), so most re-arms read only the edited entry
+and an append behind such a tail reads nothing. Its data goes to the link image registers of the engine,
+not to the walk, so the walk does not wait for it:
 
 * At its start the walk takes the link image registers, or waits in state
   LINKED while they still hold the images of the link walk before, whose

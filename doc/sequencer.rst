@@ -80,6 +80,56 @@ section 3). The flag is a guess: it ignores slot order, skip distance and
 whether the claim still stands, and it is one cycle old, so it changes only
 which reads leave and when.
 
+2.2 Tail image
+--------------
+
+An append or re-arm writes word 1 of the tail T with the edited entry as its
+next pointer, and bits 35:18 of that word must be T's own. They are taken from
+a recent link record when one still holds them, and otherwise from the
+engine's read of T's word 1 (engine datasheet, section 3.3).
+
+The sequencer keeps the entry, handler and image of the two newest link or
+append records (``linked_entry``, ``linked_handler``, ``linked_image``). Each
+stays valid until a later record names its entry (unlink, link or append) or
+any handler write is logged. While it is valid, its image equals bits 35:18 of
+the entry's word 1, for the reasons below.
+
+* Those bits change only by an append of the entry, which is a record naming
+  it. Every other write of the word (an unlink with the entry as predecessor,
+  a link behind it, a re-arm of it) writes them back as they were.
+* The host may rewrite an entry only while it is on no list. The entry leaves
+  its list by an unlink, which names it, or by a handler write.
+* A handler write ends every image, because the host can take an entry off its
+  list by one handler write, rewrite it and install it again by another,
+  with no record naming it.
+* Every record passes the kept records when it is pushed, so none is missed,
+  however old the kept record is. A core reset clears them.
+* The image is the word that the record's commit writes, so it holds also
+  while that write still waits in the commit buffer.
+
+At dispatch the row's tail and the item's handler are compared with both kept
+records. On a match the engine is started with tail 0, so a re-arm reads only
+its edited entry and an append reads nothing, and the image is kept with a
+flag in bits 18:0 of the slot's field memory, which edits leave unused. At the
+head read the image takes the place of the engine's tail word in
+``head_binding[35:18]``. A repaired link walk reads the row and the tail again,
+so the kept image is used only before the first repair. An append with a known
+tail still takes an engine, which hands over without a read, to keep the
+compares off the engine choice.
+
+The compares see the kept records of the dispatch cycle. A record pushed in
+that cycle or later has a commit at or after the item's start point, so it
+counts against the item, and rule 8 of section 4.3 takes the tail and its image
+at commit as before.
+
+In the hot scenario the tail at a re-arm's dispatch is the entry that the
+re-arm before linked, or the one before that when the re-arm before commits
+between the handler read and the dispatch, so nearly every re-arm saves one
+SRAM read. Two kept records save as many reads there as a search of all 16 log
+records, at less than a quarter of its LUT cost (run record of the hot-scenario
+SRAM words). Traffic that re-arms on several lists in turn finds the tail only
+when its link is one of the two newest.
+
 3. Commit
 =========
 
@@ -316,6 +366,12 @@ or at the start of its resumed or repeated walk.
     equals the walk's own copy, which is the next pointer it claimed. A claim is
     withdrawn at a repair, and a repaired walk publishes none. [24, 26]
     (model-checked)
+17. An append or re-arm takes its tail's word 1 bits 35:18 from one of the two
+    newest link records at dispatch (section 2.2), or else from the engine's
+    read.
+    (RTL decision, not model-checked: the commit model writes the tail's word 1
+    from the tail's own image and does not model where that image comes from,
+    nor host SRAM writes or handler writes)
 
 5. Trace records
 ================

@@ -408,33 +408,10 @@ module sequencer #(
     (* ram_style = "logic" *) reg  [15:0]      log_commit  [0:LOG_DEPTH-1];
     (* ram_style = "logic" *) reg       log_touched [0:LOG_DEPTH-1];
     (* ram_style = "logic" *) reg       log_honoured [0:LOG_DEPTH-1];
-    (* ram_style = "logic" *) reg       log_current  [0:LOG_DEPTH-1];
 
     // Newest record pushed out of the log, which bounds the start points covered
     reg              lost_valid;
     reg  [15:0]      lost_commit;
-
-    // ---- Tail image at dispatch ---------------------------------------------------
-    // A link record whose entry has neither been linked nor left its list since,
-    // with no handler write after it, holds that entry's word 1 bits 35:18
-    // (log_current). When it names the tail of an append or re-arm, the image
-    // goes to the slot and the engine does not read the tail. A handler write
-    // ends every image, because the host may rewrite an entry that a handler
-    // write took off its list and install it again by another one.
-    reg  [LOG_DEPTH-1:0] tail_logged;
-    integer              logged;
-
-    always @(*) begin
-        item_tail_image = 18'd0;
-        for (logged = 0; logged < LOG_DEPTH; logged = logged + 1) begin
-            tail_logged[logged] = log_valid[logged] && log_current[logged] &&
-                                  log_entry[logged] == item_tail &&
-                                  log_handler[logged] == item_handler[8:0];
-            if (tail_logged[logged])
-                item_tail_image = item_tail_image | log_image[logged];
-        end
-        item_tail_known = |tail_logged;
-    end
 
     // ---- Stale check --------------------------------------------------------------
     // A record counts against the head walk when its commit is at or after the
@@ -1186,8 +1163,6 @@ module sequencer #(
                 log_tail[move]    <= log_tail[move - 1];
                 log_commit[move]  <= log_commit[move - 1];
                 log_honoured[move] <= log_honoured[move - 1];
-                log_current[move] <= log_current[move - 1] && record_change != CHANGE_HANDLER &&
-                                     record_entry != log_entry[move - 1];
                 log_touched[move] <= log_touched[move - 1] ||
                                      (head_index == log_handler[move - 1] &&
                                       (record_writer == log_writer[move - 1] ||
@@ -1204,15 +1179,69 @@ module sequencer #(
             log_commit[0]  <= commit_count;
             log_touched[0] <= 1'b0;
             log_honoured[0] <= honoured;
-            log_current[0]  <= record_change[0];
         end
     end
+
+    // ---- Tail image ---------------------------------------------------------------------
+    // The two newest link records keep their entry's word 1 bits 35:18 until a
+    // later record names that entry or a handler write is logged. An append or
+    // re-arm whose tail is such an entry takes the image at dispatch, and its
+    // engine is started with tail 0 so that it does not read the tail. A
+    // handler write ends every image, because the host may rewrite an entry
+    // that a handler write took off its list and install it by another one.
+    localparam LINKS = 2;
+
+    reg  [LINKS-1:0] linked_valid;
+    reg  [LINKS-1:0] linked_keep;
+    reg  [LINKS-1:0] tail_found;
+    reg  [17:0]      linked_entry   [0:LINKS-1];
+    reg  [8:0]       linked_handler [0:LINKS-1];
+    reg  [17:0]      linked_image   [0:LINKS-1];
+    integer          link_index;
+
+    always @(*) begin
+        item_tail_image = 18'd0;
+        for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin
+            linked_keep[link_index] = linked_valid[link_index] && record_change != CHANGE_HANDLER &&
+                                      record_entry != linked_entry[link_index];
+            tail_found[link_index]  = linked_valid[link_index] &&
+                                      linked_entry[link_index] == item_tail &&
+                                      linked_handler[link_index] == item_handler[8:0];
+            if (tail_found[link_index])
+                item_tail_image = item_tail_image | linked_image[link_index];
+        end
+        item_tail_known = |tail_found;
+    end
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            linked_valid <= {LINKS{1'b0}};
+        end else if (record_push) begin
+            linked_valid <= linked_keep;
+            if (record_change[0]) begin
+                for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1)
+                    linked_valid[link_index] <= linked_keep[link_index - 1];
+                linked_valid[0] <= 1'b1;
+            end
+        end
+
+    always @(posedge clk_core)
+        if (record_push && record_change[0]) begin
+            for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1) begin
+                linked_entry[link_index]   <= linked_entry[link_index - 1];
+                linked_handler[link_index] <= linked_handler[link_index - 1];
+                linked_image[link_index]   <= linked_image[link_index - 1];
+            end
+            linked_entry[0]   <= record_entry;
+            linked_handler[0] <= head_index;
+            linked_image[0]   <= record_image;
+        end
 
     // ---- Head pipeline ------------------------------------------------------------------
     // A repaired link walk read its tail again, so the image kept at dispatch
     // is used only before the first repair.
     wire load_link        = slot_kind[head_slot] == KIND_APPEND || slot_kind[head_slot] == KIND_REARM;
-    wire load_tail_logged = load_link && !override && fields_rd_data[18];
+    wire load_tail_kept   = load_link && !override && fields_rd_data[18];
 
     // The next slot is read in the cycle its predecessor commits, when it is
     // already done, which saves the empty cycle.
@@ -1262,7 +1291,7 @@ module sequencer #(
             else
                 {head_hit, head_limit_hit, head_once, head_hit_entry, head_pred,
                  head_pred_image, head_next, head_count, head_binding} <= 119'd0;
-            if (load_tail_logged)
+            if (load_tail_kept)
                 head_binding[35:18] <= fields_rd_data[17:0];
         end
     end

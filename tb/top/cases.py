@@ -439,6 +439,9 @@ def case_tail_image_stale(out_dir):
     moved  = entry(writer, 0x0D1 << gen.ID_SHIFT, ignore=0x300)
     front  = entry(writer, 0x0D2 << gen.ID_SHIFT)
     last   = entry(writer, 0x0D3 << gen.ID_SHIFT)
+    kept   = entry(writer, 0x0E1 << gen.ID_SHIFT, ignore=0x0F0)
+    gone   = entry(writer, 0x0E2 << gen.ID_SHIFT, ignore=0x300)
+    added  = entry(writer, 0x0E3 << gen.ID_SHIFT)
     first_new = first._replace(ignore=0x0F0)
     moved_new = moved._replace(ignore=0x0C0)
     empty_one = pack_handler(1, 0, 0, 255, 9, 3, 9, 0)
@@ -454,8 +457,8 @@ def case_tail_image_stale(out_dir):
     writer.wait(300)
     writer.append(1, behind)
 
-    writer.append(2, moved)
     writer.append(2, front)
+    writer.append(2, moved)
     writer.wait(300)
     writer.remove(2, moved.number)
     writer.wait(300)
@@ -464,28 +467,47 @@ def case_tail_image_stale(out_dir):
     writer.wait(300)
     writer.append(2, last)
 
+    writer.handler_write(3, pack_handler(1, 0, 0, 255, 11, 5, 11, 0))
+    writer.append(3, kept)
+    writer.append(3, gone)
+    writer.write_entry(added, 0)
+    writer.wait(300)
+    held = writer.edit_count
+    writer.remove(3, gone.number)
+    writer.rearm(3, added.number)
+
     writer.go()
     writer.header(1, first.match ^ 0x010)
     writer.header(1, behind.match)
     writer.header(2, moved.match ^ 0x100)
     writer.header(2, moved.match ^ 0x040)
     writer.header(2, last.match)
+    writer.header(3, kept.match ^ 0x100)
+    writer.header(3, kept.match ^ 0x010)
+    writer.header(3, added.match)
     writer.setting("ppm", 0)
     writer.setting("credit_delay", 1000)
     writer.setting("burst", 1, 2000)
     writer.finish(
-        "Tail image taken from the log: every edit is sent before GO, with waits of 300 usb "
+        "Tail image kept from the newest link records: every edit is sent before GO, with waits of 300 usb "
         "clocks where a host SRAM write must follow the commit writes and where an edit "
         "must read the row that the edit before it left. Handler 1 gets entry "
         "A by an append (ignore bits 3:0), loses it by a handler write that empties the list, "
         "and the host rewrites A with ignore bits 7:4 and installs it as the only entry by a "
         "second handler write. The append of B behind A must take A's word 1 from the SRAM, "
         "because the handler writes end the image of A's append record. Handler 2 gets "
-        "entries C (ignore bits 9:8) and D by appends, C is removed, rewritten with ignore "
-        "bits 7:6 and re-armed behind D, and E is appended behind C, which must take the "
-        "image of the re-arm record and not that of C's first append. Expected: header 0 "
-        "(A's match with bit 4 flipped) hits A, header 2 (C's match with bit 8 flipped) finds "
-        "no entry, header 3 (bit 6 flipped) hits C, and the list words end as the model's.")
+        "entries D and C (ignore bits 9:8) by appends, C is removed from the tail, "
+        "rewritten with ignore bits 7:6 and re-armed behind D, and E is appended behind C, "
+        "which must take the image of the re-arm record and not that of C's append. "
+        "Handler 3 gets F (ignore bits 7:4) and G (ignore bits 9:8) by appends, and the "
+        "host removes G and re-arms H back to back while the remove's walk is held for 100 "
+        "core clocks (tb.txt hold_item), so the re-arm takes G's image at dispatch, finds "
+        "the tail moved to F at commit and is repeated, and must then write F's word 1 from "
+        "its new read. Expected: header 0 (A's match with bit 4 flipped) hits A, header 2 "
+        "(C's match with bit 8 flipped) finds no entry, header 3 (bit 6 flipped) hits C, "
+        "header 5 (F's match with bit 8 flipped) finds no entry, header 6 (bit 4 flipped) "
+        "hits F, and the list words end as the model's.")
+    write_tb(out_dir, ["hold_item %d 100" % held])
 
 
 # ---- Four-state run ----------------------------------------------------------------
