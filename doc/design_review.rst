@@ -76,10 +76,12 @@ by working cycle sequences through the RTL; none changes a result.
      - major
      - Handler row on chip, the walk carries the predecessor's word image, and a
        re-arm costs 4 words, at most 22 words per header.
-     - full-length runs on 5f78406: hot 22.00 words (no margin), uniform,
-       burst and fullqueue 18.75 to 18.76; ``hot_short`` in CI fails on more
-       than 0.1 dropped reads per header of each kind. On d3e6900 hot read
-       24.92, 2.90 of them dropped early and ahead reads
+     - hot at 1,000,000 headers on 49e346d: 21.00 words, the re-arm's tail
+       word taken from a recent link record (22.00 on 5f78406); full-length
+       runs on 5f78406: uniform, burst and fullqueue 18.75 to 18.76;
+       ``hot_short`` in CI fails on more than 0.1 dropped reads per header of
+       each kind. On d3e6900 hot read 24.92, 2.90 of them dropped early and
+       ahead reads
    * - A6
      - Full appends of about 18 bytes at 3.5 M/s need 63 MB/s, above the USB
        FIFO's 60 MB/s.

@@ -556,10 +556,12 @@ misses 66.7 MHz (section 7).
   whose SRAM dead cycles raised its mean read latency by 4.6 ns. Its items in
   flight then stay at the limit of 16, so the rate follows the latency, and a
   second walk per engine would not lift that limit.
-* The hot scenario reads 22.00 SRAM words per header at 1,000,000 headers on
-  5f78406, exactly the 22 of review row A5 (full-length run record). The reads
-  and writes that a hot header uses make up the 22 words, and 0.001 dropped
-  reads per header remain, so the row holds with no margin. Uniform drops
+* The hot scenario reads 21.00 SRAM words per header at 1,000,000 headers on
+  49e346d, one word under the 22 of review row A5, with no dropped read (run
+  record of the hot-scenario SRAM words). The word saved is the re-arm's read
+  of its tail, whose image the sequencer keeps from the link before. The
+  margin is that one word per header, which dropped reads and re-arms whose
+  tail is not among the two newest links would use up. Uniform drops
   0.70 words per header, all early word 1 reads after a persistent hit.
 * A use-once entry that misses costs one cycle (review row W3), and the
   sequencer's guess of a claimed successor can be wrong, which costs a read or

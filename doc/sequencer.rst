@@ -572,6 +572,11 @@ The drain of section 2 added 139 LUT4 and 42 FF to the sequencer, out of context
 with seed 1: 14,046 LUT4 and 6,904 FF at 71.04 MHz on e326951 against 14,185 LUT4
 and 6,946 FF at 72.52 MHz on 2a58b54 (run record of the hot-scenario slowdown).
 
+The tail image of section 2.2 added 188 LUT4 and carry cells and 92 FF, out of
+context with seed 1: 15,133 and 7,148 at 71.57 MHz on 49e346d against 14,945
+and 7,056 at 70.76 MHz on 482bed8, whose RTL is that of 5f78406 (run record of
+the hot-scenario SRAM words).
+
 9. Not built and known weaknesses
 =================================
 
