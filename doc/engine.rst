@@ -44,7 +44,7 @@ them.
      - entry number equal to the edit's entry, end of list, or walk limit
    * - link (2)
      - append, re-arm
-     - word 1 of the tail named at dispatch (when not 0), then word 1 of the
+     - word 1 of the tail it is started with (when not 0), then word 1 of the
        edited entry (re-arm only)
      - the last of these reads
 
@@ -420,9 +420,12 @@ order, so the results and the commit rules of the specification are unchanged.
 3.3 Link walks
 --------------
 
-A link walk (append or re-arm) reads word 1 of the tail named at dispatch and,
-for a re-arm, word 1 of the edited entry. Its data goes to the link image
-registers of the engine, not to the walk, so the walk does not wait for it:
+A link walk (append or re-arm) reads word 1 of the tail it is started with and,
+for a re-arm, word 1 of the edited entry. The sequencer starts it with tail 0
+when one of the two newest link records still holds the tail's image
+(sequencer datasheet, section 2.2), so most re-arms read only the edited entry
+and an append behind such a tail reads nothing. Its data goes to the link image registers of the engine,
+not to the walk, so the walk does not wait for it:
 
 * At its start the walk takes the link image registers, or waits in state
   LINKED while they still hold the images of the link walk before, whose
@@ -553,10 +556,12 @@ misses 66.7 MHz (section 7).
   whose SRAM dead cycles raised its mean read latency by 4.6 ns. Its items in
   flight then stay at the limit of 16, so the rate follows the latency, and a
   second walk per engine would not lift that limit.
-* The hot scenario reads 22.00 SRAM words per header at 1,000,000 headers on
-  5f78406, exactly the 22 of review row A5 (full-length run record). The reads
-  and writes that a hot header uses make up the 22 words, and 0.001 dropped
-  reads per header remain, so the row holds with no margin. Uniform drops
+* The hot scenario reads 21.00 SRAM words per header at 1,000,000 headers on
+  49e346d, one word under the 22 of review row A5, with no dropped read (run
+  record of the hot-scenario SRAM words). The word saved is the re-arm's read
+  of its tail, whose image the sequencer keeps from the link before. The
+  margin is that one word per header, which dropped reads and re-arms whose
+  tail is not among the two newest links would use up. Uniform drops
   0.70 words per header, all early word 1 reads after a persistent hit.
 * A use-once entry that misses costs one cycle (review row W3), and the
   sequencer's guess of a claimed successor can be wrong, which costs a read or

@@ -269,6 +269,8 @@ module sequencer #(
     wire         item_slot_free = item_distance < 16'd16;
     wire [17:0]  item_head = item_row[70:53];
     wire [17:0]  item_tail = item_row[52:35];
+    reg          item_tail_known;
+    reg  [17:0]  item_tail_image;
     reg          item_walks;
     always @(*) begin
         case (item_kind)
@@ -317,7 +319,8 @@ module sequencer #(
     assign start_pred_image  = repair_go ? repair_pred_image : 18'd0;
     assign start_count       = repair_go ? repair_count : 8'd0;
     assign start_limit       = repair_go ? override_limit : item_row[34:27];
-    assign start_tail        = repair_go ? override_tail : item_tail;
+    assign start_tail        = repair_go ? override_tail :
+                               item_tail_known ? 18'd0 : item_tail;
 
     // ---- Event and payload memory ---------------------------------------------------
     reg          head_read;
@@ -326,7 +329,7 @@ module sequencer #(
     wire [127:0] fields_wr_data = item_kind == KIND_HEADER ?
                                   {item_header, item_type, item_match, item_source,
                                    item_length, item_offset} :
-                                  {item_payload, 20'd0};
+                                  {item_payload, 1'b0, item_tail_known, item_tail_image};
 
     mem_1r1w #(
         .WIDTH    (128),
@@ -1179,7 +1182,67 @@ module sequencer #(
         end
     end
 
+    // ---- Tail image ---------------------------------------------------------------------
+    // The two newest link records keep their entry's word 1 bits 35:18 until a
+    // later record names that entry or a handler write is logged. An append or
+    // re-arm whose tail is such an entry takes the image at dispatch, and its
+    // engine is started with tail 0 so that it does not read the tail. A
+    // handler write ends every image, because the host may rewrite an entry
+    // that a handler write took off its list and install it by another one.
+    localparam LINKS = 2;
+
+    reg  [LINKS-1:0] linked_valid;
+    reg  [LINKS-1:0] linked_keep;
+    reg  [LINKS-1:0] tail_found;
+    reg  [17:0]      linked_entry   [0:LINKS-1];
+    reg  [8:0]       linked_handler [0:LINKS-1];
+    reg  [17:0]      linked_image   [0:LINKS-1];
+    integer          link_index;
+
+    always @(*) begin
+        item_tail_image = 18'd0;
+        for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin
+            linked_keep[link_index] = linked_valid[link_index] && record_change != CHANGE_HANDLER &&
+                                      record_entry != linked_entry[link_index];
+            tail_found[link_index]  = linked_valid[link_index] &&
+                                      linked_entry[link_index] == item_tail &&
+                                      linked_handler[link_index] == item_handler[8:0];
+            if (tail_found[link_index])
+                item_tail_image = item_tail_image | linked_image[link_index];
+        end
+        item_tail_known = |tail_found;
+    end
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            linked_valid <= {LINKS{1'b0}};
+        end else if (record_push) begin
+            linked_valid <= linked_keep;
+            if (record_change[0]) begin
+                for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1)
+                    linked_valid[link_index] <= linked_keep[link_index - 1];
+                linked_valid[0] <= 1'b1;
+            end
+        end
+
+    always @(posedge clk_core)
+        if (record_push && record_change[0]) begin
+            for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1) begin
+                linked_entry[link_index]   <= linked_entry[link_index - 1];
+                linked_handler[link_index] <= linked_handler[link_index - 1];
+                linked_image[link_index]   <= linked_image[link_index - 1];
+            end
+            linked_entry[0]   <= record_entry;
+            linked_handler[0] <= head_index;
+            linked_image[0]   <= record_image;
+        end
+
     // ---- Head pipeline ------------------------------------------------------------------
+    // A repaired link walk read its tail again, so the image kept at dispatch
+    // is used only before the first repair.
+    wire load_link        = slot_kind[head_slot] == KIND_APPEND || slot_kind[head_slot] == KIND_REARM;
+    wire load_tail_kept   = load_link && !override && fields_rd_data[18];
+
     // The next slot is read in the cycle its predecessor commits, when it is
     // already done, which saves the empty cycle.
     wire [3:0] next_slot  = head_slot + 4'd1;
@@ -1228,6 +1291,8 @@ module sequencer #(
             else
                 {head_hit, head_limit_hit, head_once, head_hit_entry, head_pred,
                  head_pred_image, head_next, head_count, head_binding} <= 119'd0;
+            if (load_tail_kept)
+                head_binding[35:18] <= fields_rd_data[17:0];
         end
     end
 
