@@ -51,6 +51,50 @@ module sram_controller (
         .rst_out (rst_core_sram)
     );
 
+    // ---- Reset tree --------------------------------------------------------
+    // Each group of sram-domain flops takes its reset from a copy of its own,
+    // which the placer puts beside the group. A single net to every group
+    // spanned the die and its route took most of the clk_sram period. A copy
+    // asserts with its source and releases one clk_sram edge after it. That
+    // is still ahead of the first word out of a port FIFO, whose sram end
+    // releases two edges after the same source and then waits for the core
+    // end. The copies are kept, because synthesis merges identical flops back
+    // into one net.
+    localparam COPY_TAGS    = PORTS;
+    localparam COPY_FANOUT  = PORTS + 1;
+    localparam COPY_ARBITER = PORTS + 2;
+    localparam COPY_QUEUE   = PORTS + 3;
+    localparam COPY_PINS    = PORTS + 4;
+    localparam COPY_QUIET   = PORTS + 5;
+    localparam COPIES       = PORTS + 6;
+
+    wire [COPIES-1:0] reset_copy;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : reset_tree
+            wire source = copy < COPY_ARBITER ? rst_tag : rst_sram;
+            reg  copy_q;
+
+            (* keep *)
+            always @(posedge clk_sram or posedge source)
+                if (source)
+                    copy_q <= 1'b1;
+                else
+                    copy_q <= 1'b0;
+
+            assign reset_copy[copy] = copy_q;
+        end
+    endgenerate
+
+    wire [PORTS-1:0] port_rst    = reset_copy[PORTS-1:0];
+    wire             tags_rst    = reset_copy[COPY_TAGS];
+    wire             fanout_rst  = reset_copy[COPY_FANOUT];
+    wire             arbiter_rst = reset_copy[COPY_ARBITER];
+    wire             queue_rst   = reset_copy[COPY_QUEUE];
+    wire             pins_rst    = reset_copy[COPY_PINS];
+    wire             quiet_rst   = reset_copy[COPY_QUIET];
+
     // ---- Port FIFOs --------------------------------------------------------
     wire [PORTS-1:0]         fifo_valid;
     wire [PORTS-1:0]         fifo_take;
@@ -165,15 +209,15 @@ module sram_controller (
     wire [SOURCES-1:0] read_ready;
     wire [SOURCES-1:0] write_ready;
 
-    reg  [PORTS-1:0]     fetch_valid;
+    wire [PORTS-1:0]     fetch_valid;
     reg  [REQ_WIDTH-1:0] fetch_word  [0:PORTS-1];
-    reg  [PORTS-1:0]     arrive_valid;
+    wire [PORTS-1:0]     arrive_valid;
     reg  [REQ_WIDTH-1:0] arrive_word [0:PORTS-1];
-    reg  [PORTS-1:0]     head_valid;
+    wire [PORTS-1:0]     head_valid;
     reg  [REQ_WIDTH-1:0] head_word   [0:PORTS-1];
-    reg  [PORTS-1:0]     spare_valid;
+    wire [PORTS-1:0]     spare_valid;
     reg  [REQ_WIDTH-1:0] spare_word  [0:PORTS-1];
-    reg  [PORTS-1:0]     room;
+    wire [PORTS-1:0]     room;
 
     // A port 8 write waits while a read is held in the slot, because that
     // read compares its address with the write queue only as it leaves, and
@@ -224,20 +268,33 @@ module sram_controller (
             wire arrive_next  = fetch_moves || (arrive_valid[p] && !arrive_moves);
             wire fetch_next   = fifo_take[p] || (fetch_valid[p] && !fetch_moves);
 
-            always @(posedge clk_sram or posedge rst_tag)
-                if (rst_tag) begin
-                    fetch_valid[p]  <= 1'b0;
-                    arrive_valid[p] <= 1'b0;
-                    head_valid[p]   <= 1'b0;
-                    spare_valid[p]  <= 1'b0;
-                    room[p]         <= 1'b0;
+            // Flags under the port's own reset copy
+            reg fetch_q;
+            reg arrive_q;
+            reg head_q;
+            reg spare_q;
+            reg room_q;
+
+            always @(posedge clk_sram or posedge port_rst[p])
+                if (port_rst[p]) begin
+                    fetch_q  <= 1'b0;
+                    arrive_q <= 1'b0;
+                    head_q   <= 1'b0;
+                    spare_q  <= 1'b0;
+                    room_q   <= 1'b0;
                 end else begin
-                    fetch_valid[p]  <= fetch_next;
-                    arrive_valid[p] <= arrive_next;
-                    head_valid[p]   <= head_next;
-                    spare_valid[p]  <= spare_next;
-                    room[p]         <= !(fetch_next && arrive_next && head_next && spare_next);
+                    fetch_q  <= fetch_next;
+                    arrive_q <= arrive_next;
+                    head_q   <= head_next;
+                    spare_q  <= spare_next;
+                    room_q   <= !(fetch_next && arrive_next && head_next && spare_next);
                 end
+
+            assign fetch_valid[p]  = fetch_q;
+            assign arrive_valid[p] = arrive_q;
+            assign head_valid[p]   = head_q;
+            assign spare_valid[p]  = spare_q;
+            assign room[p]         = room_q;
 
             always @(posedge clk_sram) begin
                 if (fifo_take[p])
@@ -281,7 +338,7 @@ module sram_controller (
         .SOURCES (SOURCES)
     ) arbiter (
         .clk     (clk_sram),
-        .rst     (rst_sram),
+        .rst     (arbiter_rst),
         .base    (base),
         .extra   (extra),
         .block   (block),
@@ -347,7 +404,7 @@ module sram_controller (
         .DEPTH_LOG2      (WQ_LOG2)
     ) write_queue (
         .clk             (clk_sram),
-        .rst             (rst_sram),
+        .rst             (queue_rst),
         .in_valid        (head_valid[LIST_PORT] && list_is_write && !hold),
         .in_ready        (queue_in_ready),
         .in_addr         (head_word[LIST_PORT][55:36]),
@@ -375,8 +432,8 @@ module sram_controller (
     sram_pins pins (
         .clk          (clk_sram),
         .clk_shifted  (clk_sram_shifted),
-        .rst          (rst_sram),
-        .rst_tag      (rst_tag),
+        .rst          (pins_rst),
+        .rst_tag      (tags_rst),
         .issue_read   (issue_read),
         .issue_write  (issue_write),
         .issue_addr   (issue_addr),
@@ -405,7 +462,7 @@ module sram_controller (
         .PORTS      (PORTS)
     ) fanout (
         .clk        (clk_sram),
-        .rst        (rst_tag),
+        .rst        (fanout_rst),
         .rsp_valid  (pipe_rsp_valid),
         .rsp_port   (pipe_rsp_port),
         .rsp_data   (pipe_rsp_data),
@@ -448,8 +505,8 @@ module sram_controller (
     reg               sram_quiet;
     integer           port;
 
-    always @(posedge clk_sram or posedge rst_sram)
-        if (rst_sram) begin
+    always @(posedge clk_sram or posedge quiet_rst)
+        if (quiet_rst) begin
             rsp_fill_held <= {5*PORTS{1'b1}};
             sram_quiet    <= 1'b0;
         end else begin
