@@ -21,7 +21,8 @@ module sram_fanout #(
 
     // Each register loads only for its own ports, so the copies have distinct
     // enables and synthesis keeps them apart. Ports 2g and 2g+1 share the
-    // first-stage copy g.
+    // first-stage copy g. Only the valid flags are reset, because a data
+    // register is read only with its flag.
     localparam GROUPS = (PORTS + 1) / 2;
 
     // ---- Stage one ---------------------------------------------------------
@@ -35,14 +36,15 @@ module sram_fanout #(
 
             always @(posedge clk or posedge rst)
                 if (rst) begin
-                    group_valid[2*copy +: 2]  <= 2'b00;
-                    group_data[36*copy +: 36] <= 36'd0;
+                    group_valid[2*copy +: 2] <= 2'b00;
                 end else begin
                     group_valid[2*copy]   <= rsp_valid && rsp_port == {PAIR, 1'b0};
                     group_valid[2*copy+1] <= rsp_valid && rsp_port == {PAIR, 1'b1};
-                    if (rsp_valid && rsp_port[3:1] == PAIR)
-                        group_data[36*copy +: 36] <= rsp_data;
                 end
+
+            always @(posedge clk)
+                if (rsp_valid && rsp_port[3:1] == PAIR)
+                    group_data[36*copy +: 36] <= rsp_data;
         end
     endgenerate
 
@@ -52,14 +54,14 @@ module sram_fanout #(
     generate
         for (copy = 0; copy < PORTS; copy = copy + 1) begin : second
             always @(posedge clk or posedge rst)
-                if (rst) begin
-                    port_valid[copy]          <= 1'b0;
-                    final_data[36*copy +: 36] <= 36'd0;
-                end else begin
+                if (rst)
+                    port_valid[copy] <= 1'b0;
+                else
                     port_valid[copy] <= group_valid[copy];
-                    if (group_valid[copy])
-                        final_data[36*copy +: 36] <= group_data[36*(copy/2) +: 36];
-                end
+
+            always @(posedge clk)
+                if (group_valid[copy])
+                    final_data[36*copy +: 36] <= group_data[36*(copy/2) +: 36];
         end
     endgenerate
 
