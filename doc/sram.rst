@@ -25,8 +25,8 @@ done as soon as the queue has taken it. The parts are listed below.
      - Function
    * - ``sram_controller``
      - core, sram
-     - port FIFOs, arrival registers and head queues, arbiter candidates,
-       request multiplexer, accepted-write count, idle
+     - reset tree, port FIFOs, arrival registers and head queues, arbiter
+       candidates, request multiplexer, accepted-write count, idle
    * - ``sram_arbiter``
      - sram
      - round-robin choice among ten ports and the write queue in four kept
@@ -279,8 +279,9 @@ the I/O ring. Forwarded data replaces the captured word on its way into the
 first of two register stages that spread the response to the FIFOs, the first
 with one copy for each pair of ports and the second with one copy per port.
 Each copy loads only for its own ports, so the copies keep distinct enables
-and are not merged in synthesis. The response enters its FIFO at the end of
-cycle *k* + 6.
+and are not merged in synthesis. Only their valid flags are reset, because a
+data register is read only with its flag. The response enters its FIFO at the
+end of cycle *k* + 6.
 
 The response FIFO of an engine port keeps its four words in flip-flops and
 loads its read word through a four-way multiplexer, in the same clock in
@@ -571,7 +572,10 @@ and they and the paths are kept in the out-of-context run record of the SRAM
 controller. With the turnaround behind a read and the write runs (d3e6900),
 seeds 1 and 2 give 173.82 and 180.73 MHz on ``clk_sram`` and 136.86 and 153.42
 MHz on ``clk_core``, seed 1 again ending on the arbiter; seeds 3 and 4 were
-not run.
+not run. With the reset tree of section 5.1 (commit 48b0691), seeds 1 to 3
+give 182.82, 182.58 and 186.01 MHz on ``clk_sram`` and 128.53, 155.67 and
+150.22 MHz on ``clk_core``. These figures and the reset nets before and after
+the tree are kept in the run record of the SRAM controller's reset fanout.
 
 In the whole design the arbiter is five LUT levels deep as in the unit alone
 (section 4.5). The placement estimates and the full route of the whole design
@@ -752,6 +756,65 @@ reads through the queue until they reach the SRAM. ``idle`` is meaningful while
 four core cycles, because the crossing FIFO pointers and the sram-domain quiet
 flag pass through separate synchronizers that can resolve a cycle apart.
 
+5.1 Reset tree
+--------------
+
+Inside the controller, every group of sram-domain flip-flops is reset from a
+flip-flop copy of its own (``reset_tree`` in ``sram_controller``), which the
+placer puts beside the group. A copy is set asynchronously by its source and
+released on the first ``clk_sram`` edge after its source is released, so each
+group leaves reset one clock after its source. The copies carry a keep
+attribute, because synthesis otherwise merges the sixteen identical flops back
+into two. The combined source is ``rst_sram`` or the core reset synchronized
+to ``clk_sram``. The copies and the flops they reset in the out-of-context
+netlist are listed below.
+
+.. list-table:: Reset copies
+   :header-rows: 1
+
+   * - Copies
+     - Source
+     - Flops reset
+   * - 0 to 9, one per port
+     - ``rst_sram`` or core reset
+     - arrival, head queue and room flags of the port, 5 each
+   * - 10
+     - ``rst_sram`` or core reset
+     - read tags of the pin pipeline, 4
+   * - 11
+     - ``rst_sram`` or core reset
+     - valid flags of both fanout stages, 20
+   * - 12
+     - ``rst_sram``
+     - arbiter, 22
+   * - 13
+     - ``rst_sram``
+     - write queue, 253
+   * - 14
+     - ``rst_sram``
+     - slot, write data, tag and pad registers of ``sram_pins``, 228
+       flip-flops and 58 I/O cells
+   * - 15
+     - ``rst_sram``
+     - quiet flag and the held response FIFO fills, 36
+
+The reset bridges of the crossing FIFOs and the accepted-write count take
+``rst_sram``, ``rst_core`` and the synchronized core reset directly. An sram
+end of a FIFO releases two ``clk_sram`` edges after its source and then waits
+for the other end, so every copy is out of reset before the first word can
+leave a port FIFO, and the ports see the same cycles as without the tree. The
+unit testbench, with the port and SRAM pin signals logged on every clock, gave
+identical logs before and after the tree for Verilator seeds 1 to 3 and Icarus
+seed 5, through the power-on, sram and core resets of each run. That
+comparison was run by hand and is not part of ``tb/unit/sram/run.sh``.
+
+Before the tree, one net from the combined reset reached 614 flip-flops in
+every group, 540 of them the data registers of the fanout stages. On seed 2
+of the full-device route of commit 5f78406 it took 7.25 ns of routing and
+missed ``clk_sram`` by 0.112 ns. Every reset net of the controller now starts
+at a flip-flop, except the OR in front of the twelve copies and the OR in
+front of the FIFO reset bridges.
+
 6. Verification
 ===============
 
@@ -867,6 +930,7 @@ about 1,150 flip-flops and the multiplexers of 36 bits by four words; the
 full-device run record of the change gives the new totals. The four request registers of a
 port hold 228 flip-flops, 2,280 for the ten ports, and the head and spare
 selection takes about 57 LUT4 per port. The write queue sits in flip-flops.
+The reset tree adds 16 flip-flops (section 5.1).
 
 8. Not built
 ============
