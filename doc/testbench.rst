@@ -222,14 +222,15 @@ generator; far-end times count from that moment. Before the script the host
 writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture runs from the
 start, and a pattern into SRAM word ``0xFFFFF`` of the spare region.
 
-A host reset of a domain is taken between two script lines. The host sends
-``SYNC`` and waits for its response, so that no command is in flight, and writes
-``RESET``. For the usb and core domains the next command (``SYNC``) is queued only
-once the reset is asserted, so that the reset cannot cut it. It then waits in the
-chip and is taken as the port opens. After an sram reset the host reads the spare
-word back at once; the read waits at port 9 through the drain and the reset and
-must return the pattern. The host waits for the end of every reset before it goes
-on.
+A host reset of a domain is taken between two script lines, or on a usb clock once
+the last line has run, so that a reset due after the end of the script is still
+taken. The host sends ``SYNC`` and waits for its response, so that no command is
+in flight, and writes ``RESET``. For the usb and core domains the next command
+(``SYNC``) is queued only once the reset is asserted, so that the reset cannot cut
+it. It then waits in the chip and is taken as the port opens. After an sram reset
+the host reads the spare word back at once; the read waits at port 9 through the
+drain and the reset and must return the pattern. The host waits for the end of
+every reset before it goes on.
 
 At the end of the run, once the script is done, every event has arrived, every
 edit has been dispatched and the SRAM controller has been idle for 500 core
@@ -345,13 +346,26 @@ message naming the time.
      - ``far_end.v``
    * - SRAM pin setup and hold, no unknown control, address or write data
      - ``zbt_sram.v``
-   * - no run without progress (events, items or USB bytes) for 1 ms plus the
-       longest stall or clock stop of the case, and no run past its time-out
+   * - no run without progress (events, items or USB bytes other than trace
+       status polls) for 1 ms plus the longest stall or clock stop of the case,
+       and no run past its time-out
      - ``tb_top.v``
+   * - no host script that ends, with every reset of the case taken, before the
+       last phase has begun
+     - ``tb_top.v``
+   * - no simulation past the wall-clock limit (``TB_WALL``)
+     - ``run.sh``
 
 A hang ends the run as a failure with the state of the generator, the host and
 the monitors. The time-out is 3 ms plus four times the offered traffic time and
-the USB time of the script, computed by ``prepare.py``.
+the USB time of the script, computed by ``prepare.py``, and the two phases of a
+core-reset case add their time-outs. The trace status polls of section 2.3 do
+not count as progress, because they go on while the design stands still. A
+two-phase case whose script ends in the first phase can never finish, so the
+check runs every microsecond and fails the run with the message ``host script
+ended in phase 1 of 2``. The watchdogs count simulated time, so a process that
+loops without advancing it is stopped only by ``timeout`` in ``run.sh``, which
+reports the case as ``killed at the wall-clock limit``.
 
 3.3 Measurements
 ----------------
@@ -494,8 +508,9 @@ applied to the first walk of the header only, and ``holds_applied`` in
 whose only failed classes are listed in ``tests/misses.txt`` is printed as
 ``MISS`` with the reason and does not fail the run (verification document,
 section 3.4). The generator's cases are described in the verification document,
-section 8.3. The claim cases are written by ``model/claim_cases.py`` and the
-others by ``tb/top/cases.py``, and each of them carries a README.
+section 8.3. The claim cases are written by ``model/claim_cases.py``,
+``reset_core_after_script`` by hand, and the others by ``tb/top/cases.py``, and
+each of them carries a README.
 
 .. list-table:: CI cases
    :header-rows: 1
@@ -543,6 +558,10 @@ others by ``tb/top/cases.py``, and each of them carries a README.
        sram), with an access at the first cycle after the reset
    * - ``reset_core``
      - core reset in mid-traffic in two phases (section 4.2)
+   * - ``reset_core_after_script``
+     - ``reset_core`` with its host script cut after GO, so that the core reset
+       comes after the last script line and the host must start the second phase
+       from it (written by hand from the files of ``reset_core``)
    * - ``reset_core_then_stop``, ``reset_core_in_stop``
      - review row E1: a core reset with an ingress clock stop starting 600 ns
        after it or 4 us before it; the link status must still show rx trained
@@ -646,10 +665,10 @@ bridge, and restarts header numbers and the credit epoch, so a case that contain
 one has a second phase in ``after/``. The first phase runs until the reset; its
 events must be, queue by queue, a prefix of the model's events in the dispatch
 order of the run (``phase_check.py prefix``). Once the core is out of reset the
-host drops the rest of the first script and runs the second phase's, which writes
-every counter, buffer and handler row to 0, so that the kept tables equal the
-model's cleared ones, and then runs as a case of its own, its headers numbered
-from 0 in the new link epoch. It writes its files to ``after/`` of the run
+host drops the rest of the first script, if any is left, and runs the second
+phase's, which writes every counter, buffer and handler row to 0, so that the
+kept tables equal the model's cleared ones, and then runs as a case of its own,
+its headers numbered from 0 in the new link epoch. It writes its files to ``after/`` of the run
 directory and is checked in full.
 
 5. Results
@@ -904,7 +923,8 @@ The environment variables below change a run.
    * - ``TB_PLUSARGS``
      - extra plusargs, for example ``+dump_sram`` or ``+heartbeat_ns=10000``
    * - ``TB_WALL``
-     - wall-clock limit of one simulation in seconds
+     - wall-clock limit of one simulation in seconds (default 14,400, and
+       43,200 for ``full``)
    * - ``TB_FULL_HEADERS``
      - headers per full-length scenario
    * - ``TB_FULL_SCENARIOS``
@@ -954,20 +974,21 @@ The points below are not covered, or covered only in part.
   of the links (section 2.5).
 * The egress receiver samples at a fixed point half a bit after the clock edge
   and does not sweep a delay; the egress lanes have no skew or jitter.
-* Only ``fourstate`` and the second phase of ``reset_core`` write every table.
-  Every other case relies on counters, buffers and handler rows that the host
-  never writes being 0, which holds in Verilator's two-state simulation but not
-  on a device, whose RAM contents are undefined at power-on. The four-state run
-  showed it: without the writes, unknown counter values reach the egress lanes.
+* Only ``fourstate`` and the second phases of the core-reset cases write every
+  table. Every other case relies on counters, buffers and handler rows that the
+  host never writes being 0, which holds in Verilator's two-state simulation but
+  not on a device, whose RAM contents are undefined at power-on. The four-state
+  run showed it: without the writes, unknown counter values reach the egress
+  lanes.
 * Host register and SRAM writes after GO, an ingress reset by the clock-loss
   watchdog during a host rx reset, and two resets at once are not exercised.
 * ``hold_walk`` needs the engine probes of ``probes.vh``; on the self-test top it
   is not applied.
 * A usb reset is checked only with a host that cuts no command; a host that
   loses a command and sends it again is not modelled.
-* The host starts the second phase of a core-reset case only from a script
-  line, so a core reset after the script has ended hangs the run.
-  ``claim_reset_core`` keeps its host in a ``WAIT`` across the reset.
+* A core reset written by the host script itself (``REG 0002``) is not
+  announced to the far end and the monitors, so it fails the run at once on
+  header numbers out of step. Core resets are taken from ``far.txt`` only.
 * The claim cases set their timing by line-rate bursts, spaced pairs and held
   walks. They show the collisions on the design without claims as resume and
   repeat records. No hook stalls a walk between its read of a next pointer and

@@ -31,7 +31,8 @@ ci_cases=(smoke uniform_short hot_short burst_pacing r1_two r1_eight r2_tail r2_
           claim_unhonoured claim_remove_pred claim_remove_skip claim_tail_link
           claim_handler_write claim_rearm_hot claim_hot_repair claim_hot_backlog
           claim_reset_core reset_core_then_stop reset_core_in_stop reset_tx_misaligned
-          claim_rearm_log_full claim_skip_uncovered claim_two_claims claim_window_out)
+          claim_rearm_log_full claim_skip_uncovered claim_two_claims claim_window_out
+          reset_core_after_script)
 
 # ---- File lists ------------------------------------------------------------------
 # Memories use their ASIC views, which simulate faster than the block RAM
@@ -131,7 +132,7 @@ icarus_wrapper() {
 # with an after/ directory is cut by a core reset: its first phase must give a
 # per-queue prefix of the model's events, and the second phase is checked in full.
 run_case() {
-    local binary=$1 case_dir=$2 run=$3 name start elapsed tb check first=0 check_case totals
+    local binary=$1 case_dir=$2 run=$3 name start elapsed tb check first=0 check_case totals sim_status=0
     name=$(basename "$case_dir")
     rm -rf "$run"
     mkdir -p "$run/input"
@@ -150,10 +151,13 @@ run_case() {
     [ -n "${TB_COVERAGE:-}" ] && plusargs+=("+verilator+coverage+file+$run/coverage.dat")
     # shellcheck disable=SC2086
     timeout "${TB_WALL:-14400}" "$binary" +input="$run/input" +out="$run" "${plusargs[@]}" \
-        ${TB_PLUSARGS:-} > "$run/sim.log" 2>&1 || true
+        ${TB_PLUSARGS:-} > "$run/sim.log" 2>&1 || sim_status=$?
     elapsed=$(( $(date +%s) - start ))
     tb=$(grep -m1 "RESULT" "$run/sim.log" | sed 's/.*RESULT //' || true)
     [ -n "$tb" ] || tb="no result"
+    if [ "$sim_status" -eq 124 ]; then
+        tb="killed at the wall-clock limit of ${TB_WALL:-14400} s"
+    fi
     if [ -d "$case_dir/after" ]; then
         python3 tb/top/phase_check.py prefix "$check_case" "$run" > "$run/check_first.log" 2>&1 \
             || first=$?

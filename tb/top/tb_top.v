@@ -223,8 +223,11 @@ module tb_top;
     end
 
     // ---- Watchdogs ------------------------------------------------------------------------
-    // A hang never passes: no progress for progress_us, or the run past
-    // timeout_us, ends the run as a failure with the state of each model.
+    // A hang never passes: no progress for progress_us, the run past
+    // timeout_us, or a host script that ends before the last phase has begun
+    // ends the run as a failure with the state of each model. The trace status
+    // polls of the host are not progress, because they go on while the design
+    // stands still.
     integer progress_mark;
     integer progress_last;
     real    progress_time;
@@ -246,7 +249,7 @@ module tb_top;
         forever begin
             #1000.0;
             progress_mark = u_far.events_received + u_mon.items_seen + u_usb.bytes_to_device +
-                            u_usb.bytes_from_device;
+                            u_usb.bytes_from_device - u_usb.trace_poll_bytes;
             if (progress_mark != progress_last) begin
                 progress_last = progress_mark;
                 progress_time = $realtime;
@@ -256,6 +259,13 @@ module tb_top;
                 failures = failures + 1;
                 report_state;
                 finish_run("hang");
+            end
+            if (u_usb.script_done === 1'b1 && phase < phases - 1) begin
+                $display("FAIL tb_top: %0t: host script ended in phase %0d of %0d, so the run cannot end",
+                         $time, phase + 1, phases);
+                failures = failures + 1;
+                report_state;
+                finish_run("host script ended before the last phase");
             end
             if ($realtime > timeout_us * 1000.0) begin
                 $display("FAIL tb_top: %0t: run time-out of %0d us", $time, timeout_us);

@@ -54,6 +54,8 @@ module usb_host #(
     integer    usb_cycles;
     integer    bytes_to_device;
     integer    bytes_from_device;
+    integer    trace_poll_bytes;
+    reg        trace_polling;
     reg        device_ready;
 
     assign usb_data = chip_drive ? chip_data : 8'bzzzzzzzz;
@@ -69,6 +71,8 @@ module usb_host #(
         usb_cycles = 0;
         bytes_to_device   = 0;
         bytes_from_device = 0;
+        trace_poll_bytes  = 0;
+        trace_polling     = 1'b0;
         device_ready      = 1'b0;
         forever begin
             #(HALF_USB - 1.0);
@@ -95,6 +99,8 @@ module usb_host #(
             if (!seen_rd_n && !usb_rxf_n) begin
                 rx_head = rx_head + 1;
                 bytes_to_device = bytes_to_device + 1;
+                if (trace_polling)
+                    trace_poll_bytes = trace_poll_bytes + 1;
             end
             if (!seen_wr_n && !usb_txe_n) begin
                 if (^seen_data === 1'bx)
@@ -102,6 +108,8 @@ module usb_host #(
                 tx_queue[tx_tail % QUEUE] = seen_data;
                 tx_tail = tx_tail + 1;
                 bytes_from_device = bytes_from_device + 1;
+                if (trace_polling)
+                    trace_poll_bytes = trace_poll_bytes + 1;
             end
             last_oe_n = seen_oe_n;
 
@@ -479,7 +487,9 @@ module usb_host #(
                          trace_arm_header);
             end else if (trace_state == 1 && $realtime - trace_poll_time >= TRACE_POLL) begin
                 trace_poll_time = $realtime;
+                trace_polling   = 1'b1;
                 read_register(16'h0041, trace_status);
+                trace_polling   = 1'b0;
                 trace_polls     = trace_polls + 1;
                 trace_poll_wait = trace_poll_wait + ($realtime - trace_poll_time);
                 if (trace_status[2]) begin
@@ -560,32 +570,38 @@ module usb_host #(
             command_reg_write(16'h0040, 32'd1);
         command_sram_write(SPARE_ADDR, SPARE_VALUE);
 
-        for (line = 0; line < host_lines && host_file != 0; line = line + 1) begin
-            found = $fscanf(host_file, "%h %h %h %h %h %h\n",
-                            field[0], field[1], field[2], field[3], field[4], field[5]);
-            if (found != 6) begin
-                fail("host.mem line does not parse");
-                line = host_lines;
+        // Resets due after the last line still run, between usb clocks. A core
+        // reset among them starts the second phase, whose script then runs here
+        // as it does after a reset between two lines.
+        line = 0;
+        while (host_file != 0 &&
+               (line < host_lines || (resets_done < reset_count && tb_top.u_far.go))) begin
+            if (line < host_lines) begin
+                found = $fscanf(host_file, "%h %h %h %h %h %h\n",
+                                field[0], field[1], field[2], field[3], field[4], field[5]);
+                if (found != 6) begin
+                    fail("host.mem line does not parse");
+                    line = host_lines;
+                end else begin
+                    service_resets;
+                    trace_service;
+                    if (!switch_now)
+                        run_line(field[0][3:0]);
+                    lines_done = lines_done + 1;
+                    line = line + 1;
+                end
             end else begin
+                @(posedge usb_clk);
                 service_resets;
-                trace_service;
-                if (!switch_now)
-                    run_line(field[0][3:0]);
-                lines_done = lines_done + 1;
             end
             if (switch_now) begin
                 begin_second_phase;
-                line = -1;
+                line = 0;
             end
         end
         script_done = 1'b1;
         $display("usb_host: %0t: host script done, %0d lines, %0d edits", $time, lines_done, edits_sent);
 
-        // Resets due after the last line still run, and so does the trace.
-        while (resets_done < reset_count && tb_top.u_far.go) begin
-            @(posedge usb_clk);
-            service_resets;
-        end
         while (trace_state != 2 && trace_arm_header >= 0 && !tb_top.finish_request) begin
             @(posedge usb_clk);
             trace_service;
