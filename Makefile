@@ -60,8 +60,9 @@ bitstream:
 	    --out build/pnr/seed$(SEED)/dm_top.bit -- \
 	    ecppack --compress build/pnr/seed$(SEED)/dm_top.config build/pnr/seed$(SEED)/dm_top.bit
 
+# Every unit runs, and a missed clock fails the stage, listed or not.
 ooc:
-	@set -e; for script in fpga/ooc/*.sh; do echo "== $$script"; bash $$script; done
+	python3 fpga/ooc/timing.py stage
 
 model:
 	bash murphi/run.sh
@@ -71,12 +72,12 @@ model:
 full-length:
 	bash tb/top/run.sh full
 
-# A missed clock on the seeds still lets the bitstream, the long runs and the
-# models run, and then fails the target. A failed long run still lets the
-# models run.
-full: lint model-tests unit sim ooc
-	$(MAKE) seeds; status=$$?; \
-	$(MAKE) bitstream && $(MAKE) -k full-length model && exit $$status
+# A missed clock out of context or on the seeds still lets the later stages
+# run, and then fails the target. A failed long run still lets the models run.
+full: lint model-tests unit sim
+	$(MAKE) ooc; ooc=$$?; \
+	$(MAKE) seeds; seeds=$$?; \
+	$(MAKE) bitstream && $(MAKE) -k full-length model && exit $$((ooc || seeds))
 
 clean:
 	rm -rf build/*

@@ -15,6 +15,8 @@ core="rtl/core/matcher_core.v rtl/core/parser.v rtl/core/engine.v rtl/core/seque
 core="$core rtl/core/binding.v rtl/core/eventq.v"
 tops=${*:-"engine sequencer parser matcher_core"}
 
+# A missed clock gives status 3, and any other failure of a unit outranks it.
+status=0
 for top in $tops; do
     # ---- Synthesis ----------------------------------------------------------
     TMPDIR=/tmp yosys -q -l "$out/$top.yosys.log" -p "
@@ -23,21 +25,18 @@ for top in $tops; do
         tee -o $out/$top.stat.txt stat"
 
     # ---- Place and route, clk_core at 1.33 x 50 MHz -------------------------
+    result=0
+    rm -f "$out/$top.report.json"
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
         --json "$out/$top.json" --report "$out/$top.report.json" --placer static \
         --freq 66.7 --seed "$seed" --threads 1 --quiet --log "$out/$top.nextpnr.log" \
-        || echo "$top: nextpnr reports a timing failure, figures follow"
+        || result=$?
 
     # ---- Figures ------------------------------------------------------------
-    python3 - "$top" "$out/$top.report.json" <<'PY'
-import json, sys
-top, path = sys.argv[1], sys.argv[2]
-report = json.load(open(path))
-used = {name: cell["used"] for name, cell in report["utilization"].items()}
-clock = report["fmax"]["clk_core"]
-print("%-12s LUT4 %6d  FF %6d  DP16KD %3d  clk_core %.2f MHz (target %.2f)"
-      % (top, used.get("TRELLIS_COMB", 0), used.get("TRELLIS_FF", 0), used.get("DP16KD", 0),
-         clock["achieved"], clock["constraint"]))
-PY
+    python3 fpga/ooc/timing.py report "$top" "$out/$top.report.json" clk_core || result=$?
     grep -A14 "Critical path report for clock 'clk_core'" "$out/$top.nextpnr.log" | head -14
+    if [ "$status" -eq 0 ] || [ "$status" -eq 3 ]; then
+        [ "$result" -eq 0 ] || status=$result
+    fi
 done
+exit $status

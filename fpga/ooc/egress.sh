@@ -47,14 +47,14 @@ ctx.addClock("clk_core", 66.7)
 PYTHON
 
 status=0
+rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$out/ooc.json" --report "$out/report.json" --placer static \
     --pre-pack "$out/clocks.py" --seed "$seed" --threads 1 \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 # ---- Figures ---------------------------------------------------------------
-# A miss of any clock leaves nextpnr with an error, and this script with it.
-grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD):" "$out/nextpnr.log" | tail -3
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -2
-grep -q "Max frequency for clock" "$out/nextpnr.log" || { echo "egress.sh: no timing figures"; exit 1; }
+# A missed clock leaves nextpnr with an error and the figures with status 3.
+# clk_tx_edge drives no fabric here, so it has no figure.
+python3 fpga/ooc/timing.py report egress_link "$out/report.json" clk_tx clk_core || status=$?
 exit $status

@@ -17,19 +17,14 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -nowidelut -top eventq -json $out/ooc.json"
 
 # ---- Place and route, clk_core at 1.33 x 50 MHz ---------------------------------
+status=0
+rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$out/ooc.json" --report "$out/report.json" --placer static \
-    --freq 66.7 --seed "$seed" --threads 1 --quiet --log "$out/nextpnr.log"
+    --freq 66.7 --seed "$seed" --threads 1 --quiet --log "$out/nextpnr.log" || status=$?
 
 # ---- Figures ---------------------------------------------------------------------
-python3 - "$out/report.json" <<'PY'
-import json, sys
-report = json.load(open(sys.argv[1]))
-used = {name: cell["used"] for name, cell in report["utilization"].items()}
-print("LUT4+carry %d  FF %d  DP16KD %d" % (used.get("TRELLIS_COMB", 0),
-      used.get("TRELLIS_FF", 0), used.get("DP16KD", 0)))
-clock = report["fmax"]["clk_core"]
-print("clk_core %.2f MHz against %.2f MHz" % (clock["achieved"], clock["constraint"]))
-sys.exit(0 if clock["achieved"] >= clock["constraint"] else 1)
-PY
+# A missed clock leaves nextpnr with an error and the figures with status 3.
+python3 fpga/ooc/timing.py report eventq "$out/report.json" clk_core || status=$?
 grep -A12 "Critical path report for clock 'clk_core'" "$out/nextpnr.log" | head -12
+exit $status

@@ -31,30 +31,17 @@ PY
 # ---- Place and route -------------------------------------------------------------
 # The USB pins take their sites from the pin plan, because the pad flops can
 # only be packed into the I/O cells of placed pins.
+status=0
+rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$out/ooc.json" --lpf fpga/pins.lpf --lpf-allow-unconstrained \
     --report "$out/report.json" --placer static \
-    --pre-pack "$out/clocks.py" --seed "$seed" --threads 1 --quiet --log "$out/nextpnr.log" 2> /dev/null
+    --pre-pack "$out/clocks.py" --seed "$seed" --threads 1 --quiet --log "$out/nextpnr.log" \
+    2> /dev/null || status=$?
 
 # ---- Figures ---------------------------------------------------------------------
-python3 - "$out/report.json" <<'PY'
-import json, sys
-report = json.load(open(sys.argv[1]))
-used = {name: cell["used"] for name, cell in report["utilization"].items()}
-print("LUT4+carry %d  FF %d  DP16KD %d  IOLOGIC %d" % (used.get("TRELLIS_COMB", 0),
-      used.get("TRELLIS_FF", 0), used.get("DP16KD", 0), used.get("IOLOGIC", 0)))
-status = 0
-for name in ("clk_usb", "clk_core"):
-    clock = report["fmax"].get(name)
-    if clock is None:
-        print("%s missing from the report" % name)
-        status = 1
-        continue
-    print("%s %.2f MHz against %.2f MHz" % (name, clock["achieved"], clock["constraint"]))
-    if clock["achieved"] < clock["constraint"]:
-        status = 1
-sys.exit(status)
-PY
+# A missed clock leaves nextpnr with an error and the figures with status 3.
+python3 fpga/ooc/timing.py report host_bridge "$out/report.json" clk_usb clk_core || status=$?
 for name in clk_usb clk_core; do
     grep -A12 "Critical path report for clock '$name'" "$out/nextpnr.log" | head -12
 done
@@ -120,3 +107,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     || { cat "$out/feedback.txt"; echo "feedback check: FAIL (see $out/feedback_nextpnr.log)"; exit 1; }
 grep "^feedback check" "$out/feedback.txt"
 echo "feedback check: PASS"
+exit $status

@@ -70,15 +70,14 @@ ctx.addClock("clk_tx", 200.0)
 PYTHON
 
 status=0
+rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$out/ooc.json" --report "$out/report.json" --placer static \
     --pre-pack "$out/clocks.py" --seed "$seed" --threads 1 \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 # ---- Figures ---------------------------------------------------------------
-# A miss of any clock leaves nextpnr with an error, and this script with it.
-grep -q "Max frequency for clock" "$out/nextpnr.log" || { echo "ingress.sh: no timing figures"; exit 1; }
-grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD):" "$out/nextpnr.log" | tail -3
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -2
+# A missed clock leaves nextpnr with an error and the figures with status 3.
+python3 fpga/ooc/timing.py report ingress_link "$out/report.json" rx_clk_p clk_core || status=$?
 grep -E "Max delay" "$out/nextpnr.log" | tail -4
 exit $status

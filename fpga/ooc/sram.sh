@@ -33,7 +33,7 @@ ctx.addClock("clk_core", 66.7)
 PYTHON
 
 status=0
-rm -f "$out/placed.json"
+rm -f "$out/placed.json" "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$out/ooc.json" --lpf fpga/pins.lpf --lpf-allow-unconstrained \
     --report "$out/report.json" --placer static \
@@ -41,10 +41,9 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --write "$out/placed.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 # ---- Figures ---------------------------------------------------------------
-# A miss of either clock leaves nextpnr with an error, and this script with it.
-grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD| IOLOGIC|SIOLOGIC):" "$out/nextpnr.log" | tail -5
-grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -2
-grep -q "Max frequency for clock" "$out/nextpnr.log" || { echo "sram.sh: no timing figures"; exit 1; }
+# A missed clock leaves nextpnr with an error and the figures with status 3.
+# clk_sram_shifted has no register path, so it has no figure.
+python3 fpga/ooc/timing.py report sram_controller "$out/report.json" clk_sram clk_core || status=$?
 
 # ---- Placement of the main groups --------------------------------------------
 # Tile ranges and medians of the cells of each group, for the floorplan. nextpnr

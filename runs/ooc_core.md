@@ -3,9 +3,16 @@
 The match engine, the sequencer, the parser and the whole core (`matcher_core`
 with the binding and event-queue units) were synthesized and routed alone with
 `fpga/ooc/core.sh`, with `clk_core` constrained at 66.7 MHz, 1.33 times the
-50 MHz core clock. Every unit and the whole core meet the constraint in the final
-runs. The whole core missed it in four earlier runs, on paths that crossed from
-one unit into another, and the fixes are recorded below.
+50 MHz core clock. On the RTL of commit dd18eb3 every unit and the whole core met
+the constraint. The whole core missed it in four earlier runs, on paths that
+crossed from one unit into another, and the fixes are recorded below. Later
+commits miss it with the whole core: `matcher_core` reached 55.73 and 56.04 MHz
+on seeds 1 and 2 of 999db80 (run record of the hot scenario rate) and 55.82 and
+53.29 MHz on seeds 1 and 2 of 5f78406 (run record of the hot scenario SRAM words
+per header), on the claim look-up path. The figures below are those of dd18eb3
+and do not describe the current core.
+
+Figures made on the RTL of commit dd18eb3 (recorded in 0d3d3d6).
 
 Command (yosys 0.69, nextpnr-ecp5 0.11.1, placer static, one thread, seed 1):
 
