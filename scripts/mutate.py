@@ -5,6 +5,8 @@
 # ============================================================================
 """Usage:
   mutate.py draw --seed S --rtl N --flow M   add rows to the fault table
+            [--region FILE:FIRST-LAST --check NAME]
+                                             draw the RTL rows from those lines of FILE only
   mutate.py run [ID ...]                     plant each fault in a copy and run its check
 
 The fault table (tests/mutations.tsv) is committed before any run. Each row names
@@ -108,6 +110,7 @@ CHECKS = {
     "sim":  ["bash", "-c", "for name in smoke uniform_short hot_short; do "
              "bash tb/top/run.sh tests/cases/$name || exit 1; done"],
     "pins": ["python3", "scripts/check_pins.py", "--lpf", "fpga/pins.lpf"],
+    "binding": ["bash", "tb/unit/binding/run.sh"],
 }
 RTL_DRAW_FILES = ["rtl/core/parser.v", "rtl/core/binding.v", "rtl/core/eventq.v",
                   "rtl/ingress/ingress_deframer.v"]
@@ -131,11 +134,13 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidates(path, operators):
+def candidates(path, operators, first=1, last=None):
     with open(os.path.join(ROOT, path)) as handle:
         lines = handle.read().split("\n")
     found = []
-    for line in lines:
+    for number, line in enumerate(lines, 1):
+        if number < first or (last is not None and number > last):
+            continue
         text = line.strip()
         if not text or text.startswith("//") or text.startswith("#") or lines.count(line) != 1:
             continue
@@ -145,15 +150,16 @@ def candidates(path, operators):
     return found
 
 
-def draw(seed, rtl_count, flow_count):
+def draw(seed, rtl_count, flow_count, region=None, rtl_check="sim"):
     rows = read_table()
     generator = random.Random(seed)
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     next_id = max([int(row["id"][1:]) for row in rows] + [0]) + 1
 
-    def pick(files, operators, check, count):
+    def pick(files, operators, check, count, first=1, last=None):
         nonlocal next_id
-        pool = [(path, text, name) for path in files for text, name in candidates(path, operators)]
+        pool = [(path, text, name) for path in files
+                for text, name in candidates(path, operators, first, last)]
         pool = [entry for entry in pool if entry not in taken]
         for path, text, name in generator.sample(pool, count):
             rows.append({"id": f"F{next_id:03d}", "file": path, "line": text,
@@ -161,7 +167,12 @@ def draw(seed, rtl_count, flow_count):
             taken.add((path, text, name))
             next_id += 1
 
-    pick(RTL_DRAW_FILES, RTL_OPERATORS, "sim", rtl_count)
+    if region:
+        path, lines = region.split(":")
+        first, last = (int(number) for number in lines.split("-"))
+        pick([path], RTL_OPERATORS, rtl_check, rtl_count, first, last)
+    else:
+        pick(RTL_DRAW_FILES, RTL_OPERATORS, rtl_check, rtl_count)
     pick(FLOW_DRAW_FILES, FLOW_OPERATORS, "pins", flow_count)
     write_table(rows)
     print(f"{len(rows)} rows in {os.path.relpath(TABLE, ROOT)}")
@@ -231,7 +242,10 @@ def main(argv):
         sys.exit(__doc__)
     if argv[0] == "draw":
         options = dict(zip(argv[1::2], argv[2::2]))
-        draw(int(options["--seed"]), int(options["--rtl"]), int(options["--flow"]))
+        if options.get("--check", "sim") not in CHECKS:
+            sys.exit("mutate: unknown check %s" % options["--check"])
+        draw(int(options["--seed"]), int(options["--rtl"]), int(options["--flow"]),
+             options.get("--region"), options.get("--check", "sim"))
         return 0
     if argv[0] == "run":
         return run(argv[1:])
