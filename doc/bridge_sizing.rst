@@ -54,6 +54,27 @@ per item. The parser reads words 0 to 3 of a header in two reads of the 64-bit
 bridge port, so a header costs 2 bridge reads, 1 handler read and 1 dispatch. The
 parser's occupancy is reported from every rate scenario.
 
+A header takes 6 core cycles at the parser (take, two row reads, handler read,
+build, and the cycle in the item register) and an edit 4 (take, handler read,
+build, item register). The host bridge's decoder takes one re-arm or remove per
+6 core cycles, 8.33 M edits/s. Taken always ahead of a waiting header, such a
+stream could use 33.3 M of the 50 M cycles and leave 2.78 M headers/s. The
+parser therefore bounds the precedence (specification, section 6): after an edit
+taken ahead of a waiting header, the next item is a waiting header, unless a
+lead count (+13 per header taken, -1 per cycle with a header waiting, held
+between -64 and 64) shows headers ahead of one per 13 cycles. With a full
+header bridge, a saturated edit stream and items taken at once this gives
+headers at least 3.85 M/s, with at most 6.73 M edits/s in the remaining 7 cycles
+of each 13; while the sequencer holds items back, headers get at least half of
+the items it takes. A
+hot re-arm backlog drains at up to 0.75 edits per header beyond the one re-arm
+that each hot header needs. In practice the edit register, which decides
+whether a new edit is held one cycle after taking it, leaves the cycle after an
+edit to a waiting header, so two edits in a row are taken only when the
+sequencer took the first one's item at least a cycle late. ``edit_usb_limit`` sends
+re-arms at the decoder's limit while headers walking nine entries are offered
+at 3.6 M/s (``runs/edit_precedence.md``).
+
 3. SRAM
 =======
 

@@ -608,7 +608,26 @@ The host sends list edits through the host bridge. An edit is given a sequence
 number at the parser in its turn among the headers, and the sequencer applies it
 in that order, so every header sees exactly the list state of its arrival order.
 An edit that the parser can take goes ahead of a waiting header, so edits that
-the host sent late are caught up while the header bridge stays full.
+the host sent late are caught up while the header bridge stays full, but the
+precedence is bounded so that headers keep their rate under any edit stream.
+After an edit taken ahead of a waiting header, the next item is a waiting
+header, unless headers are ahead of their pace: a lead count gains 13 for each
+header taken and loses 1 for each core clock in which a header waits (held
+between -64 and 64), and only while it is above 0 may a second edit in a row go
+ahead of a waiting header. An edit taken while no header waits is not counted.
+At the parser an edit takes 4 core clocks and a header 6, each counting the
+clock in the item register, and the host bridge delivers at most one re-arm or
+remove per 6 core clocks (8.33 M edits/s; the USB FIFO itself would carry
+12 M/s). With a full header bridge, a saturated edit stream and items taken at
+once, the shares at 50 MHz are as follows. Alternating, 10 clocks a pair, would
+give 5.0 M headers/s and 5.0 M edits/s. That is ahead of the pace, so edits may
+take more, until headers are held to one per 13 clocks: 3.85 M headers/s, with
+6.73 M edits/s in the other 7 clocks. When the sequencer holds items back,
+alternation still gives headers half of the items, so headers keep at least the
+lesser of 3.85 M/s and half of the items that the sequencer takes. Unbounded,
+edits at 8.33 M/s could take 33.3 M of the 50 M clocks and leave 2.78 M
+headers/s. A hot re-arm backlog drains while headers are ahead of their pace, at
+up to 0.75 edits per header beyond the one re-arm that each hot header needs.
 Edits produce no event. The edit commands are listed below.
 
 .. list-table:: List edits

@@ -620,6 +620,11 @@ others by ``tb/top/cases.py``, and each of them carries a README.
        held walk has yet to reach the entry through a removed predecessor, after
        which the walk hits the unlinked entry and is repeated with reason 4 (deep
        trace trigger)
+   * - ``edit_usb_limit``
+     - re-arms sent back to back at the host bridge's limit (8.33 M edits/s at
+       the decoder) while headers walking nine entries are offered at
+       3.6 M/s; at least 3.5 M events/s between events 100 and 900 shows the
+       bounded edit precedence of the parser (specification, section 6)
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of

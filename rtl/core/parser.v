@@ -280,13 +280,47 @@ module parser #(
     reg  [15:0]  start_accepted_q;
 
     // A remove waits for a slot in the remove table, so every remove in flight is held.
-    // An edit that can go is taken ahead of a waiting header. Taken in turn, a
-    // backlog of host edits would last for as long as headers keep the parser
-    // busy, and a hot list whose re-arms fell behind would stay short of live
-    // entries.
+    // An edit that can go is taken ahead of a waiting header, so that a backlog of
+    // host edits drains while the header bridge stays full. Taken after headers, a
+    // backlog would last for as long as headers keep the parser busy, and a hot
+    // list whose re-arms fell behind would stay short of live entries. Taken always
+    // first, edits sent at the host bridge's limit would take the parser from
+    // headers. The precedence is therefore bounded (specification, section 6):
+    // after an edit taken ahead of a waiting header, the next item is a waiting
+    // header, unless headers are ahead of their pace. header_lead gains HEADER_PACE
+    // for each header taken and loses one for each cycle in which a header waits,
+    // so it is above zero only while headers have been taken at more than one per
+    // HEADER_PACE core clocks of waiting (3.85 M/s). An edit taken while no header
+    // waits is not counted.
+    localparam signed [8:0] HEADER_PACE = 9'sd13;
+    localparam signed [8:0] LEAD_MAX    = 9'sd64;
+    localparam signed [8:0] LEAD_MIN    = -9'sd64;
+
+    reg               header_turn;
+    reg  signed [7:0] header_lead;
+
     wire edit_can_go = edit_q_valid && held_known && !held && (!edit_removes || !remove_full);
-    wire take_edit   = state == STATE_IDLE && !item_valid && edit_can_go;
+    wire headers_ahead = header_lead > 8'sd0;
+    wire take_edit   = state == STATE_IDLE && !item_valid && edit_can_go &&
+                       !(hdr_available && header_turn && !headers_ahead);
     wire take_header = state == STATE_IDLE && !item_valid && hdr_available && !take_edit;
+
+    wire signed [8:0] lead_next = {header_lead[7], header_lead}
+                                + (take_header   ? HEADER_PACE : 9'sd0)
+                                - (hdr_available ? 9'sd1       : 9'sd0);
+
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core) begin
+            header_turn <= 1'b0;
+            header_lead <= 8'sd0;
+        end else begin
+            if (take_header)
+                header_turn <= 1'b0;
+            else if (take_edit && hdr_available)
+                header_turn <= 1'b1;
+            header_lead <= lead_next > LEAD_MAX ? LEAD_MAX[7:0] :
+                           lead_next < LEAD_MIN ? LEAD_MIN[7:0] : lead_next[7:0];
+        end
 
     assign remove_insert = state == STATE_EDIT_LOOKUP && edit_removes;
 

@@ -10,7 +10,7 @@ import shutil
 import sys
 
 from model import gen
-from model.formats import REG_BUFFER_BASE, REG_COUNTER_BASE, pack_binding
+from model.formats import REG_BUFFER_BASE, REG_COUNTER_BASE, pack_binding, pack_handler
 
 OUT_ROOT = "tests/cases"
 
@@ -465,6 +465,87 @@ def case_fourstate(out_dir):
         "monitored handshake after reset, and every result equals the model.")
 
 
+# ---- Edit stream at the USB limit ------------------------------------------------
+# Re-arms are the shortest edits, 5 bytes each. The host sends them back to back,
+# so the chip never runs dry and the decoder takes one every 6 core clocks
+# (8.33 M edits/s), the most that the host bridge delivers. They go to two sink
+# handlers that no header names, each with a ring of use-once entries. Half way
+# through the re-arms of one sink, a handler write empties the other, whose
+# entries are then off every list again: their last walks committed long before,
+# and the next re-arm onto that sink comes half a ring later, after the handler
+# write has committed, so no re-arm is sent back by it.
+#
+# Every header walks nine entries, one more than the rate scenarios average, so
+# that the engines and the reorder buffer hold items back at the parser and an
+# edit is ready at most of its slots. With eight, the unbounded precedence of
+# 482bed8 still gave 3.55 M headers/s; with nine it gave 3.33 M/s.
+
+EDIT_FLOOD_HEADERS = 1000
+EDIT_FLOOD_RING    = 64
+EDIT_FLOOD_ROUNDS  = 44
+EDIT_FLOOD_SINKS   = (20, 21)
+EDIT_FLOOD_WALK    = 9
+
+
+def case_edit_usb_limit(out_dir):
+    writer = writer_for(out_dir, "edit_usb_limit", 51)
+    rng    = writer.rng
+    gen.setup_tables(writer)
+    writer.comment("header lists: handlers 1 to 8, %d persistent entries each"
+                   % EDIT_FLOOD_WALK)
+    lists = {}
+    for handler in range(1, 9):
+        lists[handler] = gen.persistent(writer, EDIT_FLOOD_WALK, 0x020 * handler)
+        writer.load_list(handler, lists[handler], 1, 255,
+                         (rng.randrange(512), rng.randrange(16), rng.randrange(512), 0))
+    empty = pack_handler(1, 0, 0, 255, 0, 0, 0, 0)
+    rings = []
+    for sink in EDIT_FLOOD_SINKS:
+        writer.comment("sink handler %d: a ring of %d use-once entries, none linked"
+                       % (sink, EDIT_FLOOD_RING))
+        ring = [gen.use_once_entry(writer, 0x400 + index) for index in range(EDIT_FLOOD_RING)]
+        for item in ring:
+            writer.write_entry(item, 0)
+        writer.handler_write(sink, empty)
+        rings.append(ring)
+    writer.go()
+    half = EDIT_FLOOD_RING // 2
+    writer.comment("edit stream: %d rounds of %d re-arms and a handler write, back to back"
+                   % (EDIT_FLOOD_ROUNDS, EDIT_FLOOD_RING))
+    for round_number in range(EDIT_FLOOD_ROUNDS):
+        side  = round_number % 2
+        sink  = EDIT_FLOOD_SINKS[side]
+        other = EDIT_FLOOD_SINKS[1 - side]
+        for index, item in enumerate(rings[side]):
+            if index == half:
+                writer.handler_write(other, empty)
+            writer.rearm(sink, item.number)
+    for _ in range(EDIT_FLOOD_HEADERS):
+        handler = rng.randrange(1, 9)
+        writer.header(handler, lists[handler][-1].match)
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    writer.setting("rate", gen.OFFERED)
+    first, last = EDIT_FLOOD_HEADERS // 10, EDIT_FLOOD_HEADERS * 9 // 10
+    writer.expect((first, last), [("window_rate_per_s", ">=", gen.TARGET)])
+    writer.finish(
+        "Edit stream at the USB limit: %d headers offered at %d headers/s to handlers 1 "
+        "to 8, each a persistent hit on the last of %d entries, while right after GO the "
+        "host sends %d rounds of %d re-arms back to back, one round to sink handler %d "
+        "and the next to sink handler %d, which no header names. Half way through each "
+        "round a handler write empties the other sink, so that its ring of use-once "
+        "entries can be re-armed again in the next round. A re-arm is 5 bytes, the "
+        "shortest edit, so the decoder takes one every 6 core clocks, 8.33 M edits/s, the "
+        "most that the host bridge delivers, and the edits outlast the headers. The walks "
+        "of %d entries keep the engines and the reorder buffer close to full, so that "
+        "items wait at the parser and an edit is ready at most of its slots. The parser "
+        "may take an edit ahead of a waiting header only within its bound "
+        "(specification, section 6). Expected: at least %d headers/s between events %d "
+        "and %d, and every result equals the model in the dispatch order of the run."
+        % (EDIT_FLOOD_HEADERS, gen.OFFERED, EDIT_FLOOD_WALK, EDIT_FLOOD_ROUNDS,
+           EDIT_FLOOD_RING, EDIT_FLOOD_SINKS[0], EDIT_FLOOD_SINKS[1], EDIT_FLOOD_WALK,
+           gen.TARGET, first, last))
+
 CASES = {
     "fourstate":     case_fourstate,
     "murphi_link_last_header_damaged": case_murphi_link_last_header_damaged,
@@ -483,6 +564,7 @@ CASES = {
     "reset_core":    case_reset_core,
     "reset_core_then_stop": case_reset_core_then_stop,
     "reset_core_in_stop":   case_reset_core_in_stop,
+    "edit_usb_limit": case_edit_usb_limit,
 }
 
 

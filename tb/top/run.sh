@@ -31,7 +31,8 @@ ci_cases=(smoke uniform_short hot_short burst_pacing r1_two r1_eight r2_tail r2_
           claim_unhonoured claim_remove_pred claim_remove_skip claim_tail_link
           claim_handler_write claim_rearm_hot claim_hot_repair claim_hot_backlog
           claim_reset_core reset_core_then_stop reset_core_in_stop reset_tx_misaligned
-          claim_rearm_log_full claim_skip_uncovered claim_two_claims claim_window_out)
+          claim_rearm_log_full claim_skip_uncovered claim_two_claims claim_window_out
+          edit_usb_limit)
 
 # ---- File lists ------------------------------------------------------------------
 # Memories use their ASIC views, which simulate faster than the block RAM
