@@ -23,7 +23,10 @@ the functional gaps found in reading the built design against the
 requirements, each shown by its failing case. Rows W1 to W3 are the faults that
 a separate review of the held-back reads (the once copy in word 1, the
 sequencer's guess of a claimed successor and reads ahead after the claim) found
-by working cycle sequences through the RTL; none changes a result.
+by working cycle sequences through the RTL; none changes a result. Rows T1 to T7
+are the faults that a separate review of the counter threshold trigger
+(specification, section 5.4), given only the requirements, the specification
+and the change, showed by simulation of the changed units or by reasoning.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -464,3 +467,60 @@ by working cycle sequences through the RTL; none changes a result.
        3.6 M headers/s.
      - full-length uniform scenario; a list of use-once misses at full rate is
        not run
+   * - T1
+     - Trigger on counter 5 with queue 7, completion on queue 2. The
+       specification kept queue 2 in word 2 of the trigger event, but the
+       egress framer writes the sending queue (7) into word 2 of every frame,
+       and the far end files an event by that field.
+     - major
+     - The specification and the model give the trigger queue in word 2, as
+       the link sends it.
+     - ``tests/model/test_trigger.py``, the trigger CI cases, full-length
+       trigger scenario
+   * - T2
+     - One firing with no credit stall raised the core statistic of retry
+       records (``0x0034``) to 1, because the core top level counted every
+       record of the event-queue engine's trace port, which now also carries
+       trigger records.
+     - major
+     - Only record type 2 is counted.
+     - the trigger full-queue CI case compares ``reg_retries`` with the retry
+       records seen at the host bridge
+   * - T3
+     - The interface document said that the trigger record's bits 15:0 follow
+       the decision record, but those hold the sequence number, which counts
+       edits, and the trigger record holds the header number.
+     - minor
+     - Interface document, section 6.1, states the header number.
+     - document only
+   * - T4
+     - The collision table says that a register read returns the written
+       value, while ``TRIGGER`` returns only its armed bit and ``THRESHOLD``
+       reads 0.
+     - minor
+     - The collision row names both registers as the exception.
+     - binding unit testbench (read-back)
+   * - T5
+     - After a core reset a re-armed trigger fired at the threshold written
+       before the reset, and the specification did not say whether the
+       counter number, queue and threshold are kept, nor their power-on value.
+     - minor
+     - Specified: kept through a core reset, undefined after power-on, so the
+       host writes ``THRESHOLD`` before it first arms.
+     - binding unit testbench (reset case), trigger core-reset CI case
+   * - T6
+     - Queue 7 without credit holds a trigger event while a later completion on
+       queue 3 is sent, against the sentence that no later completion on any
+       queue overtakes it.
+     - minor
+     - The specification says that no later completion enters the pool ahead
+       of it, and that other queues then go on as section 8 gives.
+     - trigger full-queue CI case
+   * - T7
+     - A second trigger event waits, with its queue not full, while the first
+       trigger record is unread, a hold that only the event-queue datasheet
+       gave.
+     - minor
+     - The hold and the order of a retry and a trigger record are in the
+       specification and the collision table.
+     - event-queue unit testbench

@@ -317,7 +317,8 @@ specification gives and belongs to that unit's verification.
      - host bridge
    * - Register write, then read of the same register
      - The read returns the written value. The forwarded targets must do the
-       same for their own registers.
+       same for their own registers. ``TRIGGER`` returns only its armed bit,
+       which a firing clears, and ``THRESHOLD`` reads 0 (section 2).
      - host bridge for local and trace registers, the target unit otherwise
    * - Register command that timed out, then a late answer of its target
      - The request was withdrawn when the error response was built. A write that
@@ -399,6 +400,11 @@ specification gives and belongs to that unit's verification.
      - The binding unit holds the trigger event, and every later event behind
        it, until the queue has space (specification, section 5.4).
      - binding, event-queue engine
+   * - Trigger event against an unread trigger record
+     - The binding unit holds the trigger event, and every later event behind
+       it, until the previous trigger record has gone to the trace. A retry
+       record waiting in the event-queue engine goes out first.
+     - event-queue engine
    * - Write to ``DEFAULT_BINDING`` against headers in flight
      - The new value is driven from the cycle after the write is taken. A header
        that takes the default binding earlier uses the old value, so the order
@@ -759,8 +765,9 @@ decision records/s, the buffer covers 1.1 ms, and the host reads it back in abou
 and returned unchanged, most significant byte first.
 
 The event-queue engine's record of a trigger event (record type 5) is listed
-below. Kind, entry, flags and header number follow the decision record's
-fields, so a trace trigger on the header number or entry also matches it.
+below. Kind, entry and flags sit where the decision record has them. Bits 15:0
+hold the low bits of the header number, as in a retry record, where a decision
+record holds the sequence number, which also counts edits.
 
 .. list-table:: Trigger record
    :header-rows: 1

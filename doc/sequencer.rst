@@ -400,8 +400,8 @@ listed below.
        changed, 6 tail changed, 7 a skipped claim is not covered
 
 Kind [60:58], handler [57:42] and sequence number [15:0] are those of the item.
-The core top level passes sequencer records first, and holds a retry record of
-the event-queue unit until a cycle without one.
+The core top level passes sequencer records first, and holds a retry or trigger
+record of the event-queue unit until a cycle without one.
 
 6. Core top level
 =================
@@ -498,7 +498,8 @@ counts from 0 at a core reset and wraps at 2^32.
    * - ``0x0033``
      - repeated walks
    * - ``0x0034``
-     - retry records of the event-queue unit
+     - retry records of the event-queue unit (record type 2; trigger records
+       are not counted)
    * - ``0x0035``
      - engine busy cycles, summed over the engines
    * - ``0x0036``

@@ -638,8 +638,12 @@ completion when both use one queue.
 
 A trigger event takes a pool slot and a queue credit like a completion. When
 the trigger queue is full, the binding unit holds the trigger event, and with
-it every later event, until the queue has space, so no later completion on any
-queue overtakes it. A stall of the trigger queue for lack of credit writes a
+it every later event, until the queue has space, so no later completion enters
+the pool ahead of it. Once in the pool it is sent in its queue's order, and
+other queues go on as section 8 gives. The binding unit also holds a trigger
+event while the trace record of the previous trigger event waits to be read.
+The event-queue engine's retry record goes out ahead of a waiting trigger
+record. A stall of the trigger queue for lack of credit writes a
 retry record for the trigger event as for any head event (section 8).
 
 A host write of ``TRIGGER`` or ``THRESHOLD`` lands between two headers in
@@ -649,7 +653,9 @@ and every header that has left stage 1 against the trigger before it. Against
 headers in flight the order is free. The write lands after the commit of every
 header whose event the host had received when it sent the write, and before
 every header sequenced after the next list edit that the host sends. A core
-reset disarms the trigger.
+reset disarms the trigger and keeps its counter number, queue and threshold.
+These are undefined after power-on, so the host writes ``THRESHOLD`` before it
+first arms the trigger.
 
 The event-queue engine writes a trace record of type 5 for every trigger event
 that it takes (interface document, section 6).

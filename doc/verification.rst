@@ -244,8 +244,9 @@ An optional ``expect.txt`` gives conditions on the testbench's ``stats.txt`` tha
 the checker enforces on top of the compared classes. A ``window`` line names two
 event counts at the far end, and the testbench takes the steady-window figures of
 ``stats.txt`` (``window_*``) between the arrivals of those two events. Every other
-line is a statistic, ``>=`` or ``<=``, and a number. For example, ``hot_short``
-carries the lines below.
+line is a statistic, ``>=`` or ``<=``, and a number or the name of another
+statistic (``reg_retries >= retries``). For example, ``hot_short`` carries the
+lines below.
 
 .. code-block:: text
 

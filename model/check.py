@@ -359,12 +359,16 @@ def read_expect(case_dir):
                     if not 0 <= window[0] < window[1]:
                         raise ValueError
                 elif len(fields) == 3 and fields[1] in OPERATORS:
-                    conditions.append((fields[0], fields[1], float(fields[2])))
+                    # The value is a number or the name of another statistic
+                    value = fields[2]
+                    if not value[0].isalpha():
+                        value = float(value)
+                    conditions.append((fields[0], fields[1], value))
                 else:
                     raise ValueError
             except ValueError:
                 raise FileError("%s:%d: expected 'window <first> <last>' or "
-                                "'<stat> >=|<= <value>'" % (path, number)) from None
+                                "'<stat> >=|<= <value or stat>'" % (path, number)) from None
     return window, conditions
 
 
@@ -386,6 +390,15 @@ def check_conditions(conditions, run_dir, report):
         if name not in stats:
             report.result(name, ["%s is not in %s" % (name, path)], "")
             continue
+        if isinstance(want, str):
+            if want not in stats:
+                report.result(name, ["%s is not in %s" % (want, path)], "")
+                continue
+            try:
+                want = float(stats[want])
+            except ValueError:
+                report.result(name, ["%s is %r, not a number" % (want, stats[want])], "")
+                continue
         try:
             have = float(stats[name])
         except ValueError:

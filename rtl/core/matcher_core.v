@@ -551,7 +551,7 @@ module matcher_core #(
             retry_count <= 32'd0;
         end else begin
             busy_cycles <= busy_cycles + {28'd0, busy_now};
-            if (eventq_trace_valid && eventq_trace_ready)
+            if (eventq_trace_valid && eventq_trace_ready && eventq_trace_data[63:61] == 3'd2)
                 retry_count <= retry_count + 32'd1;
         end
     end

@@ -272,6 +272,19 @@ def test_condition_without_statistic_fails(case_run):
     assert "FAIL window_rate_per_s" in result.stdout
 
 
+def test_condition_against_statistic(case_run):
+    case, run, _ = case_run
+    write_expect(case, ["reg_retries >= retries", "reg_retries <= retries"])
+    (run / "stats.txt").write_text("reg_retries 5\nretries 5\n")
+    assert check(case, run).returncode == 0
+    (run / "stats.txt").write_text("reg_retries 6\nretries 5\n")
+    result = check(case, run)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL reg_retries" in result.stdout
+    (run / "stats.txt").write_text("reg_retries 5\n")
+    assert check(case, run).returncode == 1
+
+
 def test_conditions_left_out_on_request(case_run):
     case, run, _ = case_run
     write_expect(case, ["window_rate_per_s >= 3500000"])
