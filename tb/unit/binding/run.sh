@@ -49,6 +49,14 @@ faults=(
     's/host_hits_count  ? binding_reg_wdata : count_now/count_now/'
     's/wire \[31:0\] target = s1_managed ? buffer_now : buffer_sum/wire [31:0] target = buffer_sum/'
     's/wire host_grant    = running \&\& /wire host_grant    = /'
+    '/else if (fire)/{n;s/trigger_armed <= 1.b0;/trigger_armed <= trigger_armed;/}'
+    's/wire fire        = candidate \&\& \&threshold_pair;/wire fire = candidate \&\& ev_data[127:96] - 32'"'"'d1 == trigger_threshold;/'
+    's/ev_queue    <= second_queue;/ev_queue    <= ev_queue;/'
+    's/ev_data\[21\] <= 1.b1;/ev_data[21] <= 1'"'"'b0;/'
+    's/assign s1_held = ev_valid \&\& (!ev_ready || candidate || second_due);/assign s1_held = ev_valid \&\& (!ev_ready || candidate);/'
+    '/if (rst_core) begin/{n;s/trigger_armed <= 1.b0;/trigger_armed <= trigger_armed;/}'
+    's/{trigger_armed \&\& !host_rd_threshold, 31.d0}/{trigger_armed, 31'"'"'d0}/'
+    's/wire host_arm       = host_write \&\& host_trigger \&\& !binding_reg_addr\[0\];/wire host_arm = host_write \&\& host_trigger \&\& !binding_reg_addr[0] \&\& !s1_valid;/'
 )
 index=0
 for fault in "${faults[@]}"; do
