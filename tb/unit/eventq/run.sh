@@ -52,6 +52,10 @@ faults=(
     's/has_head \& credit_ok \& settled \& ~trace_wanted/has_head \& credit_ok \& settled/'
     's/assign settled\[q\]      = !(deq_pending \&\& deq_queue == q)/assign settled[q]      = 1'"'"'b1/'
     's/assign ev_ready = running \&\& /assign ev_ready = /'
+    's/ev_data\[255:247\], ev_queue, /ev_data[255:247], ev_data[95:92], /'
+    's/assign trace_data  = trace_full ?/assign trace_data  = trace_full \&\& !fire_full ?/'
+    's/ \&\& !(fire_record \&\& fire_full)//'
+    's/wire        fire_record = ev_data\[21\];/wire        fire_record = 1'"'"'b0;/'
 )
 index=0
 for fault in "${faults[@]}"; do

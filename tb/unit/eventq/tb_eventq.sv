@@ -162,6 +162,17 @@ module tb_eventq;
     integer block_pos     = 16;
     reg [3:0] block_order [0:15];
     integer stall_records = 0;
+    integer trigger_rate  = 0;
+
+    // ---- Trigger records ------------------------------------------------------------
+    reg [63:0] trigger_expect [0:63];
+    integer    trigger_head     = 0;
+    integer    trigger_tail     = 0;
+    integer    trigger_records  = 0;
+    integer    trigger_refusals = 0;
+    integer    retry_first      = 0;
+    reg [2:0]  record_type [0:7];
+    integer    record_count = 0;
 
     // ---- Pool model ----------------------------------------------------------------
     integer in_pool [0:15];
@@ -200,6 +211,7 @@ module tb_eventq;
             accepted_all = 0;
             received_all = 0;
             allocations  = 0;
+            trigger_head = trigger_tail;
             pool_high    = 0;
             shared_high  = 0;
         end
@@ -255,8 +267,38 @@ module tb_eventq;
                 ev_data[32*word +: 32] <= next_random(0);
             ev_data[63:32] <= next_id;
             ev_data[95:64] <= {queue, 10'd0, bits[31:14]};
+            // Flag trigger only where trigger events are wanted
+            ev_data[21]    <= 1'b0;
+            if (trigger_rate > 0 && chance(trigger_rate)) begin
+                ev_data[21]    <= 1'b1;
+                ev_data[95:92] <= next_random(0);
+            end
             ev_queue       <= queue;
             ev_valid       <= 1'b1;
+        end
+    endtask
+
+    // Presents one event now and waits up to limit cycles for its acceptance.
+    task offer_event;
+        input [3:0]   queue;
+        input         trigger;
+        input integer limit;
+        integer       n;
+        begin
+            for (n = 0; n < 8; n = n + 1)
+                ev_data[32*n +: 32] = next_random(0);
+            ev_data[63:32] = next_id;
+            ev_data[95:92] = trigger ? next_random(0) : queue;
+            ev_data[91:82] = 10'd0;
+            ev_data[21]    = trigger;
+            ev_queue = queue;
+            ev_valid = 1'b1;
+            n = 0;
+            while (ev_valid && n < limit) begin
+                @(posedge clk_core);
+                #1;
+                n = n + 1;
+            end
         end
     endtask
 
@@ -350,10 +392,27 @@ module tb_eventq;
         end
     endtask
 
+    task check_trigger_record;
+        begin
+            if (trigger_head == trigger_tail)
+                fail("trigger record without a trigger event");
+            else begin
+                if (trace_data !== trigger_expect[trigger_head % 64]) begin
+                    fail("trigger record differs from its event");
+                    if (errors <= 12)
+                        $display("  got %h expected %h", trace_data, trigger_expect[trigger_head % 64]);
+                end
+                trigger_head = trigger_head + 1;
+            end
+            trigger_records = trigger_records + 1;
+        end
+    endtask
+
     // ---- Driver and monitor ------------------------------------------------------------
     reg     last_valid    = 1'b0;
     reg     last_transfer = 1'b0;
     reg     ready_expect;
+    reg     trigger_wait;
     reg     new_presented;
     integer q;
     reg [15:0] value;
@@ -377,10 +436,15 @@ module tb_eventq;
 
             // Admission against the reserve and shared counts
             new_presented = event_valid && (!last_valid || last_transfer);
+            trigger_wait = ev_valid && ev_data[21] && trigger_head != trigger_tail;
             if (ev_valid) begin
-                ready_expect = in_pool[ev_queue] < 8 || shared_in_pool < 896;
-                if (ev_ready && !ready_expect)
+                ready_expect = !trigger_wait && (in_pool[ev_queue] < 8 || shared_in_pool < 896);
+                if (ev_ready && trigger_wait)
+                    fail("trigger event accepted while the previous trigger record waits");
+                else if (ev_ready && !ready_expect)
                     fail("event accepted with neither reserve nor shared space");
+                if (trigger_wait)
+                    trigger_refusals = trigger_refusals + 1;
                 // A slot sent in the previous cycle is still on its way
                 // back through the free list, which can refuse for one cycle.
                 if (!ev_ready && ready_expect && since_release > 1) begin
@@ -406,8 +470,14 @@ module tb_eventq;
                     delivered[q] = queue_credit[16*q +: 16];
                 end
 
-            if (trace_valid && trace_ready)
-                check_record;
+            if (trace_valid && trace_ready) begin
+                record_type[record_count % 8] = trace_data[63:61];
+                record_count = record_count + 1;
+                if (trace_data[63:61] == 3'd5)
+                    check_trigger_record;
+                else
+                    check_record;
+            end
 
             if (event_valid && event_ready)
                 receive_event;
@@ -418,6 +488,11 @@ module tb_eventq;
                 if (ev_data[63:32] != next_id)
                     fail("testbench event numbering");
                 ev_store[next_id] = ev_data;
+                if (ev_data[21]) begin
+                    trigger_expect[trigger_tail % 64] = {3'd5, 3'd0, 3'd0, ev_data[255:247], ev_queue,
+                                                         ev_data[81:64], ev_data[23:16], ev_data[47:32]};
+                    trigger_tail = trigger_tail + 1;
+                end
                 ev_time[next_id]  = cycle;
                 ev_behind[next_id] = in_pool[q];
                 ring[q*RING + ring_tail[q] % RING] = next_id;
@@ -448,8 +523,10 @@ module tb_eventq;
             if (chance(lost_rate)) begin
                 // lost on the link
             end else if (chance(bad_rate)) begin
+                // An epoch that is neither the far end's nor the engine's,
+                // also while the far end has not yet seen a core reset
                 queue_credit_update <= 1'b1;
-                queue_credit_epoch  <= far_epoch + 8'd1;
+                queue_credit_epoch  <= credit_epoch + 8'd1;
                 for (q = 0; q < 16; q = q + 1)
                     queue_credit[16*q +: 16] <= next_random(0);
             end else begin
@@ -534,7 +611,42 @@ module tb_eventq;
         end
     endtask
 
+    // Both records wait on the trace port, and the retry record must leave first.
+    task check_retry_first;
+        input [8*96-1:0] text;
+        integer          records_before;
+        begin
+            if (!trace_valid || trace_data[63:61] !== 3'd2 || trigger_head == trigger_tail)
+                fail(text);
+            records_before = record_count;
+            @(posedge clk_core);
+            #1 trace_rate = 256;
+            wait_cycles(10);
+            if (record_count - records_before != 2 || record_type[records_before % 8] !== 3'd2 ||
+                record_type[(records_before + 1) % 8] !== 3'd5)
+                fail(text);
+            else
+                retry_first = retry_first + 1;
+        end
+    endtask
+
     // ---- Phase helpers --------------------------------------------------------------------
+    task rotate_withholds;
+        input integer hold_min;
+        input integer hold_span;
+        input integer gap;
+        integer round, count;
+        begin
+            for (round = 0; round < 12; round = round + 1) begin
+                for (count = 0; count < 1 + next_random(0) % 3; count = count + 1)
+                    withheld[next_random(0) % 16] = 1'b1;
+                wait_cycles(hold_min + next_random(0) % hold_span);
+                release_all;
+                wait_cycles(gap);
+            end
+        end
+    endtask
+
     task wait_cycles;
         input integer count;
         integer n;
@@ -631,6 +743,7 @@ module tb_eventq;
 
     // ---- Sequence ------------------------------------------------------------------------------
     integer k, t, stall_start, stall_q0, stall_q1, episode_base, first_refused;
+    integer stall_latency;
     integer scenario_blocked, scenario_events_q01, scenario_pool_high, scenario_shared_high;
 
     initial begin
@@ -662,13 +775,7 @@ module tb_eventq;
 
         // Queues withheld in rotating windows
         produce_rate = 100; produce_mode = 2;
-        for (t = 0; t < 12; t = t + 1) begin
-            for (k = 0; k < 1 + next_random(0) % 3; k = k + 1)
-                withheld[next_random(0) % 16] = 1'b1;
-            wait_cycles(2000 + next_random(0) % 6000);
-            release_all;
-            wait_cycles(1000);
-        end
+        rotate_withholds(2000, 6000, 1000);
         produce_mode = 0;
 
         // Random trace and egress back-pressure
@@ -755,6 +862,89 @@ module tb_eventq;
         drain;
         quiet_check;
 
+        // ---- Trigger events -----------------------------------------------------------------
+        // Random traffic with trigger events, withholds and trace back-pressure
+        strict_trace = 1'b0; trace_rate = 160; ready_rate = 200;
+        produce_rate = 120; produce_mode = 2; trigger_rate = 12;
+        k = trigger_records;
+        rotate_withholds(1500, 3000, 800);
+        trigger_rate = 0;
+        drain;
+        trace_rate = 256; ready_rate = 256; strict_trace = 1'b1;
+        wait_cycles(10);
+        if (trigger_head != trigger_tail)
+            fail("trigger event without its record");
+        quiet_check;
+        $display("trigger random: %0d trigger records, %0d cycles a trigger event waited for the previous record",
+                 trigger_records - k, trigger_refusals);
+        if (trigger_records - k < 100)
+            fail("random trigger phase gave fewer than 100 trigger records");
+
+        // A second trigger event waits while the first one's record is unread
+        trace_rate = 0;
+        wait_cycles(2);
+        #1;
+        offer_event(4'd5, 1'b1, 20);
+        if (ev_valid)
+            fail("trigger event refused with its record register free");
+        offer_event(4'd6, 1'b0, 20);
+        offer_event(4'd5, 1'b0, 20);
+        offer_event(4'd6, 1'b0, 20);
+        if (ev_valid)
+            fail("event refused behind a waiting trigger record");
+        k = trigger_refusals;
+        offer_event(4'd6, 1'b1, 50);
+        if (!ev_valid || trigger_refusals - k < 50)
+            fail("second trigger event accepted while the record waits");
+        if (!trace_valid || trace_data[63:61] !== 3'd5)
+            fail("waiting trigger record not presented");
+        trace_rate = 256;
+        offer_event(4'd6, 1'b1, 20);
+        if (ev_valid)
+            fail("second trigger event not accepted after the record was read");
+        wait_cycles(10);
+        if (trigger_head != trigger_tail)
+            fail("trigger record missing");
+        drain;
+        quiet_check;
+
+        // A retry record goes out before a trigger record that was made earlier
+        trace_rate = 0;
+        wait_cycles(2);
+        #1;
+        offer_event(4'd2, 1'b1, 20);
+        withheld[7] = 1'b1;
+        produce_mode = 1; fixed_queue = 7; produce_rate = 60;
+        send_events(80);
+        produce_rate = 0;
+        wait_cycles(50);
+        check_retry_first("retry record did not go ahead of an older trigger record");
+        drain;
+        quiet_check;
+
+        // A trigger event refused for credit gets a retry record, which goes first
+        withheld[8] = 1'b1;
+        produce_mode = 1; fixed_queue = 8; produce_rate = 60;
+        send_events(FAR_SLOTS);
+        produce_rate = 0;
+        k = 0;
+        while (far_held[8] < FAR_SLOTS && k < 2000) begin
+            @(posedge clk_core);
+            k = k + 1;
+        end
+        trace_rate = 0;
+        wait_cycles(2);
+        #1;
+        offer_event(4'd8, 1'b1, 20);
+        wait_cycles(50);
+        if (ring_head[8] + 1 != ring_tail[8])
+            fail("setup: the trigger event is not the only waiting event of its queue");
+        check_retry_first("retry record of a trigger event did not go first");
+        drain;
+        quiet_check;
+        $display("trigger directed: retry record first %0d of 2, trigger records in all %0d", retry_first,
+                 trigger_records);
+
         // Core reset in mid-traffic, then an event in the first cycle after it
         produce_mode = 0; produce_rate = 150; ready_rate = 160;
         withheld[2] = 1'b1; withheld[9] = 1'b1;
@@ -764,7 +954,7 @@ module tb_eventq;
         ev_valid = 1'b1;
         ev_queue = 4'd4;
         ev_data  = {next_random(0), next_random(0), next_random(0), next_random(0), next_random(0),
-                    {4'd4, 28'd0}, next_id, next_random(0)};
+                    {4'd4, 28'd0}, next_id, next_random(0) & 32'hFFDF_FFFF};
         core_reset;
         release_all;
         // The far end sees the new epoch only after a while.
@@ -795,13 +985,14 @@ module tb_eventq;
         scenario_events_q01 = accepted_q[0] - stall_q0 + accepted_q[1] - stall_q1;
         $display("fullqueue: %0d events on queues 0 and 1 in the 2.0 ms stall, %0d of them in the pool",
                  scenario_events_q01, in_pool[0] + in_pool[1]);
+        stall_latency = max_latency;
         release_all;
         wait_cycles(60000);
         scenario_blocked = blocked_cycles;
         scenario_pool_high = pool_high;
         scenario_shared_high = shared_high;
-        $display("fullqueue: producer refused for %0d cycles, pool high-water %0d, shared high-water %0d, longest wait on other queues %0d cycles",
-                 scenario_blocked, scenario_pool_high, scenario_shared_high, max_latency);
+        $display("fullqueue: producer refused for %0d cycles, pool high-water %0d, shared high-water %0d, longest wait before the release %0d cycles, over the scenario %0d cycles",
+                 scenario_blocked, scenario_pool_high, scenario_shared_high, stall_latency, max_latency);
         if (scenario_blocked != 0)
             fail("the rate did not hold through the two-queue stall");
         if (scenario_events_q01 < 870)
@@ -809,8 +1000,10 @@ module tb_eventq;
         drain;
         quiet_check;
 
-        $display("events %0d, retry records %0d, refusals while a sent slot returned %0d",
-                 next_id, stall_records, slot_lag_cycles);
+        if (trigger_head != trigger_tail)
+            fail("trigger event without its record");
+        $display("events %0d, retry records %0d, trigger records %0d, refusals while a sent slot returned %0d",
+                 next_id, stall_records, trigger_records, slot_lag_cycles);
         $display("hazards: pointer forwarded %0d, enqueue behind a send %0d, queue held one cycle after a send %0d",
                  link_forwards, refill_empty, same_queue_gap);
         if (errors != 0)
