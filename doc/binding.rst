@@ -301,12 +301,53 @@ not yet in the event bridge is lost in a core reset.
 ===============
 
 The testbench (``tb/unit/binding``, ``run.sh``) checks every event bit for bit
-against a reference counter and buffer model written in SystemVerilog. It drives
-random commit bundles with a hot set of counters and buffers, managed and
-unmanaged bindings, counters preset near 2^32, random ``ev_ready``
+against a reference counter, buffer and trigger model written in SystemVerilog.
+It drives random commit bundles with a hot set of counters and buffers, managed
+and unmanaged bindings, counters preset near 2^32, random ``ev_ready``
 back-pressure, host writes and reads during traffic, and a core reset in
-mid-traffic followed by an item waiting across the release. The results of one
-run are listed below.
+mid-traffic followed by an item waiting across the release. Every host write is
+placed in the item order by the rule of section 3.4, which the testbench applies
+from the ports alone: the write lands after every item whose event has reached
+the event register at the grant, and before the item in stage 1. An event must
+not change while ``ev_ready`` is low, and no port may be ready during reset or in
+the first cycle after it.
+
+The trigger model fires on equality after the increment, disarms on a firing and
+expects the trigger event directly after the completion, with flag ``trigger``
+set and on the trigger queue. Every ``TRIGGER`` write carries noise in the
+ignored bits. The directed cases are listed below, and each checks the number of
+trigger events and, where it applies, the read-back of ``TRIGGER`` and
+``THRESHOLD``.
+
+* firing on equality, one-shot, and the read-back while armed and after a firing
+* threshold reached or passed at arming, with 2,000 items at full rate on that
+  counter
+* host write of the counter to the threshold while armed, then increments from
+  the written value
+* threshold 0 on the wrap from ``0xFFFFFFFF``, and threshold ``0xFFFFFFFF``
+* ``THRESHOLD`` and ``TRIGGER`` writes while armed, the latter moving counter
+  and queue
+* disarm
+* completion and trigger event each held by ``ev_ready``, with a later item
+  waiting behind them
+* arm, disarm and ``THRESHOLD`` writes granted while the item waits in stage 1
+  (behind a held event, and in the host slot right after the accept), and in the
+  cycle after the item left stage 1
+* re-arm granted in the compare cycle of a firing
+* back-to-back items on the counter around the threshold, at full rate and with
+  random ``ev_ready``
+* core reset with the trigger armed and an item in stage 1, then a
+  ``THRESHOLD`` write and an item on the counter waiting across the release
+
+A random phase then writes and reads ``TRIGGER`` and ``THRESHOLD`` during
+traffic on two hot counters, with thresholds a few increments ahead of the
+counter. It must give at least 50 trigger events.
+
+The results below come from ``tb/unit/binding/run.sh`` (seed 1) on commit
+8e16019 with the RTL of the threshold trigger (sections 3.5 and 3.6) and the
+testbench of this revision. The figures are those of the Verilator run of the
+ASIC view. The ECP5 view gives the same figures, and Icarus passes with counts
+that differ by a few items.
 
 .. list-table:: Testbench results (seed 1)
    :header-rows: 1
@@ -314,24 +355,52 @@ run are listed below.
    * - Item
      - Result
    * - Items checked
-     - 32,178 events, all equal to the reference
+     - 44,310 items, every event equal to the reference
    * - Counter wraps through 0
-     - 34
+     - 37
    * - Back-to-back items on one counter, one managed buffer
-     - 4,032, 1,980
+     - 5,027, 2,421
    * - Throughput at full rate on one counter
-     - 2,000 items in 2,000 cycles
-   * - Host writes during traffic, landed ahead of an item in stage 1
-     - 2,519 writes, 77 of them
+     - 2,000 items in 2,000 cycles, and 2,000 items in 3,998 cycles with the
+       trigger armed on that counter
+   * - Host writes, counter writes landed ahead of an item on that counter in
+       stage 1
+     - 5,561 writes, 74 of them
    * - Register reads checked
-     - 4,597
+     - 8,601
+   * - Trigger events
+     - 133, of them 17 in the directed cases and 115 in the random phase
+   * - Random trigger phase
+     - 1,717 ``TRIGGER`` and ``THRESHOLD`` writes (1,616 with an item in
+       stage 1), 608 reads
+   * - Events held by ``ev_ready``
+     - 53 firing completions, 101 cycles with a trigger event waiting
    * - Views and simulators
      - ASIC view and ECP5 view (DP16KD model) in Verilator, ASIC view in Icarus
 
-The script then builds copies of the unit with one planted fault each (counter
-forwarding removed, buffer forwarding removed, host write not applied to the
-held operand, managed target offset taken from the sum, host port ready during
-reset) and fails unless the testbench fails on every copy.
+The script then builds copies of the unit with one planted fault each and fails
+unless the testbench fails on every copy. The faults are listed below.
+
+* counter forwarding removed
+* buffer forwarding removed
+* host write not applied to the held operand
+* managed target offset taken from the sum
+* host port ready during reset
+* trigger not disarmed by a firing
+* threshold compared with the counter value before the increment
+* trigger event on the completion's queue
+* trigger event without flag ``trigger``
+* next item not held behind a firing, so it overtakes the trigger event
+* trigger not disarmed by a core reset
+* ``THRESHOLD`` reading the armed bit
+* arm write dropped while an item is in stage 1
+
+The order of a host write against items in flight is checked only at the
+binding unit's ports, not against the commit order of the specification
+(section 5.4), which needs the sequencer and belongs to the core testbench.
+Whether ``THRESHOLD`` keeps its value through a core reset is not stated by the
+specification, so the testbench writes it again after every reset before it
+relies on it.
 
 7. Not built
 ============

@@ -286,16 +286,38 @@ after it, and ``event_valid`` and ``trace_valid`` are low during reset.
 The testbench (``tb/unit/eventq``, ``run.sh``) drives random events on 16 queues
 into the engine and models the far end. The far end holds 64 events per queue,
 consumes each after a credit delay unless the queue is withheld, and sends
-credit frames at random intervals, a quarter of them lost and some of another
-epoch with random counts. The testbench checks per-queue order and every event
-bit, that no event is lost or duplicated, that no event is sent beyond the credit
-taken or beyond the far end's 64 slots, the admission rule against its own count
-of reserve and shared use in every cycle, the waiting time of events on queues
-that have credit while other queues are withheld, every retry record against the
-queue's waiting events and the credit counts that were taken, and every register
-after the traffic drains. The full-queue scenario of the specification runs at
-full scale in simulated time (3.5 M events/s at 50 MHz, 100,000 cycles of
-stall). The results of one run are listed below.
+credit frames at random intervals, a quarter of them lost and some of an epoch
+that is neither its own nor the engine's, with random counts. The testbench
+checks per-queue order and every event bit, that no event is lost or duplicated,
+that no event is sent beyond the credit taken or beyond the far end's 64 slots,
+the admission rule against its own count of reserve and shared use in every
+cycle, the waiting time of events on queues that have credit while other queues
+are withheld, every retry record against the queue's waiting events and the
+credit counts that were taken, and every register after the traffic drains. The
+full-queue scenario of the specification runs at full scale in simulated time
+(3.5 M events/s at 50 MHz, 100,000 cycles of stall).
+
+Random events keep bit 21 of word 0 clear, except in the phases that send
+trigger events on purpose. For every trigger event accepted, the testbench
+expects exactly one trigger record, in order, equal in all 64 bits to the format
+of the interface document (section 6), and the admission check expects
+``ev_ready`` low for a trigger event while the previous trigger record waits.
+The word 2 queue field of a trigger event differs from its queue, so the record
+must take the queue from ``ev_queue``. The trigger phases are listed below.
+
+* random traffic with trigger events on about one event in twenty, rotating
+  withheld queues and random ``trace_ready``
+* a trigger record left unread, normal events accepted behind it, a second
+  trigger event refused for 50 cycles and accepted once the record is read
+* a trigger record left unread while a stall episode of another queue makes a
+  retry record, which must leave first
+* a trigger event refused for credit, whose retry record must leave ahead of its
+  own trigger record
+
+The results below come from ``tb/unit/eventq/run.sh`` (seed 1) on commit
+8e16019 with the RTL of the threshold trigger and the testbench of this
+revision. The Verilator runs of the ASIC and ECP5 views and the Icarus run give
+the same figures.
 
 .. list-table:: Testbench results (seed 1)
    :header-rows: 1
@@ -303,33 +325,54 @@ stall). The results of one run are listed below.
    * - Item
      - Result
    * - Events checked
-     - 108,303, in order, none lost or duplicated
+     - 130,527, in order, none lost or duplicated
    * - Retry records checked
-     - 219
+     - 237
    * - Longest wait of an event on a queue with credit, random phases
      - 115 cycles
    * - One queue filling the pool
      - takes exactly 904 events (8 + 896), a second queue then exactly 8
    * - One stall episode
      - exactly one retry record, naming the first event beyond the credit
+   * - Trigger records checked
+     - 1,078, of them 1,074 in the random trigger phase
+   * - Trigger event refused while the previous record waited
+     - 74 cycles in the random trigger phase, every one of the 50 cycles of the
+       directed case
+   * - Retry record ahead of a waiting trigger record
+     - 2 of 2 directed cases
    * - Full-queue scenario, queues 0 and 1 withheld for 2.0 ms
      - 875 events held, pool high-water 876, shared high-water 859, producer
-       never refused, longest wait on the other queues 3 cycles
+       never refused, longest wait 2 cycles before the release and 4 cycles
+       over the scenario
    * - Core reset in mid-traffic
      - ports idle in reset, pool and counts cleared, the event waiting across
        the release taken first
    * - Refusals while a sent slot returned through the free list
      - 0 cycles
    * - Hazards reached
-     - pointer forwarded 2,349 times, append behind a send 4,307 times
+     - pointer forwarded 3,179 times, append behind a send 5,302 times
    * - Views and simulators
      - ASIC view and ECP5 view (DP16KD model) in Verilator, ASIC view in Icarus
 
-The script then builds copies of the engine with one planted fault each
-(next-pointer forwarding removed, send at zero credit, epoch filter removed,
-shared limit one too high, send before the retry record is read, same queue
-picked in consecutive cycles, event port ready during reset) and fails unless
-the testbench fails on every copy.
+The longest wait over the full-queue scenario also counts the events of queues
+0 and 1 that were accepted after the release behind fewer than 16 events of
+their own draining backlog.
+
+The script then builds copies of the engine with one planted fault each and
+fails unless the testbench fails on every copy. The faults are listed below.
+
+* next-pointer forwarding removed
+* send at zero credit
+* epoch filter removed
+* shared limit one too high
+* send before the retry record is read
+* same queue picked in consecutive cycles
+* event port ready during reset
+* trigger record taking the queue from event word 2
+* trigger record presented ahead of a waiting retry record
+* second trigger event accepted while the record waits
+* no trigger record written
 
 8. Not built
 ============
