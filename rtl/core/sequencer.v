@@ -1198,6 +1198,8 @@ module sequencer #(
     reg  [8:0]       linked_handler [0:LINKS-1];
     reg  [17:0]      linked_image   [0:LINKS-1];
     integer          link_index;
+    integer          keep_index;
+    integer          shift_index;
 
     always @(*) begin
         item_tail_image = 18'd0;
@@ -1219,18 +1221,18 @@ module sequencer #(
         end else if (record_push) begin
             linked_valid <= linked_keep;
             if (record_change[0]) begin
-                for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1)
-                    linked_valid[link_index] <= linked_keep[link_index - 1];
+                for (keep_index = LINKS - 1; keep_index > 0; keep_index = keep_index - 1)
+                    linked_valid[keep_index] <= linked_keep[keep_index - 1];
                 linked_valid[0] <= 1'b1;
             end
         end
 
     always @(posedge clk_core)
         if (record_push && record_change[0]) begin
-            for (link_index = LINKS - 1; link_index > 0; link_index = link_index - 1) begin
-                linked_entry[link_index]   <= linked_entry[link_index - 1];
-                linked_handler[link_index] <= linked_handler[link_index - 1];
-                linked_image[link_index]   <= linked_image[link_index - 1];
+            for (shift_index = LINKS - 1; shift_index > 0; shift_index = shift_index - 1) begin
+                linked_entry[shift_index]   <= linked_entry[shift_index - 1];
+                linked_handler[shift_index] <= linked_handler[shift_index - 1];
+                linked_image[shift_index]   <= linked_image[shift_index - 1];
             end
             linked_entry[0]   <= record_entry;
             linked_handler[0] <= head_index;
