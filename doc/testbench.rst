@@ -195,8 +195,14 @@ after each training) and the sequence number 0 of status frames. Each event is
 written to ``events.txt``, with its queue from word 2, as it arrives.
 
 An event fails the run when its queue already holds 64 unconsumed events at the
-far end, because the matcher then sent beyond its credit, when its header number
-was already seen, or when it names a header that was never sent. A CRC, framing
+far end, because the matcher then sent beyond its credit, or when it names a
+header that was never sent. A completion fails it when its header already has
+one. A trigger event (event word 0, bit 21 set) fails it when its header already
+has one, and when it shares its queue with the header's completion but does not
+directly follow it. It may arrive before the completion when the two use
+different queues. At the end of the run a trigger event whose header has no
+completion fails it, except in the first phase of a core-reset case, because the
+reset can drop a completion whose trigger event has already left. A CRC, framing
 or sequence error fails the run unless it falls between a tx reset written by the
 host and the end of the next training, where the reset may cut a frame. Status
 frames update the generator's view of ``rx trained``, ``resend request``, the
@@ -217,7 +223,7 @@ written by the device, and a strobe while the usb domain is in reset.
 
 The host software sends every ``host.txt`` line as the command bytes of the
 interface document, section 1, without waiting for earlier commands. ``AFTER``
-waits until the receiver has the event of that header, ``WAIT`` idles for usb
+waits until the receiver has the completion of that header, ``WAIT`` idles for usb
 clocks, and ``GO`` sends ``SYNC``, waits for its response and then releases the
 generator; far-end times count from that moment. Before the script the host
 writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture runs from the
@@ -232,8 +238,8 @@ word back at once; the read waits at port 9 through the drain and the reset and
 must return the pattern. The host waits for the end of every reset before it goes
 on.
 
-At the end of the run, once the script is done, every event has arrived, every
-edit has been dispatched and the SRAM controller has been idle for 500 core
+At the end of the run, once the script is done, every completion has arrived,
+every edit has been dispatched and the SRAM controller has been idle for 500 core
 clocks, the host reads all 512 ``COUNTER``, ``BUFFER`` and ``HANDLER`` registers
 and ``TRIGGER`` over the bridge into ``final.txt``, and the statistics registers
 into ``stats.txt``. The ``NEXT`` lines come from the ZBT model's memory through a
@@ -332,8 +338,13 @@ message naming the time.
      - ``monitors.v``
    * - no event on a queue beyond its credit (64 held at the far end)
      - ``far_end.v``
-   * - every header number in at most one event, and in exactly one at the end
+   * - every header number in at most one completion, and in exactly one at the
+       end
      - ``far_end.v``, ``tb_top.v`` (and the checker)
+   * - every header number in at most one trigger event, which directly follows
+       the header's completion on a shared queue, and no trigger event without
+       its completion at the end
+     - ``far_end.v`` (and the checker)
    * - no SRAM request taken during an sram drain or reset
      - ``monitors.v``
    * - no event taken by the egress bridge while the tx domain is in reset
@@ -370,8 +381,10 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
    * - Key
      - Measured as
    * - ``rate_per_s``
-     - events received after the first, divided by the time from the first to
-       the last event
+     - completions received after the first, divided by the time from the first
+       to the last completion
+   * - ``events``, ``far_trigger_events``
+     - completions and trigger events received
    * - ``dispatch_rate_per_s``
      - the same over header items at the parser
    * - ``sram_words_per_header``
@@ -406,7 +419,8 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
 
 A case with a window (``+window_first`` and ``+window_last``, from ``expect.txt``)
 adds the figures below, taken between the arrival of those two events at the far
-end.
+end. The events of the window are completions, so trigger events are not
+counted.
 
 .. list-table:: Steady-window measurements in stats.txt
    :header-rows: 1
@@ -1067,10 +1081,11 @@ The points below are not covered, or covered only in part.
   ``claim_remove_pred`` and ``claim_remove_skip`` it is the first remove, and in
   ``claim_tail_link`` and ``claim_handler_write`` the repeat of header 2. Their
   second edits are placed only by the timing.
-* The egress receiver fails a second event of one header and files each event
-  under the queue in its word 2, so a run that fires the trigger needs it to
-  take one trigger event per header on the trigger queue. The trigger scenario
-  has not been run on the testbench.
+* The egress receiver checks a trigger event against its own header's
+  completion only. Its place among the events of other headers is left to the
+  checker. The end of the run waits for completions, not trigger events, so a
+  trigger event still held at the end shows only as a difference of the
+  checker's ``events`` class.
 * The trace file holds decision and trigger records only, so a case shows a
   resume or a repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that
   matches its record. A trigger that never fires leaves the capture empty and fails the

@@ -76,16 +76,27 @@ module far_end #(
     reg        go;
     real       go_time;
     integer    failures;
-    reg        event_seen [0:MAX_HEADERS-1];
+    reg        event_seen   [0:MAX_HEADERS-1];
+    reg        trigger_seen [0:MAX_HEADERS-1];
+    reg  [3:0] first_queue  [0:MAX_HEADERS-1];
+    integer    last_header  [0:15];
+    reg        last_trigger [0:15];
     integer    events_received;
+    integer    trigger_events;
     integer    errors_allowed_until_training;
 
-    initial begin
+    initial begin : run_state
+        integer q;
         go        = 1'b0;
         go_time   = 0.0;
         failures  = 0;
         events_received = 0;
+        trigger_events  = 0;
         errors_allowed_until_training = 0;
+        for (q = 0; q < 16; q = q + 1) begin
+            last_header[q]  = -1;
+            last_trigger[q] = 1'b0;
+        end
     end
 
     task fail;
@@ -193,8 +204,10 @@ module far_end #(
             endcase
         end
         bit_period = BIT_NOMINAL / (1.0 + ppm * 1.0e-6);
-        for (index = 0; index < header_total && index < MAX_HEADERS; index = index + 1)
-            event_seen[index] = 1'b0;
+        for (index = 0; index < header_total && index < MAX_HEADERS; index = index + 1) begin
+            event_seen[index]   = 1'b0;
+            trigger_seen[index] = 1'b0;
+        end
         $display("far_end: %0d headers, ppm %0d, credit delay %0.0f ns, rate %0.0f/s, burst %0d period %0.0f ns",
                  header_total, ppm, credit_delay, rate, burst_size, burst_period);
     end
@@ -1114,16 +1127,86 @@ module far_end #(
             if (number >= MAX_HEADERS || number >= header_total) begin
                 $display("FAIL far_end %0t: event for header %0d, which was not sent", $time, number);
                 failures = failures + 1;
-            end else if (event_seen[number]) begin
-                $display("FAIL far_end %0t: second event for header %0d", $time, number);
+            end else if (payload[0][21]) begin
+                take_trigger(q, number);
+            end else begin
+                take_completion(q, number);
+            end
+            last_header[q]  = number;
+            last_trigger[q] = payload[0][21];
+        end
+    endtask
+
+    // ---- Completions and trigger events -----------------------------------------------
+    // events_received counts completions only, so the end of the run and the
+    // steady windows count headers. A trigger event may arrive before its
+    // completion when the two use different queues, and directly after it
+    // when they share one.
+    task take_completion;
+        input integer    q;
+        input [31:0]     number;
+        begin
+            if (event_seen[number]) begin
+                $display("FAIL far_end %0t: second completion for header %0d", $time, number);
                 failures = failures + 1;
             end else begin
                 event_seen[number] = 1'b1;
+                if (trigger_seen[number] && first_queue[number] == q) begin
+                    $display("FAIL far_end %0t: trigger event of header %0d ahead of its completion on queue %0d",
+                             $time, number, q);
+                    failures = failures + 1;
+                end
+                first_queue[number] = q;
             end
             if (events_received == 0)
                 first_event_time = $realtime;
             last_event_time = $realtime;
             events_received = events_received + 1;
+        end
+    endtask
+
+    task take_trigger;
+        input integer    q;
+        input [31:0]     number;
+        begin
+            trigger_events = trigger_events + 1;
+            if (trigger_seen[number]) begin
+                $display("FAIL far_end %0t: second trigger event for header %0d", $time, number);
+                failures = failures + 1;
+            end else begin
+                trigger_seen[number] = 1'b1;
+                if (event_seen[number] && first_queue[number] == q &&
+                    (last_header[q] != number || last_trigger[q])) begin
+                    $display("FAIL far_end %0t: trigger event of header %0d not directly after its completion on queue %0d",
+                             $time, number, q);
+                    failures = failures + 1;
+                end
+                if (!event_seen[number])
+                    first_queue[number] = q;
+            end
+        end
+    endtask
+
+    // A core reset may drop a completion whose trigger event has already left,
+    // so only the last phase is checked for trigger events without one.
+    task check_triggers;
+        integer n;
+        integer orphans;
+        integer first;
+        begin
+            orphans = 0;
+            first   = -1;
+            for (n = 0; n < header_total && n < MAX_HEADERS; n = n + 1)
+                if (trigger_seen[n] && !event_seen[n]) begin
+                    if (orphans == 0)
+                        first = n;
+                    orphans = orphans + 1;
+                end
+            if (orphans > 0) begin
+                $display("FAIL far_end %0t: %0d trigger events without their completion, the first of header %0d",
+                         $time, orphans, first);
+                failures = failures + 1;
+            end
         end
     endtask
 
@@ -1165,10 +1248,17 @@ module far_end #(
             events_file = $fopen({phase_output, "/events.txt"}, "w");
             if (events_file == 0)
                 fail("cannot write the events.txt of the second phase");
-            for (n = 0; n < header_total && n < MAX_HEADERS; n = n + 1)
-                event_seen[n] = 1'b0;
+            for (n = 0; (n < header_total || n < phase_headers) && n < MAX_HEADERS; n = n + 1) begin
+                event_seen[n]   = 1'b0;
+                trigger_seen[n] = 1'b0;
+            end
+            for (n = 0; n < 16; n = n + 1) begin
+                last_header[n]  = -1;
+                last_trigger[n] = 1'b0;
+            end
             header_total     = phase_headers;
             events_received  = 0;
+            trigger_events   = 0;
             next_header      = 0;
             sent_max         = 0;
             epoch_base       = 0;
@@ -1187,10 +1277,12 @@ module far_end #(
         integer q;
         integer most;
         begin
+            check_triggers;
             most = 0;
             for (q = 0; q < 16; q = q + 1)
                 if (max_held[q] > most)
                     most = max_held[q];
+            $fdisplay(handle, "far_trigger_events %0d", trigger_events);
             $fdisplay(handle, "far_headers_sent %0d", sent_headers);
             $fdisplay(handle, "far_headers_resent %0d", resent_headers);
             $fdisplay(handle, "far_go_backs %0d", go_backs);
