@@ -132,7 +132,7 @@ icarus_wrapper() {
 # with an after/ directory is cut by a core reset: its first phase must give a
 # per-queue prefix of the model's events, and the second phase is checked in full.
 run_case() {
-    local binary=$1 case_dir=$2 run=$3 name start elapsed tb check first=0 check_case totals
+    local binary=$1 case_dir=$2 run=$3 name start elapsed tb check first=0 check_case totals trigger
     name=$(basename "$case_dir")
     rm -rf "$run"
     mkdir -p "$run/input"
@@ -166,6 +166,10 @@ run_case() {
     fi
     totals="checker $(tail -1 "$run/check.log")"
     [ -d "$case_dir/after" ] && totals="first phase $(tail -1 "$run/check_first.log"), second $totals"
+    trigger=$(sed -n 's/^PASS trigger *//p' "$run/check.log")
+    if [ -n "$trigger" ] && [ "$trigger" != "0 firings, TRG 00000000" ]; then
+        totals="$totals, trigger $trigger"
+    fi
     if [ "$tb" = PASS ] && [ "$check" -eq 0 ]; then
         echo "PASS $name: testbench PASS, $totals, ${elapsed} s"
         return 0
@@ -322,15 +326,18 @@ PY
 # (tb.txt) armed after the event of header 500,000, or of the middle header in
 # a shorter run. The trigger is a record that the scenario gives: a re-arm
 # decision in the hot scenario, which has no resume or repeat since claims, a
-# retry under full queues, and a repeat in the uniform and burst traffic.
+# retry under full queues, a repeat in the uniform and burst traffic, and a
+# trigger record (type 5) in the trigger scenario.
 # Listed misses do not apply here, so a missed rate fails the target.
 full_scenarios=(uniform hot burst fullqueue)
-# TB_FULL_SCENARIOS runs a subset, for measurements; make full runs all four.
+# TB_FULL_SCENARIOS runs a subset or adds trigger; make full runs the four rate
+# scenarios.
 [ -n "${TB_FULL_SCENARIOS:-}" ] && read -r -a full_scenarios <<< "$TB_FULL_SCENARIOS"
 declare -A full_trigger=([uniform]="8000000000000000 e000000000000000"
                          [burst]="8000000000000000 e000000000000000"
                          [hot]="0800000000000000 fc00000000000000"
-                         [fullqueue]="4000000000000000 e000000000000000")
+                         [fullqueue]="4000000000000000 e000000000000000"
+                         [trigger]="a000000000000000 e000000000000000")
 
 # full_case <scenario> <headers> <dir>: generator, conditions and trigger
 full_case() {
@@ -379,7 +386,7 @@ run_full() {
     TB_NO_MISSES=1 TB_WALL=${TB_WALL:-43200} \
         run_set "$root/build/obj/tb_top" "$root/runs" "${dirs[@]}" || status=1
     for scenario in "${full_scenarios[@]}"; do
-        grep -E "^(headers|sim_time_ns|go_time_ns|window_|sram_words_per_header|read_latency_mean_ns|resume_share|resume_time_mean_ns|repeats|resumes|retries|usb_bytes_to_device|bridge_max_headers|far_max_held_per_queue|reg_retries|trace_) " \
+        grep -E "^(headers|sim_time_ns|go_time_ns|window_|sram_words_per_header|read_latency_mean_ns|resume_share|resume_time_mean_ns|repeats|resumes|retries|usb_bytes_to_device|bridge_max_headers|far_max_held_per_queue|far_trigger_events|reg_retries|trace_) " \
             "$root/runs/$scenario/stats.txt" 2>/dev/null | sed "s/^/$scenario /"
         grep -h "walltime" "$root/runs/$scenario/sim.log" 2>/dev/null | sed "s/^/$scenario /"
     done
