@@ -567,6 +567,11 @@ CASES = {
 }
 
 
+def differs(compare):
+    return bool(compare.diff_files or compare.left_only or compare.right_only or
+                any(differs(below) for below in compare.subdirs.values()))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the directed top-level cases.")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
@@ -581,8 +586,7 @@ def main(argv=None):
         shutil.rmtree(out_dir, ignore_errors=True)
         CASES[name](out_dir)
         if args.check:
-            compare = filecmp.dircmp(out_dir, os.path.join(OUT_ROOT, name))
-            if compare.diff_files or compare.left_only or compare.right_only:
+            if differs(filecmp.dircmp(out_dir, os.path.join(OUT_ROOT, name))):
                 print("cases.py: %s differs from tests/cases" % name)
                 status = 1
         print("cases.py: wrote %s" % out_dir)
