@@ -644,6 +644,28 @@ others by ``tb/top/cases.py``, and each of them carries a README.
        held walk has yet to reach the entry through a removed predecessor, after
        which the walk hits the unlinked entry and is repeated with reason 4 (deep
        trace trigger)
+   * - ``trigger_threshold``
+     - counter threshold trigger armed before GO and reached in traffic at
+       3.6 M headers/s, with the trigger event on a queue that other headers use
+   * - ``trigger_queue_full``
+     - trigger event as the head of a queue whose credits the far end withholds,
+       retried (deep trace trigger on its retry record) and sent ahead of the
+       later events of that queue
+   * - ``trigger_arm_in_flight``
+     - ``TRIGGER`` write that reaches the binding unit in the cycle in which the
+       header reaching the threshold would leave stage 1; either outcome passes
+   * - ``trigger_reached_at_arm``
+     - arm with the counter already at the threshold, no firing until a host
+       counter write brings the counter below it
+   * - ``trigger_counter_write``
+     - host counter writes while armed, one of them to the threshold itself,
+       which fires nothing
+   * - ``trigger_reset_core``
+     - core reset with the trigger armed, in two phases; the second phase
+       writes ``THRESHOLD`` first and shows the trigger disarmed
+   * - ``trigger_rearm``
+     - arm again as soon as the completion of the firing header arrives, the
+       second trigger event on the queue of its completion
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of
@@ -743,9 +765,22 @@ moves or disarms one arm in eight each, and moves an arm that has not fired afte
 words per header between 10% and 90% of the events. ``CaseWriter`` has
 ``arm_trigger``, ``disarm_trigger`` and ``write_threshold`` for directed cases.
 
-The binding unit does not build the trigger yet, so on this design ``TRIGGER``
-reads 0 and no trigger event or record is made. No CI case arms the trigger,
-and each gives a ``trigger`` class of 0 firings and ``TRG 00000000``.
+The seven ``trigger_*`` cases of section 4.1 arm the trigger. Their lists give
+each handler one counter and one queue, so the header that fires follows from
+the case. A host counter write after ``GO`` is followed by a handler write of
+the unused handler 511, because the checker places such a write only up to the
+next edit, and the write and the edit are both sent between two bursts. For a
+case that uses the trigger, ``run.sh`` adds the firings and ``TRG`` of the
+``trigger`` class to its result line. ``trigger_arm_in_flight`` waits 9 usb
+clocks after its ``AFTER`` line, which brings the ``TRIGGER`` write to the
+binding unit in the cycle in which header 203, the one that reaches the
+threshold, would leave stage 1. This was measured with a printout of the
+binding unit's host writes and moves on the RTL of 137dd40. The host access
+goes first there, so header 203 fires, and one more usb clock lands the write
+after it. Any change of timing can give the other outcome, which also passes.
+In ``trigger_reset_core`` the ``THRESHOLD`` write is the binding unit's first
+access after the core reset, 800 ns after the release, because the host sends
+its next command only once it has seen the reset end.
 
 5. Results
 ==========
@@ -964,7 +999,8 @@ result). ``make sim`` runs ``run.sh ci``.
      - the word-level build (section 2.5) in ``build/tb/full/build`` and the four
        rate scenarios at 1,000,000 headers (``TB_FULL_HEADERS`` to change),
        generated again only when the generator or the model changes, run at most
-       ``TB_JOBS`` at once (section 5.2)
+       ``TB_JOBS`` at once (section 5.2). ``TB_FULL_SCENARIOS=trigger`` runs the
+       trigger scenario of section 4.3 in the same way
    * - ``selftest``
      - the CI cases on ``ref_top.v`` (real units with a sequential matcher in
        place of the engines and sequencer), less ``reset_core``
@@ -1004,7 +1040,8 @@ The environment variables below change a run.
    * - ``TB_FULL_HEADERS``
      - headers per full-length scenario
    * - ``TB_FULL_SCENARIOS``
-     - the full-length scenarios to run (default all four)
+     - the full-length scenarios to run (default the four rate scenarios;
+       ``trigger`` may be named as well)
    * - ``TB_FULL_DIR``
      - build and run folder of the full-length runs (default ``build/tb/full``),
        so that two builds can run side by side
@@ -1055,11 +1092,13 @@ The points below are not covered, or covered only in part.
   never writes being 0, which holds in Verilator's two-state simulation but not
   on a device, whose RAM contents are undefined at power-on. The four-state run
   showed it: without the writes, unknown counter values reach the egress lanes.
-* Host register and SRAM writes after GO, an ingress reset by the clock-loss
-  watchdog during a host rx reset, and two resets at once other than a joint
-  core and tx request (``reset_core_tx``) are not exercised. The overlap
-  assertion of that case watches the reset controller's outputs on the core
-  clock, not the event bridge's view of them.
+* Host SRAM writes after GO, host register writes after GO other than the
+  counter and trigger writes of the ``trigger_*`` cases, an ingress reset by
+  the clock-loss watchdog during a host rx reset, and two resets at once other
+  than a joint core and tx request (``reset_core_tx``) are not exercised. The
+  binding unit's register port never has a write waiting as a core reset ends.
+  The overlap assertion of ``reset_core_tx`` watches the reset controller's
+  outputs on the core clock, not the event bridge's view of them.
 * ``hold_walk`` needs the engine probes of ``probes.vh``; on the self-test top it
   is not applied.
 * A usb reset is checked only with a host that cuts no command; a host that

@@ -10,7 +10,8 @@ import shutil
 import sys
 
 from model import gen
-from model.formats import REG_BUFFER_BASE, REG_COUNTER_BASE, pack_binding, pack_handler
+from model.formats import (REG_BUFFER_BASE, REG_COUNTER_BASE, REG_TRIGGER, pack_binding,
+                           pack_handler, pack_trigger)
 
 OUT_ROOT = "tests/cases"
 
@@ -196,15 +197,19 @@ def case_reset_core(out_dir):
     write_after(out_dir, "reset_core", 25)
 
 
+def reload_tables(writer):
+    writer.comment("reload of every table after the core reset")
+    for index in range(512):
+        writer.reg(REG_COUNTER_BASE + index, 0)
+        writer.reg(REG_BUFFER_BASE + index, 0)
+    for handler in range(512):
+        writer.handler_write(handler, 0)
+
+
 def write_after(out_dir, name, seed):
     after  = os.path.join(out_dir, "after")
     second = writer_for(after, name, seed)
-    second.comment("reload of every table after the core reset")
-    for index in range(512):
-        second.reg(REG_COUNTER_BASE + index, 0)
-        second.reg(REG_BUFFER_BASE + index, 0)
-    for handler in range(512):
-        second.handler_write(handler, 0)
+    reload_tables(second)
     args = options("reset", "--headers", "200", "--handlers", "16", "--cooldown", "32",
                    "--seed", str(seed))
     gen.uniform_traffic(second, args)
@@ -625,6 +630,269 @@ def case_reset_core_tx(out_dir):
 
 
 CASES["reset_core_tx"] = case_reset_core_tx
+
+
+# ---- Counter threshold trigger --------------------------------------------------
+# Handlers 1 to 4 hold six persistent entries each, and every entry of a list
+# counts on its handler's counter and sends on its handler's queue, so the
+# increments of a counter and the events of a queue follow from the handler of
+# each header. The trigger watches counter 0a5 of handler 1.
+
+TRIGGER_LISTS = ((0x0A5, 3), (0x031, 9), (0x1C2, 5), (0x0E7, 12))
+WATCHED       = TRIGGER_LISTS[0][0]
+
+LISTS_TEXT = ("Handlers 1 to 4 each hold six persistent entries, and the entries of a "
+              "list count on one counter and send on one queue (counters 0a5, 031, 1c2 "
+              "and 0e7, queues 3, 9, 5 and 12). Each header names a random entry of a "
+              "random handler.")
+
+
+class TriggerTraffic:
+    def __init__(self, writer, start):
+        rng = writer.rng
+        self.writer  = writer
+        self.entries = {}
+        writer.comment("one counter and one queue per handler")
+        writer.reg(gen.REG_DEFAULT_BINDING, pack_binding(500, 15, 500, 0) >> 9)
+        for handler, (counter, queue) in enumerate(TRIGGER_LISTS, 1):
+            entries = [item._replace(binding=pack_binding(counter, queue, rng.randrange(512),
+                                                          rng.getrandbits(1)))
+                       for item in gen.persistent(writer, 6, 0x010 * handler)]
+            writer.load_list(handler, entries, 1, 255, (counter, queue, 0, 0))
+            self.entries[handler] = entries
+        writer.reg(REG_COUNTER_BASE + WATCHED, start)
+
+    def plan(self, count, weights=(1, 1, 1, 1)):
+        return self.writer.rng.choices(sorted(self.entries), weights, k=count)
+
+    def send(self, handlers):
+        """Header numbers that fired the trigger in the earliest placement."""
+        writer = self.writer
+        fired  = []
+        for handler in handlers:
+            result = writer.header(handler, writer.rng.choice(self.entries[handler]).match)
+            if len(result.events) > 1:
+                fired.append(writer.header_count - 1)
+        return fired
+
+    def count(self):
+        return self.writer.matcher.counters[WATCHED]
+
+
+def trigger_settings(writer, burst=None):
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    if burst:
+        writer.setting("burst", *burst)
+    else:
+        writer.setting("rate", gen.OFFERED)
+
+
+# A counter write after GO keeps its place in the model only up to the next
+# edit, so a handler write of the unused handler 511 follows it, sent inside
+# the gap between two bursts.
+def counter_write(writer, after, value):
+    writer.after(after)
+    writer.reg(REG_COUNTER_BASE + WATCHED, value)
+    writer.handler_write(511, 0)
+
+
+def case_trigger_threshold(out_dir):
+    writer  = writer_for(out_dir, "trigger_threshold", 51)
+    traffic = TriggerTraffic(writer, 1000)
+    writer.arm_trigger(WATCHED, 9, 1060)
+    writer.go()
+    fired = traffic.send(traffic.plan(600))
+    trigger_settings(writer)
+    writer.finish(
+        "Threshold reached in ordinary traffic. %s 600 headers are offered at 3.6 M/s. "
+        "Before GO the host writes counter 0a5 to 1,000 and THRESHOLD to 1,060, and arms "
+        "the trigger on counter 0a5 with queue 9. Expected: header %d, the 60th of "
+        "handler 1, gives its completion on queue 3 and a trigger event on queue 9 "
+        "between the events of the handler 2 headers before and after it, a trigger "
+        "record follows its decision record, nothing fires again, TRG reads 0, and every "
+        "result equals the model." % (LISTS_TEXT, fired[0]))
+
+
+def case_trigger_queue_full(out_dir):
+    writer  = writer_for(out_dir, "trigger_queue_full", 52)
+    traffic = TriggerTraffic(writer, 2000)
+    plan    = traffic.plan(500)
+    last    = [number for number, handler in enumerate(plan) if handler == 2][63]
+    plan[last + 1] = 1
+    writer.arm_trigger(WATCHED, 9, 2000 + plan[:last + 2].count(1))
+    writer.go()
+    fired = traffic.send(plan)
+    trigger_settings(writer)
+    writer.setting("stall", 9, 0, 150000)
+    writer.finish(
+        "Trigger event into a queue without credit. %s 500 headers are offered at "
+        "3.6 M/s, and the far end consumes no event of queue 9 for the first 150 us "
+        "after GO, so it holds 64 and the queue then has no credit. The host arms the "
+        "trigger before GO on counter 0a5 with queue 9 and a threshold that header %d, "
+        "the first of handler 1 after the 64th of handler 2, reaches. Expected: the "
+        "trigger event is the head of queue 9 without credit and is retried (the deep "
+        "trace of tb.txt triggers on its retry record), the later events of handler 2 "
+        "wait behind it, it is sent first when the credits return, and every result "
+        "equals the model." % (LISTS_TEXT, fired[0]))
+    write_tb(out_dir, ["trace_arm 0 64 4000000000200000 e000000000200000"])
+
+
+# The arm reaches the binding unit in the cycle in which header 203 would
+# leave stage 1, measured with a printout of the binding unit's host writes and
+# moves on the RTL of 137dd40. A host access goes first, so header 203 moves a
+# cycle later and fires; one usb clock more of WAIT lands the write after it.
+ARM_HEADER = 203
+ARM_WAIT   = 9
+
+
+def case_trigger_arm_in_flight(out_dir):
+    writer  = writer_for(out_dir, "trigger_arm_in_flight", 53)
+    traffic = TriggerTraffic(writer, 3000)
+    plan    = traffic.plan(500, (1, 0, 0, 0))
+    writer.write_threshold(3000 + ARM_HEADER + 1)
+    writer.go()
+    traffic.send(plan[:201])
+    writer.after(200)
+    writer.wait(ARM_WAIT)
+    writer.reg(REG_TRIGGER, pack_trigger(1, WATCHED, 9))
+    traffic.send(plan[201:])
+    trigger_settings(writer)
+    writer.finish(
+        "Arm that meets the commit reaching its threshold. %s Here all 500 headers go to "
+        "handler 1, offered at 3.6 M/s, so each increments counter 0a5 from 3,000. "
+        "THRESHOLD is written before GO with the value that header %d reaches. Once the "
+        "event of header 200 has arrived the host waits %d usb clocks and arms the "
+        "trigger on queue 9, which brings the write to the binding unit in the cycle in "
+        "which header %d would leave stage 1 (measured on the RTL of 137dd40). "
+        "Expected: either the write goes first and header %d fires, with TRG reading 0, "
+        "or the header goes first, nothing fires and TRG reads armed. The checker accepts "
+        "both, and run.sh prints the firings and TRG of the run."
+        % (LISTS_TEXT, ARM_HEADER, ARM_WAIT, ARM_HEADER, ARM_HEADER))
+
+
+def case_trigger_reached_at_arm(out_dir):
+    writer  = writer_for(out_dir, "trigger_reached_at_arm", 54)
+    traffic = TriggerTraffic(writer, 0x200)
+    writer.arm_trigger(WATCHED, 9, 0x200)
+    writer.go()
+    plan  = traffic.plan(240)
+    fired = traffic.send(plan[:120])
+    counter_write(writer, 119, 0x200 - 12)
+    fired += traffic.send(plan[120:])
+    trigger_settings(writer, (120, 80000))
+    writer.finish(
+        "Threshold already reached at the arm. %s Two bursts of 120 headers at line rate "
+        "start 80 us apart. Before GO the host writes counter 0a5 and THRESHOLD to 0x200 "
+        "and arms the trigger on queue 9, so the counter equals the threshold and moves "
+        "past it in the first burst. After the event of header 119 the host writes the "
+        "counter to 0x1f4, followed by a handler write of the unused handler 511, so "
+        "that the model places the counter write there too. Expected: nothing fires in "
+        "the first burst, header %d, the 12th of handler 1 in the second burst, fires, "
+        "TRG reads 0, and every result equals the model." % (LISTS_TEXT, fired[0]))
+
+
+def case_trigger_counter_write(out_dir):
+    writer  = writer_for(out_dir, "trigger_counter_write", 55)
+    traffic = TriggerTraffic(writer, 0x300)
+    writer.arm_trigger(WATCHED, 12, 0x300 + 100)
+    writer.go()
+    plan  = traffic.plan(300)
+    fired = traffic.send(plan[:100])
+    counter_write(writer, 99, 0x300 + 100)
+    fired += traffic.send(plan[100:200])
+    counter_write(writer, 199, 0x300 + 100 - 6)
+    fired += traffic.send(plan[200:])
+    trigger_settings(writer, (100, 80000))
+    writer.finish(
+        "Host counter writes while armed. %s Three bursts of 100 headers at line rate "
+        "start 80 us apart. Before GO the host writes counter 0a5 to 0x300 and arms the "
+        "trigger on it with queue 12 and a threshold of 0x364. After the first burst it "
+        "writes the counter to the threshold itself, and after the second to 0x35e, each "
+        "write followed by a handler write of the unused handler 511 so that the model "
+        "places it there too. Expected: neither write fires, nothing fires in the second "
+        "burst, header %d, the 6th of handler 1 in the third burst, fires, TRG reads 0, "
+        "and every result equals the model." % (LISTS_TEXT, fired[0]))
+
+
+def case_trigger_reset_core(out_dir):
+    name    = "trigger_reset_core"
+    writer  = writer_for(out_dir, name, 56)
+    traffic = TriggerTraffic(writer, 0)
+    writer.arm_trigger(WATCHED, 9, 200)
+    writer.go()
+    traffic.send(traffic.plan(300))
+    writer.wait(6000)
+    trigger_settings(writer)
+    writer.setting("reset", "core", 40000)
+    writer.finish(
+        "Core reset with the trigger armed, in two phases. %s Before GO the host writes "
+        "counter 0a5 to 0 and THRESHOLD to 200 and arms the trigger on it with queue 9. "
+        "300 headers are offered at 3.6 M/s, and the host resets the core domain 40 us "
+        "after GO, before the counter reaches 200, while its script waits. Phase one is "
+        "checked as a prefix of the model's events queue by queue. Phase two (after/) "
+        "writes THRESHOLD as the first access after the reset, reloads every table and "
+        "checks that the reset has disarmed the trigger. Expected: both phases equal the "
+        "model." % LISTS_TEXT)
+
+    second  = writer_for(os.path.join(out_dir, "after"), name, 57)
+    plan    = second.rng.choices((1, 2, 3, 4), (3, 1, 1, 1), k=240)
+    reached = plan[:120].count(1) // 2
+    second.write_threshold(reached)
+    reload_tables(second)
+    traffic = TriggerTraffic(second, 0)
+    second.go()
+    fired = traffic.send(plan[:120])
+    second.after(119)
+    second.arm_trigger(WATCHED, 5, traffic.count() + 20)
+    fired += traffic.send(plan[120:])
+    trigger_settings(second, (120, 80000))
+    second.finish(
+        "Second phase of %s. The host writes THRESHOLD to %d at once after the core reset, "
+        "reloads every counter, buffer and handler row with 0, loads the lists of the "
+        "first phase and sends two bursts of 120 headers at line rate 80 us apart, half "
+        "of them to handler 1. Counter 0a5 passes %d in the first burst, which fires "
+        "nothing because the reset disarmed the trigger. After the event of header 119 "
+        "the host writes THRESHOLD 20 increments ahead and arms on queue 5. Expected: "
+        "header %d fires, TRG reads 0, and every result equals the model."
+        % (name, reached, reached, fired[0]))
+
+
+def case_trigger_rearm(out_dir):
+    writer  = writer_for(out_dir, "trigger_rearm", 58)
+    traffic = TriggerTraffic(writer, 500)
+    writer.arm_trigger(WATCHED, 9, 540)
+    firings = []
+
+    def rearm(number, result):
+        if len(result.events) > 1 and not firings:
+            firings.append(number)
+            writer.after(number)
+            writer.arm_trigger(WATCHED, 3, traffic.count() + 30)
+
+    writer.header_hook = rearm
+    writer.go()
+    fired = traffic.send(traffic.plan(700, (2, 1, 1, 1)))
+    trigger_settings(writer)
+    writer.finish(
+        "Re-arm at once after a firing. %s 700 headers are offered at 3.6 M/s, two in five "
+        "to handler 1. Before GO the host writes counter 0a5 to 500 and arms the trigger "
+        "on it with queue 9 and a threshold of 540. Once the completion of the firing "
+        "header %d has arrived the host arms again with a threshold 30 increments ahead "
+        "and queue 3, the queue of handler 1. Expected: header %d fires, the second "
+        "trigger event directly follows its completion on queue 3, TRG reads 0, and every "
+        "result equals the model." % (LISTS_TEXT, fired[0], fired[1]))
+
+
+CASES.update({
+    "trigger_threshold":      case_trigger_threshold,
+    "trigger_queue_full":     case_trigger_queue_full,
+    "trigger_arm_in_flight":  case_trigger_arm_in_flight,
+    "trigger_reached_at_arm": case_trigger_reached_at_arm,
+    "trigger_counter_write":  case_trigger_counter_write,
+    "trigger_reset_core":     case_trigger_reset_core,
+    "trigger_rearm":          case_trigger_rearm,
+})
 
 
 if __name__ == "__main__":
