@@ -387,7 +387,7 @@ run_full() {
     TB_NO_MISSES=1 TB_WALL=${TB_WALL:-43200} \
         run_set "$root/build/obj/tb_top" "$root/runs" "${dirs[@]}" || status=1
     for scenario in "${full_scenarios[@]}"; do
-        grep -E "^(headers|sim_time_ns|go_time_ns|window_|sram_words_per_header|read_latency_mean_ns|resume_share|resume_time_mean_ns|repeats|resumes|retries|usb_bytes_to_device|bridge_max_headers|far_max_held_per_queue|far_trigger_events|reg_retries|trace_) " \
+        grep -E "^(headers|sim_time_ns|go_time_ns|window_[a-z0-9_]+|sram_words_per_header|read_latency_mean_ns|resume_share|resume_time_mean_ns|repeats|resumes|retries|usb_bytes_to_device|bridge_max_headers|far_max_held_per_queue|far_trigger_events|reg_retries|trace_[a-z_]+) " \
             "$root/runs/$scenario/stats.txt" 2>/dev/null | sed "s/^/$scenario /"
         grep -h "walltime" "$root/runs/$scenario/sim.log" 2>/dev/null | sed "s/^/$scenario /"
     done
