@@ -60,13 +60,18 @@ methods are listed below.
      - host access to one 36-bit SRAM word
    * - ``reg_write(addr, data)``, ``reg_read(addr)``
      - ``DEFAULT_BINDING`` (``0x0010``, binding bits 35:9 in bits 26:0),
-       ``COUNTER[i]`` (``0x1000`` + *i*), ``BUFFER[i]`` (``0x1200`` + *i*) and the
-       read-only handler words (``0x2000`` + 4\ *h* + *k*); other addresses are
-       stored and have no effect on matching
+       ``COUNTER[i]`` (``0x1000`` + *i*), ``BUFFER[i]`` (``0x1200`` + *i*),
+       ``TRIGGER`` (``0x1400``, reads back the armed bit only), ``THRESHOLD``
+       (``0x1401``, reads 0) and the read-only handler words (``0x2000`` +
+       4\ *h* + *k*); other addresses are stored and have no effect on matching
    * - ``header(words)``
      - processes one header (words 0 to 3 are read) and returns a result with
        ``event`` (8 words), ``queue``, ``decision`` and ``compared`` (entries
-       compared)
+       compared), and ``events``, the completion as (queue, words) followed by
+       the trigger event when the header fires the trigger
+   * - ``core_reset()``
+     - disarms the trigger and restarts sequence and header numbers, keeping the
+       tables
    * - ``append(h, e, w0, w1, binding)``, ``rearm(h, e)``, ``remove(h, e)``,
        ``handler_write(h, row)``
      - applies one edit and returns its decision
@@ -74,6 +79,9 @@ methods are listed below.
      - entry numbers of handler *h*'s list from the head
    * - ``counters``, ``buffers``, ``handlers``, ``log``
      - the tables as lists of 512 values, and the decision log
+   * - ``trigger``, ``firings``
+     - the trigger state (armed, counter, queue, threshold), and the firings
+       with their header, sequence number, counter, queue, entry and flags
 
 A decision is the tuple (``seq``, ``kind``, ``handler``, ``entry``, ``flags``) of
 section 5. ``Matcher(keep_log=False)`` keeps no log, which the checker uses on long
@@ -178,7 +186,12 @@ the field widths in hex digits.
 Register and SRAM writes are not sequenced. The checker applies them in host order
 relative to the edits: every such line is applied before the first edit that
 follows it in the file, and every line ahead of ``GO`` is applied before header 0.
-The generator writes them only ahead of ``GO``, where they cannot race a header.
+``TRIGGER`` and ``THRESHOLD`` writes after ``GO`` are the exception. The checker
+keeps every placement between the header of the last ``AFTER`` line and the next
+edit that the run allows (testbench datasheet, section 4.3). The generator writes
+other register and SRAM writes only ahead of ``GO``, where they cannot race a
+header, and the directed trigger cases follow a counter write after ``GO`` with
+an edit in a gap of the traffic.
 
 3.3 Far-end settings
 --------------------
@@ -282,13 +295,15 @@ The testbench writes its run directory with the files below. ``trace.txt`` and
      - every event received by the egress receiver, in receive order
    * - ``final.txt``
      - ``CNT <counter3> <value8>``, ``BUF <buffer3> <value8>``,
-       ``HDL <handler3> <row18>``, ``NEXT <entry5> <next5>``
-     - all 512 counters, buffers and handler rows, and the next pointer of every
+       ``HDL <handler3> <row18>``, ``NEXT <entry5> <next5>``, ``TRG <value8>``
+     - all 512 counters, buffers and handler rows, the next pointer of every
        entry that the host script writes, links or names (other entries may be
-       given as well)
+       given as well), and ``TRIGGER`` read at the end, exactly once
    * - ``trace.txt``
-     - ``<seq8> <kind1> <handler4> <entry5> <flags2>``
-     - decision records read back over the host bridge
+     - ``<seq8> <kind1> <handler4> <entry5> <flags2>``, and
+       ``T <header4> <counter3> <queue1> <entry5> <flags2>``
+     - decision records read back over the host bridge, and trigger records
+       (type 5) in their places among them
    * - ``stats.txt``
      - key and value
      - rates and occupancies, compared only against the conditions of
@@ -353,9 +368,15 @@ differences. The last line gives the totals as ``N passed, M failed``.
      - all 512 values equal the model's
    * - ``next``
      - every required next pointer is given and every given one equals the model's
+   * - ``trigger``
+     - every received trigger event and every header without one agrees with
+       some legal placement of the host's ``TRIGGER`` and ``THRESHOLD`` writes,
+       and ``TRG`` equals the armed bit of a remaining placement
    * - ``trace``
      - (when ``trace.txt`` exists) every record equals the decision of its
-       sequence number, flag bits 7:5 aside, and the file holds at least one record
+       sequence number, flag bits 7:5 aside, every trigger record equals the
+       model's firing of its header, every firing inside the capture has one,
+       and the file holds at least one record
    * - *statistic*
      - (one class per line of ``expect.txt``) the value in ``stats.txt`` meets the
        condition
@@ -472,8 +493,9 @@ still on its list, which the checker reports as a model failure.
 8.2 Scenarios
 -------------
 
-The rate scenarios of the specification, section 10, are listed below. Each
-defaults to 100,000 headers, and ``run.sh full`` runs them with 1,000,000.
+The rate scenarios of the specification, section 10, and the trigger scenario
+are listed below. Each defaults to 100,000 headers, and ``run.sh full`` runs them
+with 1,000,000, the trigger scenario only when ``TB_FULL_SCENARIOS`` names it.
 
 .. list-table:: Rate scenarios
    :header-rows: 1
@@ -500,6 +522,11 @@ defaults to 100,000 headers, and ``run.sh full`` runs them with 1,000,000.
      - as ``uniform``
      - 3.6 M headers/s offered, credits of queues 0 and 1 withheld together for
        2.0 ms every 20 ms from 1 ms on
+   * - ``trigger``
+     - as ``uniform``, with the host arming the trigger after each firing on the
+       busiest counter of the last 4,096 headers, about ``--trigger-distance``
+       headers ahead, and moving or disarming one arm in eight each
+     - 3.6 M headers/s offered
 
 The options are listed below. Directed scenarios ignore the list options.
 
@@ -560,6 +587,9 @@ The options are listed below. Directed scenarios ignore the list options.
    * - ``--ppm``
      - 200
      - clock offset of the ``ppm`` scenario
+   * - ``--trigger-distance``
+     - 300
+     - headers of traffic from an arm to its expected firing
    * - ``--domain``, ``--reset-at``
      - ``tx``, half the traffic time
      - domain and time of the ``reset`` scenario
@@ -706,9 +736,11 @@ The points below are not covered by the model, the generator or the checker.
   only with the conditions of ``expect.txt``.
 * A core or usb reset is refused by the checker, because the specification's reset
   table is not yet written and a core reset restarts header numbers.
-* Host register and SRAM writes after ``GO`` have no defined order against headers,
-  and the checker's placement of them (section 3.2) is a convention. The generator
-  never writes them.
+* Host register and SRAM writes after ``GO`` other than ``TRIGGER`` and
+  ``THRESHOLD`` have no defined order against headers, and the checker's
+  placement of them (section 3.2) is a convention. The generator writes them
+  only in the directed trigger cases, each followed by an edit in a gap of the
+  traffic.
 * Times in ``far.txt`` are chosen from the offered rate. Whether the R7 clock stop
   falls while the bridge is full, and whether a reset falls in mid-traffic, depends
   on the testbench's timing and is not checked.
