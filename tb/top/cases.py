@@ -691,6 +691,13 @@ def trigger_settings(writer, burst=None):
 # A counter write after GO keeps its place in the model only up to the next
 # edit, so a handler write of the unused handler 511 follows it, sent inside
 # the gap between two bursts.
+#
+# The burst period and the stall of queue 9 are long enough for the self-test
+# top, whose sequential matcher takes about 0.57 M headers/s, so that
+# run.sh selftest reaches the same gaps and the same full queue.
+BURST_NS = 300000
+STALL_NS = 600000
+
 def counter_write(writer, after, value):
     writer.after(after)
     writer.reg(REG_COUNTER_BASE + WATCHED, value)
@@ -724,10 +731,10 @@ def case_trigger_queue_full(out_dir):
     writer.go()
     fired = traffic.send(plan)
     trigger_settings(writer)
-    writer.setting("stall", 9, 0, 150000)
+    writer.setting("stall", 9, 0, STALL_NS)
     writer.finish(
         "Trigger event into a queue without credit. %s 500 headers are offered at "
-        "3.6 M/s, and the far end consumes no event of queue 9 for the first 150 us "
+        "3.6 M/s, and the far end consumes no event of queue 9 for the first 600 us "
         "after GO, so it holds 64 and the queue then has no credit. The host arms the "
         "trigger before GO on counter 0a5 with queue 9 and a threshold that header %d, "
         "the first of handler 1 after the 64th of handler 2, reaches. Expected: the "
@@ -780,10 +787,10 @@ def case_trigger_reached_at_arm(out_dir):
     fired = traffic.send(plan[:120])
     counter_write(writer, 119, 0x200 - 12)
     fired += traffic.send(plan[120:])
-    trigger_settings(writer, (120, 80000))
+    trigger_settings(writer, (120, BURST_NS))
     writer.finish(
         "Threshold already reached at the arm. %s Two bursts of 120 headers at line rate "
-        "start 80 us apart. Before GO the host writes counter 0a5 and THRESHOLD to 0x200 "
+        "start 300 us apart. Before GO the host writes counter 0a5 and THRESHOLD to 0x200 "
         "and arms the trigger on queue 9, so the counter equals the threshold and moves "
         "past it in the first burst. After the event of header 119 the host writes the "
         "counter to 0x1f4, followed by a handler write of the unused handler 511, so "
@@ -803,10 +810,10 @@ def case_trigger_counter_write(out_dir):
     fired += traffic.send(plan[100:200])
     counter_write(writer, 199, 0x300 + 100 - 6)
     fired += traffic.send(plan[200:])
-    trigger_settings(writer, (100, 80000))
+    trigger_settings(writer, (100, BURST_NS))
     writer.finish(
         "Host counter writes while armed. %s Three bursts of 100 headers at line rate "
-        "start 80 us apart. Before GO the host writes counter 0a5 to 0x300 and arms the "
+        "start 300 us apart. Before GO the host writes counter 0a5 to 0x300 and arms the "
         "trigger on it with queue 12 and a threshold of 0x364. After the first burst it "
         "writes the counter to the threshold itself, and after the second to 0x35e, each "
         "write followed by a handler write of the unused handler 511 so that the model "
