@@ -435,6 +435,75 @@ with 4.6 ns more mean read latency: its items in flight stay at the limit of
 header (1.98 cancelled early reads, 0.92 reads ahead), so without any it would
 read 22.02 words per header.
 
+## Trigger scenario, commit 957b424
+
+No testbench run had fired the counter threshold trigger, and the egress
+receiver failed any second event of a header, so a trigger event would have
+failed the run. From 5cc9be2 the receiver takes one trigger event per header
+besides its completion, and from 957b424 `run.sh full` takes the trigger
+scenario with a deep trace armed on a trigger record (type 5).
+
+| Egress receiver | before 5cc9be2 | from 5cc9be2 |
+|---|---|---|
+| second event of a header | fails | fails when both are completions or both trigger events |
+| trigger event on the completion's queue | fails as a second event | passes directly after the completion |
+| trigger event on another queue | fails as a second event | passes before or after the completion |
+| trigger event without its completion at the end | not checked | fails (last phase only) |
+| completions at the end of the run | one per header (events counted) | one per header (completions counted) |
+
+`TB_FULL_SCENARIOS=trigger TB_FULL_HEADERS=<n> bash tb/top/run.sh full` ran
+the scenario at 100,000 and at 1,000,000 headers (seed 11), side by side from
+21:17, each in its own copy of the tree of 957b424 (RTL of 137dd40), while
+CI and single-case runs of the worktree shared the machine. The host arms the trigger on the
+busiest counter about 300 headers ahead, arms again after each firing, and
+moves or disarms one arm in eight each.
+
+| Figure | 100,000 headers | 1,000,000 headers |
+|---|---|---|
+| arms, moves and disarms in the earliest order | 380, 46, 53 | 3,803, 447, 485 |
+| firings in the earliest order | 280 | 2,870 |
+| firings of the run (trigger events received) | 281 | 2,872 |
+| `TRG` at the end | 80000000 | 80000000 |
+| window (events) | 10,000 to 90,000 | 100,000 to 900,000 |
+| rate (target 3.5 M/s) | 3.6041 M/s | 3.5996 M/s |
+| lowest 1 ms rate | 3.547 M/s | 3.506 M/s |
+| SRAM words per header (at most 22) | 18.72 | 18.74 |
+| repeats, resumes, retry records | 43, 0, 0 | 484, 0, 0 |
+| deep trace: armed after header, decision and trigger records | 50,000, 7,654 and 22 | 500,000, 7,657 and 20 |
+| simulated, wall (simulation alone) | 35.6 ms, 258 s | 285.7 ms, 2,233 s |
+| simulated per wall second | 142.6 us | 129.5 us |
+
+Both runs pass every checker class. The lines of the longer run are below.
+
+```
+PASS order     1139060 items (1000000 headers, 139060 edits)
+PASS events    1002872 events on 16 queues
+PASS counters  512 counters
+PASS buffers   512 buffers
+PASS handlers  512 handler rows
+PASS next      8303 entries
+PASS trigger   2872 firings, TRG 80000000
+PASS trace     7657 records, 20 trigger records
+PASS window_rate_per_s 3599630, needs >= 3.5e+06
+PASS window_sram_words_per_header 18.74, needs <= 22
+10 passed, 0 failed
+```
+
+Each run fired one or two more times than the earliest placement of the
+trigger writes gives. Those are arms that landed later than the earliest
+placement, which the checker accepts when the trigger events of the run fit
+some legal placement. The window counts completions only. The rate and the SRAM
+words are close to those of the uniform scenario on 5f78406 (3.5993 M/s and
+18.76 words), whose traffic the trigger scenario shares.
+
+The core statistic `RETRIES` (`reg_retries` in `stats.txt`) read 281 and 2,872,
+the number of trigger events, while no retry record was seen, because the core
+counts every record of the event-queue engine, trigger records included.
+
+Not run or not checked: the scenario never fills the trigger queue (no retry
+record) and has no reset. An arm that lands in the cycle of the commit that
+reaches its threshold is exercised only by the CI case `trigger_arm_in_flight`.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
