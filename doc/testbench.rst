@@ -661,7 +661,7 @@ others by ``tb/top/cases.py``, and each of them carries a README.
      - host counter writes while armed, one of them to the threshold itself,
        which fires nothing
    * - ``trigger_reset_core``
-     - core reset with the trigger armed, in two phases; the second phase
+     - core reset with the trigger armed, in two phases, the second of which
        writes ``THRESHOLD`` first and shows the trigger disarmed
    * - ``trigger_rearm``
      - arm again as soon as the completion of the firing header arrives, the
@@ -1040,7 +1040,7 @@ The environment variables below change a run.
    * - ``TB_FULL_HEADERS``
      - headers per full-length scenario
    * - ``TB_FULL_SCENARIOS``
-     - the full-length scenarios to run (default the four rate scenarios;
+     - the full-length scenarios to run (default the four rate scenarios, and
        ``trigger`` may be named as well)
    * - ``TB_FULL_DIR``
      - build and run folder of the full-length runs (default ``build/tb/full``),
