@@ -195,8 +195,14 @@ after each training) and the sequence number 0 of status frames. Each event is
 written to ``events.txt``, with its queue from word 2, as it arrives.
 
 An event fails the run when its queue already holds 64 unconsumed events at the
-far end, because the matcher then sent beyond its credit, when its header number
-was already seen, or when it names a header that was never sent. A CRC, framing
+far end, because the matcher then sent beyond its credit, or when it names a
+header that was never sent. A completion fails it when its header already has
+one. A trigger event (event word 0, bit 21 set) fails it when its header already
+has one, and when it shares its queue with the header's completion but does not
+directly follow it. It may arrive before the completion when the two use
+different queues. At the end of the run a trigger event whose header has no
+completion fails it, except in the first phase of a core-reset case, because the
+reset can drop a completion whose trigger event has already left. A CRC, framing
 or sequence error fails the run unless it falls between a tx reset written by the
 host and the end of the next training, where the reset may cut a frame. Status
 frames update the generator's view of ``rx trained``, ``resend request``, the
@@ -217,7 +223,7 @@ written by the device, and a strobe while the usb domain is in reset.
 
 The host software sends every ``host.txt`` line as the command bytes of the
 interface document, section 1, without waiting for earlier commands. ``AFTER``
-waits until the receiver has the event of that header, ``WAIT`` idles for usb
+waits until the receiver has the completion of that header, ``WAIT`` idles for usb
 clocks, and ``GO`` sends ``SYNC``, waits for its response and then releases the
 generator; far-end times count from that moment. Before the script the host
 writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture runs from the
@@ -233,8 +239,8 @@ the host reads the spare word back at once; the read waits at port 9 through the
 drain and the reset and must return the pattern. The host waits for the end of
 every reset before it goes on.
 
-At the end of the run, once the script is done, every event has arrived, every
-edit has been dispatched and the SRAM controller has been idle for 500 core
+At the end of the run, once the script is done, every completion has arrived,
+every edit has been dispatched and the SRAM controller has been idle for 500 core
 clocks, the host reads all 512 ``COUNTER``, ``BUFFER`` and ``HANDLER`` registers
 and ``TRIGGER`` over the bridge into ``final.txt``, and the statistics registers
 into ``stats.txt``. The ``NEXT`` lines come from the ZBT model's memory through a
@@ -333,8 +339,13 @@ message naming the time.
      - ``monitors.v``
    * - no event on a queue beyond its credit (64 held at the far end)
      - ``far_end.v``
-   * - every header number in at most one event, and in exactly one at the end
+   * - every header number in at most one completion, and in exactly one at the
+       end
      - ``far_end.v``, ``tb_top.v`` (and the checker)
+   * - every header number in at most one trigger event, which directly follows
+       the header's completion on a shared queue, and no trigger event without
+       its completion at the end
+     - ``far_end.v`` (and the checker)
    * - no SRAM request taken during an sram drain or reset
      - ``monitors.v``
    * - no event taken by the egress bridge while the tx domain is in reset
@@ -384,8 +395,10 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
    * - Key
      - Measured as
    * - ``rate_per_s``
-     - events received after the first, divided by the time from the first to
-       the last event
+     - completions received after the first, divided by the time from the first
+       to the last completion
+   * - ``events``, ``far_trigger_events``
+     - completions and trigger events received
    * - ``dispatch_rate_per_s``
      - the same over header items at the parser
    * - ``sram_words_per_header``
@@ -420,7 +433,8 @@ a case names in its ``expect.txt`` (verification document, section 3.4).
 
 A case with a window (``+window_first`` and ``+window_last``, from ``expect.txt``)
 adds the figures below, taken between the arrival of those two events at the far
-end.
+end. The events of the window are completions, so trigger events are not
+counted.
 
 .. list-table:: Steady-window measurements in stats.txt
    :header-rows: 1
@@ -654,6 +668,28 @@ each of them carries a README.
        the decoder) while headers walking nine entries are offered at
        3.6 M/s; at least 3.5 M events/s between events 100 and 900 shows the
        bounded edit precedence of the parser (specification, section 6)
+   * - ``trigger_threshold``
+     - counter threshold trigger armed before GO and reached in traffic at
+       3.6 M headers/s, with the trigger event on a queue that other headers use
+   * - ``trigger_queue_full``
+     - trigger event as the head of a queue whose credits the far end withholds,
+       retried (deep trace trigger on its retry record) and sent ahead of the
+       later events of that queue
+   * - ``trigger_arm_in_flight``
+     - ``TRIGGER`` write that reaches the binding unit in the cycle in which the
+       header reaching the threshold would leave stage 1; either outcome passes
+   * - ``trigger_reached_at_arm``
+     - arm with the counter already at the threshold, no firing until a host
+       counter write brings the counter below it
+   * - ``trigger_counter_write``
+     - host counter writes while armed, one of them to the threshold itself,
+       which fires nothing
+   * - ``trigger_reset_core``
+     - core reset with the trigger armed, in two phases, the second of which
+       writes ``THRESHOLD`` first and shows the trigger disarmed
+   * - ``trigger_rearm``
+     - arm again as soon as the completion of the firing header arrives, the
+       second trigger event on the queue of its completion
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of
@@ -753,9 +789,22 @@ moves or disarms one arm in eight each, and moves an arm that has not fired afte
 words per header between 10% and 90% of the events. ``CaseWriter`` has
 ``arm_trigger``, ``disarm_trigger`` and ``write_threshold`` for directed cases.
 
-The binding unit does not build the trigger yet, so on this design ``TRIGGER``
-reads 0 and no trigger event or record is made. No CI case arms the trigger,
-and each gives a ``trigger`` class of 0 firings and ``TRG 00000000``.
+The seven ``trigger_*`` cases of section 4.1 arm the trigger. Their lists give
+each handler one counter and one queue, so the header that fires follows from
+the case. A host counter write after ``GO`` is followed by a handler write of
+the unused handler 511, because the checker places such a write only up to the
+next edit, and the write and the edit are both sent between two bursts. For a
+case that uses the trigger, ``run.sh`` adds the firings and ``TRG`` of the
+``trigger`` class to its result line. ``trigger_arm_in_flight`` waits 9 usb
+clocks after its ``AFTER`` line, which brings the ``TRIGGER`` write to the
+binding unit in the cycle in which header 203, the one that reaches the
+threshold, would leave stage 1. This was measured with a printout of the
+binding unit's host writes and moves on the RTL of 137dd40. The host access
+goes first there, so header 203 fires, and one more usb clock lands the write
+after it. Any change of timing can give the other outcome, which also passes.
+In ``trigger_reset_core`` the ``THRESHOLD`` write is the binding unit's first
+access after the core reset, 800 ns after the release, because the host sends
+its next command only once it has seen the reset end.
 
 5. Results
 ==========
@@ -974,7 +1023,8 @@ result). ``make sim`` runs ``run.sh ci``.
      - the word-level build (section 2.5) in ``build/tb/full/build`` and the four
        rate scenarios at 1,000,000 headers (``TB_FULL_HEADERS`` to change),
        generated again only when the generator or the model changes, run at most
-       ``TB_JOBS`` at once (section 5.2)
+       ``TB_JOBS`` at once (section 5.2). ``TB_FULL_SCENARIOS=trigger`` runs the
+       trigger scenario of section 4.3 in the same way
    * - ``selftest``
      - the CI cases on ``ref_top.v`` (real units with a sequential matcher in
        place of the engines and sequencer), less ``reset_core``
@@ -1015,7 +1065,8 @@ The environment variables below change a run.
    * - ``TB_FULL_HEADERS``
      - headers per full-length scenario
    * - ``TB_FULL_SCENARIOS``
-     - the full-length scenarios to run (default all four)
+     - the full-length scenarios to run (default the four rate scenarios, and
+       ``trigger`` may be named as well)
    * - ``TB_FULL_DIR``
      - build and run folder of the full-length runs (default ``build/tb/full``),
        so that two builds can run side by side
@@ -1067,11 +1118,13 @@ The points below are not covered, or covered only in part.
   not on a device, whose RAM contents are undefined at power-on. The four-state
   run showed it: without the writes, unknown counter values reach the egress
   lanes.
-* Host register and SRAM writes after GO, an ingress reset by the clock-loss
-  watchdog during a host rx reset, and two resets at once other than a joint
-  core and tx request (``reset_core_tx``) are not exercised. The overlap
-  assertion of that case watches the reset controller's outputs on the core
-  clock, not the event bridge's view of them.
+* Host SRAM writes after GO, host register writes after GO other than the
+  counter and trigger writes of the ``trigger_*`` cases, an ingress reset by
+  the clock-loss watchdog during a host rx reset, and two resets at once other
+  than a joint core and tx request (``reset_core_tx``) are not exercised. The
+  binding unit's register port never has a write waiting as a core reset ends.
+  The overlap assertion of ``reset_core_tx`` watches the reset controller's
+  outputs on the core clock, not the event bridge's view of them.
 * ``hold_walk`` needs the engine probes of ``probes.vh``; on the self-test top it
   is not applied.
 * A usb reset is checked only with a host that cuts no command; a host that
@@ -1093,10 +1146,11 @@ The points below are not covered, or covered only in part.
   ``claim_remove_pred`` and ``claim_remove_skip`` it is the first remove, and in
   ``claim_tail_link`` and ``claim_handler_write`` the repeat of header 2. Their
   second edits are placed only by the timing.
-* The egress receiver fails a second event of one header and files each event
-  under the queue in its word 2, so a run that fires the trigger needs it to
-  take one trigger event per header on the trigger queue. The trigger scenario
-  has not been run on the testbench.
+* The egress receiver checks a trigger event against its own header's
+  completion only. Its place among the events of other headers is left to the
+  checker. The end of the run waits for completions, not trigger events, so a
+  trigger event still held at the end shows only as a difference of the
+  checker's ``events`` class.
 * The trace file holds decision and trigger records only, so a case shows a
   resume or a repeat by a deep trace trigger (``trace_arm`` in ``tb.txt``) that
   matches its record. A trigger that never fires leaves the capture empty and fails the
