@@ -823,7 +823,10 @@ def case_trigger_queue_full(out_dir):
         "trigger event is the head of queue 9 without credit and is retried (the deep "
         "trace of tb.txt triggers on its retry record), the later events of handler 2 "
         "wait behind it, it is sent first when the credits return, and every result "
-        "equals the model." % (LISTS_TEXT, fired[0]))
+        "equals the model. The core's retry statistic must equal the retry records "
+        "seen at the host bridge, because trigger records are not retries."
+        % (LISTS_TEXT, fired[0]))
+    writer.expect(None, [("reg_retries", ">=", "retries"), ("reg_retries", "<=", "retries")])
     write_tb(out_dir, ["trace_arm 0 64 4000000000200000 e000000000200000"])
 
 
