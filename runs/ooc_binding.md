@@ -17,7 +17,36 @@ which the trigger's growth is judged.
 The trigger may add at most 62 TRELLIS_COMB and 75 flip-flops to the unit and
 no block RAM tile.
 
-## 2. First runs
+## 2. With the counter threshold trigger
+
+The same script on the same seeds, on the RTL of 30e2196, which holds the
+trigger of the specification's section 5.4. The forms tried before it are in
+the binding datasheet, section 3.6.
+
+| Figure | Baseline (5f78406) | Seed 1 | Seed 2 | Seed 3 | Bar |
+|---|---|---|---|---|---|
+| TRELLIS_COMB | 629 | 677 | 677 | 677 | 691 |
+| Flip-flops | 755 | 814 | 814 | 814 | 830 |
+| DP16KD | 2 | 2 | 2 | 2 | 2 |
+| `clk_core`, MHz | 95.47 / 101.17 / 101.07 | 99.18 | 100.35 | 99.81 | 66.70 |
+
+The unit grows by 48 TRELLIS_COMB (7.6%) and 59 flip-flops (7.8%), with no
+block RAM, so it stays within a tenth. The margin to the bar is 14
+TRELLIS_COMB. The count moved by up to 20 TRELLIS_COMB between equivalent
+forms of the RTL, because the mapper chained the 32-bit threshold compare one
+bit per LUT until the pairwise compare was kept as nets of its own.
+
+Logic that the trigger needs outside the unit, out of context on seed 1:
+
+| Unit | Script | 5f78406 | 30e2196 | Change |
+|---|---|---|---|---|
+| Event-queue engine (trigger record) | `fpga/ooc/eventq.sh 1` | 4,739 TRELLIS_COMB, 2,203 FF, 78.09 MHz | 4,818 TRELLIS_COMB, 2,259 FF, 76.76 MHz | +79, +56 |
+| Host bridge (address decode, and the owed reads of another change) | `fpga/ooc/host.sh 1` | 3,086 TRELLIS_COMB, 1,215 FF | 3,069 TRELLIS_COMB, 1,219 FF | -17, +4 |
+
+The core's retry statistic gained one compare of the record type. The
+register block's decode change is below the mapper's noise.
+
+## 3. First runs
 
 The binding unit (`binding` with its two table wrappers) was synthesized and
 routed alone with `fpga/ooc/binding.sh`, with `clk_core` constrained at
