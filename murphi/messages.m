@@ -10,9 +10,13 @@ const
   -- may stop in both, and in the egress scope a damaged ingress frame is
   -- always a queue credit frame, which carries the acknowledgement. The
   -- egress scope has one engine and no repair, and the ingress scope a
-  -- lossless egress link, to keep each run under five minutes.
+  -- lossless egress link, to keep each run under five minutes. The trigger
+  -- scope is the egress scope with the counter threshold trigger armed and
+  -- one fault per run, because with two it had not finished in fifteen
+  -- minutes.
   INGRESS           : 1;
   EGRESS            : 2;
+  TRIGGER           : 3;
   SCOPE             : INGRESS;
 
   HEADERS  : 3;    -- headers sent in one run
@@ -26,7 +30,8 @@ const
   RESERVE  : 1;    -- event pool entries reserved for every queue
   SHARED   : 0;    -- event pool entries shared by all queues
   FAR      : 1;    -- events the far end holds per queue
-  FAULTS   : 2;    -- damaged frames, clock stops and tx retrains in one run
+  FAULTS   : (SCOPE = TRIGGER ? 1 : 2);   -- damaged frames, clock stops,
+                                          -- tx retrains and core resets
 
   REPLAY   : 2;    -- event bridge depth, which is also the replay buffer
   EWIRE    : 2;    -- event frames in flight on the egress link
@@ -47,6 +52,9 @@ const
   QUIET_EVENT_DROP  : 10;  -- egress scope
   RESEND_RECOUNTED  : 11;  -- egress scope
   STATUS_FROZEN     : 12;  -- egress scope
+  TRIGGER_OVERTAKEN : 13;  -- trigger scope
+  TRIGGER_DROPPED   : 14;  -- trigger scope
+  TRIGGER_OWN_QUEUE : 15;  -- trigger scope
 
 type
   count_t  : 0..MODULUS - 1;
@@ -57,6 +65,11 @@ type
   engine_t : 1..ENGINES;
   slot_t   : 1..SLOTS;
   fill_t   : 0..SLOTS;
+
+  -- Event 2n is the completion of header n and 2n + 1 its trigger event, so
+  -- the events of every queue must arrive in ascending order.
+  event_t  : 0..2 * HEADERS - 1;
+  eventx_t : 0..2 * HEADERS;
 
   frame_kind_t : enum { HEADER_FRAME, CREDIT_FRAME };
   message_t    : enum { DISPATCH, RESUME, REPEAT };
@@ -71,11 +84,16 @@ type
     ask    : boolean;
   end;
 
-  event_frame_st : record
-    seq    : eseq_t;
-    number : num_t;
+  held_st : record
+    event : event_t;
+    queue : queue_t;
   end;
 
+  event_frame_st : record
+    seq   : eseq_t;
+    event : event_t;
+    queue : queue_t;
+  end;
 
   status_st : record
     accepted : count_t;
@@ -112,10 +130,10 @@ var
   credit_due   : boolean;
   far_held     : array [queue_t] of 0..FAR;
   far_taken    : array [queue_t] of count_t;
-  far_expect   : array [queue_t] of numx_t;
+  far_from     : array [queue_t] of eventx_t;
   far_next     : eseq_t;
   far_ask      : boolean;
-  delivered    : numx_t;
+  delivered    : 0..HEADERS + 1;
   faults       : 0..FAULTS;
 
   -- ---- Ingress link ----
@@ -140,14 +158,19 @@ var
   inbox        : array [engine_t] of inbox_st;
   engine       : array [engine_t] of engine_st;
 
+  -- ---- Binding unit and trigger ----
+  fired         : numx_t;    -- HEADERS while the trigger is armed
+  trigger_queue : queue_t;
+  bind_full     : boolean;   -- trigger event held
+
   -- ---- Event-queue engine ----
-  pool         : array [queue_t] of array [1..RESERVE + SHARED] of num_t;
+  pool         : array [queue_t] of array [1..RESERVE + SHARED] of event_t;
   pool_n       : array [queue_t] of 0..RESERVE + SHARED;
   sent         : array [queue_t] of count_t;
   credit       : array [queue_t] of count_t;
 
   -- ---- Event bridge, framer and egress link ----
-  replay       : array [1..REPLAY] of num_t;
+  replay       : array [1..REPLAY] of held_st;
   replay_n     : 0..REPLAY;
   recounted    : array [1..REPLAY] of boolean;
   replay_sent  : 0..REPLAY;
@@ -175,31 +198,38 @@ begin
   return (a + EMODULUS - b) % EMODULUS;
 end;
 
--- next header number after n that completes on queue q
-function next_on(q : queue_t; n : numx_t) : numx_t;
-var
-  m : numx_t;
+-- Whether event e belongs on queue q. Every header before the one whose
+-- event is being checked has committed, so whether it fired is known.
+function on_queue(e : event_t; q : queue_t) : boolean;
 begin
-  m := n;
-  while m < HEADERS do
-    m := m + 1;
-    if m < HEADERS then
-      if queue_of(m) = q then
-        return m;
+  if e % 2 = 0 then
+    return queue_of(e / 2) = q;
+  endif;
+  if fired = HEADERS then
+    return false;
+  endif;
+  return e / 2 = fired & trigger_queue = q;
+end;
+
+-- event e on queue q is the next one after those already taken there
+function in_turn(e : event_t; q : queue_t) : boolean;
+begin
+  if e < far_from[q] | !on_queue(e, q) then
+    return false;
+  endif;
+  for k : event_t do
+    if k >= far_from[q] & k < e then
+      if on_queue(k, q) then
+        return false;
       endif;
     endif;
   end;
-  return HEADERS;
+  return true;
 end;
 
-function first_on(q : queue_t) : numx_t;
+function events_due() : 0..HEADERS + 1;
 begin
-  for n : num_t do
-    if queue_of(n) = q then
-      return n;
-    endif;
-  end;
-  return HEADERS;
+  return (fired = HEADERS ? HEADERS : HEADERS + 1);
 end;
 
 function shared_used() : 0..QUEUES * (RESERVE + SHARED);
@@ -347,7 +377,7 @@ begin
   for q : queue_t do
     far_held[q]   := 0;
     far_taken[q]  := ORIGIN;
-    far_expect[q] := first_on(q);
+    far_from[q]   := 0;
     pool_n[q]     := 0;
     sent[q]       := ORIGIN;
     credit[q]     := ORIGIN;
@@ -355,6 +385,10 @@ begin
       undefine pool[q][k];
     end;
   end;
+  fired     := HEADERS;
+  undefine trigger_queue;
+  bind_full := false;
+
   far_next  := EORIGIN;
   far_ask   := false;
   delivered := 0;
@@ -495,19 +529,21 @@ begin
 end;
 end;
 
+-- The far end sorts an event by the queue number that the egress link
+-- writes into it, and a trigger event by its flag.
 procedure far_end_takes(f : event_frame_st);
 var
   q : queue_t;
 begin
   if f.seq = far_next | (PLANT = FAR_TAKES_AHEAD & eahead(f.seq, far_next) <= REPLAY) then
-    q := queue_of(f.number);
+    q := f.queue;
     assert far_held[q] < FAR "far end queue overflow";
-    assert f.number = far_expect[q] "event lost, duplicated or out of arrival order";
-    far_held[q]   := far_held[q] + 1;
-    far_expect[q] := next_on(q, f.number);
-    delivered     := delivered + 1;
-    far_next      := (f.seq + 1) % EMODULUS;
-    far_ask       := false;
+    assert in_turn(f.event, q) "event lost, duplicated or out of arrival order";
+    far_held[q] := far_held[q] + 1;
+    far_from[q] := f.event + 1;
+    delivered   := delivered + 1;
+    far_next    := (f.seq + 1) % EMODULUS;
+    far_ask     := false;
   elsif eahead(far_next, f.seq) = 0 | eahead(far_next, f.seq) > REPLAY then
     far_ask    := true;
     credit_due := true;
@@ -546,7 +582,7 @@ begin
       for j : 1..REPLAY do
         if j <= replay_sent then
           if !recounted[j] then
-            sent[queue_of(replay[j])] := (sent[queue_of(replay[j])] + 1) % MODULUS;
+            sent[replay[j].queue] := (sent[replay[j].queue] + 1) % MODULUS;
             recounted[j] := true;
           endif;
         endif;
@@ -717,12 +753,17 @@ end;
 end;
 
 -- The stale check itself is the commit model's job. Here every first result
--- may commit, resume or repeat, and a repaired one commits.
-ruleset choice : message_t do
+-- may commit, resume or repeat, and a repaired one commits. The trigger is
+-- armed once per run, and any committed header may fire it, with the trigger
+-- queue taken as either queue (fire = QUEUES commits without firing). Which
+-- counter value fires it is left out.
+ruleset choice : message_t; fire : 0..QUEUES do
 rule "sequencer commits head"
   rob_n > 0 & rob[1].phase = DONE
   & (choice = DISPATCH | (!rob[1].repaired & SCOPE = INGRESS))
   & (choice != DISPATCH | pool_takes(queue_of(rob[1].number)))
+  & (fire = QUEUES | (SCOPE = TRIGGER & choice = DISPATCH & fired = HEADERS))
+  & (!bind_full | PLANT = TRIGGER_OVERTAKEN)
 ==>
 var
   q : queue_t;
@@ -730,7 +771,12 @@ begin
   if choice = DISPATCH then
     q := queue_of(rob[1].number);
     pool_n[q] := pool_n[q] + 1;
-    pool[q][pool_n[q]] := rob[1].number;
+    pool[q][pool_n[q]] := 2 * rob[1].number;
+    if fire != QUEUES then
+      fired         := rob[1].number;
+      trigger_queue := fire;
+      bind_full     := true;
+    endif;
     for s : slot_t do
       if s < rob_n then
         rob[s] := rob[s + 1];
@@ -753,6 +799,32 @@ begin
   send(free_engine(), RESUME, rob[1].number);
 end;
 
+-- ---- Binding unit -------------------------------------------------------------------------------
+
+function trigger_target() : queue_t;
+begin
+  return (PLANT = TRIGGER_OWN_QUEUE ? queue_of(fired) : trigger_queue);
+end;
+
+-- The trigger event follows its completion into the event-queue engine and
+-- waits in the binding unit while the trigger queue is full. Nothing is
+-- committed behind it until it has left.
+rule "binding passes trigger event"
+  bind_full & (pool_takes(trigger_target()) | PLANT = TRIGGER_DROPPED)
+==>
+var
+  q : queue_t;
+begin
+  q := trigger_target();
+  if pool_takes(q) then
+    pool_n[q] := pool_n[q] + 1;
+    pool[q][pool_n[q]] := 2 * fired + 1;
+    bind_full := false;
+  elsif PLANT = TRIGGER_DROPPED then
+    bind_full := false;
+  endif;
+end;
+
 -- ---- Event-queue engine and event bridge --------------------------------------------------------
 
 -- An event is counted against its queue's credit once, when it enters the
@@ -765,10 +837,10 @@ rule "event enters the bridge on credit"
   & ahead(credit[q], sent[q]) >= 1 & ahead(credit[q], sent[q]) <= FAR
 ==>
 var
-  n : num_t;
+  e : event_t;
   f : event_frame_st;
 begin
-  n := pool[q][1];
+  e := pool[q][1];
   for k : 1..RESERVE + SHARED do
     if k < pool_n[q] then
       pool[q][k] := pool[q][k + 1];
@@ -779,11 +851,13 @@ begin
   sent[q]   := (sent[q] + 1) % MODULUS;
 
   replay_n := replay_n + 1;
-  replay[replay_n] := n;
+  replay[replay_n].event := e;
+  replay[replay_n].queue := q;
 
   if SCOPE = INGRESS then
-    f.seq    := release_seq;
-    f.number := n;
+    f.seq   := release_seq;
+    f.event := e;
+    f.queue := q;
     far_end_takes(f);
     free_oldest();
   endif;
@@ -800,8 +874,9 @@ rule "framer sends event frame"
 var
   f : event_frame_st;
 begin
-  f.seq    := (release_seq + replay_sent) % EMODULUS;
-  f.number := replay[replay_sent + 1];
+  f.seq   := (release_seq + replay_sent) % EMODULUS;
+  f.event := replay[replay_sent + 1].event;
+  f.queue := replay[replay_sent + 1].queue;
   push_event_frame(f);
   replay_sent := replay_sent + 1;
   if PLANT = EARLY_FREE & replay_sent = 1 then
@@ -811,7 +886,7 @@ begin
 end;
 
 rule "event frame damaged on the link"
-  SCOPE = EGRESS & ewire_n > 0 & faults > 0
+  SCOPE != INGRESS & ewire_n > 0 & faults > 0
 ==>
 begin
   faults := faults - 1;
@@ -826,7 +901,7 @@ end;
 -- unacknowledged event after training, because the far end cannot tell
 -- that anything was lost.
 rule "egress link retrains"
-  SCOPE = EGRESS & tx_trained & faults > 0
+  SCOPE != INGRESS & tx_trained & faults > 0
 ==>
 begin
   faults := faults - 1;
@@ -850,7 +925,7 @@ end;
 -- reset clears in the core is left out, and the events in the event bridge
 -- stand for those written before it, which must be acknowledged first.
 rule "core reset"
-  SCOPE = EGRESS & faults > 0 & core_hold = 0 & replay_n > 0
+  SCOPE != INGRESS & faults > 0 & core_hold = 0 & replay_n > 0
 ==>
 begin
   faults    := faults - 1;
@@ -887,4 +962,4 @@ invariant "engine ownership"
     end
   end;
 
-liveness "every header completes" delivered = HEADERS;
+liveness "every event arrives" delivered = events_due();

@@ -5,7 +5,7 @@
 # ============================================================================
 #
 # murphi/run.sh                      check both models, every check must pass
-#                                    (the message model in both of its scopes)
+#                                    (the message model in each of its scopes)
 # murphi/run.sh MODEL:NAME ...       one planted fault, which must fail, or one
 #                                    relaxed rule, which must still pass
 # murphi/run.sh planted              every planted fault of both models
@@ -133,11 +133,11 @@ names() {
   sed -n "/^  $2  *: 0;/,/^\$/s/^  \([A-Z_][A-Z_]*\) *: *[1-9][0-9]*;.*/\1/p" "$root/murphi/$1.m"
 }
 
-# scope_of MODEL NAME gives EGRESS for a fault marked "egress scope"
+# scope_of MODEL NAME gives EGRESS for a fault marked "egress scope", and
+# TRIGGER for one marked "trigger scope"
 scope_of() {
-  if grep -q "^  $2  *: *[0-9][0-9]*; *-- egress scope" "$root/murphi/$1.m"; then
-    echo EGRESS
-  fi
+  sed -n "s/^  $2  *: *[0-9][0-9]*; *-- \([a-z][a-z]*\) scope.*/\1/p" "$root/murphi/$1.m" \
+    | tr 'a-z' 'A-Z'
 }
 
 echo "rumur $(rumur --version 2>&1 | head -n 1)"
@@ -145,6 +145,7 @@ echo "rumur $(rumur --version 2>&1 | head -n 1)"
 if [ $# -eq 0 ]; then
   check messages none PLANT pass
   check messages none PLANT pass EGRESS
+  check messages none PLANT pass TRIGGER
   check commit none PLANT pass
 elif [ "$1" = planted ]; then
   for model in messages commit; do
