@@ -10,7 +10,8 @@ models before the engine and sequencer RTL is written. The message model
 (``murphi/messages.m``) follows headers from the generator over the ingress
 link into the header bridge, through dispatch, commit and repair to the event
 queues, and through the event bridge and the egress link to the far end under
-queue credits, with event resend. The commit model
+queue credits, with event resend and the trigger event of the counter
+threshold trigger. The commit model
 (``murphi/commit.m``) follows one handler's list through the match engines, the
 commit buffer, the SRAM controller, the reorder buffer and the list-write log,
 one core cycle of one unit at a time, and compares every committed result with
@@ -29,7 +30,7 @@ Build products go to ``build/murphi/``.
      - Runs
      - Passes when
    * - ``murphi/run.sh``
-     - both models as specified, the message model in both scopes
+     - both models as specified, the message model in each of its three scopes
      - no verifier reports an error
    * - ``murphi/run.sh planted``
      - every planted fault of both models
@@ -37,16 +38,16 @@ Build products go to ``build/murphi/``.
    * - ``murphi/run.sh variants``
      - every relaxed rule of the commit model
      - no relaxed rule is reported
-   * - ``murphi/run.sh commit:NAME``
-     - one planted fault or relaxed rule
+   * - ``murphi/run.sh MODEL:NAME``
+     - one planted fault or relaxed rule of ``messages`` or ``commit``
      - as above for that name
 
 A planted fault is selected by the ``PLANT`` constant and a relaxed rule by the
 ``VARIANT`` constant. The script writes a copy of the model under
 ``build/murphi/`` with the constant set, so the model in ``murphi/`` always
 describes the specified protocol. The message model has a ``SCOPE`` constant
-as well (section 2.2), and a planted fault marked ``egress scope`` in the model
-runs in the egress scope.
+as well (section 2.2), and a planted fault marked ``egress scope`` or
+``trigger scope`` in the model runs in that scope.
 
 2. Message model
 ================
@@ -66,8 +67,8 @@ the check with an error.
      - Takes
    * - Header generator and far end
      - next header, highest header sent, credit count seen, training flag,
-       link epoch seen, held and taken events per queue, next expected event
-       number, event resend request
+       link epoch seen, held and taken events per queue, lowest event each
+       queue may take next, next expected event number, event resend request
      - link status, event frames
    * - Ingress link
      - ordered wire of header and queue-credit frames, the latter with the
@@ -86,15 +87,19 @@ the check with an error.
    * - Sequencer
      - reorder buffer (header, phase, repaired flag)
      - engine results
+   * - Binding unit
+     - trigger armed or the header that fired it, trigger queue, held trigger
+       event
+     - committed headers
    * - Event-queue engine
      - pool per queue, sent count and credit count per queue
-     - completions, queue credits
+     - completions and trigger events, queue credits
    * - Event bridge and framer
      - held events in order, send position, number of the oldest held event,
        tx trained, events still held from before a core reset
      - events on credit, acknowledgements and resend requests
    * - Egress link
-     - ordered wire of event frames (number and header)
+     - ordered wire of event frames (event number, event and sending queue)
      - event frames from the framer
 
 The link carries link sequence numbers and cumulative counts modulo 8, and every
@@ -102,8 +107,20 @@ count starts two short of the wrap, so each run crosses it. The generator keeps
 absolute header numbers and places a count read from the link against the
 highest header it has sent.
 
+In the trigger scope the counter threshold trigger is armed at the start of a
+run. The commit of any header may fire it, at most once per run, with either
+queue as trigger queue. The completion enters the event-queue engine in the
+commit step, as every completion does, and the trigger event goes to the
+binding unit. It waits there while the trigger queue's pool has no room, and
+the sequencer commits nothing while it waits. The model names the completion
+of header n event 2n and its trigger event 2n + 1, so the events of every queue
+must reach the far end in ascending order. An event frame carries
+the queue that sent it, as word 2 of the event does, and the far end sorts
+events by that queue.
+
 The link faults below can happen at any point, at most twice in one run in any
-mix. Which of them a run allows depends on its scope (section 2.2).
+mix, and at most once in the trigger scope. Which of them a run allows depends
+on its scope (section 2.2).
 
 .. list-table:: Link faults
    :header-rows: 1
@@ -122,17 +139,17 @@ mix. Which of them a run allows depends on its scope (section 2.2).
    * - Tx retrain
      - every frame on the egress wire is lost, and the framer sends nothing
        until training ends
-   * - Core reset (egress scope)
+   * - Core reset (egress and trigger scopes)
      - the events in the event bridge become the events from before the reset,
        which must be acknowledged before the credit epoch changes; nothing
        else of the reset is modeled
 
-In the egress scope the receiver retrains after a clock stop only once the
-generator has read a link status with rx trained clear and sends training
-sequences. The acknowledgement is applied in the step in which the receiver
-takes the queue credit frame. The rx to tx crossing carries a latest value, so a sample
-that it drops has the same effect as a credit frame lost on the wire, which the
-damaged-frame fault already covers.
+In the egress and trigger scopes the receiver retrains after a clock stop only
+once the generator has read a link status with rx trained clear and sends
+training sequences. The acknowledgement is applied in the step in which the
+receiver takes the queue credit frame. The rx to tx crossing carries a latest
+value, so a sample that it drops has the same effect as a credit frame lost on
+the wire, which the damaged-frame fault already covers.
 
 The stale check is not part of this model. A first result at the head of the
 reorder buffer may commit, resume or repeat, and a repaired result commits.
@@ -162,19 +179,32 @@ The sizes of one run are listed below.
    * - Far-end queue depth
      - 1 event per queue
    * - Link faults
-     - 2 per run
+     - 2 per run, 1 in the trigger scope
+   * - Counter threshold trigger (trigger scope)
+     - armed at the start of the run, fired by at most one header, trigger
+       queue 0 or 1
+   * - Events per run
+     - 3, or 4 when the trigger fires
    * - Event bridge (replay buffer), frames on the egress wire
      - 2, 2
    * - Event number modulus
      - 4, numbers start at 2
 
-Each run has one of two scopes. The ingress scope allows every ingress fault
+Each run has one of three scopes. The ingress scope allows every ingress fault
 with the sizes above and takes the egress link as lossless, so an event reaches
 the far end and is acknowledged in the step that puts it into the event bridge.
 The egress scope allows both egress faults, the ingress clock stop and damage
 to queue credit frames (never to header frames), with one engine and a reorder
-buffer of one, in which every result commits at once. Each scope alone runs
-under five minutes, where the two together had not finished after five.
+buffer of one, in which every result commits at once. The trigger scope is the
+egress scope with the trigger armed and one link fault per run. Each scope
+alone runs under five minutes, where the ingress and egress scopes together
+had not finished after five. The fourth event of a firing multiplies the
+states. With two link faults the trigger scope had not finished after fifteen
+minutes, even with header 0 as the only header that fires, and the ingress
+scope with the trigger armed was still in its liveness pass at the five-minute
+time-out (run record of the protocol models, section on the counter threshold
+trigger, runs before c7992c7). The trigger is therefore checked in the trigger
+scope only.
 
 2.3 Checks
 ----------
@@ -191,8 +221,11 @@ The properties below are checked in every reachable state.
      - assertion
    * - The bridge never overflows (header credits)
      - assertion
-   * - Every event that the far end takes is the next of its queue in header
-       order (no completion lost, duplicated or reordered)
+   * - Every event that the far end takes on a queue is the next event of that
+       queue in header order, where a trigger event takes the place of its
+       header, directly after the header's completion when both use one queue
+       (no completion or trigger event lost, duplicated, reordered or sent on
+       another queue)
      - assertion
    * - A resend request names an event still held in the event bridge
      - assertion
@@ -208,15 +241,17 @@ The properties below are checked in every reachable state.
    * - No two engines walk one header
      - invariant
    * - From every reachable state a state is reachable in which every header's
-       event has reached the far end
+       completion, and the trigger event if the trigger fired, has reached the
+       far end
      - rumur liveness
 
 2.4 Planted faults
 ------------------
 
 Each planted fault below must be reported. Section 5 of ``runs/murphi.md``
-holds the results, and ``runs/egress_resend_fix.md`` those of
-``STATUS_FROZEN``.
+holds the results, ``runs/egress_resend_fix.md`` those of ``STATUS_FROZEN``,
+and the run record's section on the counter threshold trigger those of the
+three trigger faults, which run in the trigger scope.
 
 .. list-table:: Message model planted faults
    :header-rows: 1
@@ -250,6 +285,13 @@ holds the results, and ``runs/egress_resend_fix.md`` those of
    * - ``STATUS_FROZEN``
      - after a core reset the whole link status waits for the events from
        before the reset, not only the credit epoch
+   * - ``TRIGGER_OVERTAKEN``
+     - the sequencer commits the next header while the binding unit holds a
+       trigger event
+   * - ``TRIGGER_DROPPED``
+     - a trigger event whose queue is full is dropped
+   * - ``TRIGGER_OWN_QUEUE``
+     - the trigger event is sent on its completion's queue
 
 3. Commit model
 ===============
@@ -744,6 +786,25 @@ the reference model, or is listed as open.
        a committed claim after 16 commits
      - the model looks committed claims up in its log of 3 records; the core
        testbench's claim cases
+   * - The threshold compare, the counter values, arming by the host, writes
+       of ``TRIGGER`` and ``THRESHOLD`` during traffic, and the trace record
+       of type 5 (the model lets any commit fire the trigger)
+     - reference model and testbench (testbench datasheet, section 4.3)
+   * - A second firing in one run, and a trigger event held back because the
+       previous trigger record still waits
+     - open; one firing per run, as the host must arm the trigger again after
+       each firing
+   * - The trigger together with two link faults, with repair or with two
+       engines (ingress scope)
+     - state space; the trigger scope has one fault and one engine (section
+       2.2)
+   * - The binding unit's event register for completions and the cycle of the
+       compare
+     - the commit waits for pool room instead, which stalls the sequencer in
+       the same way; the binding unit datasheet, section 3.5, gives the
+       design
+   * - A core reset that disarms the trigger or loses a held trigger event
+     - open; the core reset of the model is only the hold of the link status
    * - A list with a loop, which only illegal host edits make
      - open: a walk can skip round a loop of claims without end, because a
        skip is not counted against the walk limit

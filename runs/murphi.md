@@ -7,6 +7,131 @@ the development machine before claims and on four threads since. The machine
 was shared with other jobs during the runs, so the times below are those of a
 loaded machine. `doc/protocol_models.rst` describes both models.
 
+## Counter threshold trigger
+
+The message model has a third scope, the trigger scope, for the counter
+threshold trigger (specification, section 5.4). It is the egress scope with the
+trigger armed at the start of a run and one link fault per run. The commit of
+any header may fire the trigger once, with either queue as trigger queue. The
+completion enters the event-queue engine at commit, and the trigger event waits
+in the binding unit while the trigger queue's pool has no room. The sequencer
+commits nothing while it waits. The far end keeps, per queue, the lowest event
+it may take next, with the completion of header n as event 2n and its trigger
+event as 2n + 1, and takes an event only when no event of that queue lies in
+between. The event bridge and the event frames carry the sending queue. The
+ingress and egress scopes never fire, and their state counts are unchanged.
+
+Run on commit c7992c7, four verifier threads, load average 34 at the start and
+37 at the end:
+
+    $ murphi/run.sh
+    rumur Rumur version v2025.02.02-1
+    messages: pass, 6646368 states, 35017668 rules, 84 s
+    messages-egress: pass, 6359596 states, 30858923 rules, 61 s
+    messages-trigger: pass, 9993393 states, 46003369 rules, 114 s
+    commit: pass, 15583033 states, 42631870 rules, 94 s
+
+The run before the change was made on 4f57c86 at load average 15 to 19.
+
+| Model | States, 4f57c86 | Time | States, c7992c7 | Time |
+|---|---|---|---|---|
+| messages, ingress scope | 6,646,368 | 79 s | 6,646,368 | 84 s |
+| messages, egress scope | 6,359,596 | 50 s | 6,359,596 | 61 s |
+| messages, trigger scope | not present | | 9,993,393 | 114 s |
+| commit | 15,583,033 | 73 s | 15,583,033 | 94 s |
+
+Every model stays under five minutes. The whole script now takes 6 min 12 s of
+wall time at this load, against 3 min 37 s before.
+
+**Why the trigger has a scope of its own.** A fourth event per run multiplies
+the states of the event path. The forms below were run on working trees between
+4f57c86 and c7992c7, two or three verifiers at a time at load average 9 to 19.
+
+| Firing | Faults | Scope | Result |
+|---|---|---|---|
+| any header once or none, either queue | 2 | ingress | 46.7 million states explored in 178 s, liveness pass unfinished at the 300 s time-out |
+| any header once or none, either queue | 2 | egress | 98.5 million states explored and still exploring at the 300 s time-out |
+| header 0 always, either queue | 2 | ingress | pass, 33,608,785 states, 498 s |
+| header 0 always, either queue | 2 | egress | liveness pass unfinished at a 900 s time-out |
+| header 0 always, either queue, 2 headers | 2 | egress | pass, 21,387,204 states, 238 s |
+| header 0 always, either queue | 1 | egress | pass, 5,443,704 states, 69 s |
+| header 1 always, either queue | 1 | egress | pass, 2,793,698 states, 40 s |
+| header 2 always, either queue | 1 | egress | pass, 1,648,386 states, 18 s |
+| any header once or none, either queue | 1 | egress | pass, 9,993,393 states, 105 s (the trigger scope) |
+
+The last form covers every pairing of firing header and trigger queue, among
+them a trigger event held on a full queue other than its completion's (header 2
+with queue 0) and one held behind its own completion (header 0 with queue 0).
+With the trigger armed but never fired, the ingress and egress scopes gave
+6,646,368 and 6,359,596 states, the counts of 4f57c86.
+
+Planted faults on c7992c7 (`murphi/run.sh planted`, exit 0, 15 min 47 s, load
+average 18 to 36). Every fault is reported:
+
+| Model | Fault | Reported as | States | Time |
+|---|---|---|---|---|
+| messages | `SILENT_DROP` | liveness violated | 6,552,518 | 82 s |
+| messages | `NO_CREDIT_REPEAT` | liveness violated | 6,620,456 | 92 s |
+| messages | `COUNT_RESET` | header bridge overflow | 5,036 | 0 s |
+| messages | `QUIET_RETRAIN` | liveness violated | 7,474,721 | 98 s |
+| messages | `BUSY_ENGINE` | message to an engine that has not taken the last one | 506 | 0 s |
+| messages, egress | `EARLY_FREE` | resend asked for an event that has left the bridge | 33,334 | 0 s |
+| messages, egress | `RESEND_AFTER_ACK` | liveness violated | 4,476,572 | 43 s |
+| messages, egress | `FAR_TAKES_AHEAD` | far end queue overflow | 630,616 | 2 s |
+| messages, egress | `NO_TX_REWIND` | liveness violated | 6,281,731 | 60 s |
+| messages, egress | `QUIET_EVENT_DROP` | liveness violated | 4,987,399 | 47 s |
+| messages, egress | `RESEND_RECOUNTED` | liveness violated | 8,211,711 | 159 s |
+| messages, egress | `STATUS_FROZEN` | deadlock | 49,233 | 0 s |
+| messages, trigger | `TRIGGER_OVERTAKEN` | event lost, duplicated or out of arrival order | 73,958 | 0 s |
+| messages, trigger | `TRIGGER_DROPPED` | event lost, duplicated or out of arrival order | 399,470 | 1 s |
+| messages, trigger | `TRIGGER_OWN_QUEUE` | event lost, duplicated or out of arrival order | 26,746 | 0 s |
+| commit | `NO_MATCH_STALE` | no-match differs from sequential processing | 52,252 | 1 s |
+| commit | `NO_SUCCESSOR_FIX` | no-match differs from sequential processing | 181,381 | 0 s |
+| commit | `NO_RESUME_COUNT` | hit differs from sequential processing | 3,728,072 | 20 s |
+| commit | `HOLD_AFTER_SEQ` | deadlock | 216,551 | 1 s |
+| commit | `NO_RESUME_REPEAT` | no-match differs from sequential processing | 8,739,666 | 49 s |
+| commit | `NO_FORWARDING` | idle list differs from sequential list | 245,366 | 1 s |
+| commit | `NO_TAIL_CHECK` | word 1 written from another entry's image | 131,155 | 0 s |
+| commit | `PLAN_START_POINT` | hit differs from sequential processing | 1,738,075 | 8 s |
+| commit | `HEAD_LINK_REPEAT` | hit differs from sequential processing | 1,563,966 | 6 s |
+| commit | `SKIP_YOUNGER` | no-match differs from sequential processing | 348,052 | 1 s |
+| commit | `NO_HONOUR_CHECK` | idle list differs from sequential list | 2,779,400 | 12 s |
+| commit | `HONOUR_ANY_NEXT` | hit differs from sequential processing | 516,599 | 2 s |
+| commit | `IGNORE_UNSKIPPED` | idle list differs from sequential list | 327,625 | 1 s |
+| commit | `NO_WITHDRAW` | hit differs from sequential processing | 2,768,254 | 13 s |
+| commit | `DONE_UNCOUNTED` | repaired item found stale again | 10,246,657 | 51 s |
+
+The trigger counterexamples in short:
+
+- `TRIGGER_OVERTAKEN`: header 0 fires with trigger queue 0, so the trigger event
+  waits while header 0's completion holds queue 0's pool slot. Header 1 commits
+  all the same and takes the slot when the completion leaves, and the far end
+  receives header 1's completion where the trigger event is due.
+- `TRIGGER_DROPPED`: the same firing, with the trigger event dropped on the full
+  queue. Header 1's completion arrives where the trigger event is due.
+- `TRIGGER_OWN_QUEUE`: header 0 fires with trigger queue 1, the trigger event
+  is sent on queue 0 behind its completion, and the far end finds an event on
+  queue 0 that does not belong there.
+
+`COUNT_RESET` and `FAR_TAKES_AHEAD` are reported with other errors than in the
+table of planted faults below. The four verifier threads find the first error in
+a varying order. The model of 4f57c86, run three times with each of the two
+faults, gave `header bridge overflow` (14,821 to 20,756 states) and `far end
+queue overflow` (268,556 to 1,069,151 states) every time, so the change is not
+due to the trigger.
+
+The new checks were seen to fail: every trigger fault is reported by the far
+end's order check. With the mark `trigger scope` taken off `TRIGGER_OWN_QUEUE`
+in a copy of the model, `run.sh` ran the fault in the ingress scope, in which
+nothing fires, and ended in `messages-TRIGGER_OWN_QUEUE: FAULT MISSED, 6646368
+states, 35017668 rules, 75 s` and exit 1.
+
+Not checked: the trigger with two link faults in one run, in the ingress scope
+(repair, two engines, damaged header frames), a second firing in one run, a
+core reset that disarms the trigger or loses a held trigger event, and the
+threshold compare itself, for which any commit may fire. The counterexamples
+were not written as testbench cases, and the RTL was not run against them.
+
 ## Claims
 
 The commit model was extended with claims (specification, section 7.8): a
