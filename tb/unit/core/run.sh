@@ -140,6 +140,14 @@ for case_dir in "${cases[@]}"; do
         skipped=$((skipped + 1))
         continue
     fi
+    # Register writes after GO are placed by the checker within the bounds that
+    # the far end's AFTER events give, which this bench's host does not keep.
+    case "$name" in
+        trigger_*)
+            echo "SKIP $name: its register writes after GO are timed for the top-level testbench"
+            skipped=$((skipped + 1))
+            continue ;;
+    esac
     # The rate conditions of expect.txt are measured over the links, which this
     # bench leaves out, so only the top-level testbench applies them.
     for seed in $seeds; do

@@ -540,8 +540,9 @@ module tb_core;
         bit changed;
         changed = 1'b0;
         if (!rst && event_valid && event_ready) begin
+            // The egress link sends the queue of the credit in word 2, bits 31:28.
             $fdisplay(events_fd, "%x %08x %08x %08x %08x %08x %08x %08x %08x", event_queue,
-                      event_data[31:0], event_data[63:32], event_data[95:64],
+                      event_data[31:0], event_data[63:32], {event_queue, event_data[91:64]},
                       event_data[127:96], event_data[159:128], event_data[191:160],
                       event_data[223:192], event_data[255:224]);
             if (event_data[63:32] < MAX_HEADERS)
@@ -735,6 +736,8 @@ module tb_core;
         end
         for (int e = 1; e <= max_entry; e++)
             $fdisplay(fd, "NEXT %05x %05x", e, memory[2 * e + 1][17:0]);
+        binding_read(16'h1400, value);
+        $fdisplay(fd, "TRG %08x", value);
         $fclose(fd);
     endtask
 
