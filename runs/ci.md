@@ -251,3 +251,38 @@ the last route of 5f78406: the same stages and results as the seventeenth run.
 `.ci/run` on a clean clone of 42e79e1 (seed 2's record), with an empty HOME,
 passed in 260 s (4 min 20 s) with nothing else running: the same stages and
 results as the seventeenth run.
+
+## Twentieth run, commit 482bed8
+
+`.ci/run` on a clean clone of 482bed8 passed in 252 s (4 min 12 s), with the
+same stages and results as the seventeenth run.
+
+## Twenty-first run, commit 205d73d, failed
+
+`.ci/run` on a clean clone of 205d73d (the counter threshold trigger with its
+model, cases and unit tests, the bounded edit precedence, the owed host reads,
+the SRAM reset tree and the tail image registers), with an empty HOME, failed
+after 1,582 s (26 min 22 s) beside four routes and four full-length runs.
+Both lint views were clean, the model tests passed, the 62 CI cases passed with
+no listed miss, and synth and pack passed. Two stages failed:
+
+    FAIL unit core (build/unit/core.log)
+        error: .../claims_pool32.1/final.txt: no TRG line
+    F007 MISSED sim rtl/core/eventq.v:342 stick_register: capture_queue <= capture_queue;
+
+The core unit testbench wrote no `TRG` line, which the checker now requires,
+and gave the completion's queue in word 2 of a trigger event where the egress
+link gives the sending queue. It now reads `TRIGGER` into `final.txt`, writes
+the sending queue in word 2 as the link does, and leaves the `trigger_*` cases
+to the top-level testbench, because its host does not time register writes
+after GO against the far end's events. F007 sticks the reset value of a
+register that is read only after a retry read loads it, so it was listed as
+equivalent and F009 was drawn. F009 sticks the reset of the parser's remove
+slots, which after a core reset can only hold edits until the commit count
+passes their marks. It was listed as equivalent by that reasoning, not by a
+run that shows every result unchanged, and F010 was drawn and is caught by
+the sim check (`mutate.py run F010`).
+
+The binding and event-queue unit testbenches now take about 3.5 minutes each
+and the CI cases 62 runs, so a clean run takes far longer than the 20 minutes
+aimed at when the machine is shared.
