@@ -504,6 +504,42 @@ Not run or not checked: the scenario never fills the trigger queue (no retry
 record) and has no reset. An arm that lands in the cycle of the commit that
 reaches its threshold is exercised only by the CI case `trigger_arm_in_flight`.
 
+## Results on the RTL of 30e2196
+
+The RTL of 30e2196 adds the counter threshold trigger, the bounded edit
+precedence of the parser, the owed host reads, the SRAM controller's reset
+tree and the two tail image registers of the sequencer to that of 5f78406.
+`TB_JOBS=4 bash tb/top/run.sh full` ran the four scenarios at 1,000,000
+headers side by side in a worktree of 30e2196, and
+`TB_FULL_SCENARIOS=trigger bash tb/top/run.sh full` the trigger scenario in a
+worktree of de11c92 (the same RTL, with the trigger cases and the receiver of
+5cc9be2), beside four routes and a CI run. Every checker class passed in every
+scenario (order, events, counters, buffers, handlers, next, trace, the
+scenario's window conditions, and the trigger class where it applies).
+
+| Scenario | Rate in window | Lowest 1 ms | SRAM words per header | Dropped reads (cancelled, ahead) | Read latency | Resumes, repeats | Retries |
+|---|---|---|---|---|---|---|---|
+| uniform | 3.5991 M/s | 3.502 M/s | 18.75 | 0.699, 0 | 188.5 ns | 0, 446 | 0 |
+| hot | 3.6000 M/s | 3.599 M/s | 21.00 | 0, 0 | 193.2 ns | 0, 0 | 0 |
+| burst | 3.5000 M/s | 3.425 M/s | 18.75 | 0.699, 0 | 188.5 ns | 0, 449 | 0 |
+| fullqueue | 3.5995 M/s | 3.033 M/s | 18.76 | 0.699, 0 | 188.5 ns | 0, 462 | 5,991 (register 5,991) |
+| trigger | 3.5996 M/s | 3.506 M/s | 18.74 | 0.699, 0 | 188.5 ns | 0, 484 | 0 |
+
+Hot reads 21.00 words per header against the 22 of review row A5, one word
+below the 22.00 of 5f78406, because a re-arm whose tail was linked by one of
+the two newest link records takes the tail's word 1 from that record's image
+(sequencer datasheet). The trigger scenario fired 2,872 times (2,870 in the
+earliest placement of its 3,803 arms), every trigger event and the 20 trigger
+records of its deep trace equal to the model, and ended with the trigger
+armed (`TRG 80000000`). The retry statistic of the core equals the retry
+records seen at the host bridge in fullqueue, and reads 0 in the trigger
+scenario, whose 2,872 trigger records it no longer counts. The four runs took
+2,758 to 2,830 s of wall time and the trigger run 2,347 s.
+
+The `window_` figures above are read from each run's `stats.txt`. The
+summary printed by `run.sh full` of 30e2196 leaves them out, a pattern fixed in
+71e9f17.
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
