@@ -286,3 +286,13 @@ the sim check (`mutate.py run F010`).
 The binding and event-queue unit testbenches now take about 3.5 minutes each
 and the CI cases 62 runs, so a clean run takes far longer than the 20 minutes
 aimed at when the machine is shared.
+
+## Twenty-second run, commit e4677e0
+
+`.ci/run` on a clean clone of e4677e0 (the RTL of 30e2196 with the fixes of
+the twenty-first run), with an empty HOME, passed in 1,141 s (19 min 1 s)
+beside four routes and the coverage run: both lint views clean, 298 model
+tests, 9 unit testbenches (the core one with 15 cases skipped for stated
+reasons), 62 CI cases with no listed miss, synth and pack, and the six
+planted faults caught (F002, F003, F005, F006, F008, F010; F001, F004, F007
+and F009 listed as equivalent).

@@ -124,3 +124,15 @@ the commit, beside four routes and the full-length runs:
 `engine.v` reaches 382 of 389 lines (379 of 385 on d3e6900) and
 `sequencer.v` 613 of 628 (582 of 597). The uncovered lines of the two files
 were not read one by one.
+
+On the RTL of 30e2196 (the counter threshold trigger, the owed host reads,
+the bounded edit precedence, the SRAM reset tree and the tail image
+registers), `bash tb/top/run.sh coverage` on a worktree of de11c92 (the same
+RTL), beside four routes, CI and the full-length runs:
+
+    62 passed, 0 failed
+    rtl line coverage: 3138 of 3214 lines, 97.6%
+
+`binding.v` reaches 121 of 122 lines, `eventq.v` 146 of 151,
+`dm_registers.v` 105 of 111, `parser.v` 178 of 184 and `sequencer.v` 643 of
+658. The uncovered lines were not read one by one.

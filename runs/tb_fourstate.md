@@ -102,3 +102,11 @@ the full-length runs:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 7 passed, 0 failed, 104 s
     1 passed, 0 failed
+
+On the RTL of 30e2196 (the trigger's threshold, counter and queue registers
+have no reset and start unknown, the armed flag is reset), in a worktree of
+de11c92 beside four routes and CI:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 8 passed, 0 failed, 118 s
+    1 passed, 0 failed

@@ -102,3 +102,11 @@ On the netlist of 5f78406 (synthesized in its worktree for its routes, MD5
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 7 passed, 0 failed, 49 s
     1 passed, 0 failed
+
+On the netlist of 30e2196 (synthesized in its worktree for its routes, MD5
+993f0add987de40e3a007e1af887bbbe):
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 8 passed, 0 failed, 47 s
+    1 passed, 0 failed
