@@ -868,7 +868,8 @@ protocol models document checks against sequential processing for one handler of
 up to five entries, two engines and three items in flight. Entries moving between
 handlers, appends with new contents, handler writes and the binding read are
 not in that model. The message model checks the link rules of section 4 and the credit rules
-of section 8.
+of section 8, and in a scope of its own the place of a trigger event in its
+queue (section 5.4), with any commit free to fire it once.
 
 7.8 Claims
 ----------

@@ -12,17 +12,20 @@ sequential result that the hardware must reproduce.
 
 ## Release
 
-Release 1.2: commit 5f78406. On it the full device meets every clock with
-hold on seeds 1 (the committed seed), 3 and 4, with smaller margins than
-before, and seed 2 misses clk_sram by 0.112 ns (`runs/pnr_5f78406.md`); the RTL runs every rate scenario of 1,000,000
-headers at or above 3.5 M headers/s with every result equal to the model, hot
-at its offer of 3.600 M/s, and hot reads 22.00 SRAM words per header, exactly
-the 22 of row A5 (`runs/tb_full.md`, `runs/sram_words_hot.md`); coverage, the
-four-state and netlist runs, the planted faults and CI pass. `make full` was
-not run on it, so its reproduction from a clean checkout is shown for release
-1.1 only. The targets it misses are in the known issues below: seed 2's
-clk_sram, the core at 1.33 times its clock out of context, and the parts
-listed as not built. Later commits add documents and run records, not RTL or flow changes.
+Release 1.2 (commit 5f78406) is the last declared release. The head carries
+the release candidate for 2.0, whose RTL and flow are those of 30e2196: the
+counter threshold trigger of the later phase (specification, section 5.4), a
+register block that keeps a late answer from completing a later read, a
+bounded edit precedence in the parser, a reset tree in the SRAM controller
+and two tail image registers in the sequencer, on the pins and regions of
+5f78406. On it every rate scenario of 1,000,000 headers, the new trigger
+scenario included, runs at or above 3.5 M headers/s with every result equal
+to the model, hot at 3.600 M/s and 21.00 SRAM words per header
+(`runs/tb_full.md`); coverage, the four-state and netlist runs, the planted
+faults and CI pass. ROUTE_SUMMARY `make full` was not run on it, so 2.0 is
+not declared (known issue 16). Release 1.2 met every clock on seeds 1, 3 and
+4, missed clk_sram by 0.112 ns on seed 2, and read 22.00 words per header on
+hot.
 
 Release 1.1 was commit d3e6900: all four seeds met every clock, hot ran at
 3.532 M/s with 24.92 words per header, and `make full` from a clean checkout
@@ -73,31 +76,30 @@ content of their inputs is unchanged (`scripts/stage.py`).
 
 Each figure names the run record in `runs/` that holds it and the commit it was
 made on. The RTL, netlist and place and route flow of the landed head are
-those of 5f78406, release 1.2, which holds back the SRAM reads that the
-engines used to drop (`runs/sram_words_hot.md`); figures of release 1.1
-(d3e6900) are given where 5f78406 was not measured.
+those of 30e2196, the release 2.0 candidate; figures of releases 1.2 (5f78406)
+and 1.1 (d3e6900) are given where the candidate was not measured.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
-| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design) and W1 to W3 (held-back reads, minor, not changed) with their covering cases; row C1 reached at its limit (the uncovered re-arm cannot occur, `runs/claims_cases.md`), parts of E7 open | `doc/` |
+| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design), W1 to W3 (held-back reads, minor, not changed) and T1 to T7 (counter threshold trigger: word 2 of the trigger event and the retry statistic, both major, and five document gaps, all fixed) with their covering cases; rows A6, A8 and A10 closed on the full-length runs of 5f78406, E4 run at the top level by `reset_core_tx`, W2 open; row C1 reached at its limit (`runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 253 passed, 1 deselected, in the clean-clone CI run of 6fcfb24 | `runs/ci.md` |
-| Protocol models | each under five minutes, planted faults fail | met on 2ee86f6: messages 6.6 M states in 88 s, egress scope 6.4 M in 59 s, commit with claims 15.6 M in 91 s (four threads); every planted fault caught on its last run. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 52 passed, 0 failed, no listed miss on 5f78406 (`hot_short` asserts 3.5 M/s and at most 0.1 dropped reads per header of each kind, and runs at 3.596 M/s with none; on the RTL of d3e6900 it drops 1.979 and 0.879 and fails), 52 of 52 on d3e6900; clean-clone CI run of 6fcfb24 in 4 min 48 s (ef819a6: 6 min beside four routes); the run of 500c917 failed in the SRAM unit testbench, fixed in ef819a6 | `runs/ci.md`, `runs/sram_write_turnaround.md` |
+| Model and flow tests | written from the specification | 298 passed, 1 deselected, in the clean-clone CI run of e4677e0 | `runs/ci.md` |
+| Protocol models | each under five minutes, planted faults fail | met on c7992c7: messages 6.6 M states in 84 s, egress scope 6.4 M in 61 s, trigger scope 10.0 M in 114 s, commit with claims 15.6 M in 94 s (four threads, machine loaded); all 30 planted faults caught, the three of the trigger among them. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 62 passed, 0 failed, no listed miss, in the clean-clone CI run of e4677e0 (seven trigger cases, `edit_usb_limit`, `reset_core_tx`, `reset_core_after_script` added); the run of 205d73d failed in the core unit testbench and on a missed planted fault, fixed in e4677e0 | `runs/ci.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
-| CI planted faults | three caught, one in the flow | met in the clean-clone CI run of bbe57aa: F002, F003 (LPF), F005 caught; F001 and F004 listed as equivalent | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.6% (3,036 of 3,111 lines) on 5f78406, 97.6% (3,002 of 3,076) on d3e6900 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on 5f78406 and d3e6900: checker 7 of 7 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlists of 5f78406 and d3e6900 (Verilator), checker 7 of 7 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on 5f78406: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,999 retries in order), hot 3.600 M/s with no resume or repeat (3.532 on d3e6900); every completion, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | met on 5f78406 with no margin on hot: 22.00 for hot (0.001 dropped reads per header), 18.75 to 18.76 for uniform, burst and fullqueue; on d3e6900 hot read 24.92, of which 2.90 were dropped reads | `runs/tb_full.md` |
+| CI planted faults | three caught, one in the flow | met in the clean-clone CI run of e4677e0: F002, F003 (LPF), F005, F006, F008 (trigger logic, binding unit testbench) and F010 caught; F001, F004, F007 and F009 listed as equivalent, F009 by reasoning only | `tests/mutations.tsv`, `runs/ci.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (3,138 of 3,214 lines) on the RTL of 30e2196, 97.6% (3,036 of 3,111) on 5f78406 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on the RTL of 30e2196 (checker 8 of 8) and on 5f78406 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlists of 30e2196 (MD5 993f0add...) and 5f78406 (Verilator), checker 8 of 8 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on the RTL of 30e2196: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,991 retries in order), hot 3.600 M/s with no resume or repeat, trigger 3.600 M/s with 2,872 firings; every completion, trigger event, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | met on the RTL of 30e2196: 21.00 for hot (no dropped read), 18.74 to 18.76 for uniform, burst, fullqueue and trigger; 22.00 for hot on 5f78406 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1; since 5f78406 a use-once entry that misses costs L + 1 (review row W3) | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
 | Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.5 ns mean in the uniform full-length run and 195.0 ns in the hot one (5f78406) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 174.0 to 186.4 of 166 (42e0ebf; 173.8 and 180.7 on seeds 1 and 2 of d3e6900), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.8 to 100.1 of 80 (85331fb), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406 (55.73 to 56.04 on 999db80) | `runs/ooc_*.md`, `runs/hot_rate.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 182.6 to 186.0 of 166 with the reset tree (48b0691, `runs/sram_reset_fanout.md`), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.2 of 80 and `clk_core` 90.3 of 66.7 (30e2196), binding 99.2 to 100.4 MHz of 66.7 and event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers; `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on seeds 1, 3 and 4 of 5f78406 with no hold violation: clk_core 50.11 to 53.15 MHz of 50, clk_rx 153.30 to 170.18 of 150.01, clk_sram 125.34 to 131.46 of 125, clk_tx 171.50 to 199.84 of 150.01, clk_usb 108.28 to 114.34 of 60; seed 2 misses clk_sram (123.27 MHz, -0.112 ns) and meets the other clocks. On all four seeds of d3e6900: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_5f78406.md`, `runs/pnr_d3e6900.md` |
@@ -106,6 +108,7 @@ engines used to drop (`runs/sram_words_hot.md`); figures of release 1.1
 | `make full` from a clean checkout | reproduces every figure | not run on 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
 | Bitstream | packs | met on 5f78406: seed 1 packed with ecppack (1,478,741 bytes) | `runs/pnr_5f78406.md` |
 | Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 5f78406 and d3e6900) | `runs/tb_full.md` |
+| Counter threshold trigger (later phase) | counter unit grows by at most a tenth, closed again on the same pins and floorplan | built on 30e2196 and checked against the model in seven CI cases, the trigger full-length scenario, the binding and event-queue unit testbenches and the trigger scope of the message model; the counter unit takes 677 TRELLIS_COMB and 814 flip-flops against 629 and 755 (bars 691 and 830) with no added block RAM on seeds 1 to 3; `fpga/pins.lpf` and `fpga/regions.py` are those of 5f78406 byte for byte; place and route in the row above; release 2.0 not declared (known issue 16) | `runs/ooc_binding.md`, `doc/binding.rst` |
 
 ## Known issues
 
@@ -126,34 +129,33 @@ here with its reason.
    (`fpga/regions.py`): without the ingress one, every seed of the 7602049
    netlist missed clk_rx. nextpnr prints no hold slack figure, only hold
    violations, so hold is reported as the count of violations.
-2. **Hot scenario at exactly 22 SRAM words per header.** On 5f78406 the hot
-   scenario reads 22.00 words per header at 3.600 M/s over 1,000,000 headers
-   (`runs/tb_full.md`), which meets review row A5 with no margin: the reads and
-   writes that a hot header uses are the 22 words of the row, and only 0.001
-   dropped reads per header remain. One dropped read in 200 headers would
-   fail the row again. The engines hold back the reads they used to drop
-   (24.92 words on d3e6900) on a copy of `use_once` in word 1 and on a
-   registered guess of a claimed successor from the sequencer
-   (`runs/sram_words_hot.md`). Reading the tail's word 1 for a re-arm, one
-   word per hot header, could be taken from the image of the link record
-   that moved the tail; this is not built. The guess and the once copy have
-   three minor weaknesses that were left as they are (review rows W1 to W3):
-   the guess flag of an engine that has not walked yet is unknown in a
-   four-state run, a guess refreshed in the cycle it ages out is lost, and a
-   use-once entry that misses costs a core cycle, which no rate scenario
-   exercises at length. A use-once entry is hit only if it is the first
-   match, so in lists with many use-once entries most are missed. The
-   comment on `ahead_claimed` in `rtl/core/engine.v` says that the claim shows
-   as early as the pointer; the read ahead in fact waits one cycle or more
-   after the older walk's next pointer is known. The RTL was left as released.
+2. **Hot scenario one word under row A5.** On the RTL of 30e2196 the hot
+   scenario reads 21.00 SRAM words per header at 3.600 M/s over 1,000,000
+   headers (`runs/tb_full.md`), against 22.00 on 5f78406. A re-arm whose tail
+   was linked by one of the sequencer's two newest link records takes the
+   tail's word 1 from that record's image instead of reading it. Traffic that
+   re-arms on several lists in turn finds its tail among the two records only
+   sometimes, and uniform, spread over 512 lists, saves almost nothing. The
+   image rule is reasoned and tested (`tail_image_stale` in the core unit
+   testbench, which fails when any one of its guards is removed) but not
+   model-checked; that case is not in the top-level CI list. The guess and the
+   once copy keep three minor weaknesses (review rows W1 to W3): the guess
+   flag of an engine that has not walked yet is unknown in a four-state run, a
+   guess refreshed in the cycle it ages out is lost, and a use-once entry that
+   misses costs a core cycle, which no rate scenario exercises at length. Row
+   A5's fix column still counts a re-arm as 4 words.
 3. **Core out of context at 55.82 and 53.29 MHz against 66.7 MHz** (seeds 1
-   and 2 of 5f78406; 55.73 to 56.04 MHz on 999db80, 55.27 to 56.58 MHz on
-   b23085c and f213950, 56.21 MHz in the `make full` of d3e6900). A first
-   form of the held-back reads that put the claim compares on the request
-   path reached 48.60 MHz and was replaced (`runs/sram_words_hot.md`). The path runs from the walk's control
-   or read-kind registers through the query select and the claim compares into
-   the registered look-up answer, and five sixths of it is routing; the engine
-   alone meets 80.2 to 84.0 MHz (`runs/hot_rate.md`).
+   and 2 of 5f78406; 55.27 and 54.12 MHz with the tail image registers;
+   55.73 to 56.04 MHz on 999db80, 56.21 MHz in the `make full` of d3e6900).
+   The worst path runs from the engine's walk state through the query select
+   and the claim compares into the registered look-up answer, and five sixths
+   of it is routing; the engine alone meets 80.2 to 84.0 MHz
+   (`runs/hot_rate.md`). Further forms of the look-up path were tried out of
+   context without reaching 66.7 MHz (52.4 to 56.6 MHz) and were not taken
+   into the RTL. `make ooc` and the ooc stage of `make full` now print the
+   miss with its reason from `fpga/ooc/misses.txt` and exit non-zero
+   (`runs/ooc_stage.md`). On the full device the core meets 50 MHz (known
+   issue 1).
 4. **Resources against the estimates.** The sequencer takes 14,185 LUT4 and
    carry cells against 3,000 (0cb632d, `runs/hot_slowdown.md`), and each engine
    2,727 against 2,600 but with no block RAM (999db80); the SRAM crossing FIFOs
@@ -173,15 +175,15 @@ here with its reason.
    5f78406 hot pays 2.47 dead cycles per header at 195.0 ns and runs at its
    offer of 3.600 M/s, and `hot_short` at 3.596 M/s. The lone-write wait of 15
    cycles was set from hot's mean write spacing of about 12 cycles and not
-   varied. The comment on the turnaround flag in `rtl/sram/sram_pins.v` names
-   `tag1_read` for the read on the pins, which a core reset clears while the
-   read still runs; the unit testbench's assertion keeps its own flag.
+   varied.
 6. **Pin budgets rest on assumed figures.** The USB budget (1.04 ns worst) and
    the SRAM budget take board, input buffer, PLL and clock tree figures that
    nextpnr does not model. Loss of lock of PLL C is not simulated, because the
    PLL model keeps running without its reference.
-7. **Event resend limits.** A joint core and tx reset request is checked by the
-   reset controller testbench only. Only the egress unit testbench crosses the
+7. **Event resend limits.** A joint core and tx reset request is run at the top
+   level by `reset_core_tx` (one `RESET` write in mid-traffic); requests that
+   arrive while the other reset is held are checked by the reset controller
+   testbench only. Only the egress unit testbench crosses the
    2^16 event number wrap (72,000 events, damaged frames on both sides of it);
    no top-level run does, and the top-level far end does not run at the 1 us, 2 us and 10 us
    acknowledgement limits. After a tx reset up to 11 events that the far end
@@ -217,8 +219,19 @@ here with its reason.
     (`runs/tb_plant.md`), `NEXT` pointers come from the SRAM
     model by backdoor, CI uses a transport-delay model of DELAYF, the egress
     receiver does not sweep its sampling point, every case but `fourstate`
-    relies on unwritten tables reading 0, and the testbench hangs on a core
-    reset that comes after the host script has ended. Each trace status read
+    relies on unwritten tables reading 0. A core reset after the host script
+    has ended now starts the second phase (`reset_core_after_script`), and a
+    script that ends before its last phase fails the run at once; a core reset
+    written by the host script itself is not supported. `reset_core_after_script`
+    is a hand copy of `reset_core`'s files and does not follow a regenerated
+    `reset_core`. `run.sh selftest` fails 12 of its 48 cases on the reference top
+    (rate conditions, run time-outs and trace classes), on 482bed8 as on the
+    head, and that was not investigated. The first-access table of
+    `doc/testbench.rst` section 3.4 is out of date for `reset_tx_long` (no
+    request waiting, 400 ns, against the table's 60 ns) and `reset_rx`
+    (76.7 us). `tests/cases/regenerate.sh --check` fails on the claim cases,
+    which have no generator line; `cases.py --check` and `claims.sh --check`
+    cover them. Each trace status read
     holds up the host script for about 1.7 us, now every 200 us.
     `claim_hot_backlog` pauses the host for 25 us: at 30 us the engines of
     5f78406 ran its 128-entry pool dry (the model stopped on a re-arm of an
@@ -236,7 +249,10 @@ here with its reason.
     8 (partly), 10 and 13 of `doc/sequencer.rst` are the RTL's own conservative
     decisions and are not model-checked. The parser's edit precedence and the
     sequencer's drain after a withdrawn claim delay dispatch only and are not
-    modelled; the drain covers one handler at a time.
+    modelled; the drain covers one handler at a time. The trigger is checked
+    in a scope of its own (`runs/murphi.md`) with one link fault per run, any
+    commit free to fire, at most one firing, no threshold compare and no core
+    reset; two faults did not finish in five minutes.
 13. **Only the crossing memories are placed by region.** The release flow binds
     the block RAMs of the egress event memory and the ingress header memory
     (`fpga/regions.py`, `doc/floorplan.rst` section 5.2) and leaves every other
@@ -246,15 +262,45 @@ here with its reason.
     The SRAM controller's proposed regions (`doc/sram.rst` section 4.4) are not
     applied.
 14. **Host bridge.** Responses run at 30 MB/s (one byte every two USB clocks).
-    Register accesses carry no tag, so a target that answers after its time-out
-    can hand its word to the next read of that target. Because edits go ahead of
-    waiting headers, a host that sent re-arms near the USB limit (about 12 M/s)
-    would leave the parser too few cycles for 3.5 M headers/s, since an edit
-    takes three to four core cycles and a header five to six; the rate scenarios
-    send about 3.5 M re-arms/s at most.
+    Register accesses still carry no tag: a read withdrawn at its time-out
+    makes its target owe an answer, and further reads of that target are held
+    in the register block until the late answer has come and been dropped. A
+    target that never answers therefore gives the time-out error on every later
+    read until a core reset. The parser gives a waiting header the next slot
+    after an edit that went ahead of it unless headers run ahead of one per 13
+    core clocks, so headers keep at least 3.85 M/s under the worst edit stream
+    of the USB bridge (8.33 M edits/s at the decoder) and `edit_usb_limit` runs
+    at 3.594 M/s (3.325 on 482bed8, `runs/edit_precedence.md`). With ten
+    entries per walk the sequencer, not the parser, limits that case below
+    3.5 M/s.
 15. **Primitive models.** The IDDRX2F, ODDRX2F, ALIGNWD and DELAYF behaviour
     follows the vendor's simulation models (`doc/wrappers.rst` section 7.1);
     ALIGNWD moves one bit per edge. The device itself is not measured, and the
     vendor DELAYF's late direction latch is not modelled.
-16. **Not started:** the counter-threshold triggered completion of the later
-    phase.
+16. **Counter threshold trigger and release 2.0.** The trigger of the later
+    phase is built (specification, section 5.4) with one trigger, because the
+    counter unit may grow by a tenth at most: it grows by 48 TRELLIS_COMB and 59
+    flip-flops on seeds 1 to 3, 14 TRELLIS_COMB under the bar, and equivalent
+    forms of the RTL moved the count by up to 20 (`runs/ooc_binding.md`). The
+    compare is equality after a header's increment, so a threshold already
+    passed fires only after a wrap, and `TRIGGER` reads back only its armed
+    bit. The order of a trigger write against headers in flight is free, and
+    the checker places it from the run's events within its bounds. The
+    trigger full-length scenario never stalls the trigger queue and has no
+    reset, `trigger_reset_core` reaches the binding unit's register port 800 ns
+    after the release rather than in its first cycle, and the timing of
+    `trigger_arm_in_flight` was tuned to one RTL, so a timing change can move it
+    to its other legal outcome without notice. The core unit testbench skips the
+    trigger cases. `make full` was not run on the release candidate, so release
+    2.0 is not declared.
+17. **SRAM reset tree.** Out of context, the resets of the controller's local
+    copies come from `rst_sram` and `rst_core` inputs, so the path from the
+    design's reset flop to the copies was timed only in the full-device routes.
+    Yosys merges the reset synchronizers of the 20 crossing FIFOs into one per
+    domain (476 and 492 sinks), and the pin-register copy still drives 286
+    sinks. The response fanout's data registers have no reset and start
+    unknown in a four-state run; the four-state case passes
+    (`runs/sram_reset_fanout.md`).
+18. **CI time.** A clean CI run takes 19 min on a shared machine (1,141 s for
+    e4677e0), near the 20 minutes aimed at, because the binding and event-queue
+    unit testbenches grew to about 3.5 minutes each and the CI cases to 62.
