@@ -22,7 +22,9 @@ and two tail image registers in the sequencer, on the pins and regions of
 scenario included, runs at or above 3.5 M headers/s with every result equal
 to the model, hot at 3.600 M/s and 21.00 SRAM words per header
 (`runs/tb_full.md`); coverage, the four-state and netlist runs, the planted
-faults and CI pass. ROUTE_SUMMARY `make full` was not run on it, so 2.0 is
+faults and CI pass. All four seeds meet every clock with no hold violation,
+clk_sram by at least +0.943 ns and clk_core by +0.033 ns at worst, and the
+bitstream packs (`runs/pnr_30e2196.md`). `make full` was not run on it, so 2.0 is
 not declared (known issue 16). Release 1.2 met every clock on seeds 1, 3 and
 4, missed clk_sram by 0.112 ns on seed 2, and read 22.00 words per header on
 hot.
@@ -102,12 +104,12 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 182.6 to 186.0 of 166 with the reset tree (48b0691, `runs/sram_reset_fanout.md`), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.2 of 80 and `clk_core` 90.3 of 66.7 (30e2196), binding 99.2 to 100.4 MHz of 66.7 and event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers; `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on seeds 1, 3 and 4 of 5f78406 with no hold violation: clk_core 50.11 to 53.15 MHz of 50, clk_rx 153.30 to 170.18 of 150.01, clk_sram 125.34 to 131.46 of 125, clk_tx 171.50 to 199.84 of 150.01, clk_usb 108.28 to 114.34 of 60; seed 2 misses clk_sram (123.27 MHz, -0.112 ns) and meets the other clocks. On all four seeds of d3e6900: clk_core 54.32 to 56.37 MHz of 50, clk_rx 160.33 to 176.68 of 150.01, clk_sram 143.66 to 150.31 of 125, clk_tx 161.76 to 178.83 of 150.01, clk_usb 115.67 to 121.97 of 60. On 1570228 (release 1.0) seeds 1, 2 and 3 met and seed 4 missed clk_tx (144.93 MHz, `runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_5f78406.md`, `runs/pnr_d3e6900.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 5f78406 (clk_sram to clk_core at most 6.41 ns of 8 ns, into clk_rx and clk_tx at most 4.74 ns of 6.67 ns) and all four seeds of d3e6900: every netlist crossing reported, clk_core to clk_sram at most 6.09 ns and clk_sram to clk_core 5.61 ns of 8 ns, into clk_rx and clk_tx at most 5.38 ns of 6.67 ns, unclocked pins at most 3.38 ns of 20 ns | `runs/pnr_d3e6900.md` |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,581 TRELLIS_COMB (47,033 LUT4 and 2,720 CCU2C after synthesis), 30,126 flip-flops, 110 DP16KD, on 5f78406 (53,147 on d3e6900) | `runs/pnr_5f78406.md` |
-| `make full` from a clean checkout | reproduces every figure | not run on 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte; the models pass; the target exits 2 on the missed target (hot row A5) | `runs/make_full.md` |
-| Bitstream | packs | met on 5f78406: seed 1 packed with ecppack (1,478,741 bytes) | `runs/pnr_5f78406.md` |
-| Trace read back against the decision log | matches | compared in every CI case, and in the full-length runs from a trigger past header 500,000 (every scenario on 5f78406 and d3e6900) | `runs/tb_full.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of 30e2196 with no hold violation: clk_core 50.08 to 53.50 MHz of 50, clk_rx 151.72 to 163.13 of 150.01, clk_sram 141.70 to 153.75 of 125, clk_tx 157.23 to 189.07 of 150.01, clk_usb 103.24 to 111.23 of 60. On 5f78406 seeds 1, 3 and 4 met and seed 2 missed clk_sram (123.27 MHz, -0.112 ns); on all four seeds of d3e6900 every clock met; on 1570228 (release 1.0) seed 4 missed clk_tx (`runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_30e2196.md`, `runs/pnr_5f78406.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 30e2196: every netlist crossing reported, clk_core to clk_sram at most 5.44 ns and clk_sram to clk_core 3.33 ns of 8 ns, into clk_rx and clk_tx at most 5.33 ns of 6.67 ns; also met on all four seeds of 5f78406 and d3e6900 | `runs/pnr_30e2196.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,621 TRELLIS_COMB (47,039 LUT4 after synthesis), 30,363 flip-flops, 110 DP16KD, on 30e2196 (54,581 TRELLIS_COMB on 5f78406) | `runs/pnr_30e2196.md` |
+| `make full` from a clean checkout | reproduces every figure | not run on 30e2196 or 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte | `runs/make_full.md` |
+| Bitstream | packs | met on 30e2196: seed 1 packed with ecppack (1,473,544 bytes) | `runs/pnr_30e2196.md` |
+| Trace read back against the decision log | matches | compared in every CI case, with trigger records where the trigger fires, and in the full-length runs from a trigger past header 500,000 (every scenario on 30e2196, 5f78406 and d3e6900) | `runs/tb_full.md` |
 | Counter threshold trigger (later phase) | counter unit grows by at most a tenth, closed again on the same pins and floorplan | built on 30e2196 and checked against the model in seven CI cases, the trigger full-length scenario, the binding and event-queue unit testbenches and the trigger scope of the message model; the counter unit takes 677 TRELLIS_COMB and 814 flip-flops against 629 and 755 (bars 691 and 830) with no added block RAM on seeds 1 to 3; `fpga/pins.lpf` and `fpga/regions.py` are those of 5f78406 byte for byte; place and route in the row above; release 2.0 not declared (known issue 16) | `runs/ooc_binding.md`, `doc/binding.rst` |
 
 ## Known issues
@@ -115,20 +117,16 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route margins.** On 5f78406 seeds 1, 3 and 4 meet every
-   clock with no hold violation, but with small margins: clk_core +0.044 ns
-   on seed 4, clk_sram +0.022 ns and clk_rx +0.143 ns on seed 3
-   (`runs/pnr_5f78406.md`). Seed 2 misses clk_sram by 0.112 ns on a reset
-   path of the SRAM controller, whose RTL did not change, from the
-   accepted-write count's reset register to `spare_valid`. The design grew by 1,434 TRELLIS_COMB over d3e6900, the die's
-   mean wire demand from 49.1 to 51.5 tracks per tile, and router1 took up to
-   62 minutes per seed (34 to 40 on d3e6900). The core's claim look-up has
-   16.4 ns of routing in a 19.2 ns path on seed 1. On d3e6900 all four seeds
-   met with at least +0.43 ns; on 1570228 seed 4 missed clk_tx by 0.23 ns
-   (`runs/pnr_1570228.md`). Closure rests on two placement regions
-   (`fpga/regions.py`): without the ingress one, every seed of the 7602049
-   netlist missed clk_rx. nextpnr prints no hold slack figure, only hold
-   violations, so hold is reported as the count of violations.
+1. **Full place and route margins.** On 30e2196 all four seeds meet every
+   clock with no hold violation, but clk_core has +0.033 ns on seed 3, on the
+   claim look-up path of known issue 3 (17.23 ns of routing), and clk_rx
+   +0.075 and +0.098 ns on seeds 2 and 4 (`runs/pnr_30e2196.md`). The SRAM
+   reset tree moved clk_sram from 123.27 to 131.46 MHz on 5f78406 to 141.70
+   to 153.75 MHz. Router1 took 2,967 to 3,880 s per seed on a loaded machine.
+   Closure rests on two placement regions (`fpga/regions.py`): without the
+   ingress one, every seed of the 7602049 netlist missed clk_rx. nextpnr prints
+   no hold slack figure, only hold violations, so hold is reported as the count
+   of violations.
 2. **Hot scenario one word under row A5.** On the RTL of 30e2196 the hot
    scenario reads 21.00 SRAM words per header at 3.600 M/s over 1,000,000
    headers (`runs/tb_full.md`), against 22.00 on 5f78406. A re-arm whose tail
