@@ -81,7 +81,7 @@ clock (clk_core 54.35 MHz, clk_sram 130.29 MHz). The first two-seed route of
 shared one loop variable between three processes, which yosys made a register
 driven from each, and the log check of `fpga/synth.sh` stopped the stage. The
 loop variables were split in 30e2196. A first start of these four routes was
-lost when the session's shell was restarted, and they were run again from the
+lost when the disk filled and the shell that ran them was restarted, and they were run again from the
 start.
 
 ## Not run or not checked
