@@ -87,7 +87,7 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
 | Model and flow tests | written from the specification | 298 passed, 1 deselected, in the clean-clone CI run of e4677e0 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on c7992c7: messages 6.6 M states in 84 s, egress scope 6.4 M in 61 s, trigger scope 10.0 M in 114 s, commit with claims 15.6 M in 94 s (four threads, machine loaded); all 30 planted faults caught, the three of the trigger among them. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 62 passed, 0 failed, no listed miss, in the clean-clone CI run of e4677e0 (seven trigger cases, `edit_usb_limit`, `reset_core_tx`, `reset_core_after_script` added); the run of 205d73d failed in the core unit testbench and on a missed planted fault, fixed in e4677e0 | `runs/ci.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 62 passed, 0 failed, no listed miss, in the clean-clone CI runs of e4677e0 and 4e993fc (seven trigger cases, `edit_usb_limit`, `reset_core_tx`, `reset_core_after_script` added); the run of 205d73d failed in the core unit testbench and on a missed planted fault, fixed in e4677e0 | `runs/ci.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
@@ -299,6 +299,7 @@ here with its reason.
     sinks. The response fanout's data registers have no reset and start
     unknown in a four-state run; the four-state case passes
     (`runs/sram_reset_fanout.md`).
-18. **CI time.** A clean CI run takes 19 min on a shared machine (1,141 s for
-    e4677e0), near the 20 minutes aimed at, because the binding and event-queue
-    unit testbenches grew to about 3.5 minutes each and the CI cases to 62.
+18. **CI time.** A clean CI run took 6 min 48 s for 4e993fc with little else
+    running, and 19 min for e4677e0 beside four routes, near the 20 minutes
+    aimed at, because the binding and event-queue unit testbenches grew to
+    about 3.5 minutes each and the CI cases to 62.

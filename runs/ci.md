@@ -296,3 +296,9 @@ tests, 9 unit testbenches (the core one with 15 cases skipped for stated
 reasons), 62 CI cases with no listed miss, synth and pack, and the six
 planted faults caught (F002, F003, F005, F006, F008, F010; F001, F004, F007
 and F009 listed as equivalent).
+
+## Twenty-third run, commit 4e993fc
+
+`.ci/run` on a clean clone of 4e993fc (the release 2.0 candidate with its
+records), with an empty HOME, passed in 408 s (6 min 48 s) beside one
+out-of-context run: the same stages and results as the twenty-second run.
