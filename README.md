@@ -143,14 +143,14 @@ here with its reason.
    misses costs a core cycle, which no rate scenario exercises at length. Row
    A5's fix column still counts a re-arm as 4 words.
 3. **Core out of context at 55.82 and 53.29 MHz against 66.7 MHz** (seeds 1
-   and 2 of 5f78406; 55.27 and 54.12 MHz with the tail image registers;
+   and 2 of 5f78406; 55.27 and 54.12 MHz with the tail image registers on 49e346d;
    55.73 to 56.04 MHz on 999db80, 56.21 MHz in the `make full` of d3e6900).
    The worst path runs from the engine's walk state through the query select
    and the claim compares into the registered look-up answer, and five sixths
    of it is routing; the engine alone meets 80.2 to 84.0 MHz
    (`runs/hot_rate.md`). Further forms of the look-up path were tried out of
-   context without reaching 66.7 MHz (52.4 to 56.6 MHz) and were not taken
-   into the RTL. `make ooc` and the ooc stage of `make full` now print the
+   context on a side branch without reaching 66.7 MHz; they are neither
+   merged nor recorded yet. `make ooc` and the ooc stage of `make full` now print the
    miss with its reason from `fpga/ooc/misses.txt` and exit non-zero
    (`runs/ooc_stage.md`). On the full device the core meets 50 MHz (known
    issue 1).
