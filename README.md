@@ -101,7 +101,7 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
 | Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.5 ns mean in the uniform full-length run and 195.0 ns in the hot one (5f78406) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 182.6 to 186.0 of 166 with the reset tree (48b0691, `runs/sram_reset_fanout.md`), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.2 of 80 and `clk_core` 90.3 of 66.7 (30e2196), binding 99.2 to 100.4 MHz of 66.7 and event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers; `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 182.6 to 186.0 of 166 with the reset tree (48b0691, `runs/sram_reset_fanout.md`), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.2 of 80 and `clk_core` 90.3 of 66.7 (30e2196), binding 99.2 to 100.4 MHz of 66.7 and event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of 30e2196 with no hold violation: clk_core 50.08 to 53.50 MHz of 50, clk_rx 151.72 to 163.13 of 150.01, clk_sram 141.70 to 153.75 of 125, clk_tx 157.23 to 189.07 of 150.01, clk_usb 103.24 to 111.23 of 60. On 5f78406 seeds 1, 3 and 4 met and seed 2 missed clk_sram (123.27 MHz, -0.112 ns); on all four seeds of d3e6900 every clock met; on 1570228 (release 1.0) seed 4 missed clk_tx (`runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_30e2196.md`, `runs/pnr_5f78406.md` |

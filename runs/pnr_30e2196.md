@@ -28,8 +28,9 @@ flip-flops, 110 DP16KD, 95 I/O and 3 PLLs on every seed (54,581 TRELLIS_COMB and
 clk_sram gained about 20 MHz on every seed (123.27 to 131.46 MHz on 5f78406).
 The reset net that failed seed 2 of 5f78406 (614 sinks from the combined
 core-or-sram reset) now drives 12 flip-flops, and the per-group reset copies
-release one clk_sram edge later (`runs/sram_reset_fanout.md`). No clk_sram
-worst path is a reset path. clk_core stays thin on seed 3 (+0.033 ns), on the
+release one clk_sram edge later (`runs/sram_reset_fanout.md`). Out of context
+no clk_sram worst path is a reset path; the worst clk_sram paths of these four
+routes were not read. clk_core stays thin on seed 3 (+0.033 ns), on the
 claim look-up path that limits the core out of context, and clk_rx is thin on
 seeds 2 and 4 (+0.075 and +0.098 ns, from the training pulse of the ingress
 link on seed 2):
