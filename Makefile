@@ -6,6 +6,7 @@
 SHELL    := /bin/bash
 export TMPDIR := /tmp
 STAGE    := python3 scripts/stage.py
+SUMMARY  := python3 scripts/timing_summary.py
 SEED     ?= 1
 SEEDS    ?= 1 2 3 4
 
@@ -49,9 +50,17 @@ pnr: synth
 	    fpga/floorplan.py fpga/regions.py fpga/congestion.py scripts/timing_summary.py scripts/check_crossings.py \
 	    --out build/pnr/seed$(SEED)/report.json -- bash fpga/pnr.sh route $(SEED)
 
+# Every seed's route stage is waited on by itself, and any failure (a missed
+# clock, a crossing over its bound, a crossing check that cannot run) fails the
+# target after the summary.
 seeds: synth
-	@set -e; for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed & done; wait
-	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),build/pnr/seed$(s)/report.json)
+	@pids=""; for seed in $(SEEDS); do \
+	    $(MAKE) --no-print-directory pnr SEED=$$seed & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(SUMMARY) $(foreach s,$(SEEDS),build/pnr/seed$(s)/report.json) || failed=1; \
+	if [ $$failed != 0 ]; then echo "seeds: a route stage failed" >&2; fi; \
+	exit $$failed
 
 # The bitstream is packed from the routed configuration of SEED, whether or not
 # that route met timing; the route's own stage reports the timing.

@@ -25,7 +25,8 @@ route)
 
     # The floorplan stays off: its placement run gained on rx, tx, sram and usb
     # but lost on the core clock (doc/floorplan.rst). FLOORPLAN=1 applies it.
-    # Without it, only the egress event memory has a region (fpga/regions.py).
+    # Without it, only the ingress header memory and the egress event memory
+    # have regions (fpga/regions.py).
     floorplan=${FLOORPLAN:-0}
     regions=(--pre-place fpga/regions.py)
     if [ "$floorplan" = 1 ]; then
