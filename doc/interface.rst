@@ -218,7 +218,8 @@ document.
    * - ``0x0023``
      - ``RETRAINS``
      - RO
-     - bits 15:0, from the ingress link
+     - bits 15:0, trainings of the ingress link completed since power-on or the
+       last core reset, the first one not counted
    * - ``0x0024``
      - ``ACCEPTED_COUNT``
      - RO
@@ -238,7 +239,10 @@ document.
    * - ``0x0100`` to ``0x0FFF``
      - unit window
      - RW
-     - forwarded on the ``reg_*`` port, reserved for unit registers
+     - forwarded on the ``reg_*`` port. ``0x0100`` to ``0x013F`` hold the
+       event-queue engine's registers at the offsets of the event-queue
+       datasheet, section 4, and the rest of the window reads as 0 and ignores
+       writes
    * - ``0x1000`` + *i*
      - ``COUNTER[i]``
      - RW
