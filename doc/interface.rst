@@ -337,16 +337,16 @@ specification gives and belongs to that unit's verification.
        targets go on as usual.
      - host bridge
    * - Host SRAM write, then host SRAM read of the same word
-     - The read returns the written word, provided the SRAM controller serves
-       port 9 in request order. The specification does not state this rule
-       yet, and the host bridge has only the stub of the unit testbench behind
-       port 9.
+     - The read returns the written word, because port 9 keeps request order
+       (SRAM datasheet, section 3.2, table of requests on one address).
      - SRAM controller
    * - Host SRAM write against a walk that reads the same word
      - The order is free. A 36-bit word is written whole, so the walk reads
-       either the old or the new word. The host must write the words of an entry
+       either the old or the new word. A walk that starts after the answer to a
+       later host SRAM read sees the write, because port 9 keeps request order
+       (SRAM datasheet, section 3.2). The host must write the words of an entry
        only while it is on no list, and must change lists only by edits.
-     - host software
+     - host software, SRAM controller
    * - Host SRAM write or read against an unlink write of the same word
      - The order is free. The write accepted last by the SRAM controller wins,
        and a host read returns the word before or after the unlink. The host
@@ -765,8 +765,10 @@ The trace buffer holds 7,680 records of 64 bits in 30 block RAMs, 15 rows of two
 RAMs of the unit's estimate. 8,192 records would take 32 block RAMs alone, and
 16,384 would take 64. At 3.5 M headers/s with a re-arm after each header, 7 M
 decision records/s, the buffer covers 1.1 ms, and the host reads it back in about
-2 ms at 30 MB/s. The records are those of the core (trace record format), stored
-and returned unchanged, most significant byte first.
+2 ms at 30 MB/s. The records are those of the core, stored and returned
+unchanged, most significant byte first. The decision, resume and repeat records
+(types 0, 3 and 4) are laid out in the sequencer datasheet, section 5, and the
+retry record (type 2) in the event-queue datasheet, section 3.4.
 
 The event-queue engine's record of a trigger event (record type 5) is listed
 below. Kind, entry and flags sit where the decision record has them. Bits 15:0
