@@ -122,8 +122,9 @@ and 1 and binding word 0 are never read by a walk.
 ---------------
 
 A match entry is two SRAM words. Word 1 holds the next pointer, so an unlink
-rewrites word 1 of the predecessor from the image that the walk carries. Reserved
-bits are written as 0 and ignored on read.
+rewrites word 1 of the predecessor from the image that the walk carries. The
+host writes the reserved bits of entry and binding words as 0. The matcher
+ignores them on read and keeps them when it writes a word back (section 5.2).
 
 Word 1 is read first, and its once copy tells the engine ahead of the compare
 that the entry is likely to be hit, so it holds back its read of the next entry
@@ -1036,7 +1037,9 @@ Lists average eight entries walked per header in every scenario.
      - 3.5 M headers/s sustained
    * - hot
      - one handler takes every header and every hit is a use-once entry that the
-       host re-arms after its event, offered at 3.6 M headers/s
+       host re-arms after its event, offered at 3.6 M headers/s. Its list holds
+       7 persistent entries that no hot header matches, ahead of 1,024 use-once
+       entries.
      - 3.5 M headers/s sustained, resume share and time reported
    * - burst
      - line-rate bursts of 883 headers with gaps so that the average is
