@@ -185,6 +185,12 @@ status_led[3]  P18         3     LVCMOS33  output
 The table is the output of ``scripts/check_pins.py --table``, and a test fails
 when the two differ.
 
+The status LEDs show ``rx_trained`` on ``status_led[0]``, ``resend_request`` on
+``status_led[1]``, a domain reset pending or held (any ``reset_busy`` bit,
+interface document, section 2) on ``status_led[2]``, and bit 24 of a
+free-running core-clock counter on ``status_led[3]``, which toggles every
+0.34 s.
+
 3. I/O standards
 ================
 
