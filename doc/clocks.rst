@@ -8,7 +8,8 @@ Dispatch Matcher Prototype, Clocks and Resets
 The matcher runs on seven clocks from three board inputs. The 25 MHz reference
 oscillator feeds two PLLs. PLL A makes the 300 MHz transmit edge clock and the
 50 MHz core clock from one 600 MHz VCO, so these two are related, and PLL B
-makes the 125 MHz SRAM clock and a copy lagging by 2 ns for the SRAM clock pin.
+makes the 125 MHz SRAM clock and a copy lagging by 4.75 ns (19 eighths of the
+500 MHz VCO period), which leaves through the ODDRX1F of the SRAM clock pin.
 The ingress link brings its own 300 MHz clock, and the USB FIFO drives the
 60 MHz host clock, which PLL C passes on in zero-delay feedback. The rx and tx
 clocks are divided by two from their edge clocks in CLKDIVF, so each is
@@ -17,7 +18,7 @@ of clocks is treated as unrelated, including core and tx, whose crossings do
 not rely on the common VCO.
 
 The clocks are listed below with the network that carries each one in the
-first full place and route (``runs/pnr_first.md``).
+routed design (``runs/pnr_first.md``, ``runs/pnr_bbf8714.md``).
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -61,8 +62,8 @@ first full place and route (``runs/pnr_first.md``).
    * - ``clk_sram_shifted``
      - 125 MHz
      - 8.00 ns
-     - PLL B CLKOS, 2 ns after ``clk_sram``
-     - general routing to the ``sram_clk`` pad
+     - PLL B CLKOS, 4.75 ns after ``clk_sram``
+     - primary clock to the ODDRX1F of the ``sram_clk`` pin
      - the SRAM clock pin only
    * - ``clk_usb``
      - 60 MHz
