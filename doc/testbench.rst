@@ -225,9 +225,14 @@ The host software sends every ``host.txt`` line as the command bytes of the
 interface document, section 1, without waiting for earlier commands. ``AFTER``
 waits until the receiver has the completion of that header, ``WAIT`` idles for usb
 clocks, and ``GO`` sends ``SYNC``, waits for its response and then releases the
-generator; far-end times count from that moment. Before the script the host
-writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture runs from the
-start, and a pattern into SRAM word ``0xFFFFF`` of the spare region.
+generator; far-end times count from that moment. ``SYNC`` sends the command and
+waits for its response. A header named by a ``RELEASE`` line is held at the
+generator, and every later header behind it, until the host runs that line, so
+a header can be sent a set time after an answer to ``SYNC`` (``SYNC``, ``WAIT``,
+``RELEASE``). ``prepare.py`` passes the held headers to the generator as far-end
+records, and a ``RELEASE`` line without such a record fails the run. Before the
+script the host writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture
+runs from the start, and a pattern into SRAM word ``0xFFFFF`` of the spare region.
 
 A host reset of a domain is taken between two script lines, or on a usb clock once
 the last line has run, so that a reset due after the end of the script is still

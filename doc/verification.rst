@@ -182,6 +182,13 @@ the field widths in hex digits.
      - none
      - release the header generator once every earlier line has been taken
        (the host sends ``SYNC`` and waits for its response)
+   * - ``SYNC``
+     - none
+     - send ``SYNC`` and wait for its response
+   * - ``RELEASE``
+     - header (8)
+     - let the generator send that header, which it holds until then together
+       with every later header
 
 Register and SRAM writes are not sequenced. The checker applies them in host order
 relative to the edits: every such line is applied before the first edit that
@@ -192,6 +199,12 @@ edit that the run allows (testbench datasheet, section 4.3). The generator write
 other register and SRAM writes only ahead of ``GO``, where they cannot race a
 header, and the directed trigger cases follow a counter write after ``GO`` with
 an edit in a gap of the traffic.
+
+The answer to ``SYNC`` means that every earlier edit has been taken by the
+parser and so holds its sequence number (interface, section 1). The checker
+therefore requires every edit ahead of the last ``SYNC`` or ``GO`` before a
+``RELEASE`` line to be sequenced ahead of that line's header. A ``RELEASE`` line
+must name a header of the case.
 
 3.3 Far-end settings
 --------------------
@@ -358,8 +371,9 @@ differences. The last line gives the totals as ``N passed, M failed``.
    * - ``order``
      - sequence numbers run from 0 without a gap, headers appear once each in
        header order, edits once each in edit order, every edit comes after the
-       header that its ``AFTER`` lines wait for, and every header and edit of the
-       case is dispatched
+       header that its ``AFTER`` lines wait for and before the header of every
+       ``RELEASE`` line behind its ``SYNC`` (section 3.2), and every header and
+       edit of the case is dispatched
    * - ``model``
      - (reported only on failure) the model accepts every item in that order
    * - ``events``
@@ -412,7 +426,8 @@ such a case unchanged. The model has no core or usb reset
 ``model/check.py`` writes the run files of a testbench that equals the model. Edits
 ahead of ``GO`` come before header 0. An edit after ``GO`` is placed ``lag``
 headers after the header that its ``AFTER`` lines wait for, or a random number up to
-``lag`` when a seed is given, and never ahead of the edit before it. With a seed the
+``lag`` when a seed is given, never ahead of the edit before it and never behind
+the header of a ``RELEASE`` line that follows its ``SYNC``. With a seed the
 events of different queues are also interleaved at random, keeping the order within
 each queue.
 

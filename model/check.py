@@ -14,8 +14,8 @@ import traceback
 from .files import (TRIGGER_FORMAT, FileError, count_headers, format_event,
                     format_trigger_record, format_words, host_entries, read_events, read_far,
                     read_final, read_headers, read_host, read_order, read_trace, write_final)
-from .formats import (FLAG_MASK, FLAG_TRIGGER, NUM_BUFFERS, NUM_COUNTERS, NUM_HANDLERS,
-                      NUM_QUEUES, REG_THRESHOLD, REG_TRIGGER, TRIGGER_ARMED)
+from .formats import (FLAG_HIT, FLAG_MASK, FLAG_TRIGGER, NUM_BUFFERS, NUM_COUNTERS,
+                      NUM_HANDLERS, NUM_QUEUES, REG_THRESHOLD, REG_TRIGGER, TRIGGER_ARMED)
 from .matcher import (TRIGGER_CLEAR, Matcher, ModelError, firing_of, format_decision,
                       trigger_event, trigger_fires, trigger_write)
 
@@ -41,6 +41,12 @@ class Case:
         self.edits        = [line for line in self.host if line.edit is not None]
         self.entries      = host_entries(self.host)
         self.host_index   = {id(line): index for index, line in enumerate(self.host)}
+        self.releases     = sorted((line.args[0], line.synced, line.line)
+                                   for line in self.host if line.op == "RELEASE")
+        for header, _, number in self.releases:
+            if header >= self.header_count:
+                raise FileError("%s:%d: RELEASE names header %d, beyond the case"
+                                % (os.path.join(case_dir, "host.txt"), number, header))
         for key, values in self.far:
             if key == "reset" and values[0] not in NEUTRAL_RESETS:
                 raise FileError("%s: a %s reset is not modelled"
@@ -121,6 +127,15 @@ class Replay:
         if line.op == "ARM":
             return self.matcher.rearm(*args)
         return self.matcher.remove(*args)
+
+    def synced_before(self, header):
+        """Edits that the host synced before it released this header or an
+        earlier one, with the host.txt line of the release that needs the most."""
+        needed, line = 0, None
+        for released, synced, number in self.case.releases:
+            if released <= header and synced > needed:
+                needed, line = synced, number
+        return needed, line
 
     def finish(self):
         for index in range(len(self.case.host)):
@@ -258,6 +273,9 @@ def reference_order(case, lag=0, seed=None):
         else:
             delay    = rng.randint(0, lag) if rng else lag
             position = line.after + 1 + delay
+        for released, synced, _ in case.releases:
+            if line.edit < synced:
+                position = min(position, released)
         position = min(max(position, previous), case.header_count)
         positions.append(position)
         previous = position
@@ -596,6 +614,7 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
         items        = 0
 
         for seq, kind, number in order:
+            early = False
             if seq != items:
                 order_errors.append("line %d: sequence number %08x, expected %08x"
                                     % (items + 1, seq, items))
@@ -608,6 +627,14 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
                 if number >= case.header_count:
                     order_errors.append("seq %08x: header %d is not in the case" % (seq, number))
                     break
+                needed, release_line = replay.synced_before(number)
+                early = replay.next_edit < needed
+                if early:
+                    late_edit = case.edits[replay.next_edit]
+                    order_errors.append(
+                        "seq %08x: header %d is sequenced before edit %d (host.txt line %d), "
+                        "which the host synced before its RELEASE line %d sent the header"
+                        % (seq, number, replay.next_edit, late_edit.line, release_line))
             else:
                 if number != replay.next_edit:
                     order_errors.append("seq %08x: edit %d, expected edit %d"
@@ -630,6 +657,11 @@ def check(case_dir, run_dir, stream=sys.stdout, conditions_apply=True):
                     for queue, words in result.events:
                         model_events.append((number, queue, format_words(words)))
                     decision = result.decision
+                    if early:
+                        order_errors[-1] += (
+                            ", and in this order it is a hit on entry %05x (flags %02x)"
+                            % (decision[3], decision[4]) if decision[4] & FLAG_HIT else
+                            ", and in this order it is not a hit (flags %02x)" % decision[4])
                 else:
                     decision = replay.edit()
             except ModelError as error:

@@ -24,15 +24,17 @@ TRIGGER_LINE = re.compile(r"\s*T\s+([0-9a-fA-F]{1,4})\s+([0-9a-fA-F]{1,3})\s+([0
 EDIT_OPS = ("HWR", "APP", "ARM", "REM")
 
 HOST_FIELDS = {
-    "REG":   (4, 8),
-    "SRAM":  (5, 9),
-    "HWR":   (3, 18),
-    "APP":   (3, 5, 9, 9, 9),
-    "ARM":   (3, 5),
-    "REM":   (3, 5),
-    "AFTER": (8,),
-    "WAIT":  (8,),
-    "GO":    (),
+    "REG":     (4, 8),
+    "SRAM":    (5, 9),
+    "HWR":     (3, 18),
+    "APP":     (3, 5, 9, 9, 9),
+    "ARM":     (3, 5),
+    "REM":     (3, 5),
+    "AFTER":   (8,),
+    "WAIT":    (8,),
+    "GO":      (),
+    "SYNC":    (),
+    "RELEASE": (8,),
 }
 
 FAR_FIELDS = {
@@ -113,7 +115,7 @@ def count_headers(path):
 
 
 class HostLine:
-    __slots__ = ("op", "args", "line", "edit", "pre_go", "after")
+    __slots__ = ("op", "args", "line", "edit", "pre_go", "after", "synced")
 
     def __init__(self, op, args, line):
         self.op     = op
@@ -122,14 +124,20 @@ class HostLine:
         self.edit   = None
         self.pre_go = True
         self.after  = -1
+        self.synced = 0
 
 
 def read_host(path):
-    """Host script lines, with edit numbers and the AFTER bound of every line."""
+    """Host script lines, with edit numbers and the AFTER bound of every line.
+
+    A RELEASE line also gets the number of edits that the last SYNC or GO ahead
+    of it waited for, all of which precede its header in the dispatch order.
+    """
     lines  = []
     edits  = 0
     pre_go = True
     after  = -1
+    synced = 0
     for number, fields in records(path):
         op = fields[0].upper()
         if op not in HOST_FIELDS:
@@ -142,10 +150,14 @@ def read_host(path):
         item = HostLine(op, args, number)
         item.pre_go = pre_go
         item.after  = after
+        item.synced = synced
         if op == "GO":
             if not pre_go:
                 raise FileError("%s:%d: second GO" % (path, number))
             pre_go = False
+            synced = edits
+        elif op == "SYNC":
+            synced = edits
         elif op == "AFTER":
             after = max(after, args[0])
         elif op in EDIT_OPS:

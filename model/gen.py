@@ -131,6 +131,12 @@ class CaseWriter:
     def wait(self, cycles):
         self.host.append(format_host("WAIT", cycles))
 
+    def sync(self):
+        self.host.append("SYNC")
+
+    def release(self, header):
+        self.host.append(format_host("RELEASE", header))
+
     def go(self):
         # Lets the setup edits reach the parser before the first header
         self.wait(600)

@@ -69,6 +69,9 @@ module far_end #(
     integer    damage_count;
     integer    damage_header [0:MAX_FAR-1];
     reg        damage_done   [0:MAX_FAR-1];
+    integer    release_count;
+    integer    release_header [0:MAX_FAR-1];
+    reg        release_done   [0:MAX_FAR-1];
 
     real       bit_period;
 
@@ -128,6 +131,7 @@ module far_end #(
         frame_error_count = 0;
         header_stop_count = 0;
         damage_count     = 0;
+        release_count    = 0;
         misalign_at      = -1.0;
         keep_place       = 1'b0;
         far_count        = 0;
@@ -192,6 +196,11 @@ module far_end #(
                         damage_header[damage_count] = far_mem[4*index+1];
                         damage_done[damage_count]   = 1'b0;
                         damage_count = damage_count + 1;
+                    end
+                19: begin
+                        release_header[release_count] = far_mem[4*index+1];
+                        release_done[release_count]   = 1'b0;
+                        release_count = release_count + 1;
                     end
                 10: begin
                         frame_stop_start[frame_stop_count]  = far_mem[4*index+1];
@@ -519,20 +528,47 @@ module far_end #(
         end
     endtask
 
-    // A header is released for its first send by GO, the offered rate and the
-    // burst period, which runs from burst start to burst start. Resends wait
-    // for nothing but credit.
+    // A header is released for its first send by GO, the offered rate, the
+    // burst period, which runs from burst start to burst start, and the host's
+    // RELEASE line if one names it. Resends wait for nothing but credit.
+    function held_for_host;
+        input integer number;
+        integer i;
+        begin
+            held_for_host = 1'b0;
+            for (i = 0; i < release_count; i = i + 1)
+                if (release_header[i] == number && !release_done[i])
+                    held_for_host = 1'b1;
+        end
+    endfunction
+
     function released;
         input integer number;
         begin
             if (number < sent_max)
                 released = 1'b1;
             else
-                released = go &&
+                released = go && !held_for_host(number) &&
                            (burst_size <= 0 || $realtime >= go_time + (number / burst_size) * burst_period) &&
                            (rate <= 0.0 || $realtime >= go_time + number * 1.0e9 / rate);
         end
     endfunction
+
+    task host_release;
+        input integer number;
+        integer i;
+        integer found;
+        begin
+            found = 0;
+            for (i = 0; i < release_count; i = i + 1)
+                if (release_header[i] == number && !release_done[i]) begin
+                    release_done[i] = 1'b1;
+                    found = 1;
+                end
+            if (!found)
+                fail("RELEASE names a header that no far.mem record holds");
+        end
+    endtask
 
     function skip_planted;
         input integer number;
@@ -1267,6 +1303,7 @@ module far_end #(
             stall_count      = 0;
             stop_count       = 0;
             frame_stop_count = 0;
+            release_count    = 0;
             pause_headers    = 1'b0;
         end
     endtask

@@ -11,7 +11,7 @@ from model.check import read_expect
 from model.files import FileError, count_headers, host_entries, read_far, read_host
 
 HOST_OPS = {"REG": 1, "SRAM": 2, "HWR": 3, "APP": 4, "ARM": 5, "REM": 6, "AFTER": 7,
-            "WAIT": 8, "GO": 9}
+            "WAIT": 8, "GO": 9, "SYNC": 10, "RELEASE": 11}
 
 # Item kinds of the parser
 EDIT_KINDS = {"APP": 1, "ARM": 2, "REM": 3, "HWR": 4}
@@ -19,6 +19,9 @@ EDIT_KINDS = {"APP": 1, "ARM": 2, "REM": 3, "HWR": 4}
 FAR_KEYS = {"ppm": 1, "credit_delay": 2, "stall": 3, "crc_error": 4, "clock_stop": 5,
             "reset": 6, "burst": 7, "rate": 8, "seq_gap": 9, "clock_stop_frame": 10,
             "hold_walk": 11, "egress_damage": 17}
+
+# Far-end record of a header held for a host RELEASE line
+RELEASE_KEY = 19
 
 DOMAINS = {"rx": 0, "tx": 1, "sram": 2, "usb": 3, "core": 4}
 
@@ -126,7 +129,7 @@ def time_limits(headers, settings, host_bytes):
 
 
 def host_bytes(lines):
-    size = {"REG": 7, "SRAM": 9, "HWR": 12, "APP": 20, "ARM": 5, "REM": 5, "GO": 1}
+    size = {"REG": 7, "SRAM": 9, "HWR": 12, "APP": 20, "ARM": 5, "REM": 5, "GO": 1, "SYNC": 1}
     return sum(size.get(line.op, 0) for line in lines)
 
 
@@ -148,6 +151,11 @@ def prepare(case_dir, out_dir):
             stream.write("%x\n" % kind)
 
     records = far_records(settings) + tb_records(os.path.join(case_dir, "tb.txt"))
+    for line in lines:
+        if line.op == "RELEASE":
+            if line.args[0] >= headers:
+                raise FileError("host.txt:%d: RELEASE names a header beyond the case" % line.line)
+            records.append([RELEASE_KEY, line.args[0], 0, 0])
     with open(os.path.join(out_dir, "far.mem"), "w") as stream:
         for record in records:
             stream.write(" ".join("%016x" % (value & MASK64) for value in record) + "\n")

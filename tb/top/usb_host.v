@@ -635,6 +635,14 @@ module usb_host #(
                        tb_top.u_far.go      = 1'b1;
                        $display("usb_host: %0t: GO", $time);
                    end
+                10: begin
+                       sync;
+                       $display("usb_host: %0t: SYNC answered", $time);
+                   end
+                11: begin
+                       tb_top.u_far.host_release(field[1][31:0]);
+                       $display("usb_host: %0t: header %0d released", $time, field[1][31:0]);
+                   end
                 default: fail("unknown host.mem operation");
             endcase
         end

@@ -298,3 +298,75 @@ def test_unparsed_expect_line_is_an_error(case_run):
     write_expect(case, ["window_rate_per_s > 3500000"])
     result = check(case, run)
     assert result.returncode == 2, result.stdout
+
+
+# ---- Headers released after SYNC ---------------------------------------------
+
+def released_case(build_dir, release=True):
+    """The small case with header 10 held until a SYNC behind the re-arm of entry 1."""
+    case = build_dir / ("released" if release else "unreleased")
+    write_case(case)
+    host = (case / "host.txt").read_text()
+    if release:
+        host += "SYNC\nWAIT 0000003c\nRELEASE 0000000a\n"
+    (case / "host.txt").write_text(host)
+    return case
+
+
+def move_edits_after(run, header):
+    """order.txt with every edit after GO moved behind the given header."""
+    items = [line.split()[1:] for line in (run / "order.txt").read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    first_header = next(index for index, item in enumerate(items) if item[0] == "H")
+    late = [item for item in items[first_header:] if item[0] == "E"]
+    rest = [item for item in items if item not in late]
+    place = rest.index(["H", f"{header:08x}"]) + 1
+    items = rest[:place] + late + rest[place:]
+    (run / "order.txt").write_text("".join(f"{seq:08x} {kind} {number}\n"
+                                           for seq, (kind, number) in enumerate(items)))
+
+
+def order_line(result):
+    return next(line for line in result.stdout.splitlines() if line.split()[1:2] == ["order"])
+
+
+def test_release_bounds_reference_order(build_dir):
+    case = released_case(build_dir)
+    run = build_dir / "released_run"
+    run_reference(str(case), str(run), lag=20)
+    result = check(case, run)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_header_ahead_of_synced_edit_fails(build_dir):
+    case = released_case(build_dir)
+    run = build_dir / "released_run"
+    run_reference(str(case), str(run))
+    move_edits_after(run, 10)
+    result = check(case, run)
+    assert result.returncode == 1
+    line = order_line(result)
+    assert line.startswith("FAIL"), result.stdout
+    assert "header 10 is sequenced before edit 8" in result.stdout
+    assert "RELEASE line" in result.stdout
+
+
+def test_late_edit_without_release_keeps_order(build_dir):
+    case = released_case(build_dir, release=False)
+    run = build_dir / "unreleased_run"
+    run_reference(str(case), str(run))
+    move_edits_after(run, 10)
+    assert order_line(check(case, run)).startswith("PASS order")
+
+
+def test_release_beyond_case_is_an_error(build_dir):
+    case = released_case(build_dir, release=False)
+    (case / "host.txt").write_text((case / "host.txt").read_text() + "SYNC\nRELEASE 00000040\n")
+    run = build_dir / "unreleased_run"
+    run.mkdir()
+    (run / "order.txt").write_text("")
+    (run / "events.txt").write_text("")
+    (run / "final.txt").write_text("TRG 00000000\n")
+    result = check(case, run)
+    assert result.returncode == 2
+    assert "RELEASE names header 64" in result.stdout
