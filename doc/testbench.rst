@@ -695,6 +695,10 @@ each of them carries a README.
    * - ``trigger_rearm``
      - arm again as soon as the completion of the firing header arrives, the
        second trigger event on the queue of its completion
+   * - ``sync_after_held_rearm``
+     - re-arm of a just-freed entry held at the parser by walks in flight, then
+       ``SYNC``; the header released 0 to 1 us after its answer must hit the
+       re-armed entry (interface, sections 1 and 3)
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of

@@ -987,5 +987,79 @@ CASES.update({
 })
 
 
+# ---- Re-arm held for reuse, then SYNC -------------------------------------------
+# Each round takes its own handler and a use-once entry that no edit has freed
+# before. The busy handler's walks cover all of its entries, about 4 us each.
+SYNC_ROUNDS    = 8
+SYNC_FIRST     = 1
+SYNC_BUSY      = 40
+SYNC_BUSY_LIST = 24
+USB_CLOCKS_US  = 60
+
+
+def case_sync_after_held_rearm(out_dir):
+    writer = writer_for(out_dir, "sync_after_held_rearm", 61)
+    rng    = writer.rng
+    gen.setup_tables(writer)
+    writer.comment("busy handler %d: %d persistent entries that no header names"
+                   % (SYNC_BUSY, SYNC_BUSY_LIST))
+    busy = gen.persistent(writer, SYNC_BUSY_LIST, 0x100)
+    writer.load_list(SYNC_BUSY, busy, 1, 255, (rng.randrange(512), rng.randrange(16),
+                                               rng.randrange(512), 0))
+    writer.comment("round handlers: one use-once entry each, appended once")
+    rounds = []
+    for number in range(SYNC_ROUNDS):
+        handler = SYNC_FIRST + number
+        item    = gen.use_once_entry(writer, 0x200 + number)
+        nomatch = (0x180 + number, number % 16, 0x180 + number, 0)
+        writer.handler_write(handler, pack_handler(1, 0, 0, 255, *nomatch))
+        writer.append(handler, item)
+        rounds.append((handler, item, 1 + number % 6, number * USB_CLOCKS_US
+                       // (SYNC_ROUNDS - 1)))
+    writer.go()
+    miss  = gen.NO_MATCH_ID << gen.ID_SHIFT
+    plans = []
+    for number, (handler, item, walks, delay) in enumerate(rounds):
+        if number:
+            writer.after(writer.header_count - 1)
+            writer.release(writer.header_count)
+        first = writer.header_count
+        writer.header(handler, item.match)
+        for _ in range(walks):
+            writer.header(SYNC_BUSY, miss | gen.random_low(rng))
+        writer.after(first)
+        writer.rearm(handler, item.number)
+        writer.sync()
+        writer.wait(delay)
+        writer.release(writer.header_count)
+        plans.append(str(writer.header_count))
+        writer.header(handler, item.match)
+    writer.setting("ppm", 0)
+    writer.setting("credit_delay", 1000)
+    writer.setting("rate", 0)
+    writer.finish(
+        "Re-arm held for entry reuse, then SYNC: handlers %d to %d each hold one use-once "
+        "entry X, appended before GO and never freed, and handler %d holds %d persistent "
+        "entries that no header matches. In each of %d rounds a header A hits X and unlinks "
+        "it, and 1 to 6 headers of handler %d follow at line rate, each walking all %d "
+        "entries for about 4 us. Once the completion of A has arrived the host re-arms X "
+        "and sends SYNC. The re-arm waits at the parser for the walks of handler %d, "
+        "because they were dispatched before the unlink of X committed. After the answer "
+        "to SYNC the host waits 60 n / %d usb clocks in round n (0 to 1 us) and releases "
+        "header B, which names X again (RELEASE line). Round n has 1 + n mod 6 walks of "
+        "handler %d. The answer to SYNC means that the re-arm has been "
+        "taken by the parser (interface, section 1), so it holds a sequence number ahead "
+        "of B. The next round starts once the completion of B has arrived. Expected: "
+        "every B (headers %s) hits X and unlinks it, none takes the no-match binding of "
+        "its handler, and every result equals the model in the dispatch order of the run, "
+        "in which the checker fails a B sequenced ahead of its re-arm."
+        % (SYNC_FIRST, SYNC_FIRST + SYNC_ROUNDS - 1, SYNC_BUSY, SYNC_BUSY_LIST,
+           SYNC_ROUNDS, SYNC_BUSY, SYNC_BUSY_LIST, SYNC_BUSY, SYNC_ROUNDS - 1, SYNC_BUSY,
+           ", ".join(plans[:-1]) + " and " + plans[-1]))
+
+
+CASES["sync_after_held_rearm"] = case_sync_after_held_rearm
+
+
 if __name__ == "__main__":
     sys.exit(main())

@@ -34,7 +34,7 @@ ci_cases=(smoke uniform_short hot_short burst_pacing r1_two r1_eight r2_tail r2_
           claim_rearm_log_full claim_skip_uncovered claim_two_claims claim_window_out
           reset_core_tx reset_core_after_script edit_usb_limit trigger_threshold
           trigger_queue_full trigger_arm_in_flight trigger_reached_at_arm
-          trigger_counter_write trigger_reset_core trigger_rearm)
+          trigger_counter_write trigger_reset_core trigger_rearm sync_after_held_rearm)
 
 # ---- File lists ------------------------------------------------------------------
 # Memories use their ASIC views, which simulate faster than the block RAM
