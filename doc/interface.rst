@@ -358,7 +358,8 @@ specification gives and belongs to that unit's verification.
    * - Append or re-arm of an entry that was just freed
      - The edit waits at the parser until every item dispatched before the
        latest free of that entry has committed (specification, section 6). While
-       it waits, later commands wait behind it in the bridge.
+       it waits, later commands wait behind it in the bridge, and none of them
+       starts (a SYNC is not answered) until the edit has its sequence number.
      - parser
    * - Append or re-arm of an entry that is on a list
      - Undefined (specification, section 6). The host must not send it.
@@ -951,6 +952,10 @@ still owes one.
      - in
      - 1
      - parser takes the edit
+   * - ``edit_pending``
+     - in
+     - 1
+     - a taken edit has no sequence number yet; no other command starts
    * - ``trace_valid``, ``trace_data``
      - in
      - 1, 64

@@ -432,6 +432,10 @@ The ports of ``matcher_core`` are listed below. Every port is on ``clk_core``.
      - in, out, in, in, in, in
      - 1, 1, 3, 9, 18, 108
      - host edits
+   * - ``edit_pending``
+     - out
+     - 1
+     - the edit input register holds an edit without a sequence number
    * - ``sram_req_valid``, ``sram_req_ready``, ``sram_req_write``
      - out, in, out
      - 9 each

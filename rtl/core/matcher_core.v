@@ -19,6 +19,7 @@ module matcher_core #(
     // ---- Host edits -----------------------------------------------------------
     input  wire                  edit_valid,
     output wire                  edit_ready,
+    output wire                  edit_pending,
     input  wire [2:0]            edit_kind,
     input  wire [8:0]            edit_handler,
     input  wire [17:0]           edit_entry,
@@ -130,6 +131,7 @@ module matcher_core #(
         .hdr_release         (hdr_release),
         .edit_valid          (edit_valid),
         .edit_ready          (edit_ready),
+        .edit_pending        (edit_pending),
         .edit_kind           (edit_kind),
         .edit_handler        (edit_handler),
         .edit_entry          (edit_entry),

@@ -20,6 +20,7 @@ module parser #(
     // ---- Host edits -----------------------------------------------------------
     input  wire          edit_valid,
     output wire          edit_ready,
+    output wire          edit_pending,
     input  wire [2:0]    edit_kind,
     input  wire [8:0]    edit_handler,
     input  wire [17:0]   edit_entry,
@@ -116,7 +117,10 @@ module parser #(
     reg  [107:0] edit_q_payload;
     reg          edit_taken;
 
-    assign edit_ready = !edit_q_valid;
+    // An edit in this register has no sequence number yet, so the host decoder
+    // starts no later command while it is pending.
+    assign edit_ready   = !edit_q_valid;
+    assign edit_pending = edit_q_valid;
 
     always @(posedge clk_core or posedge rst_core)
         if (rst_core)

@@ -61,6 +61,7 @@ module host_bridge #(
     // ---- List edits to the parser ----------------------------------------------
     output              edit_valid,
     input               edit_ready,
+    input               edit_pending,
     output [2:0]        edit_kind,
     output [8:0]        edit_handler,
     output [17:0]       edit_entry,
@@ -236,6 +237,7 @@ module host_bridge #(
         .sram_rsp_data         (rsp_data),
         .edit_valid            (edit_valid),
         .edit_ready            (edit_ready),
+        .edit_pending          (edit_pending),
         .edit_kind             (edit_kind),
         .edit_handler          (edit_handler),
         .edit_entry            (edit_entry),

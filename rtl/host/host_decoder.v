@@ -41,6 +41,7 @@ module host_decoder #(
     // ---- List edits ----------------------------------------------------------------
     output              edit_valid,
     input               edit_ready,
+    input               edit_pending,
     output [2:0]        edit_kind,
     output [8:0]        edit_handler,
     output [17:0]       edit_entry,
@@ -143,8 +144,11 @@ module host_decoder #(
     assign cmd_ready = receiving && !crossing_seen;
 
     // ---- Target requests -------------------------------------------------------
+    // An edit taken by the parser has effect only once it leaves the parser's
+    // input register with its sequence number, so every other command waits
+    // there. A later edit waits on edit_ready, which is the same register.
     wire is_edit     = (opcode[7:4] == 4'h1);
-    wire executing   = (state == STATE_EXEC);
+    wire executing   = (state == STATE_EXEC) && (is_edit || !edit_pending);
 
     assign bus_valid = executing && (opcode == OP_REG_WRITE || opcode == OP_REG_READ);
     assign bus_write = (opcode == OP_REG_WRITE);
@@ -263,7 +267,7 @@ module host_decoder #(
                     end
                 end
 
-                STATE_EXEC: begin
+                STATE_EXEC: if (executing) begin
                     case (opcode)
                         OP_REG_WRITE, OP_SRAM_WRITE: begin
                             if ((bus_valid && bus_ready) || (sram_req_valid && sram_req_ready)) begin

@@ -147,7 +147,7 @@ module dm_top (
     wire [19:0]  host_req_addr;
     wire [35:0]  host_req_wdata, host_rsp_data;
 
-    wire         edit_valid, edit_ready;
+    wire         edit_valid, edit_ready, edit_pending;
     wire [2:0]   edit_kind;
     wire [8:0]   edit_handler;
     wire [17:0]  edit_entry;
@@ -200,6 +200,7 @@ module dm_top (
         .rsp_data                (host_rsp_data),
         .edit_valid              (edit_valid),
         .edit_ready              (edit_ready),
+        .edit_pending            (edit_pending),
         .edit_kind               (edit_kind),
         .edit_handler            (edit_handler),
         .edit_entry              (edit_entry),
@@ -267,6 +268,7 @@ module dm_top (
         .hdr_release            (hdr_release),
         .edit_valid             (edit_valid),
         .edit_ready             (edit_ready),
+        .edit_pending           (edit_pending),
         .edit_kind              (edit_kind),
         .edit_handler           (edit_handler),
         .edit_entry             (edit_entry),

@@ -190,7 +190,7 @@ module dm_top (
     wire         core_reg_valid, core_reg_ready, core_reg_write, core_reg_rdata_valid;
     wire [15:0]  core_reg_addr;
     wire [31:0]  core_reg_wdata, core_reg_rdata;
-    wire         edit_valid, edit_ready;
+    wire         edit_valid, edit_ready, edit_pending;
     wire [2:0]   edit_kind;
     wire [8:0]   edit_handler;
     wire [17:0]  edit_entry;
@@ -248,6 +248,7 @@ module dm_top (
         .rsp_data                (sram_rsp_data[9*36 +: 36]),
         .edit_valid              (edit_valid),
         .edit_ready              (edit_ready),
+        .edit_pending            (edit_pending),
         .edit_kind               (edit_kind),
         .edit_handler            (edit_handler),
         .edit_entry              (edit_entry),
@@ -281,6 +282,7 @@ module dm_top (
         .hdr_release             (hdr_release),
         .edit_valid              (edit_valid),
         .edit_ready              (edit_ready),
+        .edit_pending            (edit_pending),
         .edit_kind               (edit_kind),
         .edit_handler            (edit_handler),
         .edit_entry              (edit_entry),
@@ -338,6 +340,7 @@ module ref_core (
     output           hdr_release,
     input            edit_valid,
     output           edit_ready,
+    output           edit_pending,
     input  [2:0]     edit_kind,
     input  [8:0]     edit_handler,
     input  [17:0]    edit_entry,
@@ -415,6 +418,7 @@ module ref_core (
         .hdr_release         (hdr_release),
         .edit_valid          (edit_valid),
         .edit_ready          (edit_ready),
+        .edit_pending        (edit_pending),
         .edit_kind           (edit_kind),
         .edit_handler        (edit_handler),
         .edit_entry          (edit_entry),

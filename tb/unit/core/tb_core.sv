@@ -93,6 +93,7 @@ module tb_core;
         .hdr_release             (hdr_release),
         .edit_valid              (edit_valid),
         .edit_ready              (edit_ready),
+        .edit_pending            (),
         .edit_kind               (edit_kind),
         .edit_handler            (edit_handler),
         .edit_entry              (edit_entry),

@@ -86,6 +86,7 @@ module tb_host;
     wire [35:0] rsp_data;
     wire        edit_valid;
     reg         edit_ready = 1'b0;
+    reg         edit_pending = 1'b0;
     wire [2:0]  edit_kind;
     wire [8:0]  edit_handler;
     wire [17:0] edit_entry;
@@ -152,6 +153,7 @@ module tb_host;
         .rsp_data                (rsp_data),
         .edit_valid              (edit_valid),
         .edit_ready              (edit_ready),
+        .edit_pending            (edit_pending),
         .edit_kind               (edit_kind),
         .edit_handler            (edit_handler),
         .edit_entry              (edit_entry),
@@ -656,6 +658,13 @@ module tb_host;
     reg         edit_waiting = 1'b0;
     reg [31:0]  edit_random;
 
+    // After each taken edit the parser's input register stays full for a random
+    // time, and no other command may reach its target meanwhile.
+    integer     pending_cycles  = 0;
+    integer     pending_fixed   = -1;
+    integer     pending_starts  = 0;
+    reg         answer_was_held = 1'b0;
+
     always @(posedge clk_core) begin
         if (edit_valid && edit_ready) begin
             edit_seen[seen_count % EDIT_LOG] = edit_word(edit_kind, edit_handler, edit_entry, edit_payload);
@@ -670,12 +679,32 @@ module tb_host;
         edit_held    = edit_word(edit_kind, edit_handler, edit_entry, edit_payload);
 
         next_random(edit_random);
+        if (edit_valid && edit_ready) begin
+            pending_cycles = pending_fixed >= 0 ? pending_fixed : edit_random[13:8] % 40;
+            pending_starts = pending_starts + 1;
+        end else if (pending_cycles > 0) begin
+            pending_cycles = pending_cycles - 1;
+        end
+        edit_pending <= pending_cycles > 0 || (edit_valid && edit_ready);
+
         if (edit_stall_cycles > 0) begin
             edit_stall_cycles = edit_stall_cycles - 1;
             edit_ready <= 1'b0;
         end else begin
-            edit_ready <= (edit_random[6:0] % 100) < edit_ready_percent;
+            edit_ready <= (edit_random[6:0] % 100) < edit_ready_percent &&
+                          pending_cycles == 0 && !(edit_valid && edit_ready);
         end
+
+        if (edit_pending && !rst_core && (dut.decoder.bus_valid || dut.decoder.sram_req_valid)) begin
+            $display("FAIL %0t: register or SRAM command started while an edit is pending", $time);
+            errors = errors + 1;
+        end
+        if (answer_was_held && dut.decoder.state == 3'd5) begin
+            $display("FAIL %0t: SYNC or trace read answered while an edit is pending", $time);
+            errors = errors + 1;
+        end
+        answer_was_held = edit_pending && !rst_core && dut.decoder.state == 3'd2 &&
+                          (dut.decoder.opcode == 8'h30 || dut.decoder.opcode == 8'h20);
     end
 
     // Seen edits must equal the expected ones in order. Across a reset,
@@ -1263,6 +1292,9 @@ module tb_host;
 
         // ---- Re-arm rate -------------------------------------------------------------------
         edit_ready_percent = 100;
+        // The parser's input register empties three clocks after an edit that
+        // is not held.
+        pending_fixed      = 2;
         rxf_stall = 0;
         rx_hold   = 1'b0;
         wait_usb(20);
@@ -1278,6 +1310,7 @@ module tb_host;
             errors = errors + 1;
         end
         edit_ready_percent = 50;
+        pending_fixed      = -1;
         rxf_stall = RXF_STALL;
 
         // ---- Trace at once, read after stop --------------------------------------------------
