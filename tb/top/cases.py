@@ -995,6 +995,7 @@ SYNC_FIRST     = 1
 SYNC_BUSY      = 40
 SYNC_BUSY_LIST = 24
 USB_CLOCKS_US  = 60
+SYNC_HOLD_MIN  = 100
 
 
 def case_sync_after_held_rearm(out_dir):
@@ -1037,6 +1038,8 @@ def case_sync_after_held_rearm(out_dir):
     writer.setting("ppm", 0)
     writer.setting("credit_delay", 1000)
     writer.setting("rate", 0)
+    # Each round's re-arm must wait for its walks, or the case shows nothing
+    writer.expect(None, [("reg_reuse_hold_cycles", ">=", SYNC_HOLD_MIN * SYNC_ROUNDS)])
     writer.finish(
         "Re-arm held for entry reuse, then SYNC: handlers %d to %d each hold one use-once "
         "entry X, appended before GO and never freed, and handler %d holds %d persistent "
@@ -1052,10 +1055,12 @@ def case_sync_after_held_rearm(out_dir):
         "of B. The next round starts once the completion of B has arrived. Expected: "
         "every B (headers %s) hits X and unlinks it, none takes the no-match binding of "
         "its handler, and every result equals the model in the dispatch order of the run, "
-        "in which the checker fails a B sequenced ahead of its re-arm."
+        "in which the checker fails a B sequenced ahead of its re-arm. The reuse hold "
+        "statistic must reach %d core clocks, 2 us a round, so that the case cannot pass "
+        "without holding the re-arms."
         % (SYNC_FIRST, SYNC_FIRST + SYNC_ROUNDS - 1, SYNC_BUSY, SYNC_BUSY_LIST,
            SYNC_ROUNDS, SYNC_BUSY, SYNC_BUSY_LIST, SYNC_BUSY, SYNC_ROUNDS - 1, SYNC_BUSY,
-           ", ".join(plans[:-1]) + " and " + plans[-1]))
+           ", ".join(plans[:-1]) + " and " + plans[-1], SYNC_HOLD_MIN * SYNC_ROUNDS))
 
 
 CASES["sync_after_held_rearm"] = case_sync_after_held_rearm
