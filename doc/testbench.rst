@@ -225,9 +225,14 @@ The host software sends every ``host.txt`` line as the command bytes of the
 interface document, section 1, without waiting for earlier commands. ``AFTER``
 waits until the receiver has the completion of that header, ``WAIT`` idles for usb
 clocks, and ``GO`` sends ``SYNC``, waits for its response and then releases the
-generator; far-end times count from that moment. Before the script the host
-writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture runs from the
-start, and a pattern into SRAM word ``0xFFFFF`` of the spare region.
+generator; far-end times count from that moment. ``SYNC`` sends the command and
+waits for its response. A header named by a ``RELEASE`` line is held at the
+generator, and every later header behind it, until the host runs that line, so
+a header can be sent a set time after an answer to ``SYNC`` (``SYNC``, ``WAIT``,
+``RELEASE``). ``prepare.py`` passes the held headers to the generator as far-end
+records, and a ``RELEASE`` line without such a record fails the run. Before the
+script the host writes ``TRACE_CONTROL`` (``0x0040``) = 1, so that trace capture
+runs from the start, and a pattern into SRAM word ``0xFFFFF`` of the spare region.
 
 A host reset of a domain is taken between two script lines, or on a usb clock once
 the last line has run, so that a reset due after the end of the script is still
@@ -690,6 +695,10 @@ each of them carries a README.
    * - ``trigger_rearm``
      - arm again as soon as the completion of the firing header arrives, the
        second trigger event on the queue of its completion
+   * - ``sync_after_held_rearm``
+     - re-arm of a just-freed entry held at the parser by walks in flight, then
+       ``SYNC``; the header released 0 to 1 us after its answer must hit the
+       re-armed entry (interface, sections 1 and 3)
 
 ``reset_tx`` takes the re-arm cool-down that the generator derives from the egress
 outage of a tx reset (verification document, section 8.1). With the 32 headers of
