@@ -11,12 +11,12 @@ SEEDS    ?= 1 2 3 4
 
 RTL_DIRS := rtl/lib rtl/wrap rtl/ingress rtl/egress rtl/sram rtl/host rtl/core rtl/top
 
-.PHONY: ci lint unit model-tests sim synth pack mutants pnr seeds bitstream ooc model \
+.PHONY: ci lint unit model-tests sim synth resets pack mutants pnr seeds bitstream ooc model \
         full-length full clean
 
 # ---- Continuous integration -------------------------------------------------
 
-ci: lint model-tests unit sim synth pack mutants
+ci: lint model-tests unit sim synth resets pack mutants
 
 lint:
 	scripts/lint.sh
@@ -39,6 +39,12 @@ mutants:
 synth:
 	$(STAGE) synth --in $(RTL_DIRS) fpga/synth.sh --out build/synth/dm_top.json -- \
 	    bash fpga/synth.sh
+
+# A reset finding that fpga/reset_safe.txt does not list fails the stage.
+resets: synth
+	$(STAGE) resets --in build/synth/dm_top.json scripts/check_resets.py fpga/reset_safe.txt \
+	    --out build/synth/resets.txt -- \
+	    bash -c "set -o pipefail; python3 scripts/check_resets.py | tee build/synth/resets.txt"
 
 pack: synth
 	$(STAGE) pack --in build/synth/dm_top.json fpga/pins.lpf fpga/pnr.sh \
@@ -72,12 +78,14 @@ model:
 full-length:
 	bash tb/top/run.sh full
 
-# A missed clock out of context or on the seeds still lets the later stages
-# run, and then fails the target. A failed long run still lets the models run.
+# A reset finding or a missed clock out of context or on the seeds still lets
+# the later stages run, and then fails the target. A failed long run still
+# lets the models run.
 full: lint model-tests unit sim
+	$(MAKE) resets; resets=$$?; \
 	$(MAKE) ooc; ooc=$$?; \
 	$(MAKE) seeds; seeds=$$?; \
-	$(MAKE) bitstream && $(MAKE) -k full-length model && exit $$((ooc || seeds))
+	$(MAKE) bitstream && $(MAKE) -k full-length model && exit $$((resets || ooc || seeds))
 
 clean:
 	rm -rf build/*

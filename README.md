@@ -54,6 +54,7 @@ make ci
 | unit | `scripts/run_units.sh` | every unit testbench in `tb/unit/*/run.sh` |
 | sim | `tb/top/run.sh ci` | top-level testbench on the CI cases, each checked against the model; a pass condition listed in `tests/misses.txt` is printed as MISS with its reason and does not fail the stage |
 | synth, pack | `fpga/synth.sh`, `fpga/pnr.sh pack` | whole design through `synth_ecp5` and the nextpnr packer |
+| resets | `scripts/check_resets.py` | asynchronous reset sources of every same-clock register pair in the synthesized netlist; a finding not in `fpga/reset_safe.txt` fails |
 | mutants | `scripts/mutate.py run` | each planted fault of `tests/mutations.tsv` must fail its check |
 
 Full-size results come from `make full` (out-of-context timing of every unit,
@@ -303,3 +304,12 @@ here with its reason.
     running, and 19 min for e4677e0 beside four routes, near the 20 minutes
     aimed at, because the binding and event-queue unit testbenches grew to
     about 3.5 minutes each and the CI cases to 62.
+19. **Reset-domain findings.** The resets stage fails on the head, so CI
+    fails. A rx reset request clears the deframer asynchronously while the
+    rx clock runs, and the bridge's `wr_ptr`, `wr_gray` and `expected_seq`,
+    which it does not clear, load from `hdr_commit` in the same clock. The
+    same holds for the tx framer feeding the egress bridge's send registers,
+    the usb reset clearing the core end of the command crossing ahead of the
+    decoder, the sram reset clearing the core ends of the SRAM FIFOs, and the
+    core reset clearing the far ends of every crossing. The clock and reset
+    plan, section 5.4, lists the findings.
