@@ -653,7 +653,160 @@ The same run misses its clock targets (``clk_core`` 47.16 MHz, ``clk_sram``
 104.16 MHz, ``clk_rx`` 106.43 MHz, ``clk_tx`` 149.54 MHz), which the crossing
 check does not judge.
 
-5. Limits
+5. Reset-domain check
+=====================
+
+A domain reset is asserted asynchronously, so its edge can reach a register at
+any point of that register's clock period. A register that the reset clears
+must not feed, on the same clock, a register that the same assertion leaves
+alone. The second register would sample the change inside its setup and hold
+window and could go metastable or load a torn word. ``scripts/check_resets.py``
+checks this rule on the synthesized netlist ``build/synth/dm_top.json``, and
+``make resets`` runs it after synthesis in CI and in ``make full``.
+
+5.1 Method
+----------
+
+The clock of a flip-flop is the cell output that its ``CLK`` net comes from,
+traced back through DCCA buffers and single-input LUTs to a PLL output, a
+CLKDIVF, an ECLKSYNCB or a pad. Two flops are on the same clock when they
+trace to the same output. A flop has an asynchronous reset when its ``LSR``
+is not constant and ``SRMODE`` is ``ASYNC``. A ``TRELLIS_FF`` without
+``SRMODE`` takes ``LSR_OVER_CE``, which is a synchronous reset.
+
+The asynchronous sources of a reset net are found by tracing it back through
+logic and DCCA buffers. Each cell met on the way is treated as follows.
+
+* A flop on the same clock changes its output through its data input only on
+  a clock edge, so it adds nothing but the sources of its own asynchronous
+  reset. The release flops of a ``sync_reset`` are set asynchronously from
+  ``rst_in``, so a domain reset carries the sources of every ``rst_in`` in
+  its chain, and a ``holding`` bit of the reset controller reaches the rx,
+  tx and sram domains as a source of its own.
+* A flop on another clock, a pad and a PLL lock output are sources.
+* Any other cell type stops the check with exit 2.
+
+For every flop G and every flop F on the clock of G that has an asynchronous
+reset and reaches the ``DI``, ``M`` or ``CE`` of G through logic, or its
+``LSR`` where G resets synchronously, each source of F that is not a source
+of G gives a finding (source, F, G). A G without a reset has no sources, so
+it is always included. The findings are printed by source and clock and by
+the instances of F and G. Exit 0 means every finding is listed as safe, 1
+that one is not, and 2 that the check could not run (no netlist or safe
+list, a safe list line without a reason, an unknown cell type on a traced
+path, or a clock that passes through logic).
+
+Retiming in ABC renames some flops after the logic that they drive. These
+are printed with the RTL file and line of their register. For example the
+``holding`` bits of the reset controller appear as ``...@clock_reset.v:168``.
+
+5.2 Safe list
+-------------
+
+``fpga/reset_safe.txt`` holds one line per accepted source with a source
+pattern, a clock, a pattern for G and the reason. A ``*`` stands for any run
+of characters, and a pattern matches any name of the net. The entries are
+listed below.
+
+.. list-table:: Reset sources listed as safe
+   :header-rows: 1
+
+   * - Source
+     - Clock
+     - Registers
+     - Why no register can be torn
+   * - ``reset_n``, PLL A lock, PLL B lock
+     - every clock
+     - every register
+     - Power-on clears every register with a reset in every domain and holds
+       it cleared until its release, and a register without a reset holds
+       only data that is read under a cleared valid or state register.
+   * - ``rx_clock_lost``
+     - ``clk_rx``
+     - every register
+     - It rises only after 50 core clocks without a heartbeat edge, so the rx
+       clock has stopped and no ``clk_rx`` edge can meet the assertion.
+   * - ``link_hold`` (shown as ``u_ingress.link_release.rst_in_...@ingress_watchdog.v``)
+     - ``clk_rx``
+     - every register
+     - It rises with ``rx_clock_lost``, or after the watchdog has seen
+       ``rst_rx``, which holds ``link_rst`` for at least 17 core clocks, so
+       ``link_rst`` is already asserted.
+   * - any
+     - every clock
+     - ``*.meta``
+     - The first stage of a ``sync_bit`` samples an asynchronous level by
+       design, and only its second stage reads it.
+
+A request of the ``RESET`` register is not listed, because it asserts its
+domain reset while that domain's clock runs.
+
+5.3 Result on the head
+----------------------
+
+On the netlist of the head the check finds 13 asynchronous sources. Power-on,
+rx clock loss and the synchronizer stages cover 1,949,738 of 1,994,206
+findings, and the rest fail the stage. The remaining findings are listed
+below by source, with the number of distinct cleared and fed registers.
+
+.. list-table:: Reset findings not listed as safe
+   :header-rows: 1
+
+   * - Source
+     - Clock
+     - Cleared
+     - Fed
+     - Main pairs
+   * - ``holding[0]`` (rx request)
+     - ``clk_rx``
+     - 345
+     - 343
+     - deframer (``hdr_commit``) into the bridge's ``wr_ptr``, ``wr_gray``,
+       ``expected_seq`` and write data, deframer into the credit handoff,
+       the four Gray link counters, training registers
+   * - ``holding[1]`` (tx request)
+     - ``clk_tx``
+     - 106
+     - 334
+     - framer into the egress bridge's ``send_count``, ``send_plus``,
+       ``send_seq`` and ``sent_high`` (``egress_bridge.v:239``), ack handoff
+   * - ``holding[2]`` (sram request)
+     - ``clk_sram``
+     - 182
+     - 4,003
+     - arbiter, pin registers, fanout, write queue and request sources into
+       unreset data registers of the controller
+   * - ``rst_usb``
+     - ``clk_core``
+     - 3
+     - 237
+     - core end of the command crossing into the decoder's ``state`` and
+       ``args``
+   * - ``rst_sram``
+     - ``clk_core``
+     - 137
+     - 4,788
+     - core ends of the SRAM FIFOs (``out_valid``, ready) into the engines,
+       sequencer and host
+   * - ``rst_tx``
+     - ``clk_core``
+     - 2
+     - 2
+     - ``u_tx_reset_seen`` into ``tx_quiet``, ``tx_reset_at_core`` into the
+       egress bridge ends
+   * - ``rst_core``
+     - ``clk_rx``, ``clk_sram``, ``clk_tx``, ``clk_usb``
+     - 239
+     - 4,426
+     - far ends of every crossing, for example the ingress bridge's
+       ``wr_ptr`` into ``bank_wr_addr``
+   * - ``full_reset_at_core``
+     - ``clk_tx``
+     - 120
+     - 129
+     - egress bridge pointers into the framer and read address
+
+6. Limits
 =========
 
 The following are not covered or rest on a condition.
@@ -670,3 +823,10 @@ The following are not covered or rest on a condition.
 * The phase of ``clk_tx`` against ``clk_tx_edge`` after power-on is whatever
   the divider takes, because the tx divider is released with the edge clock
   running. No ECLKSYNCB stop sequence is applied on the transmit side.
+* The reset-domain check is structural. It does not see that a value cannot
+  change while a reset is asserted (a drained FIFO, a stopped port), so such
+  a pair must be listed with its reason. It covers fabric flip-flops only, so
+  block RAM output registers and I/O-cell registers are not checked.
+* A safe list pattern for G matches only the fed register, and names of
+  flops renamed by ABC carry an RTL line number, which an edit of that file
+  moves.

@@ -305,11 +305,11 @@ here with its reason.
     aimed at, because the binding and event-queue unit testbenches grew to
     about 3.5 minutes each and the CI cases to 62.
 19. **Reset-domain findings.** The resets stage fails on the head, so CI
-    fails. A rx reset request clears the deframer asynchronously while the
+    fails. An rx reset request clears the deframer asynchronously while the
     rx clock runs, and the bridge's `wr_ptr`, `wr_gray` and `expected_seq`,
     which it does not clear, load from `hdr_commit` in the same clock. The
     same holds for the tx framer feeding the egress bridge's send registers,
     the usb reset clearing the core end of the command crossing ahead of the
     decoder, the sram reset clearing the core ends of the SRAM FIFOs, and the
-    core reset clearing the far ends of every crossing. The clock and reset
-    plan, section 5.4, lists the findings.
+    core reset clearing the far ends of every crossing. The clocks and resets
+    document, section 5.3, lists the findings.
