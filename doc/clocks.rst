@@ -679,7 +679,8 @@ logic and DCCA buffers. Each cell met on the way is treated as follows.
 
 * A flop on the same clock changes its output through its data input only on
   a clock edge, so it adds nothing but the sources of its own asynchronous
-  reset. The release flops of a ``sync_reset`` are set asynchronously from
+  reset. nextpnr times the path from such a flop through a reset pin like a
+  data path (section 4.1). The release flops of a ``sync_reset`` are set asynchronously from
   ``rst_in``, so a domain reset carries the sources of every ``rst_in`` in
   its chain, and a ``holding`` bit of the reset controller reaches the rx,
   tx and sram domains as a source of its own.
@@ -729,9 +730,9 @@ listed below.
    * - ``link_hold`` (shown as ``u_ingress.link_release.rst_in_...@ingress_watchdog.v``)
      - ``clk_rx``
      - every register
-     - It rises with ``rx_clock_lost``, or after the watchdog has seen
-       ``rst_rx``, which holds ``link_rst`` for at least 17 core clocks, so
-       ``link_rst`` is already asserted.
+     - It rises with ``rx_clock_lost``, or once the watchdog's synchronizer
+       has seen ``rst_rx``. A request holds ``rst_rx`` for at least 17 core
+       clocks, so ``link_rst`` is still asserted when ``link_hold`` rises.
    * - any
      - every clock
      - ``*.meta``
