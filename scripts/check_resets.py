@@ -404,7 +404,8 @@ def run(args):
                       f"{flop_name(origin)} -> {flop_name(target)}.{pin}")
 
     if groups:
-        print(f"\nFAIL {len(groups)} groups of findings not listed as safe")
+        unlisted = sum(1 for key in cache if cache[key] is None)
+        print(f"\nFAIL {unlisted} pairs of source and fed register, in {len(groups)} groups, not listed as safe")
         return 1
     print("\nPASS")
     return 0
