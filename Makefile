@@ -16,7 +16,7 @@ RTL_DIRS := rtl/lib rtl/wrap rtl/ingress rtl/egress rtl/sram rtl/host rtl/core r
 
 # ---- Continuous integration -------------------------------------------------
 
-ci: lint model-tests unit sim synth resets pack mutants
+ci: lint model-tests unit sim synth pack mutants resets
 
 lint:
 	scripts/lint.sh
