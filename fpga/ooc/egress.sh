@@ -34,7 +34,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv rtl/egress/egress_link.v rtl/egress/egress_bridge.v
     read_verilog -sv rtl/egress/egress_status_crossing.v rtl/egress/egress_framer.v
     read_verilog -sv rtl/egress/egress_phy.v $out/lvds_output_x2_standin.v
-    read_verilog -sv rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/gray_to_binary.v
+    read_verilog -sv rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v rtl/lib/gray_to_binary.v
     read_verilog -sv rtl/lib/gray_count_sync.v rtl/lib/fifo_reset_bridge.v rtl/lib/crc32_half.v
     read_verilog -sv rtl/wrap/ecp5/mem_1r1w_2c.v rtl/wrap/ecp5/ebr_array.v rtl/wrap/ecp5/ebr_tile.v
     synth_ecp5 -nowidelut -top egress_link -json $out/ooc.json"

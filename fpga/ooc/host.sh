@@ -14,7 +14,7 @@ mkdir -p "$out"
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv rtl/host/host_bridge.v rtl/host/host_usb.v rtl/host/host_decoder.v
     read_verilog -sv rtl/host/dm_registers.v rtl/host/dm_trace.v
-    read_verilog -sv rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v
+    read_verilog -sv rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v
     read_verilog -sv rtl/lib/sync_bit.v rtl/lib/gray_to_binary.v
     read_verilog -sv rtl/wrap/ecp5/io_output.v rtl/wrap/ecp5/io_output_reg.v
     read_verilog -sv rtl/wrap/ecp5/io_input_reg.v rtl/wrap/ecp5/io_bidir_reg.v

@@ -54,7 +54,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv rtl/ingress/ingress_credit.v rtl/ingress/ingress_watchdog.v
     read_verilog -sv rtl/ingress/ingress_epoch.v
     read_verilog -sv $out/phy_standin.v
-    read_verilog -sv rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/sync_pulse.v
+    read_verilog -sv rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v rtl/lib/sync_pulse.v
     read_verilog -sv rtl/lib/gray_to_binary.v rtl/lib/gray_count_sync.v
     read_verilog -sv rtl/lib/fifo_reset_bridge.v rtl/lib/crc32_word.v
     read_verilog -sv rtl/wrap/ecp5/mem_1r1w_2c.v rtl/wrap/ecp5/ebr_array.v rtl/wrap/ecp5/ebr_tile.v

@@ -14,7 +14,7 @@ mkdir -p "$out"
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
     read_verilog -sv rtl/sram/sram_controller.v rtl/sram/sram_arbiter.v rtl/sram/sram_write_queue.v
     read_verilog -sv rtl/sram/sram_pins.v rtl/sram/sram_fanout.v
-    read_verilog -sv rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v
+    read_verilog -sv rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v
     read_verilog -sv rtl/lib/sync_bit.v rtl/lib/gray_count_sync.v rtl/lib/gray_to_binary.v
     read_verilog -sv rtl/wrap/ecp5/mem_1r1w_2c.v rtl/wrap/ecp5/ebr_array.v rtl/wrap/ecp5/ebr_tile.v
     read_verilog -sv rtl/wrap/ecp5/io_output.v rtl/wrap/ecp5/io_output_reg.v

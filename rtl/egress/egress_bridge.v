@@ -4,6 +4,8 @@
 // ============================================================================
 
 module egress_bridge (
+    input               rst_power,
+
     // ---- Core end ----------------------------------------------------------
     input               clk_core,
     input               rst_core,
@@ -44,13 +46,19 @@ module egress_bridge (
     wire rd_reset;
     wire rd_active;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire rd_mask;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fifo_reset_bridge ends (
+        .rst_power    (rst_power),
         .wr_clk       (clk_core),
         .wr_rst       (full_reset_core),
         .wr_logic_rst (wr_reset),
         .wr_active    (wr_active),
         .rd_clk       (clk_tx),
         .rd_rst       (1'b0),
+        .rd_mask      (rd_mask),
         .rd_logic_rst (rd_reset),
         .rd_active    (rd_active)
     );
@@ -119,10 +127,11 @@ module egress_bridge (
     // which sending restarts from the oldest unacknowledged event.
     wire link_restart;
 
-    sync_reset link_restart_sync (
-        .clk     (clk_tx),
-        .rst_in  (rst_tx | rd_reset),
-        .rst_out (link_restart)
+    reset_gate link_restart_sync (
+        .clk         (clk_tx),
+        .rst_power   (rst_power),
+        .rst_request (rst_tx | rd_reset),
+        .rst_out     (link_restart)
     );
 
     // ---- Acknowledgement ---------------------------------------------------

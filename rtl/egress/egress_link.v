@@ -7,6 +7,7 @@ module egress_link (
     output [3:0]        tx_data_p,
     output              tx_clk_p,
 
+    input               rst_power,
     input               clk_tx_edge,
     input               clk_tx,
     input               rst_tx,
@@ -36,16 +37,20 @@ module egress_link (
     // ---- Resets seen across domains ----------------------------------------
     // A reset of both domains at once is the only one that clears the bridge
     // pointers. It is decided once, in the core domain, so that both ends
-    // agree even when the two resets overlap only briefly.
+    // agree even when the two resets overlap only briefly. The tx reset is
+    // data here and clears nothing in the core domain.
     wire tx_reset_core;
     wire full_reset_core;
     wire full_reset_tx;
     wire core_reset_tx;
 
-    sync_reset tx_reset_at_core (
-        .clk     (clk_core),
-        .rst_in  (rst_tx),
-        .rst_out (tx_reset_core)
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) tx_reset_at_core (
+        .clk         (clk_core),
+        .rst         (rst_power),
+        .data_in     (rst_tx),
+        .data_out    (tx_reset_core)
     );
 
     sync_bit full_reset_at_core (
@@ -65,6 +70,7 @@ module egress_link (
     wire         old_events_sent;
 
     egress_bridge bridge (
+        .rst_power       (rst_power),
         .clk_core        (clk_core),
         .rst_core        (rst_core),
         .full_reset_core (full_reset_core),
@@ -94,6 +100,7 @@ module egress_link (
     wire [81:0] status_tx;
 
     egress_status_crossing status_crossing (
+        .rst_power      (rst_power),
         .clk_core       (clk_core),
         .rst_core       (rst_core),
         .status_core    ({link_epoch, credit_epoch, resend_request, rx_trained,
@@ -122,6 +129,7 @@ module egress_link (
     );
 
     egress_phy phy (
+        .rst_power   (rst_power),
         .clk_tx_edge (clk_tx_edge),
         .clk_tx      (clk_tx),
         .rst_tx      (rst_tx),

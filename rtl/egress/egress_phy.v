@@ -4,6 +4,7 @@
 // ============================================================================
 
 module egress_phy (
+    input               rst_power,
     input               clk_tx_edge,
     input               clk_tx,
     input               rst_tx,
@@ -15,10 +16,11 @@ module egress_phy (
     // ---- Gearbox reset -----------------------------------------------------
     wire lane_reset;
 
-    sync_reset lane_reset_sync (
-        .clk     (clk_tx),
-        .rst_in  (rst_tx),
-        .rst_out (lane_reset)
+    reset_gate lane_reset_sync (
+        .clk         (clk_tx),
+        .rst_power   (rst_power),
+        .rst_request (rst_tx),
+        .rst_out     (lane_reset)
     );
 
     // ---- Data lanes --------------------------------------------------------

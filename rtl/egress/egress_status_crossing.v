@@ -4,6 +4,7 @@
 // ============================================================================
 
 module egress_status_crossing (
+    input               rst_power,
     input               clk_core,
     input               rst_core,
     input  [81:0]       status_core,
@@ -21,13 +22,19 @@ module egress_status_crossing (
     wire tx_reset;
     wire tx_active;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire tx_mask;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fifo_reset_bridge ends (
+        .rst_power    (rst_power),
         .wr_clk       (clk_core),
         .wr_rst       (rst_core),
         .wr_logic_rst (core_reset),
         .wr_active    (core_active),
         .rd_clk       (clk_tx),
         .rd_rst       (1'b0),
+        .rd_mask      (tx_mask),
         .rd_logic_rst (tx_reset),
         .rd_active    (tx_active)
     );

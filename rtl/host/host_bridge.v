@@ -6,9 +6,12 @@
 module host_bridge #(
     parameter TRACE_DEPTH = 7680
 ) (
+    input               rst_power,
+
     // ---- USB FIFO pins ---------------------------------------------------------
     input               clk_usb,
     input               rst_usb,
+    input               usb_lock_lost,
     inout  [7:0]        usb_data,
     input               usb_rxf_n,
     input               usb_txe_n,
@@ -95,22 +98,17 @@ module host_bridge #(
     localparam RSP_DEPTH_LOG2 = 11;
 
     // ---- Crossing resets -------------------------------------------------------
-    // The same joint reset that the crossing FIFOs apply inside, seen by the
-    // framer and the decoder so that they can drop a cut command.
-    wire crossing_rst_usb;
-    wire crossing_rst_core;
-
-    sync_reset usb_crossing_reset (
-        .clk     (clk_usb),
-        .rst_in  (rst_usb | rst_core),
-        .rst_out (crossing_rst_usb)
-    );
-
-    sync_reset core_crossing_reset (
-        .clk     (clk_core),
-        .rst_in  (rst_usb | rst_core),
-        .rst_out (crossing_rst_core)
-    );
+    // The framer and the decoder see the crossing ends themselves, so that
+    // they drop a cut command in the clock in which the FIFO end changes.
+    // The usb side asks with the PLL lock loss as well as rst_usb, so the core
+    // end masks within a few core clocks even when clk_usb has stopped.
+    wire usb_side_rst = rst_usb | usb_lock_lost;
+    wire cmd_wr_logic_rst;
+    wire cmd_rd_mask;
+    wire rsp_wr_logic_rst;
+    wire rsp_rd_mask;
+    wire crossing_rst_usb  = cmd_wr_logic_rst | rsp_rd_mask;
+    wire crossing_rst_core = cmd_rd_mask | rsp_wr_logic_rst;
 
     // ---- USB side --------------------------------------------------------------
     wire                    cmd_wr_valid;
@@ -158,39 +156,45 @@ module host_bridge #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     async_fifo #(
-        .WIDTH      (9),
-        .DEPTH_LOG2 (CMD_DEPTH_LOG2)
+        .WIDTH        (9),
+        .DEPTH_LOG2   (CMD_DEPTH_LOG2)
     ) command_crossing (
-        .wr_clk     (clk_usb),
-        .wr_rst     (rst_usb),
-        .wr_valid   (cmd_wr_valid),
-        .wr_ready   (cmd_wr_ready),
-        .wr_data    (cmd_wr_data),
-        .wr_count   (cmd_wr_count),
-        .rd_clk     (clk_core),
-        .rd_rst     (rst_core),
-        .rd_valid   (cmd_rd_valid),
-        .rd_ready   (cmd_rd_ready),
-        .rd_data    (cmd_rd_data),
-        .rd_count   (cmd_rd_count)
+        .rst_power    (rst_power),
+        .wr_clk       (clk_usb),
+        .wr_rst       (usb_side_rst),
+        .wr_valid     (cmd_wr_valid),
+        .wr_ready     (cmd_wr_ready),
+        .wr_data      (cmd_wr_data),
+        .wr_count     (cmd_wr_count),
+        .wr_logic_rst (cmd_wr_logic_rst),
+        .rd_clk       (clk_core),
+        .rd_rst       (rst_core),
+        .rd_valid     (cmd_rd_valid),
+        .rd_ready     (cmd_rd_ready),
+        .rd_data      (cmd_rd_data),
+        .rd_count     (cmd_rd_count),
+        .rd_mask      (cmd_rd_mask)
     );
 
     async_fifo #(
-        .WIDTH      (8),
-        .DEPTH_LOG2 (RSP_DEPTH_LOG2)
+        .WIDTH        (8),
+        .DEPTH_LOG2   (RSP_DEPTH_LOG2)
     ) response_crossing (
-        .wr_clk     (clk_core),
-        .wr_rst     (rst_core),
-        .wr_valid   (rsp_wr_valid),
-        .wr_ready   (rsp_wr_ready),
-        .wr_data    (rsp_wr_data),
-        .wr_count   (rsp_wr_count),
-        .rd_clk     (clk_usb),
-        .rd_rst     (rst_usb),
-        .rd_valid   (rsp_rd_valid),
-        .rd_ready   (rsp_rd_ready),
-        .rd_data    (rsp_rd_data),
-        .rd_count   (rsp_rd_count)
+        .rst_power    (rst_power),
+        .wr_clk       (clk_core),
+        .wr_rst       (rst_core),
+        .wr_valid     (rsp_wr_valid),
+        .wr_ready     (rsp_wr_ready),
+        .wr_data      (rsp_wr_data),
+        .wr_count     (rsp_wr_count),
+        .wr_logic_rst (rsp_wr_logic_rst),
+        .rd_clk       (clk_usb),
+        .rd_rst       (usb_side_rst),
+        .rd_valid     (rsp_rd_valid),
+        .rd_ready     (rsp_rd_ready),
+        .rd_data      (rsp_rd_data),
+        .rd_count     (rsp_rd_count),
+        .rd_mask      (rsp_rd_mask)
     );
 
     // ---- Command decoder ---------------------------------------------------------

@@ -4,6 +4,8 @@
 // ============================================================================
 
 module ingress_bridge (
+    input               rst_power,
+
     // rx side
     input               clk_rx,
     input               hdr_wr_en,
@@ -28,22 +30,30 @@ module ingress_bridge (
 
     // joint crossing resets for the other rx to core crossings
     output              rx_logic_rst,
-    output              core_logic_rst
+    output              core_logic_rst,
+    output              core_active
 );
 
     // ---- Joint reset -------------------------------------------------------
     // Only a core reset clears the bridge, at both ends. An rx reset, like a
-    // lost rx clock, leaves every committed header and both pointers.
+    // lost rx clock, leaves every committed header and both pointers. A core
+    // reset without an rx clock holds the core end masked until the rx clock
+    // is back and the rx end has cleared.
     wire rx_active;
-    wire core_active;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire core_mask;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     fifo_reset_bridge joint_reset (
+        .rst_power    (rst_power),
         .wr_clk       (clk_rx),
         .wr_rst       (1'b0),
         .wr_logic_rst (rx_logic_rst),
         .wr_active    (rx_active),
         .rd_clk       (clk_core),
         .rd_rst       (rst_core),
+        .rd_mask      (core_mask),
         .rd_logic_rst (core_logic_rst),
         .rd_active    (core_active)
     );

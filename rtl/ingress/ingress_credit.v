@@ -14,6 +14,7 @@ module ingress_credit (
     input                   clk_core,
     input                   rst_core,
     input                   core_logic_rst,
+    input                   core_active,
     output reg [255:0]      queue_credit,
     output reg   [7:0]      queue_credit_epoch,
     output reg              queue_credit_update,
@@ -91,8 +92,11 @@ module ingress_credit (
 
     // ---- Crossing ----------------------------------------------------------
     // The handoff registers hold still from the toggle until its
-    // acknowledge returns, so the core samples them as static data.
-    wire take;
+    // acknowledge returns, so the core samples them as static data. The rx
+    // end clears while the core end is still masked, and the toggle it drops
+    // then is no frame, so a pulse is taken only with both ends running.
+    wire handoff_pulse;
+    wire take = handoff_pulse && core_active;
 
     sync_pulse handshake (
         .src_clk   (clk_rx),
@@ -101,7 +105,7 @@ module ingress_credit (
         .src_busy  (busy),
         .dst_clk   (clk_core),
         .dst_rst   (core_logic_rst),
-        .dst_pulse (take)
+        .dst_pulse (handoff_pulse)
     );
 
     // ---- Core copy ---------------------------------------------------------

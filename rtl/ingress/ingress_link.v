@@ -10,6 +10,7 @@ module ingress_link #(
     input   [7:0]   rx_data_p,
     input           rx_clk_p,
 
+    input           rst_power,
     output          clk_rx,
     input           rst_rx,
 
@@ -60,15 +61,17 @@ module ingress_link #(
     );
 
     // ---- Link reset --------------------------------------------------------
-    // The watchdog holds the PHY, training and deframer in reset without an
-    // rx clock, so the hold is asserted asynchronously.
+    // The watchdog also raises link_hold after an rx reset, with the clock
+    // running, so the hold is a request. Only a lost rx clock clears the PHY,
+    // training and deframer asynchronously.
     wire link_hold;
     wire link_rst;
 
-    sync_reset link_release (
-        .clk     (clk_rx),
-        .rst_in  (rst_rx | link_hold),
-        .rst_out (link_rst)
+    reset_gate link_release (
+        .clk         (clk_rx),
+        .rst_power   (rst_power | rx_clock_lost),
+        .rst_request (rst_rx | link_hold),
+        .rst_out     (link_rst)
     );
 
     // ---- Lanes -------------------------------------------------------------
@@ -176,7 +179,10 @@ module ingress_link #(
     wire rx_logic_rst;
     wire core_logic_rst;
 
+    wire core_active;
+
     ingress_bridge bridge (
+        .rst_power      (rst_power),
         .clk_rx         (clk_rx),
         .hdr_wr_en      (hdr_wr_en),
         .hdr_wr_index   (hdr_wr_index),
@@ -196,7 +202,8 @@ module ingress_link #(
         .accepted_count (accepted_count),
         .header_credit  (header_credit),
         .rx_logic_rst   (rx_logic_rst),
-        .core_logic_rst (core_logic_rst)
+        .core_logic_rst (core_logic_rst),
+        .core_active    (core_active)
     );
 
     // ---- Queue credits -----------------------------------------------------
@@ -210,6 +217,7 @@ module ingress_link #(
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .core_logic_rst      (core_logic_rst),
+        .core_active         (core_active),
         .queue_credit        (queue_credit),
         .queue_credit_epoch  (queue_credit_epoch),
         .queue_credit_update (queue_credit_update),

@@ -8,36 +8,41 @@ module async_fifo #(
     parameter DEPTH_LOG2  = 4,
     parameter FLOPS      = 0
 ) (
+    input                       rst_power,
+
     input                       wr_clk,
     input                       wr_rst,
     input                       wr_valid,
     output                      wr_ready,
     input  [WIDTH-1:0]          wr_data,
     output [DEPTH_LOG2:0]       wr_count,
+    output                      wr_logic_rst,
 
     input                       rd_clk,
     input                       rd_rst,
     output                      rd_valid,
     input                       rd_ready,
     output [WIDTH-1:0]          rd_data,
-    output [DEPTH_LOG2+1:0]     rd_count
+    output [DEPTH_LOG2+1:0]     rd_count,
+    output                      rd_mask
 );
 
     localparam PTR = DEPTH_LOG2 + 1;
 
     // ---- Reset bridge ------------------------------------------------------
-    wire wr_logic_rst;
     wire wr_active;
     wire rd_logic_rst;
     wire rd_active;
 
     fifo_reset_bridge bridge (
+        .rst_power    (rst_power),
         .wr_clk       (wr_clk),
         .wr_rst       (wr_rst),
         .wr_logic_rst (wr_logic_rst),
         .wr_active    (wr_active),
         .rd_clk       (rd_clk),
         .rd_rst       (rd_rst),
+        .rd_mask      (rd_mask),
         .rd_logic_rst (rd_logic_rst),
         .rd_active    (rd_active)
     );
@@ -168,14 +173,13 @@ module async_fifo #(
     wire ram_has = rd_active && (wr_gray_at_rd != rd_gray);
     wire take    = ram_rd_en && ram_has;
 
-    // out_valid is set only by a take, which needs rd_active, and rd_active
-    // falls only when either side's reset is asserted, which clears out_valid
-    // at the same moment through rd_logic_rst. So out_valid alone is rd_valid,
-    // and the valid reaches the reader straight from a flip-flop.
-    assign rd_valid  = out_valid;
+    // A word can be left in out_valid when the read end masks, so the mask
+    // also gates the valid. rd_active already keeps take off while masked.
+    assign rd_valid  = out_valid && !rd_mask;
     assign ram_rd_en = !out_valid || rd_ready;
     assign rd_data   = ram_rd_data;
-    assign rd_count  = {1'b0, wr_ptr_at_rd - rd_ptr} + {{PTR{1'b0}}, out_valid};
+    assign rd_count  = rd_mask ? {(PTR+1){1'b0}}
+                               : {1'b0, wr_ptr_at_rd - rd_ptr} + {{PTR{1'b0}}, out_valid};
 
     always @(posedge rd_clk or posedge rd_logic_rst)
         if (rd_logic_rst) begin

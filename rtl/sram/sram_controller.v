@@ -13,6 +13,7 @@ module sram_controller (
 
     input                   clk_sram,
     input                   clk_sram_shifted,
+    input                   rst_power,
     input                   rst_sram,
     input                   clk_core,
     input                   rst_core,
@@ -41,14 +42,16 @@ module sram_controller (
     // ---- Core reset in the sram domain -------------------------------------
     // A core reset drops the reads in flight and the requests held in the
     // head registers, and restarts the accepted-write count. Accepted writes
-    // stay queued and reach the SRAM.
+    // stay queued and reach the SRAM. The core reset is taken on clk_sram
+    // edges, so a head register never meets it in mid-load.
     wire rst_core_sram;
     wire rst_tag = rst_sram | rst_core_sram;
 
-    sync_reset core_reset_at_sram (
-        .clk     (clk_sram),
-        .rst_in  (rst_core),
-        .rst_out (rst_core_sram)
+    reset_gate core_reset_at_sram (
+        .clk         (clk_sram),
+        .rst_power   (rst_power),
+        .rst_request (rst_core),
+        .rst_out     (rst_core_sram)
     );
 
     // ---- Reset tree --------------------------------------------------------
@@ -107,6 +110,10 @@ module sram_controller (
     wire [PORTS-1:0]         rsp_ready_unused;
     wire [5:0]               rsp_count_unused [0:PORTS-1];
     wire [PORTS-1:0]         fifo_ready;
+    wire [PORTS-1:0]         request_reset_unused;
+    wire [PORTS-1:0]         request_mask_unused;
+    wire [PORTS-1:0]         response_reset_unused;
+    wire [PORTS-1:0]         response_mask_unused;
 
     genvar p;
     generate
@@ -115,18 +122,21 @@ module sram_controller (
                 .WIDTH      (REQ_WIDTH),
                 .DEPTH_LOG2 (4)
             ) request_fifo (
-                .wr_clk     (clk_core),
-                .wr_rst     (rst_core),
-                .wr_valid   (req_valid[p] && !drain_request),
-                .wr_ready   (fifo_ready[p]),
-                .wr_data    ({req_write[p], req_addr[p*20 +: 20], req_wdata[p*36 +: 36]}),
-                .wr_count   (req_fill[p]),
-                .rd_clk     (clk_sram),
-                .rd_rst     (rst_sram),
-                .rd_valid   (fifo_valid[p]),
-                .rd_ready   (fifo_take[p]),
-                .rd_data    (fifo_data[p]),
-                .rd_count   (fifo_count_unused[p])
+                .rst_power    (rst_power),
+                .wr_clk       (clk_core),
+                .wr_rst       (rst_core),
+                .wr_valid     (req_valid[p] && !drain_request),
+                .wr_ready     (fifo_ready[p]),
+                .wr_data      ({req_write[p], req_addr[p*20 +: 20], req_wdata[p*36 +: 36]}),
+                .wr_count     (req_fill[p]),
+                .wr_logic_rst (request_reset_unused[p]),
+                .rd_clk       (clk_sram),
+                .rd_rst       (rst_sram),
+                .rd_valid     (fifo_valid[p]),
+                .rd_ready     (fifo_take[p]),
+                .rd_data      (fifo_data[p]),
+                .rd_count     (fifo_count_unused[p]),
+                .rd_mask      (request_mask_unused[p])
             );
 
             // An engine's response FIFO keeps its words in flip-flops, so the
@@ -146,18 +156,21 @@ module sram_controller (
                     .DEPTH_LOG2 (2),
                     .FLOPS      (1)
                 ) response_fifo (
-                    .wr_clk     (clk_sram),
-                    .wr_rst     (rst_sram),
-                    .wr_valid   (rsp_write[p]),
-                    .wr_ready   (rsp_ready_unused[p]),
-                    .wr_data    (rsp_write_data[p*36 +: 36]),
-                    .wr_count   (fill),
-                    .rd_clk     (clk_core),
-                    .rd_rst     (rst_core),
-                    .rd_valid   (rsp_valid[p]),
-                    .rd_ready   (1'b1),
-                    .rd_data    (rsp_data[p*36 +: 36]),
-                    .rd_count   (count_unused)
+                    .rst_power    (rst_power),
+                    .wr_clk       (clk_sram),
+                    .wr_rst       (rst_sram),
+                    .wr_valid     (rsp_write[p]),
+                    .wr_ready     (rsp_ready_unused[p]),
+                    .wr_data      (rsp_write_data[p*36 +: 36]),
+                    .wr_count     (fill),
+                    .wr_logic_rst (response_reset_unused[p]),
+                    .rd_clk       (clk_core),
+                    .rd_rst       (rst_core),
+                    .rd_valid     (rsp_valid[p]),
+                    .rd_ready     (1'b1),
+                    .rd_data      (rsp_data[p*36 +: 36]),
+                    .rd_count     (count_unused),
+                    .rd_mask      (response_mask_unused[p])
                 );
 
                 assign rsp_fill[p]         = {2'b0, fill};
@@ -167,18 +180,21 @@ module sram_controller (
                     .WIDTH      (36),
                     .DEPTH_LOG2 (4)
                 ) response_fifo (
-                    .wr_clk     (clk_sram),
-                    .wr_rst     (rst_sram),
-                    .wr_valid   (rsp_write[p]),
-                    .wr_ready   (rsp_ready_unused[p]),
-                    .wr_data    (rsp_write_data[p*36 +: 36]),
-                    .wr_count   (rsp_fill[p]),
-                    .rd_clk     (clk_core),
-                    .rd_rst     (rst_core),
-                    .rd_valid   (rsp_valid[p]),
-                    .rd_ready   (1'b1),
-                    .rd_data    (rsp_data[p*36 +: 36]),
-                    .rd_count   (rsp_count_unused[p])
+                    .rst_power    (rst_power),
+                    .wr_clk       (clk_sram),
+                    .wr_rst       (rst_sram),
+                    .wr_valid     (rsp_write[p]),
+                    .wr_ready     (rsp_ready_unused[p]),
+                    .wr_data      (rsp_write_data[p*36 +: 36]),
+                    .wr_count     (rsp_fill[p]),
+                    .wr_logic_rst (response_reset_unused[p]),
+                    .rd_clk       (clk_core),
+                    .rd_rst       (rst_core),
+                    .rd_valid     (rsp_valid[p]),
+                    .rd_ready     (1'b1),
+                    .rd_data      (rsp_data[p*36 +: 36]),
+                    .rd_count     (rsp_count_unused[p]),
+                    .rd_mask      (response_mask_unused[p])
                 );
             end
 

@@ -28,6 +28,8 @@ module clock_reset #(
     output       rst_rx,
     output       rst_usb,
     output       rst_registers,
+    output       rst_power,
+    output       usb_lock_lost,
 
     // ---- Requests and drain handshakes (core domain) ----------------------------
     input  [4:0] reset_request,
@@ -76,8 +78,12 @@ module clock_reset #(
 
     wire power_on = !reset_n || !pll_a_locked || !pll_b_locked;
 
+    assign rst_power = power_on;
+
     // The USB clock comes from the FT232H and can stop, so its PLL holds only
-    // the usb domain in reset while it is out of lock. The PLL cancels the
+    // the usb domain in reset while it is out of lock. The PLL output can
+    // run on after its input stops, so the lock loss is taken as a request on
+    // clk_usb and not as an asynchronous clear. The PLL cancels the
     // clock-tree delay, which the USB pin budget needs (interface document,
     // section 4.3).
     wire pll_usb_locked;
@@ -88,6 +94,8 @@ module clock_reset #(
         .clk_out  (clk_usb),
         .locked   (pll_usb_locked)
     );
+
+    assign usb_lock_lost = !pll_usb_locked;
 
     // ---- Controller state, on the core clock and reset only at power-on --------
 
@@ -134,19 +142,22 @@ module clock_reset #(
     // Core and tx resets kept apart
     // Overlapping core and tx resets clear the event bridge and restart the
     // event numbers, which the far end cannot see, so outside power-on each
-    // waits until the other has been released. The tx reset is seen back in
-    // the core domain through one more stage than the event bridge uses, so
-    // the bridge never sees the two overlap.
+    // waits until the other has been released. The egress link sees rst_tx on
+    // two clk_core flops and this controller on three, so in the worst
+    // resolution both views fall on the same edge. A core reset then needs
+    // tx_quiet, holding and the three stages of its own gate, and rst_core
+    // rises five core edges after the bridge's view of the tx reset has
+    // fallen. A tx reset waits for rst_core itself, and its gate and the
+    // egress synchronizer add at least two edges more.
     wire rst_core_local;
     wire tx_reset_seen;
     reg  tx_quiet;
 
-    sync_reset #(
-        .STAGES (3)
-    ) u_tx_reset_seen (
-        .clk     (clk_core),
-        .rst_in  (rst_tx),
-        .rst_out (tx_reset_seen)
+    reset_gate u_tx_reset_seen (
+        .clk         (clk_core),
+        .rst_power   (power_on),
+        .rst_request (rst_tx),
+        .rst_out     (tx_reset_seen)
     );
 
     always @(posedge clk_core or posedge rst_control)
@@ -162,7 +173,8 @@ module clock_reset #(
     assign ready_to_hold[DOMAIN_TX]   = tx_drain && core_quiet;
     assign ready_to_hold[DOMAIN_SRAM] = sram_drain && sram_idle;
     assign ready_to_hold[DOMAIN_USB]  = 1'b1;
-    assign ready_to_hold[DOMAIN_CORE] = tx_quiet && !(pending[DOMAIN_TX] && ready_to_hold[DOMAIN_TX]);
+    assign ready_to_hold[DOMAIN_CORE] = tx_quiet && !holding[DOMAIN_TX] &&
+                                        !(pending[DOMAIN_TX] && ready_to_hold[DOMAIN_TX]);
 
     integer domain;
     always @(posedge clk_core or posedge rst_control) begin
@@ -206,12 +218,14 @@ module clock_reset #(
     assign reset_state   = holding | pending;
     assign rst_registers = rst_control;
 
-    // ---- Domain resets, released on their own clocks ----------------------------
-
-    sync_reset u_core_reset (
-        .clk     (clk_core),
-        .rst_in  (power_on || holding[DOMAIN_CORE]),
-        .rst_out (rst_core_local)
+    // ---- Domain resets, taken on their own clocks -------------------------------
+    // Only power-on and a lost rx clock assert a domain reset asynchronously,
+    // because no edge of the domain's clock can be relied on under them.
+    reset_gate u_core_reset (
+        .clk         (clk_core),
+        .rst_power   (power_on),
+        .rst_request (holding[DOMAIN_CORE]),
+        .rst_out     (rst_core_local)
     );
 
     reset_buffer u_core_reset_tree (
@@ -219,28 +233,32 @@ module clock_reset #(
         .rst_out (rst_core)
     );
 
-    sync_reset u_tx_reset (
-        .clk     (clk_tx),
-        .rst_in  (power_on || holding[DOMAIN_TX]),
-        .rst_out (rst_tx)
+    reset_gate u_tx_reset (
+        .clk         (clk_tx),
+        .rst_power   (power_on),
+        .rst_request (holding[DOMAIN_TX]),
+        .rst_out     (rst_tx)
     );
 
-    sync_reset u_sram_reset (
-        .clk     (clk_sram),
-        .rst_in  (power_on || holding[DOMAIN_SRAM]),
-        .rst_out (rst_sram)
+    reset_gate u_sram_reset (
+        .clk         (clk_sram),
+        .rst_power   (power_on),
+        .rst_request (holding[DOMAIN_SRAM]),
+        .rst_out     (rst_sram)
     );
 
-    sync_reset u_rx_reset (
-        .clk     (clk_rx),
-        .rst_in  (power_on || holding[DOMAIN_RX] || rx_clock_lost),
-        .rst_out (rst_rx)
+    reset_gate u_rx_reset (
+        .clk         (clk_rx),
+        .rst_power   (power_on || rx_clock_lost),
+        .rst_request (holding[DOMAIN_RX]),
+        .rst_out     (rst_rx)
     );
 
-    sync_reset u_usb_reset (
-        .clk     (clk_usb),
-        .rst_in  (power_on || holding[DOMAIN_USB] || !pll_usb_locked),
-        .rst_out (rst_usb)
+    reset_gate u_usb_reset (
+        .clk         (clk_usb),
+        .rst_power   (power_on),
+        .rst_request (holding[DOMAIN_USB] || !pll_usb_locked),
+        .rst_out     (rst_usb)
     );
 
 endmodule

@@ -72,7 +72,7 @@ mkdir -p "$out/rtl"
 
 # ---- Sources ---------------------------------------------------------------
 cp rtl/egress/*.v "$out/rtl/"
-lib=(rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/gray_to_binary.v
+lib=(rtl/lib/sync_bit.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v rtl/lib/gray_to_binary.v
      rtl/lib/gray_count_sync.v rtl/lib/fifo_reset_bridge.v rtl/lib/crc32_half.v)
 case "$view" in
 ecp5)

@@ -30,7 +30,7 @@ mkdir -p "$out/rtl"
 
 # ---- Sources ---------------------------------------------------------------
 cp rtl/host/*.v "$out/rtl/"
-lib=(rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v
+lib=(rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v
      rtl/lib/sync_bit.v rtl/lib/gray_to_binary.v)
 case "$view" in
 ecp5)

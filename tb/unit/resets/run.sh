@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 # ---- Build and run ---------------------------------------------------------
 iverilog -g2012 -o "$out/tb_clock_reset.vvp" -s tb_clock_reset \
-    "$rtl" rtl/lib/sync_reset.v rtl/lib/sync_bit.v \
+    "$rtl" rtl/lib/sync_reset.v rtl/lib/reset_gate.v rtl/lib/sync_bit.v \
     rtl/wrap/asic/pll.v rtl/wrap/asic/pll_zero_delay.v rtl/wrap/asic/clock_edge_sync.v \
     rtl/wrap/asic/reset_buffer.v tb/unit/resets/tb_clock_reset.v > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; echo "tb_clock_reset: build failed"; exit 1; }

@@ -11,7 +11,7 @@ mkdir -p "$build"
 
 rtl="rtl/sram/sram_controller.v rtl/sram/sram_arbiter.v rtl/sram/sram_write_queue.v
      rtl/sram/sram_pins.v rtl/sram/sram_fanout.v"
-lib="rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v rtl/lib/sync_bit.v
+lib="rtl/lib/async_fifo.v rtl/lib/fifo_reset_bridge.v rtl/lib/sync_reset.v rtl/lib/reset_gate.v rtl/lib/sync_bit.v
      rtl/lib/gray_count_sync.v rtl/lib/gray_to_binary.v"
 asic="rtl/wrap/asic/mem_1r1w_2c.v rtl/wrap/asic/io_output.v rtl/wrap/asic/io_output_reg.v
       rtl/wrap/asic/io_bidir_reg.v rtl/wrap/asic/io_clock_forward.v"

@@ -28,7 +28,7 @@ LIB=rtl/lib
 
 MEM_ASIC="$ASIC/mem_1r1w.v $ASIC/mem_1rw.v $ASIC/mem_1r1w_2c.v"
 MEM_ECP5="$ECP5/mem_1r1w.v $ECP5/mem_1rw.v $ECP5/mem_1r1w_2c.v $ECP5/ebr_array.v $ECP5/ebr_tile.v $MODELS/DP16KD.v"
-FIFO_LIB="$LIB/async_fifo.v $LIB/fifo_reset_bridge.v $LIB/sync_reset.v $LIB/sync_bit.v $LIB/gray_to_binary.v"
+FIFO_LIB="$LIB/async_fifo.v $LIB/fifo_reset_bridge.v $LIB/sync_reset.v $LIB/reset_gate.v $LIB/sync_bit.v $LIB/gray_to_binary.v"
 LVDS_ASIC="$ASIC/clock_edge_sync.v $ASIC/lvds_output_x2.v $ASIC/lvds_input_x2.v"
 LVDS_ECP5="$ECP5/clock_edge_sync.v $ECP5/lvds_output_x2.v $ECP5/lvds_input_x2.v $MODELS/ECLKSYNCB.v $MODELS/CLKDIVF.v $MODELS/IB.v $MODELS/ODDRX2F.v"
 CROSS_LIB="$LIB/gray_count_sync.v $LIB/sync_pulse.v $LIB/sync_bit.v $LIB/gray_to_binary.v"
@@ -138,10 +138,10 @@ add async_fifo_flops4_fastwr_ecp5 tb_async_fifo "-GWR_HALF=4.0 -GRD_HALF=10.0 -G
     "$TB/tb_async_fifo.v $FIFO_LIB $MEM_ECP5"
 add async_fifo_flops4_fastrd_ecp5 tb_async_fifo "-GWR_HALF=6.1 -GRD_HALF=2.9 -GDEPTH_LOG2=2 -GFLOPS=1" \
     "$TB/tb_async_fifo.v $FIFO_LIB $MEM_ECP5"
-FIFO_REST="$LIB/async_fifo.v $LIB/sync_reset.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
+FIFO_REST="$LIB/async_fifo.v $LIB/sync_reset.v $LIB/reset_gate.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
 add fault_no_joint_reset tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_joint_reset.v $FIFO_REST"
 add fault_no_ready_hold tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_ready_hold.v $FIFO_REST"
-FIFO_PARTS="$LIB/fifo_reset_bridge.v $LIB/sync_reset.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
+FIFO_PARTS="$LIB/fifo_reset_bridge.v $LIB/sync_reset.v $LIB/reset_gate.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
 add fault_no_keep_check tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_keep_check.v $FIFO_PARTS"
 add fault_no_full_step tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_full_step.v $FIFO_PARTS"
 

@@ -96,7 +96,7 @@ synth mem_1r1w_2c_output_register mem_1r1w_2c "-set WIDTH 260 -set DEPTH 512 -se
 # ---- Library blocks on the ECP5 views ------------------------------------------
 L=rtl/lib
 synth async_fifo async_fifo "-set WIDTH 36 -set DEPTH_LOG2 9" \
-    "$L/async_fifo.v $L/fifo_reset_bridge.v $L/sync_reset.v $L/sync_bit.v $L/gray_to_binary.v $E/mem_1r1w_2c.v $RAM" 1
+    "$L/async_fifo.v $L/fifo_reset_bridge.v $L/sync_reset.v $L/reset_gate.v $L/sync_bit.v $L/gray_to_binary.v $E/mem_1r1w_2c.v $RAM" 1
 synth sync_fifo sync_fifo "-set WIDTH 72 -set DEPTH_LOG2 9" "$L/sync_fifo.v $E/mem_1r1w.v $RAM" 2
 synth crc32_word crc32_word "" "$L/crc32_word.v" 0
 
