@@ -16,7 +16,10 @@ module sram_controller (
     input                   rst_power,
     input                   rst_sram,
     input                   clk_core,
+    // rst_core also enters the sram domain as a request on clk_sram
+    /* verilator lint_off SYNCASYNCNET */
     input                   rst_core,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  [9:0]            req_valid,
     output [9:0]            req_ready,

@@ -37,6 +37,7 @@ module dm_top (
     // ---- Clocks and resets ------------------------------------------------------
     wire       clk_core, clk_tx_edge, clk_tx, clk_sram, clk_sram_shifted, clk_rx, clk_usb;
     wire       rst_core, rst_tx, rst_sram, rst_rx, rst_usb;
+    wire       rst_power, usb_lock_lost;
     wire [4:0] reset_request;
     wire [4:0] reset_state;
     wire       rx_clock_lost;
@@ -58,6 +59,8 @@ module dm_top (
         .rst_sram         (rst_sram),
         .rst_rx           (rst_rx),
         .rst_usb          (rst_usb),
+        .rst_power        (rst_power),
+        .usb_lock_lost    (usb_lock_lost),
         .reset_request    (reset_request),
         .rx_clock_lost    (rx_clock_lost),
         .sram_drain       (sram_drain),
@@ -91,6 +94,7 @@ module dm_top (
     ingress_link u_ingress (
         .rx_data_p           (rx_data_p),
         .rx_clk_p            (rx_clk_p),
+        .rst_power           (rst_power),
         .clk_rx              (clk_rx),
         .rst_rx              (rst_rx),
         .clk_core            (clk_core),
@@ -128,6 +132,7 @@ module dm_top (
     egress_link u_egress (
         .tx_data_p      (tx_data_p),
         .tx_clk_p       (tx_clk_p),
+        .rst_power      (rst_power),
         .clk_tx_edge    (clk_tx_edge),
         .clk_tx         (clk_tx),
         .rst_tx         (rst_tx),
@@ -164,6 +169,7 @@ module dm_top (
         .sram_adv_ld          (sram_adv_ld),
         .clk_sram             (clk_sram),
         .clk_sram_shifted     (clk_sram_shifted),
+        .rst_power            (rst_power),
         .rst_sram             (rst_sram),
         .clk_core             (clk_core),
         .rst_core             (rst_core),
@@ -206,8 +212,10 @@ module dm_top (
             window_rdata_valid <= window_valid && !window_write;
 
     host_bridge u_host (
+        .rst_power               (rst_power),
         .clk_usb                 (clk_usb),
         .rst_usb                 (rst_usb),
+        .usb_lock_lost           (usb_lock_lost),
         .usb_data                (usb_data),
         .usb_rxf_n               (usb_rxf_n),
         .usb_txe_n               (usb_txe_n),

@@ -9,6 +9,7 @@
 // The framer's half-word goes to the far end one tx clock later, as through
 // the gearboxes, and the pins stay low.
 module egress_phy (
+    input               rst_power,
     input               clk_tx_edge,
     input               clk_tx,
     input               rst_tx,
@@ -19,10 +20,11 @@ module egress_phy (
 
     wire lane_reset;
 
-    sync_reset lane_reset_sync (
-        .clk     (clk_tx),
-        .rst_in  (rst_tx),
-        .rst_out (lane_reset)
+    reset_gate lane_reset_sync (
+        .clk         (clk_tx),
+        .rst_power   (rst_power),
+        .rst_request (rst_tx),
+        .rst_out     (lane_reset)
     );
 
     reg [15:0] half = 16'd0;

@@ -30,6 +30,17 @@ module tb_egress;
     always @(posedge clk_tx_edge) clk_tx <= ~clk_tx;
     always #(CORE_HALF) clk_core = ~clk_core;
 
+    // Power-on level, raised just after time zero and dropped while the
+    // domain resets are still held.
+    reg rst_power = 1'b0;
+
+    initial begin
+        #0.5;
+        rst_power = 1'b1;
+        #20.0;
+        rst_power = 1'b0;
+    end
+
     // ---- Resets ------------------------------------------------------------
     // Asserted at any time, released on the domain's own clock.
     reg  rst_tx   = 1'b1;
@@ -99,6 +110,7 @@ module tb_egress;
         .tx_data_p      (tx_data_p),
         .tx_clk_p       (tx_clk_p),
         .clk_tx_edge    (clk_tx_edge),
+        .rst_power      (rst_power),
         .clk_tx         (clk_tx),
         .rst_tx         (rst_tx),
         .clk_core       (clk_core),

@@ -28,6 +28,8 @@ module tb_host;
     reg rst_usb       = 1'b0;
     reg rst_core      = 1'b0;
     reg rst_registers = 1'b0;
+    reg rst_power     = 1'b0;
+    reg usb_lock_lost = 1'b0;
 
     // Resets rise just after time zero so that every flop sees the edge.
     initial begin
@@ -35,6 +37,9 @@ module tb_host;
         rst_usb       = 1'b1;
         rst_core      = 1'b1;
         rst_registers = 1'b1;
+        rst_power     = 1'b1;
+        #20.0;
+        rst_power     = 1'b0;
     end
 
     initial begin
@@ -110,8 +115,10 @@ module tb_host;
     host_bridge #(
         .TRACE_DEPTH             (TRACE_DEPTH)
     ) dut (
+        .rst_power               (rst_power),
         .clk_usb                 (usb_clk),
         .rst_usb                 (rst_usb),
+        .usb_lock_lost           (usb_lock_lost),
         .usb_data                (usb_data),
         .usb_rxf_n               (ft_rxf_n),
         .usb_txe_n               (ft_txe_n),

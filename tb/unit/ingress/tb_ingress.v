@@ -33,6 +33,17 @@ module tb_ingress;
 
     always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
 
+    // Power-on level, raised just after time zero and dropped while the
+    // domain resets are still held.
+    reg rst_power = 1'b0;
+
+    initial begin
+        #0.5;
+        rst_power = 1'b1;
+        #20.0;
+        rst_power = 1'b0;
+    end
+
     // rst_rx is asserted at once and released on clk_rx, and a lost rx clock
     // asserts it too, as the reset controller does.
     wire rx_reset_cause = rx_reset_request || rx_clock_lost;
@@ -85,6 +96,7 @@ module tb_ingress;
     ) dut (
         .rx_data_p           (rx_data_p),
         .rx_clk_p            (rx_clk_p),
+        .rst_power           (rst_power),
         .clk_rx              (clk_rx),
         .rst_rx              (rst_rx),
         .clk_core            (clk_core),

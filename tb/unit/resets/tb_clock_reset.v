@@ -62,10 +62,13 @@ module tb_clock_reset;
     // ---- Tx reset as the event bridge sees it --------------------------------
     wire tx_reset_core;
 
-    sync_reset bridge_view (
-        .clk     (clk_core),
-        .rst_in  (rst_tx),
-        .rst_out (tx_reset_core)
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) bridge_view (
+        .clk         (clk_core),
+        .rst         (dut.rst_power),
+        .data_in     (rst_tx),
+        .data_out    (tx_reset_core)
     );
 
     // ---- Checks ------------------------------------------------------------
@@ -163,8 +166,13 @@ module tb_clock_reset;
         request(5'b10000);
         wait_quiet;
 
+        // Core one clock behind tx, while the tx hold is being taken
+        request(5'b00010);
+        request(5'b10000);
+        wait_quiet;
+
         $display("core resets %0d, tx resets %0d", core_resets, tx_resets);
-        if (core_resets != 4 || tx_resets != 5)
+        if (core_resets != 5 || tx_resets != 6)
             fail("reset count");
         if (errors == 0)
             $display("RESULT PASS");

@@ -55,6 +55,17 @@ module tb_sram;
     // ---- Device ------------------------------------------------------------
     reg                 rst_sram = 1'b1;
     reg                 rst_core = 1'b1;
+
+    // Power-on level, raised just after time zero and dropped while the
+    // domain resets are still held.
+    reg rst_power = 1'b0;
+
+    initial begin
+        #0.5;
+        rst_power = 1'b1;
+        #20.0;
+        rst_power = 1'b0;
+    end
     reg  [9:0]          req_valid = 10'd0;
     wire [9:0]          req_ready;
     reg  [9:0]          req_write = 10'd0;
@@ -82,6 +93,7 @@ module tb_sram;
         .sram_adv_ld          (sram_adv_ld),
         .clk_sram             (clk_sram),
         .clk_sram_shifted     (clk_sram_shifted),
+        .rst_power            (rst_power),
         .rst_sram             (rst_sram),
         .clk_core             (clk_core),
         .rst_core             (rst_core),

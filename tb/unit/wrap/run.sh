@@ -55,9 +55,11 @@ plant $ECP5/mem_1r1w.v "$OUT/src/no_read_forward.v" \
 plant $ECP5/mem_1rw.v "$OUT/src/no_read_hold.v" \
     'show_read ? read_word : held_word' 'read_word'
 plant $LIB/fifo_reset_bridge.v "$OUT/src/no_joint_reset.v" \
-    'wire either_rst = wr_rst | rd_rst;' 'wire either_rst = wr_rst;'
+    'wire req_rd = wr_request_rd | rd_request_rd;' 'wire req_rd = rd_request_rd;'
 plant $LIB/fifo_reset_bridge.v "$OUT/src/no_ready_hold.v" \
-    'assign wr_active = rd_running_at_wr;' 'assign wr_active = ~wr_logic_rst;'
+    'assign wr_active    = !mask_at_wr;' 'assign wr_active    = 1'"'"'b1;'
+plant $LIB/fifo_reset_bridge.v "$OUT/src/no_fresh_ack.v" \
+    'if (ack_rd) begin' 'if (1'"'"'b1) begin'
 plant $LIB/async_fifo.v "$OUT/src/no_keep_check.v" \
     'wire take    = ram_rd_en \&\& ram_has;' 'wire take    = ram_rd_en \&\& rd_active;'
 plant $LIB/async_fifo.v "$OUT/src/no_full_step.v" \
@@ -141,6 +143,7 @@ add async_fifo_flops4_fastrd_ecp5 tb_async_fifo "-GWR_HALF=6.1 -GRD_HALF=2.9 -GD
 FIFO_REST="$LIB/async_fifo.v $LIB/sync_reset.v $LIB/reset_gate.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
 add fault_no_joint_reset tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_joint_reset.v $FIFO_REST"
 add fault_no_ready_hold tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_ready_hold.v $FIFO_REST"
+add fault_no_fresh_ack tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_fresh_ack.v $FIFO_REST"
 FIFO_PARTS="$LIB/fifo_reset_bridge.v $LIB/sync_reset.v $LIB/reset_gate.v $LIB/sync_bit.v $LIB/gray_to_binary.v $MEM_ASIC"
 add fault_no_keep_check tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_keep_check.v $FIFO_PARTS"
 add fault_no_full_step tb_async_fifo "" "$TB/tb_async_fifo.v $OUT/src/no_full_step.v $FIFO_PARTS"

@@ -18,6 +18,7 @@ module tb_async_fifo;
 
     reg                     wr_clk = 1'b0;
     reg                     rd_clk = 1'b0;
+    reg                     power_on = 1'b1;
     reg                     wr_rst = 1'b1;
     reg                     rd_rst = 1'b1;
     reg                     wr_valid = 1'b0;
@@ -28,6 +29,7 @@ module tb_async_fifo;
     reg                     rd_ready = 1'b0;
     wire [WIDTH-1:0]        rd_data;
     wire [DEPTH_LOG2+1:0]   rd_count;
+    wire                    rd_mask;
 
     always #(WR_HALF) wr_clk = ~wr_clk;
     always #(RD_HALF) rd_clk = ~rd_clk;
@@ -37,6 +39,7 @@ module tb_async_fifo;
         .DEPTH_LOG2 (DEPTH_LOG2),
         .FLOPS      (FLOPS)
     ) dut (
+        .rst_power  (power_on),
         .wr_clk     (wr_clk),
         .wr_rst     (wr_rst),
         .wr_valid   (wr_valid),
@@ -48,7 +51,8 @@ module tb_async_fifo;
         .rd_valid   (rd_valid),
         .rd_ready   (rd_ready),
         .rd_data    (rd_data),
-        .rd_count   (rd_count)
+        .rd_count   (rd_count),
+        .rd_mask    (rd_mask)
     );
 
     // ---- Random source -----------------------------------------------------
@@ -142,15 +146,31 @@ module tb_async_fifo;
     end
 
     // ---- Ports held during reset -------------------------------------------
-    always @(posedge wr_clk or posedge rd_clk)
-        if ((wr_rst || rd_rst) && (wr_ready || rd_valid)) begin
+    // A request reaches the ends a few clocks late, so the ports are held
+    // from the read end's mask and the write end's reset on.
+    always @(posedge wr_clk)
+        if (dut.wr_logic_rst && wr_ready) begin
             hold_errors = hold_errors + 1;
-            $display("port not held during reset at %t", $realtime);
+            $display("write port not held in reset at %t", $realtime);
+        end
+
+    always @(posedge rd_clk)
+        if (rd_mask && rd_valid) begin
+            hold_errors = hold_errors + 1;
+            $display("read port not held while masked at %t", $realtime);
         end
 
     // ---- Resets ------------------------------------------------------------
-    // A reset of one side flushes the FIFO, so the reader next expects the
-    // first item written after it.
+    // A reset of either side flushes the FIFO when the write end clears, so
+    // the reader next expects the first item written after that.
+    integer flushes = 0;
+
+    always @(posedge dut.wr_logic_rst)
+        if (!power_on) begin
+            expected_next = write_seq;
+            flushes       = flushes + 1;
+        end
+
     task pulse_reset;
         input integer which;
         begin
@@ -159,7 +179,6 @@ module tb_async_fifo;
                 wr_rst = 1'b1;
             else
                 rd_rst = 1'b1;
-            expected_next = write_seq;
             #(40.0 * (WR_HALF + RD_HALF));
             if (which == 0)
                 wr_rst = 1'b0;
@@ -171,7 +190,9 @@ module tb_async_fifo;
     integer first_after_reset;
 
     initial begin
-        #(20.0 * (WR_HALF + RD_HALF));
+        #(3.0 * (WR_HALF + RD_HALF));
+        power_on = 1'b0;
+        #(17.0 * (WR_HALF + RD_HALF));
         wr_rst = 1'b0;
         #(7.0 * RD_HALF);
         rd_rst = 1'b0;
@@ -190,11 +211,11 @@ module tb_async_fifo;
                  WR_HALF, RD_HALF, write_seq, received, full_seen, most_stored);
         if (errors == 0 && hold_errors == 0 && count_errors == 0 && expected_next == write_seq &&
             most_stored == (1 << DEPTH_LOG2) &&
-            received > ITEMS / 2 && full_seen > 0 && first_after_reset > 0) begin
+            received > ITEMS / 2 && full_seen > 0 && first_after_reset > 0 && flushes == 2) begin
             $display("tb_async_fifo PASS");
         end else begin
-            $display("tb_async_fifo FAIL: %0d data errors, %0d hold errors, %0d count errors, %0d items not read",
-                     errors, hold_errors, count_errors, write_seq - expected_next);
+            $display("tb_async_fifo FAIL: %0d data errors, %0d hold errors, %0d count errors, %0d items not read, %0d flushes",
+                     errors, hold_errors, count_errors, write_seq - expected_next, flushes);
             $fatal(1, "tb_async_fifo failed");
         end
         $finish;
