@@ -103,20 +103,25 @@ I/O gearboxes and have no fabric register.
 2.1 Domain resets
 -----------------
 
-Each clock domain has one reset, active high, asserted asynchronously and
-released on two flops of its own clock (``sync_reset``). The reset controller
-``u_clock_reset`` (``rtl/top/clock_reset.v``) runs on the core clock and drives
-every domain reset from three causes: power-on, a host request, and for the rx
-domain the clock watchdog. Power-on is ``reset_n`` low or PLL A or PLL B out of
-lock, and it resets every domain at once. PLL C out of lock holds the usb
-domain alone in reset, because the FT232H can stop ``usb_clk``. The resets are
-listed below.
+Each clock domain has one reset, active high, which rises and falls on edges
+of its own clock. The reset controller ``u_clock_reset``
+(``rtl/top/clock_reset.v``) runs on the core clock and drives every domain
+reset from three causes: power-on, a host request, and for the rx domain the
+clock watchdog. Each domain reset leaves a ``reset_gate``, whose request input
+passes two synchronizer flops and one more stage of the domain's clock, so the
+reset follows its request by three edges in either direction. The gate's
+asynchronous set is used only where no edge of the clock can be relied on:
+power-on (``reset_n`` low or PLL A or PLL B out of lock), which resets every
+domain at once, and for ``rst_rx`` a lost rx clock. PLL C out of lock holds the
+usb domain alone in reset, because the FT232H can stop ``usb_clk``. Its output
+can run on after its input has stopped, so the lock loss is a request on
+``clk_usb`` and not an asynchronous set. The resets are listed below.
 
 .. list-table:: Resets
    :header-rows: 1
 
    * - Reset
-     - Clock of release
+     - Clock
      - Asserted by
      - Clears
    * - ``rst_core``
@@ -133,20 +138,28 @@ listed below.
      - controller, arbiter, write queue, sram FIFO ends
    * - ``rst_rx``
      - ``clk_rx``
-     - power-on, ``RESET`` bit 0, lost rx clock
+     - power-on and lost rx clock (asynchronous), ``RESET`` bit 0
      - PHY, training, deframer, partly written header
    * - ``rst_usb``
      - ``clk_usb``
      - power-on, ``RESET`` bit 3, PLL C out of lock
      - USB pin logic, usb FIFO ends, a partly received command
    * - ``rst_registers``
-     - ``clk_core``
+     - ``clk_core``, asynchronous assertion
      - power-on only
      - host bridge registers, epochs, trace state, reset controller
    * - tx divider reset
-     - ``clk_core``
+     - ``clk_core``, asynchronous assertion
      - power-on only
      - the tx CLKDIVF, so ``clk_tx`` starts after the PLL has locked
+
+Resets derived inside a domain take the domain reset as a request on the same
+clock through a ``reset_gate`` of their own: ``u_ingress.link_release``
+(``rst_rx`` or ``link_hold``), ``u_egress.phy.lane_reset_sync`` and
+``u_egress.bridge.link_restart_sync``. Only ``link_release`` keeps an
+asynchronous set from the lost rx clock. The power-on level leaves the
+controller as ``rst_power`` for these gates and for the crossing ends of
+section 2.4.
 
 What each domain reset alone keeps is given in the specification, section 9,
 and in the unit documents. Table contents in block RAM are never cleared.
@@ -156,9 +169,9 @@ and in the unit documents. Table contents in block RAM are never cleared.
 
 A write of 1 to a bit of the ``RESET`` register gives a one-clock request to the
 controller, which holds a per-domain pending flag until the reset is taken. A
-domain is then held in reset for 17 core clocks (340 ns), and its release
-follows two clocks of its own. This is at least 16 clocks of every domain,
-because the core clock is the slowest.
+domain is then held for 17 core clocks (340 ns), and its reset rises and falls
+three clocks of its own after the hold does. This is at least 16 clocks of
+every domain, because the core clock is the slowest.
 
 The sram reset is taken only after a drain, so that no accepted SRAM write or
 answered read is lost, and the tx reset only after its event port is closed:
@@ -172,11 +185,17 @@ answered read is lost, and the tx reset only after its event port is closed:
   keeps every event through the reset, so it waits for no acknowledgement.
   ``tx_drain`` falls as the reset ends.
 
-The core and tx resets are never held together after power-on. A core request
-waits until the tx reset has been released and seen through three core clocks,
-and a tx request waits until the core reset has been released, so the event
+The core and tx resets are never held together after power-on, so the event
 bridge, which clears only when both are in reset, keeps its events and its
-event numbers.
+event numbers. The egress link sees ``rst_tx`` on two core flops
+(``u_egress.tx_reset_at_core``) and the controller on three
+(``u_clock_reset.u_tx_reset_seen``). A core hold starts only with the
+controller's view low and no tx hold. In the worst resolution both views fall
+on the same edge, and ``rst_core`` then rises five core edges later: one to
+register the quiet flag, one for the hold and three in the core reset's gate.
+A tx hold starts only with ``rst_core`` itself low, and the tx gate and the
+egress link's two flops put at least three core edges between that and the
+link's view of ``rst_tx``.
 
 The rx, usb and core resets need no drain. Note that a usb reset cuts the path
 that carried its own request, and the host sequence of the interface document,
@@ -187,11 +206,12 @@ section 5.2, covers it.
 
 The watchdog (``u_ingress.watchdog``) runs on the core clock and watches a
 heartbeat that toggles every 8 rx clocks, an edge every 53 ns. After 50 core
-clocks (1.0 us) without an edge it raises ``rx_clock_lost``, which asserts
-``rst_rx`` and holds the PHY, training and deframer (``link_hold``), all
-asynchronously because the rx clock may be stopped. The header bridge's
-committed write pointer, the accepted-header count and the queue credit
-counts are kept.
+clocks (1.0 us) without an edge it raises ``rx_clock_lost``, which sets
+``rst_rx`` and the PHY, training and deframer reset asynchronously, because the
+rx clock may be stopped. ``link_hold`` is also raised after every rx reset,
+with the clock running, so it enters ``link_release`` as a request. The header
+bridge's committed write pointer, the accepted-header count and the queue
+credit counts are kept.
 
 The clock counts as back after 16 heartbeat edges with no gap of 16 core
 clocks. The watchdog then restarts the edge clock and its divider in a fixed
@@ -216,14 +236,55 @@ order of core clocks, and it runs the same order after every rx reset.
 2.4 Resets of a crossing
 ------------------------
 
-Both ends of a crossing are reset together. ``fifo_reset_bridge`` takes the
-two domain resets, asserts a reset at both ends asynchronously when either
-one rises, and releases each end on two flops of its own clock. Each end then
-waits two more of its own clocks to see the other end running, and holds its
-port not-ready until it does. Every ``async_fifo`` contains one, and the ingress
-bridge, the egress bridge and the egress status crossing use it directly. The
-egress bridge pointers are the one exception to a joint reset by either domain.
-They are cleared only when both domains are in reset at once, as the egress
+Every crossing end is cleared on edges of its own clock, in a fixed order, by
+``fifo_reset_bridge``. Its read end runs the states below on the read clock.
+Two synchronizers bring it the request, which is the write-side and read-side
+request levels, each on its own two flops, and the acknowledge, which is the
+write end's reset on two flops. The write end holds its reset and its port
+not-ready while it sees the read end's mask through two flops of the write
+clock. ``rst_power`` sets both ends at once, to clear and to reset.
+
+.. list-table:: Read end states of a crossing
+   :header-rows: 1
+
+   * - State
+     - ``rd_mask``
+     - ``rd_logic_rst``
+     - Leaves for
+   * - run
+     - 0
+     - 0
+     - mask, on a request with the acknowledge low
+   * - mask
+     - 1
+     - 0
+     - clear, on the acknowledge
+   * - clear
+     - 1
+     - 1
+     - run, with the request low and the acknowledge high
+
+``rd_active`` is high in run with the acknowledge low, and ``wr_active`` with
+the write end out of reset. In mask the FIFO's ``rd_valid`` and ``rd_count``
+read 0 and no word is taken, so the read pointer stands still while the write
+end may still sample it. The write end clears only once the read end is
+masked, and the read end clears its pointers and synchronizers only once it
+has seen the write end in reset, so no running end ever samples a pointer jump.
+A round takes about two clocks of each end to mask, two more of each to clear
+and, after the request falls, two of each to run again. A writer whose own
+domain reset comes first just stops writing, and its end runs on until the read
+end masks.
+
+Every ``async_fifo`` contains one and exports ``rd_mask`` and ``wr_logic_rst``.
+The host decoder sees the command crossing's ``rd_mask`` and the response
+crossing's ``wr_logic_rst``, the USB framer the command crossing's
+``wr_logic_rst`` and the response crossing's ``rd_mask``. The usb side of both
+host crossings asks with ``rst_usb`` or the lock loss of PLL C, so the core end
+masks within a few core clocks even when ``clk_usb`` has stopped. The ingress
+bridge, the egress bridge and the egress status crossing use the bridge
+directly. The ingress bridge asks only with ``rst_core``, and a core reset
+without an rx clock leaves its core end masked until the rx clock is back. The
+egress bridge asks only when both domains are in reset at once, as the egress
 link document, section 8, describes.
 
 3. Clock-domain crossings
@@ -258,8 +319,9 @@ is static while it is sampled.
      - ``sync_bit``
      - a quasi-static level, or bits that change one at a time
    * - reset
-     - ``sync_reset``, ``fifo_reset_bridge``
-     - asynchronous assertion, release on two flops of the destination clock
+     - ``reset_gate``, ``fifo_reset_bridge``
+     - a request level on two flops of the destination clock, then taken on
+       its edges; asynchronous set only from power-on and a lost rx clock
 
 The routed delay of every crossing path must stay within one period of the
 faster of its two clocks: 6.67 ns for core with rx or tx and for rx with tx,
@@ -302,12 +364,12 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - block RAM behind X1
      - ``u_ingress.bridge.banks[0..1].ram``
    * - X4
-     - released header count into ``expected_seq``, 16 bits
-     - core, rx
-     - quasi-static level, no synchronizer (section 3.3)
+     - none, ``expected_seq`` counts the rx end's own commits
+     - rx
+     - no crossing (section 3.3)
      - ``u_ingress.bridge``
    * - X5
-     - header bridge joint reset and running flags
+     - header bridge core reset request, mask and acknowledge
      - rx, core, both ways
      - reset, two-flop synchronizer
      - ``u_ingress.bridge.joint_reset``
@@ -338,9 +400,10 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - two-flop synchronizer
      - ``u_ingress.watchdog.crossing``
    * - X11
-     - ``link_hold`` into the PHY, training and deframer reset
+     - ``link_hold`` and ``rx_clock_lost`` into the PHY, training and
+       deframer reset
      - core, rx
-     - reset
+     - reset, request and asynchronous set from the lost rx clock
      - ``u_ingress.link_release``
    * - X12
      - gearbox reset of eight lanes
@@ -378,14 +441,15 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - two-flop synchronizer
      - ``u_egress.status_crossing.request_sync``, ``.acknowledge_sync``
    * - X19
-     - core reset, joint bridge reset and running flags
+     - reset request, mask and acknowledge of the event bridge and the status
+       crossing
      - core, tx, both ways
      - reset, two-flop synchronizer
      - ``u_egress.bridge.ends``, ``u_egress.status_crossing.ends``
    * - X20
-     - ``rst_tx`` seen in the core
+     - ``rst_tx`` seen in the core, data only
      - tx, core
-     - reset
+     - two-flop synchronizer
      - ``u_egress.tx_reset_at_core``
    * - X21
      - ten request FIFOs, 57 bits, 16 words
@@ -410,7 +474,7 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
    * - X25
      - ``rst_core`` in the sram domain
      - core, sram
-     - reset
+     - reset, request
      - ``u_sram.core_reset_at_sram``
    * - X26
      - host command FIFO, 9 bits, 2,048 words
@@ -423,14 +487,14 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - async FIFO
      - ``u_host.response_crossing``
    * - X28
-     - joint crossing reset seen by the framer and decoder
-     - usb, core, both ways
-     - reset
-     - ``u_host.usb_crossing_reset``, ``u_host.core_crossing_reset``
+     - PLL C lock loss into the usb side request of both host crossings
+     - PLL C, core and usb
+     - reset, request
+     - ``u_host.command_crossing.bridge``, ``u_host.response_crossing.bridge``
    * - X29
      - domain resets of tx, sram, rx and usb
      - core, each domain
-     - reset
+     - reset, request (rx also asynchronous set from the lost rx clock)
      - ``u_clock_reset.u_tx_reset``, ``u_sram_reset``, ``u_rx_reset``,
        ``u_usb_reset``
    * - X30
@@ -452,12 +516,11 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - tx reset seen by the reset controller, which keeps core and tx resets
        apart
      - tx, core
-     - reset, three-stage release
+     - reset gate of three stages, data only
      - ``u_clock_reset.u_tx_reset_seen``
 
-Synthesis merges the identical reset bridges of the twenty SRAM FIFOs, whose
-inputs are all ``rst_core`` and ``rst_sram``, into one pair of release chains
-and running flags. It likewise merges the tx divider reset with
+Synthesis may merge the identical reset bridges of the twenty SRAM FIFOs,
+whose inputs are all ``rst_core`` and ``rst_sram``, into one per direction. It likewise merges the tx divider reset with
 ``rst_registers``, since both release power-on on the core clock. Both merges
 are equivalent to the RTL.
 
@@ -466,16 +529,16 @@ gearbox moves data between its edge clock and the divided clock inside the
 I/O cell, and the divided clock comes from the same edge clock. The SRAM,
 USB and link pins are synchronous interfaces with their own timing budgets
 (SRAM controller document, section 4.2, interface document, section 4.3).
-``reset_n`` and the PLL lock outputs enter every reset synchronizer
-asynchronously. ``u_host.registers.reset_busy_sync`` synchronizes the reset
+``reset_n`` and the PLL lock outputs enter the reset gates asynchronously. ``u_host.registers.reset_busy_sync`` synchronizes the reset
 state, which is already in the core domain, so it adds two clocks of latency
 and no crossing.
 
 3.3 Crossings without a synchronizer
 ------------------------------------
 
-Five crossings pass a multi-bit value that is neither Gray coded nor a single
-level. Each is safe for the reason given below.
+Four crossings pass a multi-bit value that is neither Gray coded nor a single
+level, and each is safe for the reason given below. ``expected_seq`` (X4)
+crosses nothing and is listed with them.
 
 .. list-table:: Crossings that rely on a held or static value
    :header-rows: 1
@@ -483,11 +546,9 @@ level. Each is safe for the reason given below.
    * - No.
      - Why the sample is coherent
    * - X4
-     - ``expected_seq`` loads the released count only while the rx end of the
-       bridge is not running. The released count moves only when the core
-       takes a header, which needs both ends running and a header committed
-       by the rx end, so it is static in every cycle in which it is sampled.
-       The last sample before the rx end starts is the one kept.
+     - ``expected_seq`` counts the rx end's own commits from 0 and is cleared
+       only with the rx end of the bridge, by a core reset or power-on. An rx
+       reset keeps it. It samples no count from the core, so nothing crosses.
    * - X6
      - The 264 handoff bits are loaded in the rx clock in which the toggle
        changes and hold until the acknowledge returns. The core takes them
@@ -506,9 +567,14 @@ level. Each is safe for the reason given below.
    * - X31
      - The 18 handoff bits load on the rx edge that toggles the request and
        hold until the acknowledge returns. The tx side takes them in the
-       clock after the toggle has passed two flops. An rx reset clears the
-       handoff together with its valid flag, so the pulse that an rx reset
-       can raise on a cut handshake carries no acknowledgement.
+       clock after the toggle has passed two flops. The handoff, its valid
+       flag and the rx side of the handshake are cleared only with the rx end
+       of the header bridge, by a core reset or power-on, so an rx reset keeps
+       an acknowledgement on its way and delivers it. A tx reset clears the tx
+       side, and the pulse it can raise on a cut handshake delivers the held
+       acknowledgement again, which is harmless because acknowledgements are
+       cumulative. The valid flag keeps the reset values from counting as one
+       after a core reset.
 
 X12 and X13 are levels into the gearbox and clock cells. The gearbox and
 divider resets are released while ``ECLKSYNCB`` holds the edge clock stopped,
@@ -516,8 +582,8 @@ divider resets are released while ``ECLKSYNCB`` holds the edge clock stopped,
 release. ``ECLKSYNCB`` samples its stop input internally while the clock is
 low. The tx divider reset (X30) is released once, after power-on, while the
 tx edge clock runs, so the phase of ``clk_tx`` against ``clk_tx_edge`` is set
-by the divider alone. The gearboxes are released afterwards from ``rst_tx`` on
-``clk_tx``.
+by the divider alone. The gearboxes are released afterwards from the lane gate
+of ``rst_tx`` on ``clk_tx``.
 
 4. Crossing check
 =================

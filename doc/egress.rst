@@ -106,8 +106,8 @@ port not marked otherwise is in the core domain.
      - every event written to the bridge has been sent and acknowledged,
        registered
 
-Every reset is asserted asynchronously and released synchronously to its own
-clock.
+Every reset rises and falls on edges of its own clock, and only power-on sets
+one asynchronously.
 
 3. Event bridge
 ===============
@@ -438,28 +438,22 @@ in step with it.
      - tx to core
      - two flops (``sync_bit``)
      - 6.67 ns
-   * - core reset
-     - core to tx
-     - asynchronous assertion, two-stage release (``sync_reset`` in
-       ``fifo_reset_bridge``)
-     - 6.67 ns
-   * - joint bridge reset
-     - core to tx
-     - asynchronous assertion, two-stage release (``sync_reset`` in
-       ``fifo_reset_bridge``)
-     - 6.67 ns
-   * - core end running, bridge and status
+   * - reset requests, core reset and joint bridge reset
      - core to tx
      - two flops (``sync_bit`` in ``fifo_reset_bridge``)
      - 6.67 ns
-   * - tx end running, bridge and status
+   * - core end reset as acknowledge, bridge and status
+     - core to tx
+     - two flops (``sync_bit`` in ``fifo_reset_bridge``)
+     - 6.67 ns
+   * - tx end mask, bridge and status
      - tx to core
      - two flops (``sync_bit`` in ``fifo_reset_bridge``)
      - 6.67 ns
    * - tx reset
      - tx to core
-     - asynchronous assertion, two-stage release (``sync_reset``), then with
-       ``rst_core`` through two flops (``sync_bit``)
+     - two flops (``sync_bit``), then with ``rst_core`` through two flops
+       (``sync_bit``)
      - 6.67 ns
 
 The acknowledgement inputs are already in the tx domain. Their crossing from the

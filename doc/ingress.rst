@@ -303,8 +303,10 @@ dropped as in section 4.2.
 
 A heartbeat in the rx domain toggles every 8 rx clocks. The watchdog in the core
 domain raises ``rx_clock_lost`` after 50 core clocks (1.0 us) without a heartbeat
-edge and holds the PHY, training and deframer in reset (``link_hold``),
-asserted asynchronously because the rx clock is stopped. The bridge keeps working
+edge and holds the PHY, training and deframer in reset, asserted
+asynchronously because the rx clock is stopped. ``link_hold``, which the
+watchdog also raises after an rx reset with the clock running, is a request on
+``clk_rx``. The bridge keeps working
 on the core side, so the core reads every committed header during the stop. A
 header that was partly written is dropped and is sent again after training.
 
@@ -396,10 +398,9 @@ each, so the routed delay of every crossing path is bounded by 6.67 ns.
      - core to rx
      - Gray code, two flops (``bridge.rd_to_rx``)
      - 6.67 ns
-   * - bridge joint reset and running flags
+   * - bridge core reset request, mask and acknowledge
      - core to rx, both ways
-     - asynchronous assertion, two-flop release, two-flop flags
-       (``bridge.joint_reset``)
+     - two flops each, four-phase handshake (``bridge.joint_reset``)
      - 6.67 ns
    * - queue credit frame, 264 bits
      - rx to core
@@ -423,9 +424,10 @@ each, so the routed delay of every crossing path is bounded by 6.67 ns.
      - rx to core
      - two flops (``watchdog.crossing``)
      - 6.67 ns
-   * - ``link_hold``
+   * - ``link_hold``, ``rx_clock_lost``
      - core to rx
-     - asynchronous assertion, two-flop release (``link_release``)
+     - request on two flops and a third stage, asynchronous set from
+       ``rx_clock_lost`` only (``link_release``)
      - 6.67 ns
    * - ECLKSYNCB STOP, CLKDIVF RST, IDDRX2F RST
      - core to rx edge and rx

@@ -949,12 +949,14 @@ epoch in the link status, and the matcher ignores credit frames of another epoch
 9. Resets
 =========
 
-Every clock domain has its own reset, asserted asynchronously and released
-synchronously, and the host can reset each domain alone through the ``RESET``
-register. Power-on and ``reset_n`` reset every domain. No port accepts a transfer
-while the logic behind it is in reset. Both ends of a crossing are reset together
-through a handshake, and each end holds its port not-ready until both ends are out
-of reset. Before the sram domain is reset, its crossings are drained: new requests
+Every clock domain has its own reset, which rises and falls on edges of the
+domain's own clock, and the host can reset each domain alone through the
+``RESET`` register. Power-on and ``reset_n`` reset every domain at once and
+asynchronously, and a lost rx clock resets the rx domain asynchronously. No
+port accepts a transfer while the logic behind it is in reset. The two ends of
+a crossing are reset in order through a handshake: the read end stops reading,
+the write end clears, then the read end clears. Each end holds its port
+not-ready until both ends are running again. Before the sram domain is reset, its crossings are drained: new requests
 are stopped, every accepted SRAM write completes and every read is answered.
 Before the tx domain is reset, the event port is closed, and the reset follows
 without waiting for acknowledgements, because the event bridge keeps every event
@@ -978,9 +980,9 @@ The table below gives what each domain's reset alone clears and keeps. Table con
      - Keeps
      - Seen from outside
    * - rx (and rx edge)
-     - PHY, training, deframer, the partly written header, an event
-       acknowledgement on its way to the tx clock
-     - committed bridge write pointer, accepted header count, queue credit counts
+     - PHY, training, deframer, the partly written header
+     - committed bridge write pointer, accepted header count, queue credit
+       counts, an event acknowledgement on its way to the tx clock
      - the link retrains, the generator resends from the accepted header count
    * - tx (and tx edge)
      - framer, PHY, the frame in progress
@@ -992,8 +994,8 @@ The table below gives what each domain's reset alone clears and keeps. Table con
      - SRAM contents, every accepted write, every answered read
      - requests wait (ready low) from the drain request until the reset ends
    * - usb
-     - USB FIFO interface, the usb ends of the host crossings, a partly received
-       command
+     - USB FIFO interface, both host crossings with their contents, a partly
+       received command
      - registers, trace buffer
      - the host sends its last command again
    * - core

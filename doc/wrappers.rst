@@ -477,7 +477,12 @@ block makes the release itself.
      - Two flops per bit. Bits cross independently
    * - ``sync_reset``
      - STAGES=2. clk, rst_in, rst_out
-     - rst_out asserts with rst_in and falls STAGES clk edges after it
+     - rst_out asserts with rst_in and falls STAGES clk edges after it. Used
+       for power-on resets only
+   * - ``reset_gate``
+     - STAGES=3. clk, rst_power, rst_request, rst_out
+     - rst_out follows rst_request by STAGES clk edges in both directions.
+       rst_power sets it at once
    * - ``sync_pulse``
      - src_clk, src_rst, src_pulse, src_busy, dst_clk, dst_rst, dst_pulse
      - Toggle handshake with acknowledge. A pulse while src_busy is high is
@@ -493,14 +498,14 @@ block makes the release itself.
        16 bits. Each fold is a kept hierarchy level (``gray_fold``), because
        ABC turns a flat tree into a chain, and yosys ``stat`` lists it apart
    * - ``fifo_reset_bridge``
-     - wr_clk, wr_rst, wr_logic_rst, wr_active, rd_clk, rd_rst, rd_logic_rst,
-       rd_active
-     - Either reset resets both sides. Each active output rises only once the
-       other side is out of reset
+     - rst_power, wr_clk, wr_rst, wr_logic_rst, wr_active, rd_clk, rd_rst,
+       rd_mask, rd_logic_rst, rd_active
+     - Either request runs the read end through mask and clear and resets the
+       write end in between (clock document, section 2.4)
    * - ``async_fifo``
-     - WIDTH=36, DEPTH_LOG2=4. wr_clk, wr_rst, wr_valid, wr_ready,
-       wr_data[WIDTH], wr_count[DEPTH_LOG2+1], rd_clk, rd_rst, rd_valid,
-       rd_ready, rd_data[WIDTH], rd_count[DEPTH_LOG2+2]
+     - WIDTH=36, DEPTH_LOG2=4. rst_power, wr_clk, wr_rst, wr_valid, wr_ready,
+       wr_data[WIDTH], wr_count[DEPTH_LOG2+1], wr_logic_rst, rd_clk, rd_rst,
+       rd_valid, rd_ready, rd_data[WIDTH], rd_count[DEPTH_LOG2+2], rd_mask
      - Gray pointers, first-word fall-through, mem_1r1w_2c storage, reset
        bridge inside
    * - ``sync_fifo``
@@ -527,12 +532,11 @@ wr_clk edge after the read pointer has passed two wr_clk flops. A registered
 compare on the read side would add a clock to every word that meets an empty
 FIFO, 20 ns on the SRAM controller's response path. The reset handshake sits in
 fifo_reset_bridge inside async_fifo, and other crossings with their own
-storage can use it directly. A reset of either side flushes the FIFO. wr_ready
-and rd_valid stay low from the assertion until both sides are out of reset,
-and each side releases on its own clock two edges after both resets are low,
-then waits two more edges of its own clock to see the other side running. A
-stopped clock delays the release of its own side only, and the other side
-stays not-ready meanwhile. sync_pulse and gray_count_sync have no such bridge,
+storage can use it directly. A reset of either side flushes the FIFO when the
+write end clears. rd_valid and rd_count read 0 from the read end's mask, and
+wr_ready is low while the write end is in reset, until both ends run again.
+Every change of either end happens on its own clock. A stopped clock stalls the
+handshake at that end, and the other end stays not-ready meanwhile. sync_pulse and gray_count_sync have no such bridge,
 so a reset of one side alone can give a stray or lost pulse and a jump of
 dst_count.
 
@@ -749,8 +753,8 @@ The unit testbenches are listed below.
 Each planted fault is a copy of a source with one mechanism removed. run.sh
 fails unless the testbench reports each of them. The faults are: the merge
 forwarding of mem_1r1w, its read forwarding, the read hold of mem_1rw, the
-DP16KD output register and the extra row stage of mem_1r1w_2c, the joint
-reset and the ready hold of fifo_reset_bridge, the keep decision of the
+DP16KD output register and the extra row stage of mem_1r1w_2c, the write-side
+request, the ready hold and the fresh acknowledge of fifo_reset_bridge, the keep decision of the
 async_fifo read side and the step in its full compare, the enable polarity
 of io_bidir_reg, the bit order of IDDRX2F, a DELAYF tap of 20 ps, an early
 divider enable and a wrong PLL feedback divider. The exhaustive Gray check
