@@ -19,6 +19,7 @@
 `define RST_TX           (!tb_top.netlist_up)
 `define RST_SRAM         (!tb_top.netlist_up)
 `define RST_USB          (!tb_top.netlist_up)
+`define CMD_USB_END_RST  (!tb_top.netlist_up)
 `else
 `define CLOCK_RESET      `DUT.u_clock_reset
 `define CLK_CORE         `CLOCK_RESET.clk_core
@@ -30,6 +31,7 @@
 `define RST_USB          `CLOCK_RESET.rst_usb
 `define SRAM_DRAIN       `CLOCK_RESET.sram_drain
 `define TX_DRAIN         `CLOCK_RESET.tx_drain
+`define CMD_USB_END_RST  `DUT.u_host.cmd_wr_logic_rst
 `endif
 
 // ---- Parser item handshake -------------------------------------------------

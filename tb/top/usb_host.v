@@ -396,6 +396,19 @@ module usb_host #(
         end
     endtask
 
+    task wait_command_end_reset;
+        integer waited;
+        begin
+            waited = 0;
+            while (!`CMD_USB_END_RST && waited < 1000) begin
+                @(posedge usb_clk);
+                waited = waited + 1;
+            end
+            if (!`CMD_USB_END_RST)
+                fail("usb end of the command crossing not in reset within 1000 usb clocks");
+        end
+    endtask
+
     task domain_reset;
         input [4:0] mask;
         reg   [7:0]  value;
@@ -422,7 +435,11 @@ module usb_host #(
                     if (domain >= 3) begin
                         // Bytes sent behind the reset write would be cut by the reset, so
                         // the next command is queued only once the reset is asserted. It
-                        // then waits in the chip and is taken when the port opens.
+                        // then waits in the chip and is taken when the port opens. A core
+                        // reset reaches the usb end of the command crossing a few clocks
+                        // after rst_core, and bytes written before that are flushed.
+                        if (domain == 4)
+                            wait_command_end_reset;
                         if (domain == 4 && phases == 2 && tb_top.phase == 0) begin
                             tb_top.u_far.pause_headers = 1'b1;
                             tb_top.u_mon.begin_phase({input_dir, "/after"}, {output_dir, "/after"},

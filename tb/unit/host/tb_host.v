@@ -277,11 +277,14 @@ module tb_host;
     reg       rx_hold  = 1'b0;
     reg       tx_full  = 1'b0;
     reg [63:0] ft_rng  = 64'hD1B54A32D192ED03;
+    reg       usb_clock_stopped = 1'b0;
 
     initial begin
         last_oe_n = 1'b1;
         ft_rng    = ft_rng ^ (64'h2545F4914F6CDD1D * SEED);
         forever begin
+            while (usb_clock_stopped)
+                #(HALF_USB);
             #(HALF_USB - 1.0);
             seen_rd_n  = usb_rd_n;
             seen_wr_n  = usb_wr_n;
@@ -1494,6 +1497,48 @@ module tb_host;
         end
         $display("usb reset: the cut append is dropped, commands before and right after it run");
 
+        // ---- PLL C out of lock with the usb clock stopped, in mid-command --------------------
+        // The lock loss alone must mask the core end and make the decoder drop
+        // and count the cut command, with no usb clock edge. rst_usb follows
+        // once the clock is back, as its reset gate would.
+        host_reg_read(16'h0003, value);
+        unknown_before = value[15:0];
+        aborted_before = value[31:16];
+        host_send(8'h10);
+        host_send32({5'd0, 9'd6, 18'd666});
+        host_send36(36'h0FEDCBA98);
+        wait_drained();
+        wait_core(40);
+        usb_clock_stopped = 1'b1;
+        #(3.0 * HALF_USB);
+        usb_lock_lost = 1'b1;
+        wait_core(12);
+        if (dut.cmd_rd_mask !== 1'b1 || dut.decoder.state !== 3'd0) begin
+            $display("FAIL lock loss: core end mask %b, decoder state %0d with the usb clock stopped",
+                     dut.cmd_rd_mask, dut.decoder.state);
+            errors = errors + 1;
+        end
+        wait_core(40);
+        usb_clock_stopped = 1'b0;
+        rst_usb = 1'b1;
+        wait_usb(16);
+        #1.0;
+        usb_lock_lost = 1'b0;
+        wait_usb(3);
+        #1.0;
+        rst_usb = 1'b0;
+        host_purge();
+        sync();
+        host_reg_write(16'h1003, 32'hBEEF0003);
+        host_reg_check(16'h1003, 32'hBEEF0003);
+        check_edits(1);
+        host_reg_read(16'h0003, value);
+        if (value[15:0] != unknown_before || value[31:16] != aborted_before + 1) begin
+            $display("FAIL HOST_STATUS %h after a lock loss in mid-command", value);
+            errors = errors + 1;
+        end
+        $display("lock loss: the core end masks without a usb clock, the cut append is dropped and counted");
+
         // ---- USB reset during a long response -------------------------------------------------
         txe_stall = 20;
         host_send(8'h20);
@@ -1567,7 +1612,7 @@ module tb_host;
             send_target_edit(8'h12, index[8:0], 18'h38000 + index[17:0]);
         sync();
         count_mark = seen_count;
-        check_edits(0);
+        check_edits(1);
         for (index = 0; index < 50; index = index + 1)
             if (edit_seen[(count_mark - 50 + index) % EDIT_LOG] !==
                 edit_word(3'd3, index[8:0], 18'h38000 + index[17:0], 108'd0)) begin

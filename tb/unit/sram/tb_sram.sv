@@ -360,7 +360,11 @@ module tb_sram;
         end
     endtask
 
+    integer core_reset_clocks = 0;
+
     always @(posedge clk_core) begin
+        if (!rst_core)
+            core_reset_clocks = 0;
         if (rst_core) begin
             clear_ports;
             for (port_loop = 0; port_loop < PORTS; port_loop = port_loop + 1)
@@ -369,7 +373,11 @@ module tb_sram;
             count_seen   = 16'd0;
             list_total   = 0;
             list_counted = 0;
-            if (req_ready != 10'd0)
+            // The request FIFOs' core ends clear once their sram ends have
+            // masked, two sram and two core edges after the request, so the
+            // ports may stay ready for a few core clocks of the reset.
+            core_reset_clocks = core_reset_clocks + 1;
+            if (req_ready != 10'd0 && core_reset_clocks > 6)
                 fail("ready during core reset");
             if (core_reset_ending)
                 offer_requests;
