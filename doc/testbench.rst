@@ -233,8 +233,10 @@ A host reset of a domain is taken between two script lines, or on a usb clock on
 the last line has run, so that a reset due after the end of the script is still
 taken. The host sends ``SYNC`` and waits for its response, so that no command is
 in flight, and writes ``RESET``. For the usb and core domains the next command
-(``SYNC``) is queued only once the reset is asserted, so that the reset cannot cut
-it. It then waits in the chip and is taken as the port opens. After an sram reset
+(``SYNC``) is queued only once the reset is asserted, and for the core domain only
+once it has also reached the usb end of the command crossing, a few clocks later,
+so that the reset cannot cut it. It then waits in the chip and is taken as the
+port opens. After an sram reset
 the host reads the spare word back at once; the read waits at port 9 through the
 drain and the reset and must return the pattern. The host waits for the end of
 every reset before it goes on.

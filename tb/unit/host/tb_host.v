@@ -1612,7 +1612,16 @@ module tb_host;
             send_target_edit(8'h12, index[8:0], 18'h38000 + index[17:0]);
         sync();
         count_mark = seen_count;
-        check_edits(1);
+
+        // The reset may cut the command that the USB framer is passing on and
+        // clear the one that the decoder holds (interface, section 5.1), so at
+        // most two edits of the 650 are missing.
+        if (expect_count - expect_base - (seen_count - seen_base) > 2) begin
+            $display("FAIL %0d edits seen, %0d expected, more than two lost at one core reset",
+                     seen_count - seen_base, expect_count - expect_base);
+            errors = errors + 1;
+        end
+        check_edits(0);
         for (index = 0; index < 50; index = index + 1)
             if (edit_seen[(count_mark - 50 + index) % EDIT_LOG] !==
                 edit_word(3'd3, index[8:0], 18'h38000 + index[17:0], 108'd0)) begin
