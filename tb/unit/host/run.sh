@@ -70,6 +70,8 @@ keep_response_queue)
     plant_edit host_usb.v "queue_count <= crossing_seen ? 2'd0 : after_shift" "queue_count <= after_shift" ;;
 no_register_timeout)
     plant_edit host_decoder.v "(wait_clocks >= TIMEOUT_LIMIT)" "1'b0" ;;
+no_lock_request)
+    plant_edit host_bridge.v "wire usb_side_rst = rst_usb | usb_lock_lost;" "wire usb_side_rst = rst_usb;" ;;
 no_late_hold)
     plant_edit dm_registers.v "wire [3:0] free     = ~owed | {4{bus_write}};" "wire [3:0] free     = 4'b1111;" ;;
 *) echo "run.sh: unknown plant $plant" >&2; exit 2 ;;
