@@ -55,6 +55,17 @@ module tb_sram;
     // ---- Device ------------------------------------------------------------
     reg                 rst_sram = 1'b1;
     reg                 rst_core = 1'b1;
+
+    // Power-on level, raised just after time zero and dropped while the
+    // domain resets are still held.
+    reg rst_power = 1'b0;
+
+    initial begin
+        #0.5;
+        rst_power = 1'b1;
+        #20.0;
+        rst_power = 1'b0;
+    end
     reg  [9:0]          req_valid = 10'd0;
     wire [9:0]          req_ready;
     reg  [9:0]          req_write = 10'd0;
@@ -82,6 +93,7 @@ module tb_sram;
         .sram_adv_ld          (sram_adv_ld),
         .clk_sram             (clk_sram),
         .clk_sram_shifted     (clk_sram_shifted),
+        .rst_power            (rst_power),
         .rst_sram             (rst_sram),
         .clk_core             (clk_core),
         .rst_core             (rst_core),
@@ -348,7 +360,11 @@ module tb_sram;
         end
     endtask
 
+    integer core_reset_clocks = 0;
+
     always @(posedge clk_core) begin
+        if (!rst_core)
+            core_reset_clocks = 0;
         if (rst_core) begin
             clear_ports;
             for (port_loop = 0; port_loop < PORTS; port_loop = port_loop + 1)
@@ -357,7 +373,11 @@ module tb_sram;
             count_seen   = 16'd0;
             list_total   = 0;
             list_counted = 0;
-            if (req_ready != 10'd0)
+            // The request FIFOs' core ends clear once their sram ends have
+            // masked, two sram and two core edges after the request, so the
+            // ports may stay ready for a few core clocks of the reset.
+            core_reset_clocks = core_reset_clocks + 1;
+            if (req_ready != 10'd0 && core_reset_clocks > 6)
                 fail("ready during core reset");
             if (core_reset_ending)
                 offer_requests;
