@@ -27,6 +27,9 @@ by working cycle sequences through the RTL; none changes a result. Rows T1 to T7
 are the faults that a separate review of the counter threshold trigger
 (specification, section 5.4), given only the requirements, the specification
 and the change, showed by simulation of the changed units or by reasoning.
+Rows R1 to R7 are the faults that a separate review of the reset crossings
+(clock and reset plan, section 2) found by working clock edges of both domains
+through the plan, and one that the reset controller testbench showed.
 
 .. list-table:: Review table
    :header-rows: 1
@@ -524,3 +527,68 @@ and the change, showed by simulation of the changed units or by reasoning.
      - The hold and the order of a retry and a trigger record are in the
        specification and the collision table.
      - event-queue unit testbench
+   * - R1
+     - The watchdog calls the rx clock lost after 50 core clocks without a
+       heartbeat edge. If the clock comes back in the last of those clocks, a
+       header frozen in the deframer commits on one of its first edges while
+       the asynchronous set from the lost clock clears ``hdr_commit``, which
+       tears the bridge's kept pointers and count.
+     - major
+     - The lost rx clock and ``link_hold`` are requests of the rx reset gates
+       like ``RESET`` bit 0. Nothing in the rx domain needs clearing while its
+       clock is stopped, and the core side drops ``rx_trained`` and
+       ``resend_request`` while the clock is lost.
+     - netlist reset check (``make resets``): only power-on is an asynchronous
+       source
+   * - R2
+     - A lock loss of PLL C shorter than a clock, taken by each crossing end
+       through its own synchronizer, masks the command crossing's core end and
+       cuts a response at the decoder while the response crossing and the usb
+       domain see nothing, so the host receives a torn response.
+     - major
+     - Lock loss is decided once on the core clock and holds the usb domain
+       like a host request until lock has been back for 16 core clocks. Both
+       host crossings and the usb reset gate take that single level.
+     - host unit testbench (lock-loss case and its planted fault)
+   * - R3
+     - A reset taken on a clock edge still clears flops through their reset
+       pins, and nextpnr times only the arrival at the pin, not the path on
+       through the cleared flop. A cleared ``hdr_commit`` can still reach the
+       kept bridge registers late in the next cycle.
+     - major
+     - The loads of the registers that a domain reset keeps take that reset as
+       a data term: the ingress bridge, credit capture, epoch and link
+       counters (``link_rst``), the event bridge's send and acknowledgement
+       registers (``rst_tx``, ``link_restart``), the register block's settings
+       and counters and the trigger settings (``rst_core``).
+     - not checked structurally; the netlist check covers asynchronous
+       sources only
+   * - R4
+     - With the rx clock stopped, a core reset leaves the ingress bridge's core
+       end in mask while ``rst_core`` ends. When the clock returns, the rx end
+       clears its credit handoff toggle, and the core copy takes it as an
+       all-zero credit frame.
+     - minor
+     - A credit handoff is taken only while the bridge's core end is active.
+     - ``reset_core_in_stop``
+   * - R5
+     - The response crossing's core end cannot mask while ``clk_usb`` is
+       stopped, because only a read end starts the four-phase reset.
+     - minor
+     - The decoder drops responses on the command crossing's mask, which the
+       usb hold of row R2 raises on the core clock.
+     - host unit testbench (lock-loss case)
+   * - R6
+     - If PLL C's output stops while it is out of lock and comes back locked,
+       a lock loss taken only as a request of the usb gate is never seen.
+     - minor
+     - Covered by the core-side hold of row R2, which lasts until lock has
+       been back for 16 core clocks, about 19 usb clocks.
+     - not simulated (the PLL model keeps running without its reference)
+   * - R7
+     - A core reset request one clock behind a tx request could start its hold
+       in the clock after ``holding[tx]`` rose, because ``tx_quiet`` is
+       registered, so the two resets overlapped at the event bridge.
+     - major
+     - A core hold also waits for ``holding[tx]`` low.
+     - reset controller testbench (fails 15 times without the fix)

@@ -281,12 +281,14 @@ module binding (
                 second_phase <= 1'b0;
         end
 
+    // Counter, queue and threshold are kept through a core reset, which also
+    // clears the host request flops on an untimed path, so it is a data term.
     always @(posedge clk_core) begin
-        if (host_arm) begin
+        if (host_arm && !rst_core) begin
             trigger_counter <= binding_reg_wdata[8:0];
             trigger_queue   <= binding_reg_wdata[19:16];
         end
-        if (host_threshold)
+        if (host_threshold && !rst_core)
             trigger_threshold <= binding_reg_wdata;
         if (s1_move)
             second_queue <= trigger_queue;

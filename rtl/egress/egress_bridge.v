@@ -160,6 +160,9 @@ module egress_bridge (
     reg  [9:0]  held_now;
     reg         stepped;
 
+    // The acknowledgement comes from flops that a tx reset clears.
+    wire        ack_kept = ack_valid && !rst_tx;
+
     always @(posedge clk_tx or posedge rd_reset)
         if (rd_reset) begin
             ack_taken        <= 1'b0;
@@ -176,8 +179,8 @@ module egress_bridge (
             ack_target       <= 16'd0;
             ack_rewind       <= 1'b0;
         end else begin
-            ack_taken <= ack_valid;
-            if (ack_valid) begin
+            ack_taken <= ack_kept;
+            if (ack_kept) begin
                 ack_value <= ack_seq;
                 ack_asks  <= ack_resend;
             end
@@ -221,7 +224,11 @@ module egress_bridge (
     reg         went_back;
     reg  [9:0]  waiting;
 
-    wire        go_back   = rewind && (!in_flight || head_commit);
+    // The send registers are kept through a tx reset, and the framer's flops
+    // are cleared through their reset pins on an untimed path, so their loads
+    // take the resets as data terms.
+    wire        commit_kept = head_commit && !rst_tx;
+    wire        go_back     = rewind && (!in_flight || head_commit) && !rst_tx && !link_restart;
     wire [9:0]  unsent    = wr_count_seen - send_count;
     wire [8:0]  rd_select = head_commit ? send_plus[8:0] : send_count[8:0];
 
@@ -264,16 +271,16 @@ module egress_bridge (
                 send_count <= ack_target[9:0];
                 send_plus  <= ack_target[9:0] + 1'b1;
                 send_seq   <= ack_target;
-            end else if (head_commit) begin
+            end else if (commit_kept) begin
                 send_count <= send_plus;
                 send_plus  <= send_plus + 1'b1;
                 send_seq   <= send_seq + 1'b1;
             end
 
-            if (head_commit && send_count == sent_high)
+            if (commit_kept && send_count == sent_high)
                 sent_high <= sent_high + 1'b1;
 
-            waiting    <= head_commit ? unsent - 1'b1 : unsent;
+            waiting    <= commit_kept ? unsent - 1'b1 : unsent;
             head_valid <= rd_active && (waiting != 10'd0) && !rewind && !ack_rewind && !went_back;
             head_more  <= rd_active && (waiting > 10'd1) && !rewind && !ack_rewind && !went_back;
         end
@@ -305,7 +312,7 @@ module egress_bridge (
             if (release_step)
                 release_seq <= release_seq + 1'b1;
             release_armed <= (release_seq != ack_target) && (rd_count != send_count);
-            release_free  <= !release_step && !go_back && !ack_valid && !ack_taken &&
+            release_free  <= !release_step && !go_back && !ack_kept && !ack_taken &&
                              !ack_check && !ack_decide;
             stepped       <= release_step;
             went_back     <= go_back;

@@ -245,6 +245,9 @@ module dm_registers (
         end
 
     // ---- Settings and host counters ----------------------------------------------
+    // Kept through a core reset. Their loads come from decoder flops that the
+    // core reset clears through their reset pins on an untimed path, so the
+    // reset is also a data term here.
     reg [31:0] scratch;
     reg [15:0] unknown_count;
     reg [15:0] aborted_count;
@@ -259,7 +262,7 @@ module dm_registers (
             aborted_count   <= 16'd0;
             command_count   <= 32'd0;
             timeout_seen    <= 1'b0;
-        end else begin
+        end else if (!rst_core) begin
             if (local_write && bus_addr == 16'h0010)
                 default_binding <= bus_wdata[26:0];
             if (local_write && bus_addr == 16'h0004)

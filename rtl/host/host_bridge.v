@@ -11,7 +11,7 @@ module host_bridge #(
     // ---- USB FIFO pins ---------------------------------------------------------
     input               clk_usb,
     input               rst_usb,
-    input               usb_lock_lost,
+    input               usb_held,
     inout  [7:0]        usb_data,
     input               usb_rxf_n,
     input               usb_txe_n,
@@ -103,7 +103,7 @@ module host_bridge #(
     // they drop a cut command in the clock in which the FIFO end changes.
     // The usb side asks with the PLL lock loss as well as rst_usb, so the core
     // end masks within a few core clocks even when clk_usb has stopped.
-    wire usb_side_rst = rst_usb | usb_lock_lost;
+    wire usb_side_rst = rst_usb | usb_held;
     wire cmd_wr_logic_rst;
     wire cmd_rd_mask;
     wire rsp_wr_logic_rst;

@@ -62,14 +62,13 @@ module ingress_link #(
 
     // ---- Link reset --------------------------------------------------------
     // The watchdog also raises link_hold after an rx reset, with the clock
-    // running, so the hold is a request. Only a lost rx clock clears the PHY,
-    // training and deframer asynchronously.
+    // running, so the hold is a request like rst_rx.
     wire link_hold;
     wire link_rst;
 
     reset_gate link_release (
         .clk         (clk_rx),
-        .rst_power   (rst_power | rx_clock_lost),
+        .rst_power   (rst_power),
         .rst_request (rst_rx | link_hold),
         .rst_out     (link_rst)
     );
@@ -175,6 +174,22 @@ module ingress_link #(
         .resend_request    (resend_rx)
     );
 
+    // ---- Events into kept state --------------------------------------------
+    // The bridge, the credit capture, the epoch and the link counters keep
+    // their state through an rx reset. Their loads take rst_rx and link_rst
+    // as data terms, so nothing is taken from the clock in which rst_rx
+    // rises, and because the clear of the deframer and training flops through
+    // their reset pins is not a timed path.
+    wire link_quiet          = !rst_rx && !link_rst;
+    wire commit_kept         = hdr_commit        && link_quiet;
+    wire credit_wr_kept      = credit_wr_en      && link_quiet;
+    wire credit_good_kept    = credit_good       && link_quiet;
+    wire control_good_kept   = link_control_good && link_quiet;
+    wire trained_pulse_kept  = trained_pulse     && link_quiet;
+    wire crc_error_kept      = crc_error         && link_quiet;
+    wire frame_error_kept    = frame_error       && link_quiet;
+    wire sequence_error_kept = sequence_error    && link_quiet;
+
     // ---- Header bridge -----------------------------------------------------
     wire rx_logic_rst;
     wire core_logic_rst;
@@ -187,7 +202,7 @@ module ingress_link #(
         .hdr_wr_en      (hdr_wr_en),
         .hdr_wr_index   (hdr_wr_index),
         .hdr_wr_data    (hdr_wr_data),
-        .hdr_commit     (hdr_commit),
+        .hdr_commit     (commit_kept),
         .hdr_pending    (hdr_pending),
         .rx_ready       (rx_ready),
         .rx_full        (rx_full),
@@ -210,10 +225,10 @@ module ingress_link #(
     ingress_credit credit (
         .clk_rx              (clk_rx),
         .rx_logic_rst        (rx_logic_rst),
-        .credit_wr_en        (credit_wr_en),
+        .credit_wr_en        (credit_wr_kept),
         .credit_wr_index     (ctrl_wr_index),
         .credit_wr_data      (ctrl_wr_data),
-        .credit_good         (credit_good),
+        .credit_good         (credit_good_kept),
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .core_logic_rst      (core_logic_rst),
@@ -248,7 +263,7 @@ module ingress_link #(
         if (rx_logic_rst) begin
             control_epoch <= 8'd0;
             control_known <= 1'b0;
-        end else if (link_control_good) begin
+        end else if (control_good_kept) begin
             control_epoch <= control_stage;
             control_known <= 1'b1;
         end
@@ -276,42 +291,50 @@ module ingress_link #(
     always @(posedge clk_rx or posedge rx_logic_rst)
         if (rx_logic_rst)
             trained_before <= 1'b0;
-        else if (trained_pulse)
+        else if (trained_pulse_kept)
             trained_before <= 1'b1;
 
     gray_count_sync #(.WIDTH(16)) crc_count (
-        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (crc_error),
+        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (crc_error_kept),
         .src_count (rx_count[0]),
         .dst_clk (clk_core), .dst_rst (core_logic_rst), .dst_count (crc_errors)
     );
 
     gray_count_sync #(.WIDTH(16)) frame_count (
-        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (frame_error),
+        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (frame_error_kept),
         .src_count (rx_count[1]),
         .dst_clk (clk_core), .dst_rst (core_logic_rst), .dst_count (frame_errors)
     );
 
     gray_count_sync #(.WIDTH(16)) sequence_count (
-        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (sequence_error),
+        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (sequence_error_kept),
         .src_count (rx_count[2]),
         .dst_clk (clk_core), .dst_rst (core_logic_rst), .dst_count (sequence_errors)
     );
 
     gray_count_sync #(.WIDTH(16)) retrain_count (
-        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (trained_pulse && trained_before),
+        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (trained_pulse_kept && trained_before),
         .src_count (rx_count[3]),
         .dst_clk (clk_core), .dst_rst (core_logic_rst), .dst_count (retrains)
     );
 
     // ---- Link status -------------------------------------------------------
+    // A stopped rx clock leaves the rx domain as it was until the clock comes
+    // back, so the core side drops both flags itself.
+    wire trained_seen;
+    wire resend_seen;
+
     sync_bit #(
         .WIDTH    (2)
     ) status_to_core (
         .clk      (clk_core),
         .rst      (rst_core),
         .data_in  ({trained, resend_rx}),
-        .data_out ({rx_trained, resend_request})
+        .data_out ({trained_seen, resend_seen})
     );
+
+    assign rx_trained     = trained_seen && !rx_clock_lost;
+    assign resend_request = resend_seen && !rx_clock_lost;
 
     // ---- Watchdog ----------------------------------------------------------
     // The heartbeat must not stop in an rx reset, because a lost rx clock

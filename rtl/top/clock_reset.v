@@ -29,7 +29,7 @@ module clock_reset #(
     output       rst_usb,
     output       rst_registers,
     output       rst_power,
-    output       usb_lock_lost,
+    output       usb_held,
 
     // ---- Requests and drain handshakes (core domain) ----------------------------
     input  [4:0] reset_request,
@@ -64,7 +64,7 @@ module clock_reset #(
 
     // The SRAM clock lags by 19 eighths of the 500 MHz VCO period (4.75 ns),
     // the centre of the phase window that the I/O-cell pin budget of the SRAM
-    // interface leaves (doc/sram.rst, section 4.2).
+    // interface leaves (SRAM datasheet, section 4.2).
     pll #(
         .PRESET       ("B"),
         .OUT1_EIGHTHS (19)
@@ -81,9 +81,7 @@ module clock_reset #(
     assign rst_power = power_on;
 
     // The USB clock comes from the FT232H and can stop, so its PLL holds only
-    // the usb domain in reset while it is out of lock. The PLL output can
-    // run on after its input stops, so the lock loss is taken as a request on
-    // clk_usb and not as an asynchronous clear. The PLL cancels the
+    // the usb domain in reset while it is out of lock. The PLL cancels the
     // clock-tree delay, which the USB pin budget needs (interface document,
     // section 4.3).
     wire pll_usb_locked;
@@ -95,8 +93,6 @@ module clock_reset #(
         .locked   (pll_usb_locked)
     );
 
-    assign usb_lock_lost = !pll_usb_locked;
-
     // ---- Controller state, on the core clock and reset only at power-on --------
 
     wire rst_control;
@@ -105,6 +101,23 @@ module clock_reset #(
         .clk     (clk_core),
         .rst_in  (power_on),
         .rst_out (rst_control)
+    );
+
+    // ---- PLL C lock ----------------------------------------------------------------
+    // Lock loss is decided once, on the core clock, and holds the usb domain
+    // like a host request until lock has been back for HOLD_CYCLES. The PLL
+    // output can run on after its input stops, and a short loss seen by one
+    // crossing end and missed by another would cut a response, so neither
+    // the raw lock nor an asynchronous clear reaches the usb domain.
+    wire usb_unlocked;
+
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_usb_lock_seen (
+        .clk      (clk_core),
+        .rst      (rst_control),
+        .data_in  (!pll_usb_locked),
+        .data_out (usb_unlocked)
     );
 
     // ---- Transmit edge clock ----------------------------------------------------
@@ -186,7 +199,7 @@ module clock_reset #(
             for (domain = 0; domain < 5; domain = domain + 1)
                 hold_count[domain] <= {COUNT_BITS{1'b0}};
         end else begin
-            pending <= pending | reset_request;
+            pending <= pending | reset_request | ({4'd0, usb_unlocked && !holding[DOMAIN_USB]} << DOMAIN_USB);
 
             if (pending[DOMAIN_SRAM] && !holding[DOMAIN_SRAM])
                 sram_drain <= 1'b1;
@@ -199,7 +212,9 @@ module clock_reset #(
                     pending[domain]    <= 1'b0;
                     hold_count[domain] <= HOLD_CYCLES[COUNT_BITS-1:0];
                 end else if (holding[domain]) begin
-                    if (hold_count[domain] == {COUNT_BITS{1'b0}})
+                    if (domain == DOMAIN_USB && usb_unlocked)
+                        hold_count[domain] <= HOLD_CYCLES[COUNT_BITS-1:0];
+                    else if (hold_count[domain] == {COUNT_BITS{1'b0}})
                         holding[domain] <= 1'b0;
                     else
                         hold_count[domain] <= hold_count[domain] - 1'b1;
@@ -216,11 +231,13 @@ module clock_reset #(
     end
 
     assign reset_state   = holding | pending;
+    assign usb_held      = holding[DOMAIN_USB];
     assign rst_registers = rst_control;
 
     // ---- Domain resets, taken on their own clocks -------------------------------
-    // Only power-on and a lost rx clock assert a domain reset asynchronously,
-    // because no edge of the domain's clock can be relied on under them.
+    // Only power-on asserts a domain reset asynchronously. A lost rx clock is
+    // a request too: the watchdog can call the clock lost just as it comes
+    // back, and nothing in the rx domain needs clearing while it is stopped.
     reset_gate u_core_reset (
         .clk         (clk_core),
         .rst_power   (power_on),
@@ -249,15 +266,15 @@ module clock_reset #(
 
     reset_gate u_rx_reset (
         .clk         (clk_rx),
-        .rst_power   (power_on || rx_clock_lost),
-        .rst_request (holding[DOMAIN_RX]),
+        .rst_power   (power_on),
+        .rst_request (holding[DOMAIN_RX] || rx_clock_lost),
         .rst_out     (rst_rx)
     );
 
     reset_gate u_usb_reset (
         .clk         (clk_usb),
         .rst_power   (power_on),
-        .rst_request (holding[DOMAIN_USB] || !pll_usb_locked),
+        .rst_request (holding[DOMAIN_USB]),
         .rst_out     (rst_usb)
     );
 

@@ -37,7 +37,7 @@ module dm_top (
     // ---- Clocks and resets ------------------------------------------------------
     wire       clk_core, clk_tx_edge, clk_tx, clk_sram, clk_sram_shifted, clk_rx, clk_usb;
     wire       rst_core, rst_tx, rst_sram, rst_rx, rst_usb;
-    wire       rst_power, usb_lock_lost;
+    wire       rst_power, usb_held;
     wire [4:0] reset_request;
     wire [4:0] reset_state;
     wire       rx_clock_lost;
@@ -60,7 +60,7 @@ module dm_top (
         .rst_rx           (rst_rx),
         .rst_usb          (rst_usb),
         .rst_power        (rst_power),
-        .usb_lock_lost    (usb_lock_lost),
+        .usb_held    (usb_held),
         .reset_request    (reset_request),
         .rx_clock_lost    (rx_clock_lost),
         .sram_drain       (sram_drain),
@@ -215,7 +215,7 @@ module dm_top (
         .rst_power               (rst_power),
         .clk_usb                 (clk_usb),
         .rst_usb                 (rst_usb),
-        .usb_lock_lost           (usb_lock_lost),
+        .usb_held           (usb_held),
         .usb_data                (usb_data),
         .usb_rxf_n               (usb_rxf_n),
         .usb_txe_n               (usb_txe_n),

@@ -140,6 +140,13 @@ for case_dir in "${cases[@]}"; do
         skipped=$((skipped + 1))
         continue
     fi
+    # SYNC and RELEASE lines time a header against the answer to a host
+    # command, which only the top-level testbench's USB bridge gives.
+    if grep -Eq "^(SYNC|RELEASE)" "$case_dir/host.txt"; then
+        echo "SKIP $name: its SYNC and RELEASE lines need the host bridge of the top-level testbench"
+        skipped=$((skipped + 1))
+        continue
+    fi
     # Register writes after GO are placed by the checker within the bounds that
     # the far end's AFTER events give, which this bench's host does not keep.
     case "$name" in

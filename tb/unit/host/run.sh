@@ -71,7 +71,7 @@ keep_response_queue)
 no_register_timeout)
     plant_edit host_decoder.v "(wait_clocks >= TIMEOUT_LIMIT)" "1'b0" ;;
 no_lock_request)
-    plant_edit host_bridge.v "wire usb_side_rst = rst_usb | usb_lock_lost;" "wire usb_side_rst = rst_usb;" ;;
+    plant_edit host_bridge.v "wire usb_side_rst = rst_usb | usb_held;" "wire usb_side_rst = rst_usb;" ;;
 no_late_hold)
     plant_edit dm_registers.v "wire [3:0] free     = ~owed | {4{bus_write}};" "wire [3:0] free     = 4'b1111;" ;;
 *) echo "run.sh: unknown plant $plant" >&2; exit 2 ;;

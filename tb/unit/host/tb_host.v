@@ -29,7 +29,7 @@ module tb_host;
     reg rst_core      = 1'b0;
     reg rst_registers = 1'b0;
     reg rst_power     = 1'b0;
-    reg usb_lock_lost = 1'b0;
+    reg usb_held = 1'b0;
 
     // Resets rise just after time zero so that every flop sees the edge.
     initial begin
@@ -119,7 +119,7 @@ module tb_host;
         .rst_power               (rst_power),
         .clk_usb                 (usb_clk),
         .rst_usb                 (rst_usb),
-        .usb_lock_lost           (usb_lock_lost),
+        .usb_held           (usb_held),
         .usb_data                (usb_data),
         .usb_rxf_n               (ft_rxf_n),
         .usb_txe_n               (ft_txe_n),
@@ -672,6 +672,13 @@ module tb_host;
     // time, and no other command may reach its target meanwhile.
     integer     pending_cycles  = 0;
     integer     pending_fixed   = -1;
+    integer     crossing_edits  = 0;
+    integer     crossing_bytes  = 0;
+
+    // Bytes in the command crossing up to the clock in which its usb end clears
+    always @(posedge usb_clk)
+        if (!dut.cmd_wr_logic_rst)
+            crossing_bytes = dut.cmd_wr_count;
     integer     pending_starts  = 0;
     reg         answer_was_held = 1'b0;
 
@@ -1544,7 +1551,7 @@ module tb_host;
         wait_core(40);
         usb_clock_stopped = 1'b1;
         #(3.0 * HALF_USB);
-        usb_lock_lost = 1'b1;
+        usb_held = 1'b1;
         wait_core(12);
         if (dut.cmd_rd_mask !== 1'b1 || dut.decoder.state !== 3'd0) begin
             $display("FAIL lock loss: core end mask %b, decoder state %0d with the usb clock stopped",
@@ -1556,7 +1563,7 @@ module tb_host;
         rst_usb = 1'b1;
         wait_usb(16);
         #1.0;
-        usb_lock_lost = 1'b0;
+        usb_held = 1'b0;
         wait_usb(3);
         #1.0;
         rst_usb = 1'b0;
@@ -1636,24 +1643,27 @@ module tb_host;
         $display("core reset: the cut re-arm does not run, epochs step, settings and trace kept");
 
         // ---- Core reset in mid-traffic ----------------------------------------------------------
-        skip_allowed = 1;
+        skip_allowed  = 1;
         for (index = 0; index < 600; index = index + 1)
             send_target_edit(8'h11, index[8:0], 18'h30000 + index[17:0]);
         wait_usb(1500);
         pulse_core_reset(3.3);
+        crossing_edits = (crossing_bytes + 4) / 5;
         for (index = 0; index < 50; index = index + 1)
             send_target_edit(8'h12, index[8:0], 18'h38000 + index[17:0]);
         sync();
         count_mark = seen_count;
 
-        // The reset may cut the command that the USB framer is passing on and
-        // clear the one that the decoder holds (interface, section 5.1), so at
-        // most two edits of the 650 are missing.
-        if (expect_count - expect_base - (seen_count - seen_base) > 2) begin
-            $display("FAIL %0d edits seen, %0d expected, more than two lost at one core reset",
-                     seen_count - seen_base, expect_count - expect_base);
+        // The reset may cut the command that the USB framer is passing on, clear
+        // the one that the decoder holds and the whole ones in the command
+        // crossing (interface, section 5.1), and no more.
+        if (expect_count - expect_base - (seen_count - seen_base) > 2 + crossing_edits) begin
+            $display("FAIL %0d edits seen, %0d expected, more than %0d lost at one core reset",
+                     seen_count - seen_base, expect_count - expect_base, 2 + crossing_edits);
             errors = errors + 1;
         end
+        $display("core reset in mid-traffic: %0d edits lost, %0d whole in the command crossing",
+                 expect_count - expect_base - (seen_count - seen_base), crossing_edits);
         check_edits(0);
         for (index = 0; index < 50; index = index + 1)
             if (edit_seen[(count_mark - 50 + index) % EDIT_LOG] !==
