@@ -107,16 +107,23 @@ I/O gearboxes and have no fabric register.
 Each clock domain has one reset, active high, which rises and falls on edges
 of its own clock. The reset controller ``u_clock_reset``
 (``rtl/top/clock_reset.v``) runs on the core clock and drives every domain
-reset from three causes: power-on, a host request, and for the rx domain the
-clock watchdog. Each domain reset leaves a ``reset_gate``, whose request input
-passes two synchronizer flops and one more stage of the domain's clock, so the
-reset follows its request by three edges in either direction. The gate's
-asynchronous set is used only where no edge of the clock can be relied on:
-power-on (``reset_n`` low or PLL A or PLL B out of lock), which resets every
-domain at once, and for ``rst_rx`` a lost rx clock. PLL C out of lock holds the
-usb domain alone in reset, because the FT232H can stop ``usb_clk``. Its output
-can run on after its input has stopped, so the lock loss is a request on
-``clk_usb`` and not an asynchronous set. The resets are listed below.
+reset from four causes: power-on, a host request, for the rx domain the clock
+watchdog, and for the usb domain the lock of PLL C. Each domain reset leaves a
+``reset_gate``, whose request input passes two synchronizer flops and one more
+stage of the domain's clock, so the reset follows its request by three edges in
+either direction. The gate's asynchronous set is used for power-on alone
+(``reset_n`` low or PLL A or PLL B out of lock), which resets every domain at
+once. A lost rx clock is a request like a host request, because the watchdog
+can call the clock lost just as it comes back, and nothing in the rx domain
+needs clearing while it is stopped. The core side drops ``rx_trained`` and
+``resend_request`` itself while the clock is lost. PLL C out of lock holds the
+usb domain alone in reset, because the FT232H can stop ``usb_clk``. The lock
+loss is decided once on the core clock and sets the usb hold of section 2.2
+like a host request, restarting its count until lock has been back for 16 core
+clocks. The PLL output can run on after its input stops, and a short loss that
+one crossing end saw and another missed would cut a response, so neither the
+raw lock nor an asynchronous set reaches the usb domain. The resets are listed
+below.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -139,7 +146,7 @@ can run on after its input has stopped, so the lock loss is a request on
      - controller, arbiter, write queue, sram FIFO ends
    * - ``rst_rx``
      - ``clk_rx``
-     - power-on and lost rx clock (asynchronous), ``RESET`` bit 0
+     - power-on, ``RESET`` bit 0, lost rx clock
      - PHY, training, deframer, partly written header
    * - ``rst_usb``
      - ``clk_usb``
@@ -157,10 +164,18 @@ can run on after its input has stopped, so the lock loss is a request on
 Resets derived inside a domain take the domain reset as a request on the same
 clock through a ``reset_gate`` of their own: ``u_ingress.link_release``
 (``rst_rx`` or ``link_hold``), ``u_egress.phy.lane_reset_sync`` and
-``u_egress.bridge.link_restart_sync``. Only ``link_release`` keeps an
-asynchronous set from the lost rx clock. The power-on level leaves the
+``u_egress.bridge.link_restart_sync``. The power-on level leaves the
 controller as ``rst_power`` for these gates and for the crossing ends of
 section 2.4.
+
+A reset taken on a clock edge still clears its flops through their reset pins,
+and the path from the pin on through the cleared flop is not timed. Every
+register that a domain reset keeps therefore takes that reset, and the derived
+resets that clear its sources, as a data term in its load: the ingress bridge
+pointers and count, the credit capture, the epoch and the link counters
+(``rst_rx`` and ``link_rst``), the event bridge's send and acknowledgement
+registers (``rst_tx`` and ``link_restart``), and the register block's settings
+and counters and the trigger settings (``rst_core``).
 
 What each domain reset alone keeps is given in the specification, section 9,
 and in the unit documents. Table contents in block RAM are never cleared.
@@ -207,10 +222,11 @@ section 5.2, covers it.
 
 The watchdog (``u_ingress.watchdog``) runs on the core clock and watches a
 heartbeat that toggles every 8 rx clocks, an edge every 53 ns. After 50 core
-clocks (1.0 us) without an edge it raises ``rx_clock_lost``, which sets
-``rst_rx`` and the PHY, training and deframer reset asynchronously, because the
-rx clock may be stopped. ``link_hold`` is also raised after every rx reset,
-with the clock running, so it enters ``link_release`` as a request. The header
+clocks (1.0 us) without an edge it raises ``rx_clock_lost`` and ``link_hold``,
+which request ``rst_rx`` and the PHY, training and deframer reset. The rx
+domain takes them on the first edges of the returning clock, at least 16
+heartbeat edges before the watchdog restarts the edge clock. ``link_hold`` is
+also raised after every rx reset, with the clock running. The header
 bridge's committed write pointer, the accepted-header count and the queue
 credit counts are kept.
 
@@ -280,8 +296,9 @@ Every ``async_fifo`` contains one and exports ``rd_mask`` and ``wr_logic_rst``.
 The host decoder sees the command crossing's ``rd_mask`` and the response
 crossing's ``wr_logic_rst``, the USB framer the command crossing's
 ``wr_logic_rst`` and the response crossing's ``rd_mask``. The usb side of both
-host crossings asks with ``rst_usb`` or the lock loss of PLL C, so the core end
-masks within a few core clocks even when ``clk_usb`` has stopped. The ingress
+host crossings asks with ``rst_usb`` or the controller's usb hold
+(``usb_held``), so the core end masks within a few core clocks of a lock loss
+even when ``clk_usb`` has stopped. The ingress
 bridge, the egress bridge and the egress status crossing use the bridge
 directly. The ingress bridge asks only with ``rst_core``, and a core reset
 without an rx clock leaves its core end masked until the rx clock is back. The
@@ -322,7 +339,7 @@ is static while it is sampled.
    * - reset
      - ``reset_gate``, ``fifo_reset_bridge``
      - a request level on two flops of the destination clock, then taken on
-       its edges; asynchronous set only from power-on and a lost rx clock
+       its edges; asynchronous set only from power-on
 
 The routed delay of every crossing path must stay within one period of the
 faster of its two clocks: 6.67 ns for core with rx or tx and for rx with tx,
@@ -404,7 +421,7 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - ``link_hold`` and ``rx_clock_lost`` into the PHY, training and
        deframer reset
      - core, rx
-     - reset, request and asynchronous set from the lost rx clock
+     - reset, request
      - ``u_ingress.link_release``
    * - X12
      - gearbox reset of eight lanes
@@ -488,14 +505,15 @@ that drive it (section 4). Instance paths are those of ``dm_top``.
      - async FIFO
      - ``u_host.response_crossing``
    * - X28
-     - PLL C lock loss into the usb side request of both host crossings
+     - PLL C lock loss into the usb hold, and the hold into the usb side
+       request of both host crossings
      - PLL C, core and usb
-     - reset, request
+     - two-flop synchronizer, then reset, request
      - ``u_host.command_crossing.bridge``, ``u_host.response_crossing.bridge``
    * - X29
      - domain resets of tx, sram, rx and usb
      - core, each domain
-     - reset, request (rx also asynchronous set from the lost rx clock)
+     - reset, request
      - ``u_clock_reset.u_tx_reset``, ``u_sram_reset``, ``u_rx_reset``,
        ``u_usb_reset``
    * - X30
@@ -789,90 +807,24 @@ listed below.
      - Power-on clears every register with a reset in every domain and holds
        it cleared until its release, and a register without a reset holds
        only data that is read under a cleared valid or state register.
-   * - ``rx_clock_lost``
-     - ``clk_rx``
-     - every register
-     - It rises only after 50 core clocks without a heartbeat edge, so the rx
-       clock has stopped and no ``clk_rx`` edge can meet the assertion.
-   * - ``link_hold`` (shown as ``u_ingress.link_release.rst_in_...@ingress_watchdog.v``)
-     - ``clk_rx``
-     - every register
-     - It rises with ``rx_clock_lost``, or once the watchdog's synchronizer
-       has seen ``rst_rx``. A request holds ``rst_rx`` for at least 17 core
-       clocks, so ``link_rst`` is still asserted when ``link_hold`` rises.
-   * - any
-     - every clock
-     - ``*.meta``
-     - The first stage of a ``sync_bit`` samples an asynchronous level by
-       design, and only its second stage reads it.
 
-A request of the ``RESET`` register is not listed, because it asserts its
-domain reset while that domain's clock runs.
+No other source is listed. A host request, a lost rx clock and a lock loss
+of PLL C are taken on clock edges, so they are no asynchronous source.
 
-5.3 Result on the head
-----------------------
+5.3 Result
+----------
 
-On the netlist of the head the check finds 13 asynchronous sources. Power-on,
-rx clock loss and the synchronizer stages cover 1,949,738 of 1,994,206
-findings, and the rest fail the stage. The remaining findings are listed
-below by source, with the number of distinct cleared and fed registers.
+On the netlist of 818ba17 the check finds three asynchronous sources,
+``reset_n`` and the lock outputs of PLL A and PLL B, and every one of its
+1,963,131 findings comes from them. The stage passes. On the netlist before the
+reset gates and the four-phase crossing ends (de7c3df) it found 13 sources, and
+14,262 pairs of source and fed register in 558 groups were not listed, among
+them the rx and tx kept registers and the command crossing's core end feeding
+the decoder (``runs/reset_check.md``).
 
-.. list-table:: Reset findings not listed as safe
-   :header-rows: 1
-
-   * - Source
-     - Clock
-     - Cleared
-     - Fed
-     - Main pairs
-   * - ``holding[0]`` (rx request)
-     - ``clk_rx``
-     - 345
-     - 343
-     - deframer (``hdr_commit``) into the bridge's ``wr_ptr``, ``wr_gray``,
-       ``expected_seq`` and write data, deframer into the credit handoff,
-       the four Gray link counters, training registers
-   * - ``holding[1]`` (tx request)
-     - ``clk_tx``
-     - 106
-     - 334
-     - framer into the egress bridge's ``send_count``, ``send_plus``,
-       ``send_seq`` and ``sent_high`` (``egress_bridge.v:239``), ack handoff
-   * - ``holding[2]`` (sram request)
-     - ``clk_sram``
-     - 182
-     - 4,003
-     - arbiter, pin registers, fanout, write queue and request sources into
-       unreset data registers of the controller
-   * - ``rst_usb``
-     - ``clk_core``
-     - 3
-     - 237
-     - core end of the command crossing into the decoder's ``state`` and
-       ``args``
-   * - ``rst_sram``
-     - ``clk_core``
-     - 137
-     - 4,788
-     - core ends of the SRAM FIFOs (``out_valid``, ready) into the engines,
-       sequencer and host
-   * - ``rst_tx``
-     - ``clk_core``
-     - 2
-     - 2
-     - ``u_tx_reset_seen`` into ``tx_quiet``, ``tx_reset_at_core`` into the
-       egress bridge ends
-   * - ``rst_core``
-     - ``clk_rx``, ``clk_sram``, ``clk_tx``, ``clk_usb``
-     - 239
-     - 4,426
-     - far ends of every crossing, for example the ingress bridge's
-       ``wr_ptr`` into ``bank_wr_addr``
-   * - ``full_reset_at_core``
-     - ``clk_tx``
-     - 120
-     - 129
-     - egress bridge pointers into the framer and read address
+A reset taken on an edge passes the check, although its clear through the
+reset pins is not timed. Whether a kept register takes that reset as a data
+term (section 2.1) is not checked, and was found by reading the RTL.
 
 6. Limits
 =========

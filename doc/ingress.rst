@@ -303,10 +303,11 @@ dropped as in section 4.2.
 
 A heartbeat in the rx domain toggles every 8 rx clocks. The watchdog in the core
 domain raises ``rx_clock_lost`` after 50 core clocks (1.0 us) without a heartbeat
-edge and holds the PHY, training and deframer in reset, asserted
-asynchronously because the rx clock is stopped. ``link_hold``, which the
-watchdog also raises after an rx reset with the clock running, is a request on
-``clk_rx``. The bridge keeps working
+edge, and with ``link_hold`` requests the reset of the PHY, training and
+deframer on ``clk_rx``, which the rx domain takes on the first edges of the
+returning clock. ``link_hold`` is also raised after an rx reset with the clock
+running. While the clock is lost the core side shows ``rx_trained`` and
+``resend_request`` low. The bridge keeps working
 on the core side, so the core reads every committed header during the stop. A
 header that was partly written is dropped and is sent again after training.
 
@@ -426,8 +427,7 @@ each, so the routed delay of every crossing path is bounded by 6.67 ns.
      - 6.67 ns
    * - ``link_hold``, ``rx_clock_lost``
      - core to rx
-     - request on two flops and a third stage, asynchronous set from
-       ``rx_clock_lost`` only (``link_release``)
+     - request on two flops and a third stage (``link_release``)
      - 6.67 ns
    * - ECLKSYNCB STOP, CLKDIVF RST, IDDRX2F RST
      - core to rx edge and rx

@@ -700,9 +700,10 @@ are the domain resets. ``rst_registers`` is a core-domain reset asserted only at
 power-on and by ``reset_n``, so that the register block and the trace survive a
 host core reset and the epochs can count those resets. Both crossings are
 reset from ``rst_usb`` or ``rst_core`` through their reset handshake, and each
-end holds its port not-ready until both ends are out of reset. The usb side
-also asks as soon as PLL C loses lock, so the core ends stop within a few core
-clocks even when ``clk_usb`` has stopped. The command decoder sees the core
+end holds its port not-ready until both ends are out of reset. A lock loss of PLL C
+holds the usb domain in reset like a host request, decided once on the core
+clock, so the core ends stop within a few core clocks even when ``clk_usb`` has
+stopped. The command decoder sees the core
 ends' own mask and reset, and the USB framer the usb ends', so each drops a cut
 command in the clock in which its crossing end changes. What each reset alone
 clears and keeps is listed below.

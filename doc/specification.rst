@@ -953,7 +953,9 @@ epoch in the link status, and the matcher ignores credit frames of another epoch
 Every clock domain has its own reset, which rises and falls on edges of the
 domain's own clock, and the host can reset each domain alone through the
 ``RESET`` register. Power-on and ``reset_n`` reset every domain at once and
-asynchronously, and a lost rx clock resets the rx domain asynchronously. No
+asynchronously. A lost rx clock resets the rx domain on the first edges of the
+returning clock, and a lock loss of PLL C resets the usb domain like a host
+request until lock has been back for 16 core clocks. No
 port accepts a transfer while the logic behind it is in reset. The two ends of
 a crossing are reset in order through a handshake: the read end stops reading,
 the write end clears, then the read end clears. Each end holds its port
