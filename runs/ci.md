@@ -302,3 +302,16 @@ and F009 listed as equivalent).
 `.ci/run` on a clean clone of 4e993fc (the release 2.0 candidate with its
 records), with an empty HOME, passed in 408 s (6 min 48 s) beside one
 out-of-context run: the same stages and results as the twenty-second run.
+
+## Twenty-fourth run, commit 818ba17
+
+`.ci/run` on a clean clone of 818ba17 (SYNC held behind a pending edit, make
+seeds that fails with a seed, the reset gates and four-phase crossing ends with
+their second pass), with an empty HOME, passed in 1,010 s (16 min 50 s) beside
+four routes and the five full-length runs: both lint views clean, 328 model
+and flow tests (the reset check's 22 and the make seeds flow test among them),
+9 unit testbenches (the core one with 16 cases skipped, `sync_after_held_rearm`
+added to the skipped ones because its SYNC and RELEASE lines need the host
+bridge of the top-level testbench), 63 CI cases with no listed miss, synth,
+pack, the new resets stage (pass, power-on the only asynchronous source), and
+the six planted faults caught as in the twenty-second run.
