@@ -136,3 +136,17 @@ RTL), beside four routes, CI and the full-length runs:
 `binding.v` reaches 121 of 122 lines, `eventq.v` 146 of 151,
 `dm_registers.v` 105 of 111, `parser.v` 178 of 184 and `sequencer.v` 643 of
 658. The uncovered lines were not read one by one.
+
+On the RTL of 818ba17 (SYNC held behind a pending edit, reset gates and
+four-phase crossing ends), `TB_JOBS=4 bash tb/top/run.sh coverage` on a clean
+clone of the commit, beside four routes and the full-length runs:
+
+    63 passed, 0 failed
+    rtl line coverage: 3160 of 3238 lines, 97.6%
+
+`reset_gate.v` (4 of 4), `fifo_reset_bridge.v` (16 of 16) and `async_fifo.v`
+(31 of 31) are covered whole, `clock_reset.v` reaches 31 of 33 lines and
+`host_decoder.v` 133 of 149. No top-level case loses the lock of PLL C, whose
+model keeps running without its reference, so the usb hold's restart on lock
+loss is reached only by the host unit testbench's lock-loss case, which drives
+the hold level directly. The uncovered lines were not read one by one.

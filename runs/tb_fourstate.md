@@ -110,3 +110,11 @@ de11c92 beside four routes and CI:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 8 passed, 0 failed, 118 s
     1 passed, 0 failed
+
+On the RTL of 818ba17 (reset gates and four-phase crossing ends, whose
+synchronizer and state flops take their power-on value from `rst_power`), in a
+clean clone beside four routes, CI and the full-length runs:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 8 passed, 0 failed, 307 s
+    1 passed, 0 failed
