@@ -110,3 +110,12 @@ On the netlist of 30e2196 (synthesized in its worktree for its routes, MD5
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 8 passed, 0 failed, 47 s
     1 passed, 0 failed
+
+On the netlist of 818ba17 (synthesized in a clean clone for its routes, MD5
+099f674f450b761af1017d8b83a5f69e), beside four routes and the full-length
+runs, 1,160 s of wall time for build and run:
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 8 passed, 0 failed, 70 s
+    1 passed, 0 failed
