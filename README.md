@@ -50,7 +50,7 @@ make ci
 | Stage | Command | Checks |
 |---|---|---|
 | lint | `scripts/lint.sh` | Verilator `-Wall` on `dm_top` in the ASIC view and in the ECP5 view |
-| model-tests | `pytest -m "not slow" tests` | model, checker, pin plan, timing and crossing checkers |
+| model-tests | `pytest -m "not slow" tests` | model, checker, pin plan, timing, crossing and reset checkers, `make seeds` failing with a failed seed |
 | unit | `scripts/run_units.sh` | every unit testbench in `tb/unit/*/run.sh` |
 | sim | `tb/top/run.sh ci` | top-level testbench on the CI cases, each checked against the model; a pass condition listed in `tests/misses.txt` is printed as MISS with its reason and does not fail the stage |
 | synth, pack | `fpga/synth.sh`, `fpga/pnr.sh pack` | whole design through `synth_ecp5` and the nextpnr packer |
@@ -84,34 +84,35 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
-| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design), W1 to W3 (held-back reads, minor, not changed) and T1 to T7 (counter threshold trigger: word 2 of the trigger event and the retry statistic, both major, and five document gaps, all fixed) with their covering cases; rows A6, A8 and A10 closed on the full-length runs of 5f78406, E4 run at the top level by `reset_core_tx`, W2 open; row C1 reached at its limit (`runs/claims_cases.md`), parts of E7 open | `doc/` |
+| Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design), W1 to W3 (held-back reads, minor, not changed) T1 to T7 (counter threshold trigger: word 2 of the trigger event and the retry statistic, both major, and five document gaps, all fixed) and R1 to R7 (reset crossings: a lost rx clock or a short lock loss of PLL C tearing state, the untimed clear through reset pins, and a core request one clock behind a tx request, all major, and three minor) with their covering cases; rows A6, A8 and A10 closed on the full-length runs of 5f78406, E4 run at the top level by `reset_core_tx`, W2 open; row C1 reached at its limit (`runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 298 passed, 1 deselected, in the clean-clone CI run of e4677e0 | `runs/ci.md` |
+| Model and flow tests | written from the specification | 328 passed, 1 deselected, in the clean-clone CI run of 818ba17 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on c7992c7: messages 6.6 M states in 84 s, egress scope 6.4 M in 61 s, trigger scope 10.0 M in 114 s, commit with claims 15.6 M in 94 s (four threads, machine loaded); all 30 planted faults caught, the three of the trigger among them. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 62 passed, 0 failed, no listed miss, in the clean-clone CI runs of e4677e0 and 4e993fc (seven trigger cases, `edit_usb_limit`, `reset_core_tx`, `reset_core_after_script` added); the run of 205d73d failed in the core unit testbench and on a missed planted fault, fixed in e4677e0 | `runs/ci.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 63 passed, 0 failed, no listed miss, in the clean-clone CI run of 818ba17 (`sync_after_held_rearm` added: a header released 0 to 1 us after a SYNC answer must hit the entry that a held re-arm before the SYNC linked; it fails on de7c3df, 8 of 8 headers bound to the no-match handler); 62 passed on e4677e0 and 4e993fc | `runs/ci.md`, `runs/sync_after_held_rearm.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
-| CI planted faults | three caught, one in the flow | met in the clean-clone CI run of e4677e0: F002, F003 (LPF), F005, F006, F008 (trigger logic, binding unit testbench) and F010 caught; F001, F004, F007 and F009 listed as equivalent, F009 by reasoning only | `tests/mutations.tsv`, `runs/ci.md` |
-| Line coverage of the top-level testbench | 90% | met: 97.6% (3,138 of 3,214 lines) on the RTL of 30e2196, 97.6% (3,036 of 3,111) on 5f78406 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on the RTL of 30e2196 (checker 8 of 8) and on 5f78406 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlists of 30e2196 (MD5 993f0add...) and 5f78406 (Verilator), checker 8 of 8 | `runs/tb_netlist.md` |
+| CI planted faults | three caught, one in the flow | met in the clean-clone CI run of 818ba17: F002, F003 (LPF), F005, F006, F008 (trigger logic, binding unit testbench) and F010 caught; F001, F004, F007 and F009 listed as equivalent, F009 by reasoning only | `tests/mutations.tsv`, `runs/ci.md` |
+| Line coverage of the top-level testbench | 90% | met: 97.6% (3,160 of 3,238 lines) on the RTL of 818ba17, 97.6% (3,138 of 3,214) on 30e2196 | `runs/tb_coverage.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on the RTL of 818ba17 (checker 8 of 8) and on 30e2196 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlists of 818ba17 (MD5 099f674f...) and 30e2196 (Verilator), checker 8 of 8 | `runs/tb_netlist.md` |
 | Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on the RTL of 30e2196: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,991 retries in order), hot 3.600 M/s with no resume or repeat, trigger 3.600 M/s with 2,872 firings; every completion, trigger event, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
 | SRAM words per header (review row A5) | at most 22 | met on the RTL of 30e2196: 21.00 for hot (no dropped read), 18.74 to 18.76 for uniform, burst, fullqueue and trigger; 22.00 for hot on 5f78406 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1; since 5f78406 a use-once entry that misses costs L + 1 (review row W3) | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
 | Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.5 ns mean in the uniform full-length run and 195.0 ns in the hot one (5f78406) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: ingress `clk_rx` 205.7 to 221.7 MHz of 200 (96c0de8), SRAM `clk_sram` 182.6 to 186.0 of 166 with the reset tree (48b0691, `runs/sram_reset_fanout.md`), egress `clk_tx` 207.5 to 218.0 of 200 (4b84c8f), host `clk_usb` 95.2 of 80 and `clk_core` 90.3 of 66.7 (30e2196), binding 99.2 to 100.4 MHz of 66.7 and event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: on 818ba17 (seed 1) ingress `rx_clk_p` 219.20 MHz of 200, egress `clk_tx` 214.64 of 200, host `clk_usb` 95.02 of 80 and `clk_core` 91.22 of 66.7, SRAM `clk_sram` 175.19 of 166, binding 100.42 to 103.72 MHz of 66.7 on seeds 1 to 3 (`runs/ooc_818ba17.md`); event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of 30e2196 with no hold violation: clk_core 50.08 to 53.50 MHz of 50, clk_rx 151.72 to 163.13 of 150.01, clk_sram 141.70 to 153.75 of 125, clk_tx 157.23 to 189.07 of 150.01, clk_usb 103.24 to 111.23 of 60. On 5f78406 seeds 1, 3 and 4 met and seed 2 missed clk_sram (123.27 MHz, -0.112 ns); on all four seeds of d3e6900 every clock met; on 1570228 (release 1.0) seed 4 missed clk_tx (`runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_30e2196.md`, `runs/pnr_5f78406.md` |
 | Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 30e2196: every netlist crossing reported, clk_core to clk_sram at most 5.44 ns and clk_sram to clk_core 3.33 ns of 8 ns, into clk_rx and clk_tx at most 5.33 ns of 6.67 ns; also met on all four seeds of 5f78406 and d3e6900 | `runs/pnr_30e2196.md` |
+| Reset of one domain in mid-traffic | no register that a reset keeps can disagree with the registers that feed it | met on the netlist of 818ba17: every domain reset, derived reset and crossing end takes its request on its own clock edges, the crossing ends reset in four phases, and the netlist reset check finds power-on as the only asynchronous source (1,963,131 findings, all power-on); on de7c3df it found 14,262 unlisted pairs from 13 sources. Kept registers take their resets as data terms, found by reading the RTL (known issue 19) | `runs/reset_check.md`, `doc/clocks.rst` sections 2 and 5 |
 | LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,621 TRELLIS_COMB (47,039 LUT4 after synthesis), 30,363 flip-flops, 110 DP16KD, on 30e2196 (54,581 TRELLIS_COMB on 5f78406) | `runs/pnr_30e2196.md` |
 | `make full` from a clean checkout | reproduces every figure | not run on 30e2196 or 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte | `runs/make_full.md` |
 | Bitstream | packs | met on 30e2196: seed 1 packed with ecppack (1,473,544 bytes) | `runs/pnr_30e2196.md` |
 | Trace read back against the decision log | matches | compared in every CI case, with trigger records where the trigger fires, and in the full-length runs from a trigger past header 500,000 (every scenario on 30e2196, 5f78406 and d3e6900) | `runs/tb_full.md` |
-| Counter threshold trigger (later phase) | counter unit grows by at most a tenth, closed again on the same pins and floorplan | built on 30e2196 and checked against the model in seven CI cases, the trigger full-length scenario, the binding and event-queue unit testbenches and the trigger scope of the message model; the counter unit takes 677 TRELLIS_COMB and 814 flip-flops against 629 and 755 (bars 691 and 830) with no added block RAM on seeds 1 to 3; `fpga/pins.lpf` and `fpga/regions.py` are those of 5f78406 byte for byte; place and route in the row above; release 2.0 not declared (known issue 16) | `runs/ooc_binding.md`, `doc/binding.rst` |
+| Counter threshold trigger (later phase) | counter unit grows by at most a tenth, closed again on the same pins and floorplan | built on 30e2196 and checked against the model in seven CI cases, the trigger full-length scenario, the binding and event-queue unit testbenches and the trigger scope of the message model; the counter unit takes 681 TRELLIS_COMB and 814 flip-flops against 629 and 755 (bars 691 and 830) with no added block RAM on seeds 1 to 3 of 818ba17 (677 on 30e2196, `runs/ooc_818ba17.md`); `fpga/pins.lpf` and `fpga/regions.py` are those of 5f78406 byte for byte; place and route in the row above; release 2.0 not declared (known issue 16) | `runs/ooc_binding.md`, `doc/binding.rst` |
 
 ## Known issues
 
@@ -295,21 +296,36 @@ here with its reason.
 17. **SRAM reset tree.** Out of context, the resets of the controller's local
     copies come from `rst_sram` and `rst_core` inputs, so the path from the
     design's reset flop to the copies was timed only in the full-device routes.
-    Yosys merges the reset synchronizers of the 20 crossing FIFOs into one per
-    domain (476 and 492 sinks), and the pin-register copy still drives 286
-    sinks. The response fanout's data registers have no reset and start
+    On 30e2196 Yosys merged the reset synchronizers of the 20 crossing FIFOs
+    into one per domain (476 and 492 sinks), and the pin-register copy drove
+    286 sinks; the four-phase crossing ends of 818ba17 were not counted
+    again. The response fanout's data registers have no reset and start
     unknown in a four-state run; the four-state case passes
     (`runs/sram_reset_fanout.md`).
 18. **CI time.** A clean CI run took 6 min 48 s for 4e993fc with little else
-    running, and 19 min for e4677e0 beside four routes, near the 20 minutes
+    running, 19 min for e4677e0 beside four routes, and 16 min 50 s for
+    818ba17 beside four routes and the full-length runs, near the 20 minutes
     aimed at, because the binding and event-queue unit testbenches grew to
-    about 3.5 minutes each and the CI cases to 62.
-19. **Reset-domain findings.** The resets stage fails on the head, so CI
-    fails. An rx reset request clears the deframer asynchronously while the
-    rx clock runs, and the bridge's `wr_ptr`, `wr_gray` and `expected_seq`,
-    which it does not clear, load from `hdr_commit` in the same clock. The
-    same holds for the tx framer feeding the egress bridge's send registers,
-    the usb reset clearing the core end of the command crossing ahead of the
-    decoder, the sram reset clearing the core ends of the SRAM FIFOs, and the
-    core reset clearing the far ends of every crossing. The clocks and resets
-    document, section 5.3, lists the findings.
+    about 3.5 minutes each and the CI cases to 63.
+19. **Reset crossings.** Every reset is taken on its own clock's edges except
+    power-on, and the netlist reset check passes (`runs/reset_check.md`), but
+    a reset taken on an edge still clears its flops through their reset pins,
+    a path that nextpnr does not time. The registers that a domain reset keeps
+    take it as a data term in their loads (clock and reset plan, section
+    2.1); they were found by reading the RTL, and no check shows that list
+    complete (review row R3). The watchdog still raises the PHY's divider and
+    gearbox resets two core clocks before it stops the edge clock, so they
+    assert while `clk_rx` runs; only training and deframer logic, which
+    `link_rst` clears, sees a torn gearbox output. While the rx clock is
+    stopped, a core reset leaves the ingress bridge's core end masked until
+    the clock returns, and the core copies of the link error counts can read 0
+    or be torn for a clock before they clear. The response crossing's core end
+    clears only when `clk_usb` runs again; the decoder drops responses
+    meanwhile. `rst_usb | usb_held` is an OR in front of a synchronizer, so a
+    glitch can only shorten a reset round. A core reset loses the commands
+    written into the command crossing until its usb end clears, a few clocks
+    after the core end masks, as interface section 5.1 allows; the top-level
+    host waits for that end before it queues its next command. Lock loss of
+    PLL C is not simulated at the top level (known issue 6); the host unit
+    testbench drives the usb hold directly. No ECO or metal-change scripts
+    exist for this FPGA flow, so none are kept.
