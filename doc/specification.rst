@@ -955,18 +955,18 @@ domain's own clock, and the host can reset each domain alone through the
 ``RESET`` register. Power-on and ``reset_n`` reset every domain at once and
 asynchronously. A lost rx clock resets the rx domain on the first edges of the
 returning clock, and a lock loss of PLL C resets the usb domain like a host
-request until lock has been back for 16 core clocks. No
-port accepts a transfer while the logic behind it is in reset. The two ends of
-a crossing are reset in order through a handshake: the read end stops reading,
-the write end clears, then the read end clears. Each end holds its port
-not-ready until both ends are running again. Before the sram domain is reset, its crossings are drained: new requests
-are stopped, every accepted SRAM write completes and every read is answered.
-Before the tx domain is reset, the event port is closed, and the reset follows
-without waiting for acknowledgements, because the event bridge keeps every event
-through it and the link goes back to the last acknowledged number after training.
-A far end that has lost its egress alignment acknowledges nothing until that
-training, so a wait would never end. The reset is then asserted for 16 clocks of
-the domain.
+request until lock has been back for 16 core clocks. No port accepts a transfer
+while the logic behind it is in reset. The two ends of a crossing are reset in
+order through a handshake: the read end stops reading, the write end clears,
+then the read end clears. Each end holds its port not-ready until both ends are
+running again. Before the sram domain is reset, its crossings are drained: new
+requests are stopped, every accepted SRAM write completes and every read is
+answered. Before the tx domain is reset, the event port is closed, and the reset
+follows without waiting for acknowledgements, because the event bridge keeps
+every event through it and the link goes back to the last acknowledged number
+after training. A far end that has lost its egress alignment acknowledges
+nothing until that training, so a wait would never end. The reset is then
+asserted for 16 clocks of the domain.
 
 A core reset and a tx reset requested together, or while the other is held, are
 taken one after the other. Each starts only after the other's reset has been
