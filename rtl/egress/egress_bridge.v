@@ -50,6 +50,11 @@ module egress_bridge (
     wire rd_mask;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Only the FIFO read end needs the next mask.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire mask_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fifo_reset_bridge ends (
         .rst_power    (rst_power),
         .wr_clk       (clk_core),
@@ -59,6 +64,7 @@ module egress_bridge (
         .rd_clk       (clk_tx),
         .rd_rst       (1'b0),
         .rd_mask      (rd_mask),
+        .rd_mask_next (mask_next),
         .rd_logic_rst (rd_reset),
         .rd_active    (rd_active)
     );

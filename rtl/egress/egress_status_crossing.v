@@ -26,6 +26,11 @@ module egress_status_crossing (
     wire tx_mask;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Only the FIFO read end needs the next mask.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire mask_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fifo_reset_bridge ends (
         .rst_power    (rst_power),
         .wr_clk       (clk_core),
@@ -35,6 +40,7 @@ module egress_status_crossing (
         .rd_clk       (clk_tx),
         .rd_rst       (1'b0),
         .rd_mask      (tx_mask),
+        .rd_mask_next (mask_next),
         .rd_logic_rst (tx_reset),
         .rd_active    (tx_active)
     );

@@ -45,6 +45,11 @@ module ingress_bridge (
     wire core_mask;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Only the FIFO read end needs the next mask.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire mask_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fifo_reset_bridge joint_reset (
         .rst_power    (rst_power),
         .wr_clk       (clk_rx),
@@ -54,6 +59,7 @@ module ingress_bridge (
         .rd_clk       (clk_core),
         .rd_rst       (rst_core),
         .rd_mask      (core_mask),
+        .rd_mask_next (mask_next),
         .rd_logic_rst (core_logic_rst),
         .rd_active    (core_active)
     );

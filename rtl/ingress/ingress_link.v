@@ -288,11 +288,19 @@ module ingress_link #(
     wire [15:0] rx_count [0:3];
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The retrain count is stepped from a register, so the training logic and
+    // the counter need not be placed side by side.
+    reg retrain_step;
+
     always @(posedge clk_rx or posedge rx_logic_rst)
-        if (rx_logic_rst)
+        if (rx_logic_rst) begin
             trained_before <= 1'b0;
-        else if (trained_pulse_kept)
-            trained_before <= 1'b1;
+            retrain_step   <= 1'b0;
+        end else begin
+            if (trained_pulse_kept)
+                trained_before <= 1'b1;
+            retrain_step <= trained_pulse_kept && trained_before;
+        end
 
     gray_count_sync #(.WIDTH(16)) crc_count (
         .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (crc_error_kept),
@@ -313,7 +321,7 @@ module ingress_link #(
     );
 
     gray_count_sync #(.WIDTH(16)) retrain_count (
-        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (trained_pulse_kept && trained_before),
+        .src_clk (clk_rx),   .src_rst (rx_logic_rst),   .src_inc (retrain_step),
         .src_count (rx_count[3]),
         .dst_clk (clk_core), .dst_rst (core_logic_rst), .dst_count (retrains)
     );

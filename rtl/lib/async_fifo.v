@@ -33,6 +33,7 @@ module async_fifo #(
     wire wr_active;
     wire rd_logic_rst;
     wire rd_active;
+    wire rd_mask_next;
 
     fifo_reset_bridge bridge (
         .rst_power    (rst_power),
@@ -43,6 +44,7 @@ module async_fifo #(
         .rd_clk       (rd_clk),
         .rd_rst       (rd_rst),
         .rd_mask      (rd_mask),
+        .rd_mask_next (rd_mask_next),
         .rd_logic_rst (rd_logic_rst),
         .rd_active    (rd_active)
     );
@@ -173,9 +175,11 @@ module async_fifo #(
     wire ram_has = rd_active && (wr_gray_at_rd != rd_gray);
     wire take    = ram_rd_en && ram_has;
 
-    // A word can be left in out_valid when the read end masks, so the mask
-    // also gates the valid. rd_active already keeps take off while masked.
-    assign rd_valid  = out_valid && !rd_mask;
+    // out_valid is cleared in the clock in which the read end masks and
+    // cannot be set while it is masked, because take needs rd_active. So
+    // out_valid alone is rd_valid, and the valid reaches the reader straight
+    // from a flip-flop, which the engines' response paths need.
+    assign rd_valid  = out_valid;
     assign ram_rd_en = !out_valid || rd_ready;
     assign rd_data   = ram_rd_data;
     assign rd_count  = rd_mask ? {(PTR+1){1'b0}}
@@ -193,7 +197,9 @@ module async_fifo #(
                 rd_gray      <= rd_gray_step;
                 rd_gray_step <= rd_ptr_after ^ (rd_ptr_after >> 1);
             end
-            if (take)
+            if (rd_mask_next)
+                out_valid <= 1'b0;
+            else if (take)
                 out_valid <= 1'b1;
             else if (rd_ready)
                 out_valid <= 1'b0;

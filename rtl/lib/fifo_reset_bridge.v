@@ -14,6 +14,7 @@ module fifo_reset_bridge (
     input       rd_clk,
     input       rd_rst,
     output      rd_mask,
+    output      rd_mask_next,
     output      rd_logic_rst,
     output      rd_active
 );
@@ -64,6 +65,7 @@ module fifo_reset_bridge (
         end
 
     assign rd_mask      = mask_q;
+    assign rd_mask_next = mask_q ? !(cleared && !req_rd && ack_rd) : (req_rd && !ack_rd);
     assign rd_logic_rst = clear_q;
     assign rd_active    = !mask_q && !ack_rd;
 
