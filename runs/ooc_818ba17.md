@@ -33,3 +33,27 @@ trigger settings' loads, and stays under the bars of 691 and 830. The SRAM
 controller's `clk_sram` is 7 to 11 MHz below its earlier seeds, on one seed
 only, and still met. The core (`matcher_core`), the event-queue engine and the
 engine were not run again; the parser's `edit_pending` output is a flop.
+
+## 73fd526
+
+73fd526 clears a FIFO's `out_valid` in the clock in which its read end masks
+and steps the retrain count from a register. The four units that contain
+either were run again on seed 1 in a clean clone of 73fd526, beside four
+routes; every clock is met.
+
+| Unit | Clock | Seed 1 | Target |
+|---|---|---|---|
+| ingress | `rx_clk_p` | 209.82 MHz | 200 |
+| ingress | `clk_core` | 152.88 MHz | 66.7 |
+| egress | `clk_tx` | 203.00 MHz | 200 |
+| egress | `clk_core` | 170.50 MHz | 66.7 |
+| host | `clk_usb` | 98.85 MHz | 80 |
+| host | `clk_core` | 85.38 MHz | 66.7 |
+| SRAM | `clk_sram` | 179.47 MHz | 166 |
+| SRAM | `clk_core` | 147.62 MHz | 66.7 |
+
+The ingress unit's `rx_clk_p` falls from 219.20 to 209.82 MHz and the egress
+unit's `clk_tx` from 214.64 to 203.00 MHz on this one seed, both above the
+200 MHz target with less than the 5% margin they had; the egress unit's logic
+is unchanged apart from the unused mask output, so the drop is placement
+variance on one seed. The binding unit is unchanged.

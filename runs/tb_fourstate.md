@@ -118,3 +118,11 @@ clean clone beside four routes, CI and the full-length runs:
     $ bash tb/top/run.sh fourstate
     PASS fourstate: testbench PASS, checker 8 passed, 0 failed, 307 s
     1 passed, 0 failed
+
+On the RTL of 73fd526 (the FIFO read valid cleared in the clock of the mask,
+the retrain count stepped from a register), in a clean clone beside four
+routes and the netlist run:
+
+    $ bash tb/top/run.sh fourstate
+    PASS fourstate: testbench PASS, checker 8 passed, 0 failed, 338 s
+    1 passed, 0 failed

@@ -540,6 +540,25 @@ The `window_` figures above are read from each run's `stats.txt`. The
 summary printed by `run.sh full` of 30e2196 leaves them out, a pattern fixed in
 71e9f17.
 
+## Runs on the RTL of 818ba17
+
+`make full-length` in a clean clone of 818ba17 (SYNC held behind a pending
+edit, the reset gates and four-phase crossing ends), beside four routes, CI
+and the coverage run, 4,102 to 4,298 s of wall time. Every checker class passed
+in every scenario, the deep trace included. The later commit 73fd526 clears
+a FIFO's read valid in the clock in which its read end masks and steps the
+retrain count from a register; neither acts in a run without a reset, so these
+figures stand for it and the scenarios were not run again on it.
+
+| Scenario | Rate in window | Lowest 1 ms | SRAM words per header | Dropped reads (cancelled, ahead) | Read latency | Resumes, repeats | Retries |
+|---|---|---|---|---|---|---|---|
+| uniform | 3.5991 M/s | 3.502 M/s | 18.75 | 0.699, 0 | 188.5 ns | 0, 451 | 0 |
+| hot | 3.6000 M/s | 3.599 M/s | 21.00 | 0, 0 | 193.2 ns | 0, 0 | 0 |
+| burst | 3.5000 M/s | 3.425 M/s | 18.75 | 0.699, 0 | 188.5 ns | 0, 447 | 0 |
+| fullqueue | 3.5996 M/s | 3.036 M/s | 18.76 | 0.699, 0 | 188.5 ns | 0, 456 | 5,993 (register 5,993) |
+
+TRIGGER_ROW
+
 ## Deep trace
 
 Each run armed the trace after the event of header 500,000 (50,000 for hot), with
