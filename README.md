@@ -94,15 +94,15 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
 | CI planted faults | three caught, one in the flow | met in the clean-clone CI run of 818ba17: F002, F003 (LPF), F005, F006, F008 (trigger logic, binding unit testbench) and F010 caught; F001, F004, F007 and F009 listed as equivalent, F009 by reasoning only | `tests/mutations.tsv`, `runs/ci.md` |
 | Line coverage of the top-level testbench | 90% | met: 97.6% (3,160 of 3,238 lines) on the RTL of 818ba17, 97.6% (3,138 of 3,214) on 30e2196 | `runs/tb_coverage.md` |
-| Four-state run after reset (Icarus) | no unknown control output | met on the RTL of 818ba17 (checker 8 of 8) and on 30e2196 | `runs/tb_fourstate.md` |
-| Netlist smoke run | passes | met on the netlists of 818ba17 (MD5 099f674f...) and 30e2196 (Verilator), checker 8 of 8 | `runs/tb_netlist.md` |
-| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on the RTL of 30e2196: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,991 retries in order), hot 3.600 M/s with no resume or repeat, trigger 3.600 M/s with 2,872 firings; every completion, trigger event, counter, buffer, handler row, next pointer and the deep trace agree with the model | `runs/tb_full.md` |
-| SRAM words per header (review row A5) | at most 22 | met on the RTL of 30e2196: 21.00 for hot (no dropped read), 18.74 to 18.76 for uniform, burst, fullqueue and trigger; 22.00 for hot on 5f78406 | `runs/tb_full.md` |
+| Four-state run after reset (Icarus) | no unknown control output | met on the RTL of 73fd526 and 818ba17 (checker 8 of 8) and on 30e2196 | `runs/tb_fourstate.md` |
+| Netlist smoke run | passes | met on the netlists of 73fd526 (MD5 48195a5a...), 818ba17 and 30e2196 (Verilator), checker 8 of 8 | `runs/tb_netlist.md` |
+| Sustained rate, full length (1,000,000 headers) | 3.5 M headers/s in every scenario | met in every scenario on the RTL of 818ba17: uniform 3.599 M/s, burst 3.500 M/s (its offer), fullqueue 3.600 M/s (5,993 retries in order), hot 3.600 M/s with no resume or repeat, trigger 3.600 M/s with 2,873 firings; every completion, trigger event, counter, buffer, handler row, next pointer and the deep trace agree with the model; 73fd526 changes nothing that acts without a reset and was not run at full length; the same on 30e2196 | `runs/tb_full.md` |
+| SRAM words per header (review row A5) | at most 22 | met on the RTL of 818ba17: 21.00 for hot (no dropped read), 18.74 to 18.76 for uniform, burst, fullqueue and trigger, as on 30e2196; 22.00 for hot on 5f78406 | `runs/tb_full.md` |
 | Engine walk | an entry per dependent read | met: word 1 of each entry is read first and the next entry's word 1 leaves at its arrival, so an entry costs L = 9 core cycles, not L + 1; since 5f78406 a use-once entry that misses costs L + 1 (review row W3) | `runs/engine_rate.md` |
 | Engine occupancy on the hot scenario | 3.6 M/s offered hot traffic sustained | met: a walk waiting for an older walk's claim reads the successor ahead (claim chain L + 2 cycles), the engine is released at hand-over and link walks hand over at once through link image registers; hot at 40,000 headers from 3.150 to 3.600 M/s | `runs/hot_rate.md` |
 | Dependent SRAM read latency seen by an engine | 180 ns estimate | 180 ns unloaded, 188.5 ns mean in the uniform full-length run and 195.0 ns in the hot one (5f78406) | `runs/tb_full.md` |
 | Pin and bank plan | every port with pin, standard, bank | met: every port checked against the Trellis database, `usb_clk` on the lower left PLL input (P3) | `doc/pins.rst`, `runs/usb_pll.md` |
-| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: on 818ba17 (seed 1) ingress `rx_clk_p` 219.20 MHz of 200, egress `clk_tx` 214.64 of 200, host `clk_usb` 95.02 of 80 and `clk_core` 91.22 of 66.7, SRAM `clk_sram` 175.19 of 166, binding 100.42 to 103.72 MHz of 66.7 on seeds 1 to 3 (`runs/ooc_818ba17.md`); event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
+| Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: on 73fd526 (seed 1) ingress `rx_clk_p` 209.82 MHz of 200, egress `clk_tx` 203.00 of 200, host `clk_usb` 98.85 of 80 and `clk_core` 85.38 of 66.7, SRAM `clk_sram` 179.47 of 166; on 818ba17 binding 100.42 to 103.72 MHz of 66.7 on seeds 1 to 3 (`runs/ooc_818ba17.md`); event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
 | Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of 30e2196 with no hold violation: clk_core 50.08 to 53.50 MHz of 50, clk_rx 151.72 to 163.13 of 150.01, clk_sram 141.70 to 153.75 of 125, clk_tx 157.23 to 189.07 of 150.01, clk_usb 103.24 to 111.23 of 60. On 5f78406 seeds 1, 3 and 4 met and seed 2 missed clk_sram (123.27 MHz, -0.112 ns); on all four seeds of d3e6900 every clock met; on 1570228 (release 1.0) seed 4 missed clk_tx (`runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_30e2196.md`, `runs/pnr_5f78406.md` |

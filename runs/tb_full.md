@@ -556,8 +556,11 @@ figures stand for it and the scenarios were not run again on it.
 | hot | 3.6000 M/s | 3.599 M/s | 21.00 | 0, 0 | 193.2 ns | 0, 0 | 0 |
 | burst | 3.5000 M/s | 3.425 M/s | 18.75 | 0.699, 0 | 188.5 ns | 0, 447 | 0 |
 | fullqueue | 3.5996 M/s | 3.036 M/s | 18.76 | 0.699, 0 | 188.5 ns | 0, 456 | 5,993 (register 5,993) |
+| trigger | 3.5996 M/s | 3.508 M/s | 18.74 | 0.699, 0 | 188.5 ns | 0, 481 | 0 |
 
-TRIGGER_ROW
+The trigger scenario (`TB_FULL_SCENARIOS=trigger`, 4,502 s beside the routes)
+fired 2,873 times, every trigger event and the 20 trigger records of its deep
+trace equal to the model, and ended armed (`TRG 80000000`).
 
 ## Deep trace
 

@@ -119,3 +119,11 @@ runs, 1,160 s of wall time for build and run:
     output pads with T tied to 0: 32
     PASS smoke: testbench PASS, checker 8 passed, 0 failed, 70 s
     1 passed, 0 failed
+
+On the netlist of 73fd526 (the netlist of its routes, MD5
+48195a5a4f962d87738f589ace888835), in a clean clone beside four routes:
+
+    $ bash tb/top/run.sh netlist
+    output pads with T tied to 0: 32
+    PASS smoke: testbench PASS, checker 8 passed, 0 failed, 105 s
+    1 passed, 0 failed
