@@ -13,21 +13,22 @@ sequential result that the hardware must reproduce.
 ## Release
 
 Release 1.2 (commit 5f78406) is the last declared release. The head carries
-the release candidate for 2.0, whose RTL and flow are those of 30e2196: the
-counter threshold trigger of the later phase (specification, section 5.4), a
-register block that keeps a late answer from completing a later read, a
-bounded edit precedence in the parser, a reset tree in the SRAM controller
-and two tail image registers in the sequencer, on the pins and regions of
-5f78406. On it every rate scenario of 1,000,000 headers, the new trigger
-scenario included, runs at or above 3.5 M headers/s with every result equal
-to the model, hot at 3.600 M/s and 21.00 SRAM words per header
-(`runs/tb_full.md`); coverage, the four-state and netlist runs, the planted
-faults and CI pass. All four seeds meet every clock with no hold violation,
-clk_sram by at least +0.943 ns and clk_core by +0.033 ns at worst, and the
-bitstream packs (`runs/pnr_30e2196.md`). `make full` was not run on it, so 2.0 is
-not declared (known issue 16). Release 1.2 met every clock on seeds 1, 3 and
-4, missed clk_sram by 0.112 ns on seed 2, and read 22.00 words per header on
-hot.
+the release candidate for 2.0, whose RTL and flow are those of 73fd526: the
+trigger and the other changes of 30e2196, a host decoder that starts no command
+while the parser holds an edit without a sequence number, reset gates that take
+every domain reset on its own clock's edges with power-on as the only
+asynchronous source, crossing ends reset in four phases, the lock loss of PLL C
+held on the core clock, and `make seeds` that fails with a failed seed, on the
+pins and regions of 5f78406. On the RTL of 818ba17, which differs only where a
+reset acts, every rate scenario of 1,000,000 headers runs at or above 3.5 M
+headers/s with every result equal to the model, hot at 3.600 M/s and 21.00
+SRAM words per header (`runs/tb_full.md`). Coverage (818ba17), the four-state
+and netlist runs (73fd526), the netlist reset check, the planted faults and CI
+pass. Seeds 1 and 2 of 73fd526 meet every clock with no hold violation, seeds 3
+and 4 miss clk_rx by 0.145 and 0.293 ns, crossings are bounded on all four and
+the bitstream packs (`runs/pnr_73fd526.md`, known issue 1). `make full` was not
+run as one target on a clean checkout, so 2.0 is not declared (known issue
+16). The earlier candidate 30e2196 met every clock on all four seeds.
 
 Release 1.1 was commit d3e6900: all four seeds met every clock, hot ran at
 3.532 M/s with 24.92 words per header, and `make full` from a clean checkout
@@ -79,8 +80,9 @@ content of their inputs is unchanged (`scripts/stage.py`).
 
 Each figure names the run record in `runs/` that holds it and the commit it was
 made on. The RTL, netlist and place and route flow of the landed head are
-those of 30e2196, the release 2.0 candidate; figures of releases 1.2 (5f78406)
-and 1.1 (d3e6900) are given where the candidate was not measured.
+those of 73fd526, the release 2.0 candidate; figures of 818ba17 and 30e2196
+and of releases 1.2 (5f78406) and 1.1 (d3e6900) are given where the candidate
+was not measured.
 
 | Item | Target | Status | Source |
 |---|---|---|---|
@@ -105,12 +107,12 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 | Out-of-context timing, every unit at 1.33 times its clock | met on every seed | met except the whole core: on 73fd526 (seed 1) ingress `rx_clk_p` 209.82 MHz of 200, egress `clk_tx` 203.00 of 200, host `clk_usb` 98.85 of 80 and `clk_core` 85.38 of 66.7, SRAM `clk_sram` 179.47 of 166; on 818ba17 binding 100.42 to 103.72 MHz of 66.7 on seeds 1 to 3 (`runs/ooc_818ba17.md`); event-queue engine 76.8 (30e2196), engine 80.2 to 84.0 of 66.7 (999db80); `matcher_core` 55.82 and 53.29 MHz of 66.7 on seeds 1 and 2 of 5f78406, 55.27 and 54.12 with the tail image registers on 49e346d (`runs/sram_words_hot.md`); `make ooc` reports it as a listed miss and fails | `runs/ooc_*.md`, `runs/ooc_stage.md` |
 | USB pin budget | every pin with at least 0.5 ns setup and hold | met on assumed figures: 1.04 ns worst (read hold), PLL C in zero-delay feedback | `runs/usb_pll.md`, `doc/interface.rst` |
 | SRAM pin budget | no bus contention, setup and hold met | met on assumed figures (d3e6900): a dead cycle wherever the bus changes direction leaves a 4.30 ns gap after a write and 6.99 ns after a read at the worst corner (1.01 ns of overlap after a read before); setup and hold at least 1.77 ns; the ZBT model fails either order without the dead cycle | `doc/sram.rst`, `runs/sram_write_turnaround.md` |
-| Full place and route, every clock with hold | met on the committed seed and one of three others | met on all four seeds of 30e2196 with no hold violation: clk_core 50.08 to 53.50 MHz of 50, clk_rx 151.72 to 163.13 of 150.01, clk_sram 141.70 to 153.75 of 125, clk_tx 157.23 to 189.07 of 150.01, clk_usb 103.24 to 111.23 of 60. On 5f78406 seeds 1, 3 and 4 met and seed 2 missed clk_sram (123.27 MHz, -0.112 ns); on all four seeds of d3e6900 every clock met; on 1570228 (release 1.0) seed 4 missed clk_tx (`runs/pnr_1570228.md`); on 7602049 without the ingress region every seed missed clk_rx (`runs/pnr_7602049.md`) | `runs/pnr_30e2196.md`, `runs/pnr_5f78406.md` |
-| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 30e2196: every netlist crossing reported, clk_core to clk_sram at most 5.44 ns and clk_sram to clk_core 3.33 ns of 8 ns, into clk_rx and clk_tx at most 5.33 ns of 6.67 ns; also met on all four seeds of 5f78406 and d3e6900 | `runs/pnr_30e2196.md` |
+| Full place and route, every clock with hold | met on the committed seed and one of three others | met on seeds 1 and 2 of 73fd526 with no hold violation: clk_core 51.94 and 54.15 MHz of 50, clk_rx 151.61 and 153.05 of 150.01, clk_sram 144.22 and 160.23 of 125, clk_tx 175.28 and 152.39 of 150.01, clk_usb 111.30 and 109.06 of 60; seeds 3 and 4 miss clk_rx (146.82 and 143.70 MHz) on the CRC count's reset data term (known issue 1). On 818ba17 seeds 1 and 3 missed clk_rx and seed 3 clk_core, fixed in 73fd526; on 30e2196 all four seeds met; on 5f78406 seed 2 missed clk_sram | `runs/pnr_73fd526.md`, `runs/pnr_30e2196.md` |
+| Crossings bounded in the routed delays | one period of the faster clock | met on all four seeds of 73fd526: every netlist crossing reported, clk_core to clk_sram at most 4.91 ns and clk_sram to clk_core 2.92 ns of 8 ns, into clk_rx and clk_tx at most 4.91 ns of 6.67 ns; also met on all four seeds of 30e2196 and 5f78406 | `runs/pnr_73fd526.md` |
 | Reset of one domain in mid-traffic | no register that a reset keeps can disagree with the registers that feed it | met on the netlist of 818ba17: every domain reset, derived reset and crossing end takes its request on its own clock edges, the crossing ends reset in four phases, and the netlist reset check finds power-on as the only asynchronous source (1,963,131 findings, all power-on); on de7c3df it found 14,262 unlisted pairs from 13 sources. Kept registers take their resets as data terms, found by reading the RTL (known issue 19) | `runs/reset_check.md`, `doc/clocks.rst` sections 2 and 5 |
-| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,621 TRELLIS_COMB (47,039 LUT4 after synthesis), 30,363 flip-flops, 110 DP16KD, on 30e2196 (54,581 TRELLIS_COMB on 5f78406) | `runs/pnr_30e2196.md` |
-| `make full` from a clean checkout | reproduces every figure | not run on 30e2196 or 5f78406; met on d3e6900 in 2 h 7 min: every route report, the netlist, the bitstream and every full-length statistic equal to the worktree runs to the byte | `runs/make_full.md` |
-| Bitstream | packs | met on 30e2196: seed 1 packed with ecppack (1,473,544 bytes) | `runs/pnr_30e2196.md` |
+| LUTs and block RAMs | about 45,000 LUTs and 140 block RAMs (estimates) | 54,914 TRELLIS_COMB, 30,534 flip-flops, 110 DP16KD on seed 1 of 73fd526 (54,621 TRELLIS_COMB on 30e2196) | `runs/pnr_73fd526.md` |
+| `make full` from a clean checkout | reproduces every figure | not run as one target on 73fd526, 30e2196 or 5f78406; the figures of 818ba17 and 73fd526 come from its stages run side by side in clean clones (synth, resets, seeds, bitstream, full-length, out-of-context units); met on d3e6900 in 2 h 7 min | `runs/make_full.md` |
+| Bitstream | packs | met on 73fd526: seed 1 packed with ecppack (1,482,589 bytes) | `runs/pnr_73fd526.md` |
 | Trace read back against the decision log | matches | compared in every CI case, with trigger records where the trigger fires, and in the full-length runs from a trigger past header 500,000 (every scenario on 30e2196, 5f78406 and d3e6900) | `runs/tb_full.md` |
 | Counter threshold trigger (later phase) | counter unit grows by at most a tenth, closed again on the same pins and floorplan | built on 30e2196 and checked against the model in seven CI cases, the trigger full-length scenario, the binding and event-queue unit testbenches and the trigger scope of the message model; the counter unit takes 681 TRELLIS_COMB and 814 flip-flops against 629 and 755 (bars 691 and 830) with no added block RAM on seeds 1 to 3 of 818ba17 (677 on 30e2196, `runs/ooc_818ba17.md`); `fpga/pins.lpf` and `fpga/regions.py` are those of 5f78406 byte for byte; place and route in the row above; release 2.0 not declared (known issue 16) | `runs/ooc_binding.md`, `doc/binding.rst` |
 
@@ -119,16 +121,19 @@ and 1.1 (d3e6900) are given where the candidate was not measured.
 Every missed target, failing or skipped test and part not yet built is listed
 here with its reason.
 
-1. **Full place and route margins.** On 30e2196 all four seeds meet every
-   clock with no hold violation, but clk_core has +0.033 ns on seed 3, on the
-   claim look-up path of known issue 3 (17.23 ns of routing), and clk_rx
-   +0.075 and +0.098 ns on seeds 2 and 4 (`runs/pnr_30e2196.md`). The SRAM
-   reset tree moved clk_sram from 123.27 to 131.46 MHz on 5f78406 to 141.70
-   to 153.75 MHz. Router1 took 2,967 to 3,880 s per seed on a loaded machine.
-   Closure rests on two placement regions (`fpga/regions.py`): without the
-   ingress one, every seed of the 7602049 netlist missed clk_rx. nextpnr prints
-   no hold slack figure, only hold violations, so hold is reported as the count
-   of violations.
+1. **Full place and route margins.** On 73fd526 seeds 1 and 2 meet every
+   clock with no hold violation, clk_rx by only +0.070 and +0.132 ns, and
+   seeds 3 and 4 miss clk_rx by 0.145 and 0.293 ns (`runs/pnr_73fd526.md`).
+   The misses run from `link_rst` beside the rx pins through the reset data
+   term of the CRC error count's increment to its carry chain beside the core.
+   Stepping the CRC, frame and sequence error counts from registers, as the
+   retrain count already is, is the fix; it was not routed. On 30e2196 all
+   four seeds met (clk_core +0.033 ns on seed 3, on the claim look-up path of
+   known issue 3). Router1 took 3,038 to 3,792 s per seed on a loaded
+   machine. Closure rests on two placement regions (`fpga/regions.py`):
+   without the ingress one, every seed of the 7602049 netlist missed clk_rx.
+   nextpnr prints no hold slack figure, only hold violations, so hold is
+   reported as the count of violations.
 2. **Hot scenario one word under row A5.** On the RTL of 30e2196 the hot
    scenario reads 21.00 SRAM words per header at 3.600 M/s over 1,000,000
    headers (`runs/tb_full.md`), against 22.00 on 5f78406. A re-arm whose tail
@@ -291,8 +296,9 @@ here with its reason.
     after the release rather than in its first cycle, and the timing of
     `trigger_arm_in_flight` was tuned to one RTL, so a timing change can move it
     to its other legal outcome without notice. The core unit testbench skips the
-    trigger cases. `make full` was not run on the release candidate, so release
-    2.0 is not declared.
+    trigger cases. `make full` was not run as one target on the release
+    candidate, and seeds 3 and 4 miss clk_rx (known issue 1), so release 2.0
+    is not declared.
 17. **SRAM reset tree.** Out of context, the resets of the controller's local
     copies come from `rst_sram` and `rst_core` inputs, so the path from the
     design's reset flop to the copies was timed only in the full-device routes.
