@@ -88,9 +88,9 @@ was not measured.
 |---|---|---|---|
 | Specification, interface, design review, bridge sizing | all figures that verification needs | written; review rows A1 to A10, B1 to B5, M1 to M6, C1 to C6 (claims), E1 to E7 (event resend), H1 (reads ahead), G1 to G9 (gaps found in the built design), W1 to W3 (held-back reads, minor, not changed) T1 to T7 (counter threshold trigger: word 2 of the trigger event and the retry statistic, both major, and five document gaps, all fixed) and R1 to R7 (reset crossings: a lost rx clock or a short lock loss of PLL C tearing state, the untimed clear through reset pins, and a core request one clock behind a tx request, all major, and three minor) with their covering cases; rows A6, A8 and A10 closed on the full-length runs of 5f78406, E4 run at the top level by `reset_core_tx`, W2 open; row C1 reached at its limit (`runs/claims_cases.md`), parts of E7 open | `doc/` |
 | Bit-exact model, generator, checker | 1,000,000 headers in one run | met: four scenarios of 1,000,000 headers checked end to end in every class on 0b9c948 | `runs/tb_full.md` |
-| Model and flow tests | written from the specification | 328 passed, 1 deselected, in the clean-clone CI run of 818ba17 | `runs/ci.md` |
+| Model and flow tests | written from the specification | 328 passed, 1 deselected, in the clean-clone CI runs of 818ba17 and 01bd861 | `runs/ci.md` |
 | Protocol models | each under five minutes, planted faults fail | met on c7992c7: messages 6.6 M states in 84 s, egress scope 6.4 M in 61 s, trigger scope 10.0 M in 114 s, commit with claims 15.6 M in 94 s (four threads, machine loaded); all 30 planted faults caught, the three of the trigger among them. The parser's edit precedence and the sequencer's drain after a withdrawn claim delay dispatch only and are not modelled | `runs/murphi.md` |
-| Top-level testbench, CI cases | agree with the model on every CI case | met: 63 passed, 0 failed, no listed miss, in the clean-clone CI run of 818ba17 (`sync_after_held_rearm` added: a header released 0 to 1 us after a SYNC answer must hit the entry that a held re-arm before the SYNC linked; it fails on de7c3df, 8 of 8 headers bound to the no-match handler); 62 passed on e4677e0 and 4e993fc | `runs/ci.md`, `runs/sync_after_held_rearm.md` |
+| Top-level testbench, CI cases | agree with the model on every CI case | met: 63 passed, 0 failed, no listed miss, in the clean-clone CI runs of 818ba17 and 01bd861 (`sync_after_held_rearm` added: a header released 0 to 1 us after a SYNC answer must hit the entry that a held re-arm before the SYNC linked; it fails on de7c3df, 8 of 8 headers bound to the no-match handler); 62 passed on e4677e0 and 4e993fc | `runs/ci.md`, `runs/sync_after_held_rearm.md` |
 | Claims (specification, section 7.8) | hot list walks stop chasing one another | met: the hot scenario runs 1,000,000 headers with no resume and no repeat (0b9c948); uncovered skips, two claims on one entry and a committed claim pushed out of the window are reached by CI cases | `runs/tb_full.md`, `runs/claims_cases.md` |
 | Hot-scenario slowdown after the first repair | rate holds over the whole run | fixed: a late re-arm backlog and a repeat that withdrew a claim chained repairs (0.66 M/s); the parser now takes edits ahead of waiting headers and the sequencer drains a handler after a withdrawn claim; `claim_hot_repair` and `claim_hot_backlog` in CI | `runs/hot_slowdown.md` |
 | Event frame resend on the egress link | no matched completion lost or reordered | met in the message model (egress scope), `egress_damage`, `murphi_event_last_damaged`, the three reset cases of review rows E1 to E4 and the egress unit testbench | `runs/murphi.md`, `runs/egress_resend_fix.md` |
@@ -309,8 +309,9 @@ here with its reason.
     unknown in a four-state run; the four-state case passes
     (`runs/sram_reset_fanout.md`).
 18. **CI time.** A clean CI run took 6 min 48 s for 4e993fc with little else
-    running, 19 min for e4677e0 beside four routes, and 16 min 50 s for
-    818ba17 beside four routes and the full-length runs, near the 20 minutes
+    running, 19 min for e4677e0 beside four routes, 16 min 50 s for 818ba17
+    beside four routes and the full-length runs, and 12 min 23 s for 01bd861
+    alone, near the 20 minutes
     aimed at, because the binding and event-queue unit testbenches grew to
     about 3.5 minutes each and the CI cases to 63.
 19. **Reset crossings.** Every reset is taken on its own clock's edges except

@@ -315,3 +315,11 @@ added to the skipped ones because its SYNC and RELEASE lines need the host
 bridge of the top-level testbench), 63 CI cases with no listed miss, synth,
 pack, the new resets stage (pass, power-on the only asynchronous source), and
 the six planted faults caught as in the twenty-second run.
+
+## Twenty-fifth run, commit 01bd861
+
+`.ci/run` on a clean clone of 01bd861 (the RTL of 73fd526 with its records),
+with an empty HOME, passed in 743 s (12 min 23 s) with the machine otherwise
+idle: both lint views clean, 328 model and flow tests, 9 unit testbenches, 63
+CI cases with no listed miss, synth, pack, the resets stage (pass), and the six
+planted faults caught as in the twenty-fourth run.
