@@ -46,12 +46,9 @@ module egress_bridge (
     wire rd_reset;
     wire rd_active;
 
+    // The mask outputs serve FIFO read ends, not this crossing.
     /* verilator lint_off UNUSEDSIGNAL */
     wire rd_mask;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Only the FIFO read end needs the next mask.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire mask_next;
     /* verilator lint_on UNUSEDSIGNAL */
 

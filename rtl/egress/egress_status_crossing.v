@@ -22,12 +22,9 @@ module egress_status_crossing (
     wire tx_reset;
     wire tx_active;
 
+    // The mask outputs serve FIFO read ends, not this crossing.
     /* verilator lint_off UNUSEDSIGNAL */
     wire tx_mask;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Only the FIFO read end needs the next mask.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire mask_next;
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -101,8 +101,9 @@ module host_bridge #(
     // ---- Crossing resets -------------------------------------------------------
     // The framer and the decoder see the crossing ends themselves, so that
     // they drop a cut command in the clock in which the FIFO end changes.
-    // The usb side asks with the PLL lock loss as well as rst_usb, so the core
-    // end masks within a few core clocks even when clk_usb has stopped.
+    // The usb side asks with the controller's usb hold as well as rst_usb, so
+    // the core end masks within a few core clocks of a PLL C lock loss even
+    // when clk_usb has stopped.
     wire usb_side_rst = rst_usb | usb_held;
     wire cmd_wr_logic_rst;
     wire cmd_rd_mask;

@@ -41,12 +41,9 @@ module ingress_bridge (
     // is back and the rx end has cleared.
     wire rx_active;
 
+    // The mask outputs serve FIFO read ends, not this crossing.
     /* verilator lint_off UNUSEDSIGNAL */
     wire core_mask;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Only the FIFO read end needs the next mask.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire mask_next;
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -1538,9 +1538,9 @@ module tb_host;
         $display("usb reset: the cut append is dropped, commands before and right after it run");
 
         // ---- PLL C out of lock with the usb clock stopped, in mid-command --------------------
-        // The lock loss alone must mask the core end and make the decoder drop
-        // and count the cut command, with no usb clock edge. rst_usb follows
-        // once the clock is back, as its reset gate would.
+        // The usb hold that the lock loss raises must mask the core end and make
+        // the decoder drop and count the cut command, with no usb clock edge.
+        // rst_usb follows once the clock is back, as its reset gate would.
         host_reg_read(16'h0003, value);
         unknown_before = value[15:0];
         aborted_before = value[31:16];
