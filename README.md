@@ -80,7 +80,9 @@ content of their inputs is unchanged (`scripts/stage.py`).
 
 Each figure names the run record in `runs/` that holds it and the commit it was
 made on. The RTL, netlist and place and route flow of the landed head are
-those of 73fd526, the release 2.0 candidate; figures of 818ba17 and 30e2196
+those of 73fd526, the release 2.0 candidate, apart from comments and unused-wire
+declarations changed in 6ad30b0 (same cells and cell parameters after
+synthesis); figures of 818ba17 and 30e2196
 and of releases 1.2 (5f78406) and 1.1 (d3e6900) are given where the candidate
 was not measured.
 
